@@ -1,0 +1,19 @@
+{
+  "top": "sbr_router",
+  "files": ["rtl/sbr_pkg.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/sbr_model.py",
+  "macros": ["fakeram7_128x64", "fakeregfile_128x64", "fakeram7_64x256", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": null,
+  "goal": {"figure": "bench_latency_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
