@@ -10,10 +10,10 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from sbr_model import (  # noqa: E402
-    BEAT_BYTES, CONFIG_BEARER, MN, SN, LEG_NAMES, MODE_DISABLED, MODE_MN_ONLY, MODE_SN_ONLY,
+    BEAT_BYTES, MN, SN, LEG_NAMES, MODE_DISABLED, MODE_MN_ONLY, MODE_SN_ONLY,
     MODE_SPLIT, OP_READ, OP_WRITE, TGT_BANK_CNT, TGT_BITMAP, TGT_HEADER_CNT, TGT_PEER,
     TGT_SETUP, TGT_TOP_CNT, TGT_UPDATE, TGT_WINDOW, SN_MASK, Peer, Policy, Router,
-    config_word, report_word, setup_data, size_units,
+    config_word, report_word, setup_data,
 )
 
 ROOT = Path(__file__).resolve().parent.parent

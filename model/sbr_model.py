@@ -450,7 +450,16 @@ class Router:
         header[50] = count & 0xFF
         return bytes(header)
 
-    # Configuration operation, one ingress beat
+    # Configuration packet, one operation per beat
+
+    def config_packet(self, words, length):
+        responses = []
+        for number, word in enumerate(words):
+            if number == len(words) - 1 and length != BEAT_BYTES * len(words):
+                self.count_top("config_errors")
+            else:
+                responses += self.config(word)
+        return responses
 
     def config(self, word):
         opcode = word & 0xF

@@ -151,8 +151,10 @@ def test_illegal_operations_are_counted():
     assert router.config(config_word(OP_WRITE, TGT_WINDOW, 0)) == []
     assert router.config(config_word(OP_READ, 5, 0)) == []
     assert router.config(config_word(OP_READ, TGT_PEER, 64)) == []
-    response = router.config(config_word(OP_READ, TGT_TOP_CNT, 0))[0]
-    assert int.from_bytes(response.data, "little") >> 128 == 4 << 32
+    read = config_word(OP_READ, TGT_TOP_CNT, 0)
+    assert len(router.config_packet([read, read], 48)) == 1
+    response = router.config(read)[0]
+    assert int.from_bytes(response.data, "little") >> 128 == 5 << 32
 
 
 def run_all():
