@@ -449,8 +449,10 @@ Each read leaves on the MN stream as a one-beat packet with ``mn_bearer``
    * - 255:128
      - read data
 
-Memory words of a bearer that is not configured, and of a peer that is not
-valid, are undefined, and so is the read data then.
+The read data is 0 when the status bit is set. Counter reads see every
+operation ahead of them in ingress order. ``responses_sent`` does not yet count
+the response that carries it. ``packets_in`` counts data packets of bearers 0 to
+511 with a legal length.
 
 Leg choice
 ----------
@@ -466,7 +468,7 @@ Let ``len`` be ``ceil(L / 32)`` saturated at 63. For each leg:
 In MN-only and SN-only mode the permitted leg is the one named. In split mode
 both legs are permitted and the leg is chosen in this order:
 
-#. when the packet's COUNT has low byte 255 and one permitted leg's window is
+#. when the packet's COUNT has low byte 255 and exactly one leg's window is
    full, that leg;
 #. the eligible leg with the lower estimate, MN on a tie;
 #. with no eligible leg, the open leg with the lower estimate, MN on a tie,
@@ -482,8 +484,11 @@ packets are never delivered keeps carrying traffic, and a dead leg in split
 mode is tried once every 256 COUNTs.
 
 The packet then takes the bearer's next COUNT and the leg's next SN. Both
-grow by 1, ``bif`` grows by ``len`` (saturating), the SN's bitmap bit is set,
-and the mean length becomes ``(3 * mean + len + 2) >> 2``.
+grow by 1, ``bif`` grows by ``len`` (saturating) and the SN's bitmap bit is set.
+The mean length takes ``len`` when it is 0 (no packet yet) and otherwise
+becomes ``(3 * mean + len + r) >> 2``, where ``r`` is 3 when ``len > mean`` and 0
+otherwise, so that it settles exactly on a constant length from either side.
+Retirement and the choice by rule 4 count no overrun.
 
 A packet of a bearer that is not configured, or whose mode is disabled, is
 dropped and counted in ``packets_dropped``. It uses no COUNT.
@@ -499,10 +504,14 @@ sets ``bif`` to ``D * mean`` (saturating). Every other report is ignored and
 counted in ``reports_ignored``.
 
 ``bif`` is therefore exact after a report that confirms every SN sent, and
-otherwise estimates the ``D`` outstanding SNs by the mean length. Its error is
-at most ``D * max(|len_i - mean|)`` units over the outstanding SNs plus the
-packets sent since the report, which is bounded by 128 times the spread of
-the packet lengths. It does not grow across reports.
+otherwise estimates the ``D`` outstanding SNs by the mean length. Packets sent
+after the report add their exact ``len``, and each retired SN removes the mean.
+The error is therefore at most the sum of ``|len_i - mean| + 1`` over the SNs
+that were outstanding at the last report or retired since, which is at most
+``128 * (spread + 1)`` units for a spread (largest minus smallest ``len``) of
+the leg's recent packets. It is 0 for traffic of one length once the mean has
+settled, and it does not build up across reports. A duplicate of the last
+accepted report is accepted again and takes its buffer size.
 
 Order
 -----
