@@ -323,7 +323,11 @@ class Bank:
         window.next_sn = (sn + 1) & SN_MASK
         window.bif = min(MAX_BIF, window.bif + size)
         bearer.set_bit(leg, sn)
-        window.mean = (3 * window.mean + size + 2) >> 2
+        if window.mean == 0:
+            window.mean = size
+        else:
+            settle = 3 if size > window.mean else 0
+            window.mean = (3 * window.mean + size + settle) >> 2
         bearer.outstanding[leg][sn] = size
         bearer.lengths_seen[leg].add(size)
         return Assignment(leg, count, sn, rule, overrun, retired)
@@ -518,7 +522,7 @@ class Router:
         else:
             self.banks[index & 3].count("packets_dropped")
 
-    # Return the status bit and the read data, None where the data is undefined.
+    # Return the status bit and the read data, 0 when the status bit is set.
     def config_read(self, target, index):
         if target == TGT_BANK_CNT:
             counters = self.banks[index & 3].counters
@@ -529,12 +533,12 @@ class Router:
             return 0, pack_counters(self.top_counters[name] for name in TOP_COUNTERS)
         if target == TGT_PEER:
             if not self.peer_valid[index]:
-                return 1, None
+                return 1, 0
             return 0, self.peers[index].word()
 
         bearer = self.bearer(index & 0x1FF)
         if not bearer.configured:
-            return 1, None
+            return 1, 0
         if target == TGT_WINDOW:
             return 0, bearer.windows[MN].word() | bearer.windows[SN].word() << 64
         if target == TGT_BITMAP:
@@ -561,4 +565,4 @@ class Router:
         sizes = self.bearer(bearer).lengths_seen[leg]
         if not sizes:
             return 0
-        return WINDOW_SNS * (max(sizes) - min(sizes))
+        return WINDOW_SNS * (max(sizes) - min(sizes) + 1)

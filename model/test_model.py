@@ -6,7 +6,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from sbr_model import (  # noqa: E402
-    MN, SN, MODE_SN_ONLY, MODE_SPLIT, OP_READ, OP_WRITE, TGT_PEER, TGT_SETUP, TGT_TOP_CNT,
+    MN, SN, MODE_MN_ONLY, MODE_SN_ONLY, MODE_SPLIT, OP_READ, OP_WRITE, TGT_PEER, TGT_SETUP, TGT_TOP_CNT,
     TGT_WINDOW, Peer, Policy, Router, Window, config_word, fold, header_checksum,
     partial_checksum, report_word, setup_data,
 )
@@ -53,7 +53,8 @@ def test_leg_choice_by_estimate():
     egress = router.packet(5, 100)[0]
     assert egress.stream == "SN"
     assert bearer.windows[SN].bif == 304
-    assert bearer.windows[SN].mean == (0 + 4 + 2) >> 2
+    # The first packet loads the mean with its own length.
+    assert bearer.windows[SN].mean == 4
 
     # SN at 76 against MN at 164, but SN is no longer eligible with dbs 4 (256 units).
     bearer.windows[SN].dbs = 4
@@ -114,6 +115,20 @@ def test_both_windows_full():
     assert (counters["retired_sns"], counters["overruns"]) == (1, 0)
 
 
+def test_mean_settles_from_both_sides():
+    # Rise from 2 units to 47, then fall back to 2: the mean must reach each exactly.
+    router = configured_router(Policy(MODE_MN_ONLY, [0, 1]))
+    window = router.bearer(5).windows[MN]
+    router.packet(5, 64)
+    assert window.mean == 2
+    for _ in range(40):
+        router.packet(5, 1500)
+    assert window.mean == 47
+    for _ in range(40):
+        router.packet(5, 64)
+    assert window.mean == 2
+
+
 def test_report_acceptance():
     router = configured_router(Policy(MODE_SN_ONLY, [0, 1]))
     bearer = router.bearer(5)
@@ -121,13 +136,13 @@ def test_report_acceptance():
     for _ in range(10):
         router.packet(5, 64)
 
-    # The mean starts at 0 and settles one below a constant length: (3 * 1 + 2 + 2) >> 2 = 1.
-    assert window.mean == 1
+    # The first packet loads the mean, and a constant length keeps it there.
+    assert window.mean == 2
 
     # Deliver up to SN 4: F = 10 - 255 - 1 mod 256 = 10, D = 9 - 4 = 5, N = 4 - 255 mod 256 = 5.
     result = router.report(report_word(5, SN, 4, 60000))
     assert (result.accepted, result.outstanding, result.delivered) == (True, 5, 5)
-    assert window.delivered == 4 and window.dbs == 29 and window.bif == 5
+    assert window.delivered == 4 and window.dbs == 29 and window.bif == 10
     assert bearer.bitmaps[SN] == 0b11111 << 5
 
     # Stale and future SNs are ignored and leave the window alone.
