@@ -1,6 +1,6 @@
 {
   "top": "sbr_router",
-  "files": ["rtl/sbr_pkg.sv"],
+  "files": ["rtl/sbr_pkg.sv", "rtl/sbr_header_pkg.sv", "rtl/sbr_header_build.sv", "rtl/sbr_header_payload.sv", "rtl/sbr_header_align.sv", "rtl/sbr_header_egress.sv", "rtl/sbr_header.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
