@@ -1,0 +1,71 @@
+// fakeram_256x128 simulation model
+
+module fakeram_256x128 (
+  input  logic           clk,
+  input  logic           ce_in,
+  input  logic           we_in,
+  input  logic [7:0]     addr_in,
+  input  logic [127:0]   wd_in,
+  output logic [127:0]   rd_out
+);
+
+  localparam int DEPTH = 256;
+
+  logic [127:0] mem [DEPTH];
+  logic         faulty;
+  string        fault_path;
+
+  // plant the stuck-at fault when the plusarg names this instance
+  initial begin
+    faulty = 1'b0;
+    if ($value$plusargs("mem_fault=%s", fault_path)) begin
+      faulty = macro_path_has($sformatf("%m"), fault_path);
+      if (faulty) begin
+        $display("MODEL %m: bit 0 of word 1 stuck at 0");
+      end
+    end
+  end
+
+  // fill with random words when the simulator has no X
+  initial begin
+    if (!$isunknown(mem[0])) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        for (int j = 0; j < 128; j += 32) begin
+          mem[i][j +: 32] = $urandom;
+        end
+      end
+    end
+  end
+
+  // write or read one word
+  always @(posedge clk) begin
+    if ($isunknown(ce_in) || (ce_in && ($isunknown(we_in) || $isunknown(addr_in)))) begin
+      $display("MODEL %m: unknown control at %0t, contents lost", $time);
+      for (int i = 0; i < DEPTH; i++) begin
+        mem[i] <= 'x;
+      end
+      rd_out <= 'x;
+    end else if (ce_in && we_in) begin
+      mem[addr_in] <= stuck(addr_in, wd_in);
+    end else if (ce_in) begin
+      rd_out <= stuck(addr_in, mem[addr_in]);
+    end
+  end
+
+  function automatic logic [127:0] stuck(input logic [7:0] address, input logic [127:0] word);
+    stuck = word;
+    if (faulty && address == 1) begin
+      stuck[0] = 1'b0;
+    end
+  endfunction
+
+  function automatic bit macro_path_has(input string path, input string part);
+    for (int i = 0; i + part.len() <= path.len(); i++) begin
+      if (path.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+endmodule

@@ -1,0 +1,79 @@
+// fakeregfile_128x64 simulation model
+
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  localparam int DEPTH = 128;
+
+  logic [63:0] mem [DEPTH];
+  logic        faulty;
+  string       fault_path;
+
+  // plant the stuck-at fault when the plusarg names this instance
+  initial begin
+    faulty = 1'b0;
+    if ($value$plusargs("mem_fault=%s", fault_path)) begin
+      faulty = macro_path_has($sformatf("%m"), fault_path);
+      if (faulty) begin
+        $display("MODEL %m: bit 0 of word 1 stuck at 0");
+      end
+    end
+  end
+
+  // fill with random words when the simulator has no X
+  initial begin
+    if (!$isunknown(mem[0])) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        mem[i] = {$urandom, $urandom};
+      end
+    end
+  end
+
+  // write the masked bits
+  always @(posedge wclk) begin
+    if ($isunknown(wen_in) || (wen_in && $isunknown(waddr_in))) begin
+      $display("MODEL %m: unknown write control at %0t, contents lost", $time);
+      for (int i = 0; i < DEPTH; i++) begin
+        mem[i] <= 'x;
+      end
+    end else if (wen_in) begin
+      mem[waddr_in] <= stuck(waddr_in, (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in));
+    end
+  end
+
+  // Read the word as it stood before this edge. A write to the same address
+  // in the same cycle lands after the read, so the old word is returned.
+  always @(posedge rclk) begin
+    if ($isunknown(ren_in) || (ren_in && $isunknown(raddr_in))) begin
+      rdata_out <= 'x;
+    end else if (ren_in) begin
+      rdata_out <= stuck(raddr_in, mem[raddr_in]);
+    end
+  end
+
+  function automatic logic [63:0] stuck(input logic [6:0] address, input logic [63:0] word);
+    stuck = word;
+    if (faulty && address == 7'd1) begin
+      stuck[0] = 1'b0;
+    end
+  endfunction
+
+  function automatic bit macro_path_has(input string path, input string part);
+    for (int i = 0; i + part.len() <= path.len(); i++) begin
+      if (path.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+endmodule
