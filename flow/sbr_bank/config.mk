@@ -1,0 +1,33 @@
+# Bearer bank partition
+
+export DESIGN_NAME = sbr_bank
+export DESIGN_NICKNAME = sbr_bank
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export VERILOG_FILES = $(call sbr_rtl_files,designs/sbr_bank.json)
+
+# Memories
+export ADDITIONAL_LEFS = $(SBR_KIT)/lef/fakeram7_128x64.lef \
+                         $(SBR_KIT)/lef/fakeregfile_128x64.lef \
+                         $(SBR_KIT)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(SBR_KIT)/lib/NLDM/fakeram7_128x64.lib \
+                         $(SBR_KIT)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(SBR_KIT)/lib/NLDM/fakeram7_64x256.lib
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Floorplan
+# The designed floorplan, macro placement, pins and grid come from
+# flow/floorplan/sbr_bank.mk. Without it the stock floorplan below serves
+# trial runs only.
+ifneq ($(wildcard $(SBR_FLOW)/floorplan/sbr_bank.mk),)
+include $(SBR_FLOW)/floorplan/sbr_bank.mk
+else
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 1.5
+export CORE_MARGIN = 2
+export PLACE_DENSITY = 0.62
+endif

@@ -1,0 +1,31 @@
+# Header partition
+
+export DESIGN_NAME = sbr_header
+export DESIGN_NICKNAME = sbr_header
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export VERILOG_FILES = $(call sbr_rtl_files,designs/sbr_header.json)
+
+# Memories
+export ADDITIONAL_LEFS = $(SBR_KIT)/lef/fakeram7_64x256.lef \
+                         $(SBR_KIT)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(SBR_KIT)/lib/NLDM/fakeram7_64x256.lib \
+                         $(SBR_KIT)/lib/NLDM/fakeram_256x128.lib
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Floorplan
+# The designed floorplan, macro placement, pins and grid come from
+# flow/floorplan/sbr_header.mk. Without it the stock floorplan below serves
+# trial runs only.
+ifneq ($(wildcard $(SBR_FLOW)/floorplan/sbr_header.mk),)
+include $(SBR_FLOW)/floorplan/sbr_header.mk
+else
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.53
+export CORE_MARGIN = 2
+export PLACE_DENSITY = 0.64
+endif

@@ -1,0 +1,26 @@
+# Router top level
+
+export DESIGN_NAME = sbr_router
+export DESIGN_NICKNAME = sbr_router
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export VERILOG_FILES = $(call sbr_rtl_files,design.json)
+
+# Partitions
+# Synthesis keeps the partitions as black boxes. Placement reads their
+# abstracts from their own builds.
+export SYNTH_BLACKBOXES = sbr_bank sbr_header
+SBR_PARTITION_RESULTS = $(SBR_ROOT)/build/flow/$(1)/results/asap7/$(1)/base
+export ADDITIONAL_LEFS = $(foreach part,sbr_bank sbr_header,$(call SBR_PARTITION_RESULTS,$(part))/$(part).lef)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach part,sbr_bank sbr_header,$(call SBR_PARTITION_RESULTS,$(part))/$(part)_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach part,sbr_bank sbr_header,$(call SBR_PARTITION_RESULTS,$(part))/$(part)_fast.lib)
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Floorplan
+ifneq ($(wildcard $(SBR_FLOW)/floorplan/sbr_router.mk),)
+include $(SBR_FLOW)/floorplan/sbr_router.mk
+endif

@@ -1,0 +1,75 @@
+# Bearer bank partition constraints
+
+# The flow reads this file without SIGNOFF_MODE and then leaves every test
+# control free at the functional rate, so that repair sees the paths of all
+# three modes at once.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift mbist}} {
+  error "sbr_bank.sdc: unknown mode $mode"
+}
+
+# Clock
+set clk_period 1000.0
+if {$mode eq "shift"} {
+  set clk_period 5000.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Memory derates
+# The memories have only a typical Liberty view, so their own delays are
+# derated by 10% at every corner.
+foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeram7_64x256} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+# Test controls
+if {$mode in {func mbist}} {
+  # Test mode is off in functional use and in the at-speed march.
+  set_case_analysis 0 [get_ports test_mode]
+  # Scan shift is off in functional use and in the at-speed march.
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "func"} {
+  # No march runs in functional use, so the wrappers' BIST select is held at
+  # functional. The engine's select register drives it from QN, so QN high is
+  # the functional side.
+  set_case_analysis 1 [get_pins {u_bist.sel$*/QN}]
+}
+if {$mode eq "shift"} {
+  # Scan runs in test mode. scan_en stays free so that both the shift paths
+  # and the capture paths are timed.
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Partition ports
+# Every port is registered on both sides of the boundary. 650 ps of the
+# period is left outside, which leaves 350 ps inside for the port flop and its
+# buffer.
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$core -max 650 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 650 [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]

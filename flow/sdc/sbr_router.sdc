@@ -1,0 +1,124 @@
+# Router top constraints
+
+# The flow reads this file without SIGNOFF_MODE and then leaves every test
+# control free at the functional rates, so that repair sees the paths of all
+# three modes at once.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift mbist}} {
+  error "sbr_router.sdc: unknown mode $mode"
+}
+
+# Clocks
+set clk_period 1000.0
+set tck_period 20000.0
+if {$mode eq "shift"} {
+  set clk_period 5000.0
+  set tck_period 5000.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name tck -period $tck_period [get_ports tck]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk tck}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Test controls
+if {$mode in {func mbist}} {
+  # Test mode is off in functional use and in the at-speed march.
+  set_case_analysis 0 [get_ports test_mode]
+  # Scan shift is off in functional use and in the at-speed march.
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+  # Scan runs in test mode. scan_en stays free so that both the shift paths
+  # and the capture paths are timed.
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set test [at_mean_arrival tck]
+
+# Functional ports
+set ingress_inputs [get_ports {in_valid in_data* in_last in_empty* in_bearer* in_length*}]
+set egress_outputs [get_ports {mn_valid mn_data* mn_last mn_empty* mn_bearer* mn_count* mn_offset*
+                               sn_valid sn_data* sn_last sn_empty* sn_bearer* sn_count* sn_offset*}]
+set feedback_inputs [get_ports {fb_valid fb_data*}]
+set stream_outputs [get_ports {in_ready fb_ready}]
+set egress_inputs [get_ports {mn_ready sn_ready}]
+if {$mode eq "shift"} {
+  set functional_inputs [concat $ingress_inputs $feedback_inputs $egress_inputs]
+  set functional_outputs [concat $egress_outputs $stream_outputs]
+  set_input_delay {*}$core -max [expr {0.40 * $clk_period}] $functional_inputs
+  set_input_delay {*}$core -min 0 $functional_inputs
+  set_output_delay {*}$core -max [expr {0.45 * $clk_period}] $functional_outputs
+  set_output_delay {*}$core -min 0 $functional_outputs
+} else {
+  # Ingress
+  set_input_delay {*}$core -max 400 $ingress_inputs
+  set_input_delay {*}$core -min 0 $ingress_inputs
+  set_output_delay {*}$core -max 450 [get_ports in_ready]
+  set_output_delay {*}$core -min 0 [get_ports in_ready]
+
+  # MN and SN egress
+  set_output_delay {*}$core -max 450 $egress_outputs
+  set_output_delay {*}$core -min 0 $egress_outputs
+  set_input_delay {*}$core -max 400 $egress_inputs
+  set_input_delay {*}$core -min 0 $egress_inputs
+
+  # Feedback
+  set_input_delay {*}$core -max 500 $feedback_inputs
+  set_input_delay {*}$core -min 0 $feedback_inputs
+  set_output_delay {*}$core -max 450 [get_ports fb_ready]
+  set_output_delay {*}$core -min 0 [get_ports fb_ready]
+}
+
+# Scan and test controls
+set scan_inputs [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$core -max [expr {0.40 * $clk_period}] $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_output_delay {*}$core -max [expr {0.45 * $clk_period}] [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# MBIST handshake
+set_input_delay {*}$test -max [expr {0.40 * $tck_period}] [get_ports mbist_start]
+set_input_delay {*}$test -min 0 [get_ports mbist_start]
+set_output_delay {*}$test -max [expr {0.45 * $tck_period}] [get_ports {mbist_done mbist_fail*}]
+set_output_delay {*}$test -min 0 [get_ports {mbist_done mbist_fail*}]
+
+# Asynchronous resets
+# Both resets are asserted at any time and reach only two-flop synchronizers,
+# so their paths are bounded to one core period without clock latency.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
+# A reset that is released through a synchronizer has no hold check.
+set_false_path -hold -from [get_ports {rst_n trst_n}]
+
+# Test clock crossings
+if {$mode ne "shift"} {
+  # tck is asynchronous to clk, and the MBIST handshake enters clk only
+  # through two-flop synchronizers. Bound it to one core period.
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+  # The done acknowledge is synchronized into tck, and the fail flags are held
+  # before done rises and read only with the synchronized done. Bound them to
+  # one core period.
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+  # A synchronized crossing has no hold check.
+  set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+  # The fail flags are stable when the synchronized done reads them.
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+}
