@@ -52,7 +52,7 @@
     "fakeram_256x128"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {"config": "flow/sbr_router/config.mk", "sdc": ["flow/sdc/sbr_router.sdc"]},
   "goal": {
     "figure": "bench_latency_cycles",
     "claimed": null

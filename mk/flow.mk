@@ -32,15 +32,15 @@ synth-sbr_router: $(FLOW_RTL)
 	$(call flow_orfs,sbr_router) $(CURDIR)/$(call flow_results,sbr_router)/1_2_yosys.v
 
 # Floorplan and placement
-floorplan-%: synth-%
+$(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%: synth-%
 	@echo "floorplan-$*: floorplan into $(FLOW_BUILD)/$*"
 	$(call flow_orfs,$*) floorplan
 
-place-%: floorplan-%
+$(addprefix place-,$(FLOW_LEVELS)): place-%: floorplan-%
 	@echo "place-$*: placement into $(FLOW_BUILD)/$*"
 	$(call flow_orfs,$*) place
 
 # Early sign-off on the synthesized netlist
-early-%: synth-%
+$(addprefix early-,$(FLOW_LEVELS)): early-%: synth-%
 	@echo "early-$*: constraints of $* on its netlist"
 	signoff run signoff/$*.toml --early $(call flow_results,$*)/1_2_yosys.v

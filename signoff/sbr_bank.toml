@@ -1,0 +1,56 @@
+# Bearer bank partition: implementation
+include = "signoff/sbr_bank.limits.toml"
+design = "designs/sbr_bank.json"
+
+[files]
+synth = "build/flow/sbr_bank/results/asap7/sbr_bank/base/1_2_yosys.v"
+odb = "build/flow/sbr_bank/results/asap7/sbr_bank/base/6_final.odb"
+gds = "build/flow/sbr_bank/results/asap7/sbr_bank/base/6_final.gds"
+
+# partition port budgets: 650 ps outside, 350 ps inside for the port flop
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/sbr_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/sbr_bank.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/sdc/sbr_bank.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in placement"
