@@ -15,7 +15,18 @@
     "rtl/sbr_header_payload.sv",
     "rtl/sbr_header_align.sv",
     "rtl/sbr_header_egress.sv",
-    "rtl/sbr_header.sv"
+    "rtl/sbr_header.sv",
+    "rtl/sbr_top_fifo.sv",
+    "rtl/sbr_top_config.sv",
+    "rtl/sbr_top_ingress.sv",
+    "rtl/sbr_top_dispatch.sv",
+    "rtl/sbr_top_merge.sv",
+    "rtl/sbr_top_feedback.sv",
+    "rtl/sbr_top_counters.sv",
+    "rtl/sbr_top_reset.sv",
+    "rtl/sbr_top_mbist.sv",
+    "rtl/sbr_top_tck.sv",
+    "rtl/sbr_router.sv"
   ],
   "inc": [],
   "clocks": [
