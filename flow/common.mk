@@ -5,7 +5,7 @@ SBR_FLOW := $(SBR_ROOT)/flow
 SBR_KIT := $(FLOW_HOME)/platforms/asap7
 
 # Read a level's RTL list from its design file
-sbr_rtl_files = $(addprefix $(SBR_ROOT)/,$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(SBR_ROOT)/$(1)'))['files']))"))
+sbr_rtl_files = $(if $(1),$(addprefix $(SBR_ROOT)/,$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(SBR_ROOT)/$(1)'))['files']))")))
 
 # Platform
 export PLATFORM = asap7
