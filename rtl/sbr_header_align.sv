@@ -34,15 +34,13 @@ module sbr_header_align
 
   phase_t           phase;
   logic             load;
-  logic             beat_taken;
   logic [31:0][7:0] payload;
   logic             payload_last;
 
   assign payload      = head_beat[BEAT_W-1:0];
   assign payload_last = head_beat[BEAT_W];
 
-  assign beat_taken = beat_valid && (beat_leg ? sn_space : mn_space);
-  assign load       = !beat_valid || beat_taken;
+  assign load = job_head.leg ? sn_space : mn_space;
 
   // header bytes 32 to 50
   logic [TAIL_BYTES-1:0][7:0] tail;
@@ -174,37 +172,17 @@ module sbr_header_align
     carry <= payload[BEAT_BYTES-1:BEAT_BYTES-TAIL_BYTES];
   end
 
-  // realigned beat register
-  egress_beat_t next_beat;
-  logic         beat_clk;
-
+  // realigned beat, captured by the send buffer of its leg
   always_comb begin
-    next_beat.data   = (phase == START) ? job_head.first_beat : {high_part, low_part};
-    next_beat.last   = emit_last;
-    next_beat.empty  = (emit_last && (job_head.kind == JOB_PACKET)) ? job_head.last_empty : 5'd0;
-    next_beat.bearer = job_head.bearer;
-    next_beat.count  = job_head.count;
-    next_beat.offset = (job_head.kind == JOB_PACKET) ? PACKET_OFFSET : 7'd0;
+    beat.data   = (phase == START) ? job_head.first_beat : {high_part, low_part};
+    beat.last   = emit_last;
+    beat.empty  = (emit_last && (job_head.kind == JOB_PACKET)) ? job_head.last_empty : 5'd0;
+    beat.bearer = job_head.bearer;
+    beat.count  = job_head.count;
+    beat.offset = (job_head.kind == JOB_PACKET) ? PACKET_OFFSET : 7'd0;
   end
 
-  sbr_clock_gate u_beat_gate (
-    .clk         (clk),
-    .enable      (emit),
-    .test_enable (scan_en),
-    .gated_clk   (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
-    beat     <= next_beat;
-    beat_leg <= job_head.leg;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_valid <= 1'b0;
-    end else if (load) begin
-      beat_valid <= emit;
-    end
-  end
+  assign beat_valid = emit;
+  assign beat_leg   = job_head.leg;
 
 endmodule

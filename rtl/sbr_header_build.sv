@@ -88,11 +88,18 @@ module sbr_header_build
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      s1_desc <= d0;
-      s1_addr <= d0_addr;
-    end
+  logic s1_clk;
+
+  sbr_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_desc <= d0;
+    s1_addr <= d0_addr;
   end
 
   assign peer_ce    = s1_read || s1_write;
@@ -132,16 +139,23 @@ module sbr_header_build
 
   // The last payload beat holds 1 to 32 bytes. When it holds more than 13,
   // its upper bytes spill into one more egress beat.
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_desc       <= s1_desc;
-      s2_peer_ok    <= peer_valid[s1_addr];
-      s2_total_len  <= s1_desc.length + TOTAL_EXTRA;
-      s2_udp_len    <= s1_desc.length + UDP_EXTRA;
-      s2_gtp_len    <= s1_desc.length + GTP_EXTRA;
-      s2_flush      <= (s1_desc.length[4:0] == 5'd0) || (s1_desc.length[4:0] > 5'd13);
-      s2_last_empty <= 5'd13 - s1_desc.length[4:0];
-    end
+  logic s2_clk;
+
+  sbr_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_desc       <= s1_desc;
+    s2_peer_ok    <= peer_valid[s1_addr];
+    s2_total_len  <= s1_desc.length + TOTAL_EXTRA;
+    s2_udp_len    <= s1_desc.length + UDP_EXTRA;
+    s2_gtp_len    <= s1_desc.length + GTP_EXTRA;
+    s2_flush      <= (s1_desc.length[4:0] == 5'd0) || (s1_desc.length[4:0] > 5'd13);
+    s2_last_empty <= 5'd13 - s1_desc.length[4:0];
   end
 
   assign s2_entry = peer_t'(peer_rdata[127:0]);
@@ -168,18 +182,25 @@ module sbr_header_build
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_desc       <= s2_desc;
-      s3_peer_ok    <= s2_peer_ok;
-      s3_total_len  <= s2_total_len;
-      s3_udp_len    <= s2_udp_len;
-      s3_gtp_len    <= s2_gtp_len;
-      s3_flush      <= s2_flush;
-      s3_last_empty <= s2_last_empty;
-      s3_entry      <= s2_entry;
-      s3_sum        <= {1'b0, s2_entry.partial_checksum} + {1'b0, s2_total_len};
-    end
+  logic s3_clk;
+
+  sbr_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
+    s3_desc       <= s2_desc;
+    s3_peer_ok    <= s2_peer_ok;
+    s3_total_len  <= s2_total_len;
+    s3_udp_len    <= s2_udp_len;
+    s3_gtp_len    <= s2_gtp_len;
+    s3_flush      <= s2_flush;
+    s3_last_empty <= s2_last_empty;
+    s3_entry      <= s2_entry;
+    s3_sum        <= {1'b0, s2_entry.partial_checksum} + {1'b0, s2_total_len};
   end
 
   // One end-around carry is enough, because the sum of two 16-bit words
@@ -327,6 +348,8 @@ module sbr_header_build
   end
 
   // job queue
+  localparam logic [$clog2(JOB_DEPTH)-1:0] LAST_JOB = $clog2(JOB_DEPTH)'(JOB_DEPTH - 1);
+
   logic                         job_push;
   logic [$clog2(JOB_DEPTH)-1:0] job_write_ptr;
   logic [$clog2(JOB_DEPTH)-1:0] job_read_ptr;
@@ -361,10 +384,10 @@ module sbr_header_build
       slots_used    <= '0;
     end else begin
       if (job_push) begin
-        job_write_ptr <= job_write_ptr + 1'b1;
+        job_write_ptr <= (job_write_ptr == LAST_JOB) ? '0 : job_write_ptr + 1'b1;
       end
       if (job_pop) begin
-        job_read_ptr <= job_read_ptr + 1'b1;
+        job_read_ptr <= (job_read_ptr == LAST_JOB) ? '0 : job_read_ptr + 1'b1;
       end
       job_count  <= job_count + 3'(job_push) - 3'(job_pop);
       slots_used <= slots_used + 3'(issue) - 3'(job_pop) - 3'(s3_no_job);

@@ -31,7 +31,7 @@ module sbr_header_payload
 
   logic [PTR_W:0]   fifo_count;
   logic [PTR_W-1:0] fifo_write_ptr;
-  logic [PTR_W-1:0] fifo_read_ptr;
+  logic [FIFO_BEATS-1:0] fifo_read_sel;
   logic [8:0]       store_count;
   logic [7:0]       store_write_ptr;
   logic [7:0]       store_read_ptr;
@@ -126,19 +126,27 @@ module sbr_header_payload
     if (!rst_n) begin
       fifo_count     <= '0;
       fifo_write_ptr <= '0;
-      fifo_read_ptr  <= '0;
+      fifo_read_sel  <= FIFO_BEATS'(1);
     end else begin
       if (fifo_write) begin
         fifo_write_ptr <= (fifo_write_ptr == LAST_ENTRY) ? '0 : fifo_write_ptr + 1'b1;
       end
       if (pop) begin
-        fifo_read_ptr <= (fifo_read_ptr == LAST_ENTRY) ? '0 : fifo_read_ptr + 1'b1;
+        fifo_read_sel <= {fifo_read_sel[FIFO_BEATS-2:0], fifo_read_sel[FIFO_BEATS-1]};
       end
       fifo_count <= fifo_count + (PTR_W + 1)'(fifo_write) - (PTR_W + 1)'(pop);
     end
   end
 
+  // The read pointer is one-hot, so the head is an AND-OR of the entries.
+  // That maps to far fewer cells than a 24-way binary multiplexer.
+  always_comb begin
+    head_beat = '0;
+    for (int i = 0; i < FIFO_BEATS; i++) begin
+      head_beat = head_beat | (fifo_entry[i] & {PAY_W{fifo_read_sel[i]}});
+    end
+  end
+
   assign head_valid = (fifo_count != '0);
-  assign head_beat  = fifo_entry[fifo_read_ptr];
 
 endmodule

@@ -9,7 +9,7 @@ package sbr_header_pkg;
   localparam int STORE_BEATS = 256;
 
   // built jobs waiting for the egress sequencer
-  localparam int JOB_DEPTH = 4;
+  localparam int JOB_DEPTH = 3;
 
   // header bytes that follow the first egress beat
   localparam int TAIL_BYTES = HEADER_BYTES - BEAT_BYTES;
