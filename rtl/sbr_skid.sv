@@ -30,11 +30,12 @@ module sbr_skid #(
     end
   end
 
+  // load data without in_valid in the enable, to keep the port path short
   always_ff @(posedge clk) begin
     if (advance) begin
       if (skid_valid) begin
         out_data <= skid_data;
-      end else if (accept) begin
+      end else begin
         out_data <= in_data;
       end
     end
@@ -51,8 +52,9 @@ module sbr_skid #(
     end
   end
 
+  // follow the input while empty, so the entry holds the beat it was filled with
   always_ff @(posedge clk) begin
-    if (accept && !advance) begin
+    if (!skid_valid) begin
       skid_data <= in_data;
     end
   end
