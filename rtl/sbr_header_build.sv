@@ -315,7 +315,7 @@ module sbr_header_build
     response.target       = s3_desc.target;
     response.opcode       = OP_READ;
     if (s3_read_peer) begin
-      response.data   = s3_entry;
+      response.data   = s3_peer_ok ? s3_entry : '0;
       response.status = {7'd0, !s3_peer_ok};
     end else if (s3_read_counters) begin
       response.data   = counters;
