@@ -53,7 +53,41 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "sbr_tb",
+    "files": [
+      "tb/macros/fakeram7_128x64.sv",
+      "tb/macros/fakeram7_64x256.sv",
+      "tb/macros/fakeram_256x128.sv",
+      "tb/macros/fakeregfile_128x64.sv",
+      "tb/sbr_tb_pkg.sv",
+      "tb/sbr_stream_check.sv",
+      "tb/sbr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/basic.in",
+      "tests/cases/basic.exp",
+      "tests/cases/config_order.in",
+      "tests/cases/config_order.exp",
+      "tests/cases/reports.in",
+      "tests/cases/reports.exp",
+      "tests/cases/spacing.in",
+      "tests/cases/spacing.exp"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=mbist_fault +mem_fault=u_bank2.u_win_sn",
+      "+test=mbist_fault +mem_fault=u_header.u_pay_hi",
+      "+test=cases +cases=basic,config_order",
+      "+test=cases +cases=reports,spacing",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/sbr_model.py",
   "macros": [
@@ -63,7 +97,12 @@
     "fakeram_256x128"
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/sbr_router/config.mk", "sdc": ["flow/sdc/sbr_router.sdc"]},
+  "flow": {
+    "config": "flow/sbr_router/config.mk",
+    "sdc": [
+      "flow/sdc/sbr_router.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_latency_cycles",
     "claimed": null
