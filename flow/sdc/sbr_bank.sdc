@@ -73,3 +73,12 @@ set_input_delay {*}$core -max 650 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 650 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# Test controls in the flow
+if {$mode eq "flow"} {
+  # test_mode is static and scan_en changes only at the shift rate, so the
+  # flow gives their paths five core cycles, as in shift.
+  set_multicycle_path 5 -setup -from [get_ports {test_mode scan_en}]
+  # Hold of those paths stays on the launching edge.
+  set_multicycle_path 4 -hold -from [get_ports {test_mode scan_en}]
+}

@@ -122,3 +122,12 @@ if {$mode ne "shift"} {
   # The fail flags are stable when the synchronized done reads them.
   set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 }
+
+# Test controls in the flow
+if {$mode eq "flow"} {
+  # test_mode is static and scan_en changes only at the shift rate, so the
+  # flow gives their paths five core cycles, as in shift.
+  set_multicycle_path 5 -setup -from [get_ports {test_mode scan_en}]
+  # Hold of those paths stays on the launching edge.
+  set_multicycle_path 4 -hold -from [get_ports {test_mode scan_en}]
+}
