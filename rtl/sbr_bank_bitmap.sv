@@ -1,0 +1,209 @@
+// Bank in-flight bitmap updater
+
+module sbr_bank_bitmap
+  import sbr_pkg::*;
+  import sbr_bank_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // operations from B4
+  input  logic          push_valid,
+  input  bitmap_op_t    push_op,
+  output logic [2:0]    count,
+
+  // configuration read, address at B1 and data at B2
+  input  logic          read_valid,
+  input  logic [6:0]    read_index,
+  input  logic          read_leg,
+  output logic [127:0]  read_data,
+
+  // bmp_0 (even local indices) and bmp_1 (odd)
+  output logic [1:0]    macro_ce,
+  output logic [1:0]    macro_we,
+  output logic [1:0][5:0]   macro_addr,
+  output logic [1:0][255:0] macro_wdata,
+  input  logic [1:0][255:0] macro_rdata
+);
+
+  // queue
+  bitmap_op_t        queue [BMP_DEPTH];
+  logic [1:0]        read_pointer;
+  logic [1:0]        write_pointer;
+  logic              empty;
+  bitmap_op_t        head;
+  logic              head_valid;
+
+  assign empty      = (count == 3'd0);
+  assign head       = empty ? push_op : queue[read_pointer];
+  assign head_valid = !empty || push_valid;
+
+  // one cached word per macro
+  logic [1:0]             cache_valid;
+  logic [1:0]             cache_dirty;
+  logic [1:0][5:0]        cache_addr;
+  logic [1:0][255:0]      cache_word;
+  logic                   read_wait;
+
+  logic                   macro;
+  logic [5:0]             word_addr;
+  logic                   hit;
+  logic                   evict;
+  logic                   fetch;
+  logic                   done;
+
+  assign macro     = head.index[0];
+  assign word_addr = head.index[6:1];
+  assign hit       = cache_valid[macro] && (cache_addr[macro] == word_addr);
+  assign evict     = head_valid && !read_wait && !hit && cache_valid[macro] && cache_dirty[macro];
+  assign fetch     = head_valid && !read_wait && !hit && !evict && (head.action != BMP_INIT);
+
+  // INIT needs no read, so it completes with the eviction or on a clean miss
+  assign done = head_valid && (read_wait || hit || (head.action == BMP_INIT));
+
+  // wrapping range of count bits from pos
+  function automatic logic [127:0] below(input logic [7:0] limit);
+    logic [127:0] mask;
+    for (int i = 0; i < 128; i++) begin
+      mask[i] = (8'(i) < limit);
+    end
+    return mask;
+  endfunction
+
+  logic [127:0] set_mask;
+  logic [127:0] clear_mask;
+  logic [7:0]   range_end;
+
+  assign set_mask  = 128'd1 << head.pos;
+  assign range_end = 8'(head.pos) + head.count;
+
+  always_comb begin
+    if (head.count[7]) begin
+      clear_mask = '1;
+    end else if (range_end[7]) begin
+      clear_mask = ~below(8'(head.pos)) | below({1'b0, range_end[6:0]});
+    end else begin
+      clear_mask = below(range_end) & ~below(8'(head.pos));
+    end
+  end
+
+  // apply the head operation to the cached or fetched word
+  logic [255:0] source_word;
+  logic [127:0] source_half;
+  logic [127:0] new_half;
+  logic [255:0] new_word;
+
+  assign source_word = read_wait ? macro_rdata[macro] : cache_word[macro];
+  assign source_half = head.leg ? source_word[255:128] : source_word[127:0];
+
+  always_comb begin
+    case (head.action)
+      BMP_SET:   new_half = source_half | set_mask;
+      BMP_CLEAR: new_half = source_half & ~clear_mask;
+      default:   new_half = source_half;
+    endcase
+    if (head.action == BMP_INIT) begin
+      new_word = '0;
+    end else if (head.leg) begin
+      new_word = {new_half, source_word[127:0]};
+    end else begin
+      new_word = {source_word[255:128], new_half};
+    end
+  end
+
+  // update the cache
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cache_valid <= '0;
+      cache_dirty <= '0;
+      read_wait   <= 1'b0;
+    end else begin
+      read_wait <= fetch;
+      if (done) begin
+        cache_valid[macro] <= 1'b1;
+        cache_dirty[macro] <= 1'b1;
+      end else if (evict) begin
+        cache_valid[macro] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done) begin
+      cache_addr[macro] <= word_addr;
+      cache_word[macro] <= new_word;
+    end
+  end
+
+  // queue pointers; an operation finished on arrival is never stored
+  logic push;
+  logic pop;
+
+  assign push = push_valid && !(empty && done);
+  assign pop  = !empty && done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer  <= '0;
+      write_pointer <= '0;
+      count         <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      count <= count + 3'(push) - 3'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue[write_pointer] <= push_op;
+    end
+  end
+
+  // configuration read; B0 issues it only while the updater is idle
+  logic       read_macro;
+  logic       read_hit;
+  logic       read_cached_q;
+  logic       read_macro_q;
+  logic       read_leg_q;
+  logic [255:0] read_word;
+
+  assign read_macro = read_index[0];
+  assign read_hit   = cache_valid[read_macro] && (cache_addr[read_macro] == read_index[6:1]);
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      read_cached_q <= read_hit;
+      read_macro_q  <= read_macro;
+      read_leg_q    <= read_leg;
+    end
+  end
+
+  assign read_word = read_cached_q ? cache_word[read_macro_q] : macro_rdata[read_macro_q];
+  assign read_data = read_leg_q ? read_word[255:128] : read_word[127:0];
+
+  // macro pins
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      macro_ce[m]    = 1'b0;
+      macro_we[m]    = 1'b0;
+      macro_addr[m]  = word_addr;
+      macro_wdata[m] = cache_word[m];
+    end
+    if (read_valid && !read_hit) begin
+      macro_ce[read_macro]   = 1'b1;
+      macro_addr[read_macro] = read_index[6:1];
+    end else if (evict) begin
+      macro_ce[macro]   = 1'b1;
+      macro_we[macro]   = 1'b1;
+      macro_addr[macro] = cache_addr[macro];
+    end else if (fetch) begin
+      macro_ce[macro] = 1'b1;
+    end
+  end
+
+endmodule

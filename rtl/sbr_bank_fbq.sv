@@ -1,0 +1,61 @@
+// Bank feedback queue
+
+module sbr_bank_fbq
+  import sbr_pkg::*;
+#(
+  parameter int DEPTH = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  logic [63:0] in_data,
+  output logic        out_valid,
+  input  logic        out_take,
+  output logic [63:0] out_data
+);
+
+  localparam int PW = $clog2(DEPTH);
+  localparam int CW = $clog2(DEPTH + 1);
+
+  logic [63:0]   entries [DEPTH];
+  logic [PW-1:0] read_pointer;
+  logic [PW-1:0] write_pointer;
+  logic [CW-1:0] count;
+  logic          push;
+  logic          pop;
+
+  assign in_ready  = (count != CW'(DEPTH));
+  assign out_valid = (count != '0);
+  assign out_data  = entries[read_pointer];
+  assign push      = in_valid && in_ready;
+  assign pop       = out_take && out_valid;
+
+  // step a pointer around the queue
+  function automatic logic [PW-1:0] step(input logic [PW-1:0] pointer);
+    return (pointer == PW'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer  <= '0;
+      write_pointer <= '0;
+      count         <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= step(write_pointer);
+      end
+      if (pop) begin
+        read_pointer <= step(read_pointer);
+      end
+      count <= count + CW'(push) - CW'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_pointer] <= in_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,391 @@
+// Bank operation pipeline, B1 to B5
+
+module sbr_bank_pipe
+  import sbr_pkg::*;
+  import sbr_bank_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // issue from B0
+  input  logic                  issue_valid,
+  input  op_t                   issue_op,
+
+  // hazard view for B0
+  output logic                  reader_b1,
+  output logic [6:0]            reader_b1_index,
+  output logic                  hold_context,
+  output logic [2:0]            responders,
+  output logic [2:0]            bitmap_pushers,
+
+  // ctx_a and ctx_b, single port
+  output logic                  ctx_a_ce,
+  output logic                  ctx_a_we,
+  output logic [6:0]            ctx_a_addr,
+  output logic [63:0]           ctx_a_wdata,
+  input  logic [63:0]           ctx_a_rdata,
+  output logic                  ctx_b_ce,
+  output logic                  ctx_b_we,
+  output logic [6:0]            ctx_b_addr,
+  output logic [63:0]           ctx_b_wdata,
+  input  logic [63:0]           ctx_b_rdata,
+
+  // win_mn and win_sn, one read and one write port each
+  output logic                  win_mn_re,
+  output logic [6:0]            win_mn_raddr,
+  input  logic [63:0]           win_mn_rdata,
+  output logic                  win_mn_we,
+  output logic [6:0]            win_mn_waddr,
+  output logic [63:0]           win_mn_wdata,
+  output logic                  win_sn_re,
+  output logic [6:0]            win_sn_raddr,
+  input  logic [63:0]           win_sn_rdata,
+  output logic                  win_sn_we,
+  output logic [6:0]            win_sn_waddr,
+  output logic [63:0]           win_sn_wdata,
+
+  // bitmap updater
+  output logic                  bitmap_read,
+  output logic [6:0]            bitmap_read_index,
+  output logic                  bitmap_read_leg,
+  input  logic [127:0]          bitmap_read_data,
+  output logic                  bitmap_push,
+  output bitmap_op_t            bitmap_op,
+
+  // bank counters
+  output logic                  count_dropped,
+  output logic                  count_ignored,
+  output logic                  count_overrun,
+  output logic                  count_retired,
+  input  bank_counters_t        counters,
+
+  // responses
+  output logic                  rsp_push,
+  output desc_t                 rsp_desc
+);
+
+  op_t        b1_op;
+  op_t        b2_op;
+  state_t     b3;
+  result_t    b4;
+  /* verilator lint_off UNUSEDSIGNAL */
+  result_t    b5;
+  /* verilator lint_on UNUSEDSIGNAL */
+  write_reg_t wr_ctx_a;
+  write_reg_t wr_ctx_b;
+  write_reg_t wr_mn;
+  write_reg_t wr_sn;
+
+  logic [BANK_BEARERS-1:0] configured;
+
+  // B1 operation register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b1_op.kind <= OPK_NONE;
+    end else if (issue_valid) begin
+      b1_op <= issue_op;
+    end else begin
+      b1_op.kind <= OPK_NONE;
+    end
+  end
+
+  // B1 memory addresses
+  logic [6:0] b1_index;
+  logic       b1_context;
+  logic       retire_ctx_a;
+  logic       retire_ctx_b;
+
+  assign b1_index     = b1_op.bearer[8:2];
+  assign b1_context   = reads_context(b1_op.kind);
+  assign retire_ctx_a = wr_ctx_a.valid && !b1_context;
+  assign retire_ctx_b = wr_ctx_b.valid && !b1_context;
+
+  assign ctx_a_ce    = b1_context || wr_ctx_a.valid;
+  assign ctx_a_we    = retire_ctx_a;
+  assign ctx_a_addr  = b1_context ? b1_index : wr_ctx_a.index;
+  assign ctx_a_wdata = wr_ctx_a.word;
+
+  assign ctx_b_ce    = b1_context || wr_ctx_b.valid;
+  assign ctx_b_we    = retire_ctx_b;
+  assign ctx_b_addr  = b1_context ? b1_index : wr_ctx_b.index;
+  assign ctx_b_wdata = wr_ctx_b.word;
+
+  assign win_mn_re    = reads_window(b1_op.kind);
+  assign win_mn_raddr = b1_index;
+  assign win_sn_re    = reads_window(b1_op.kind);
+  assign win_sn_raddr = b1_index;
+
+  assign bitmap_read       = (b1_op.kind == OPK_READ) && (b1_op.target == TGT_BITMAP);
+  assign bitmap_read_index = b1_index;
+  assign bitmap_read_leg   = b1_op.leg;
+
+  // B2 operation register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b2_op.kind <= OPK_NONE;
+    end else if (b1_op.kind != OPK_NONE) begin
+      b2_op <= b1_op;
+    end else begin
+      b2_op.kind <= OPK_NONE;
+    end
+  end
+
+  // B2 forwarding, newest first: B4, B5, write register, macro
+  logic [6:0] b2_index;
+  state_t     b2_state;
+
+  assign b2_index = b2_op.bearer[8:2];
+
+  function automatic logic [63:0] newest(
+    input logic [6:0]  index,
+    input logic        b4_write,
+    input logic [63:0] b4_word,
+    input logic        b5_write,
+    input logic [63:0] b5_word,
+    input write_reg_t  held,
+    input logic [63:0] macro_word
+  );
+    if (b4_write && (b4.index == index)) begin
+      return b4_word;
+    end else if (b5_write && (b5.index == index)) begin
+      return b5_word;
+    end else if (held.valid && (held.index == index)) begin
+      return held.word;
+    end else begin
+      return macro_word;
+    end
+  endfunction
+
+  // The operation in B3 will be in B4 when this one reaches B3. Its write
+  // enables are late, so the bypass selects are formed here and registered.
+  state_t  b3_state;
+  result_t b3_result;
+  logic    b2_follows;
+
+  assign b2_follows = (b3.op.kind != OPK_NONE) && (b3.op.bearer[8:2] == b2_index);
+
+  logic [29:11] b2_dbs_bytes;
+  logic [10:0] b2_units;
+
+  assign b2_dbs_bytes = b2_op.data[63:45];
+  assign b2_units  = 11'((17'(b2_op.length) + 17'd31) >> 5);
+
+  always_comb begin
+    b2_state            = '0;
+    b2_state.op         = b2_op;
+    b2_state.len        = (b2_units > 11'd63) ? 6'd63 : b2_units[5:0];
+    b2_state.report_dbs = (b2_dbs_bytes[29:21] != '0) ? 10'd1023 : b2_dbs_bytes[20:11];
+    b2_state.ctx_a      = ctx_a_t'(newest(b2_index, b4.write_ctx_a, b4.ctx_a, b5.write_ctx_a, b5.ctx_a,
+                                          wr_ctx_a, ctx_a_rdata));
+    b2_state.ctx_b      = ctx_b_t'(newest(b2_index, b4.write_ctx_b, b4.ctx_b, b5.write_ctx_b, b5.ctx_b,
+                                          wr_ctx_b, ctx_b_rdata));
+    b2_state.win_mn     = window_t'(newest(b2_index, b4.write_mn, b4.win_mn, b5.write_mn, b5.win_mn,
+                                           wr_mn, win_mn_rdata));
+    b2_state.win_sn     = window_t'(newest(b2_index, b4.write_sn, b4.win_sn, b5.write_sn, b5.win_sn,
+                                           wr_sn, win_sn_rdata));
+    b2_state.configured = configured[b2_index]
+                       || (b4.set_configured && (b4.index == b2_index))
+                       || (b5.set_configured && (b5.index == b2_index));
+    b2_state.take_ctx_a      = b2_follows && b3_result.write_ctx_a;
+    b2_state.take_ctx_b      = b2_follows && b3_result.write_ctx_b;
+    b2_state.take_mn         = b2_follows && b3_result.write_mn;
+    b2_state.take_sn         = b2_follows && b3_result.write_sn;
+    b2_state.take_configured = b2_follows && b3_result.set_configured;
+    if ((b2_op.kind == OPK_READ) && (b2_op.target == TGT_BITMAP)) begin
+      b2_state.op.data = bitmap_read_data;
+    end
+  end
+
+  // B3 state register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b3.op.kind <= OPK_NONE;
+    end else if (b2_op.kind != OPK_NONE) begin
+      b3 <= b2_state;
+    end else begin
+      b3.op.kind <= OPK_NONE;
+    end
+  end
+
+  // B3 takes what B4 wrote for the same bearer, closing the one-cycle loop
+  always_comb begin
+    b3_state = b3;
+    if (b3.take_ctx_a) begin
+      b3_state.ctx_a = b4.ctx_a;
+    end
+    if (b3.take_ctx_b) begin
+      b3_state.ctx_b = b4.ctx_b;
+    end
+    if (b3.take_mn) begin
+      b3_state.win_mn = b4.win_mn;
+    end
+    if (b3.take_sn) begin
+      b3_state.win_sn = b4.win_sn;
+    end
+    if (b3.take_configured) begin
+      b3_state.configured = 1'b1;
+    end
+  end
+
+  sbr_bank_leg u_leg (
+    .state  (b3_state),
+    .result (b3_result)
+  );
+
+  // B4 result register
+  always_ff @(posedge clk) begin
+    b4 <= b3_result;
+    if (!rst_n) begin
+      b4.valid          <= 1'b0;
+      b4.rsp_valid      <= 1'b0;
+      b4.write_ctx_a    <= 1'b0;
+      b4.write_ctx_b    <= 1'b0;
+      b4.write_mn       <= 1'b0;
+      b4.write_sn       <= 1'b0;
+      b4.set_configured <= 1'b0;
+      b4.dropped        <= 1'b0;
+      b4.ignored        <= 1'b0;
+      b4.overrun        <= 1'b0;
+      b4.retired        <= 1'b0;
+      b4.bitmap.action  <= BMP_NONE;
+    end
+  end
+
+  // B4 counters and bitmap queue
+  assign count_dropped = b4.dropped;
+  assign count_ignored = b4.ignored;
+  assign count_overrun = b4.overrun;
+  assign count_retired = b4.retired;
+  assign bitmap_push   = (b4.bitmap.action != BMP_NONE);
+  assign bitmap_op     = b4.bitmap;
+
+  // B4 reduces the packet fields to the chosen leg's, or samples the counters
+  /* verilator lint_off UNUSEDSIGNAL */
+  leg_fields_t b4_fields;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign_t     b4_assignment;
+
+  assign b4_fields = leg_fields_t'(b4.rsp.data);
+
+  always_comb begin
+    b4_assignment       = '0;
+    b4_assignment.count = b4_fields.count;
+    b4_assignment.sn    = b4.rsp.leg ? b4_fields.sn_sn : b4_fields.mn_sn;
+    b4_assignment.teid  = b4.rsp.leg ? b4.ctx_b.sn_teid : b4.ctx_b.mn_teid;
+    b4_assignment.peer  = b4.rsp.leg ? b4_fields.sn_peer : b4_fields.mn_peer;
+    if (b4.rsp.drop) begin
+      b4_assignment = '0;
+    end
+  end
+
+  // B5 register
+  always_ff @(posedge clk) begin
+    b5 <= b4;
+    if (b4.counter_read) begin
+      b5.rsp.data <= counters;
+    end else if (b4.rsp.kind == DESC_PACKET) begin
+      b5.rsp.data <= 128'(b4_assignment);
+    end
+    if (!rst_n) begin
+      b5.valid          <= 1'b0;
+      b5.rsp_valid      <= 1'b0;
+      b5.write_ctx_a    <= 1'b0;
+      b5.write_ctx_b    <= 1'b0;
+      b5.write_mn       <= 1'b0;
+      b5.write_sn       <= 1'b0;
+      b5.set_configured <= 1'b0;
+    end
+  end
+
+  // B5 window writes go straight to the write ports
+  assign win_mn_we    = b5.write_mn;
+  assign win_mn_waddr = b5.index;
+  assign win_mn_wdata = b5.win_mn;
+  assign win_sn_we    = b5.write_sn;
+  assign win_sn_waddr = b5.index;
+  assign win_sn_wdata = b5.win_sn;
+
+  // Keep each window write one more cycle, because a read in the cycle of the
+  // write returns the old word.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_mn.valid <= 1'b0;
+      wr_sn.valid <= 1'b0;
+    end else begin
+      wr_mn <= '{valid: b5.write_mn, index: b5.index, word: b5.win_mn};
+      wr_sn <= '{valid: b5.write_sn, index: b5.index, word: b5.win_sn};
+    end
+  end
+
+  // B5 context writes wait in the write registers for a cycle with no read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_ctx_a.valid <= 1'b0;
+    end else if (b5.write_ctx_a) begin
+      wr_ctx_a <= '{valid: 1'b1, index: b5.index, word: b5.ctx_a};
+    end else if (retire_ctx_a) begin
+      wr_ctx_a.valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_ctx_b.valid <= 1'b0;
+    end else if (b5.write_ctx_b) begin
+      wr_ctx_b <= '{valid: 1'b1, index: b5.index, word: b5.ctx_b};
+    end else if (retire_ctx_b) begin
+      wr_ctx_b.valid <= 1'b0;
+    end
+  end
+
+  // check that B0 never lets a held context write be overwritten
+  always_ff @(posedge clk) begin
+    if (rst_n && b5.write_ctx_a && wr_ctx_a.valid && !retire_ctx_a) begin
+      assert (wr_ctx_a.index == b5.index);
+    end
+    if (rst_n && b5.write_ctx_b && wr_ctx_b.valid && !retire_ctx_b) begin
+      assert (wr_ctx_b.index == b5.index);
+    end
+  end
+
+  // B5 configured bearers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      configured <= '0;
+    end else if (b5.set_configured) begin
+      configured[b5.index] <= 1'b1;
+    end
+  end
+
+  // B5 response
+  assign rsp_push = b5.rsp_valid;
+  assign rsp_desc = b5.rsp;
+
+  // B0 view of context readers
+  assign reader_b1       = b1_context;
+  assign reader_b1_index = b1_index;
+
+  // A context write register must be free in the cycle after next whenever
+  // B4 brings a write of another bearer. Work out what the register will hold
+  // then, including a write that B5 puts into it now, and hold back readers.
+  logic       pending_a;
+  logic [6:0] pending_a_index;
+  logic       pending_b;
+  logic [6:0] pending_b_index;
+
+  assign pending_a       = b5.write_ctx_a || (wr_ctx_a.valid && !retire_ctx_a);
+  assign pending_a_index = b5.write_ctx_a ? b5.index : wr_ctx_a.index;
+  assign pending_b       = b5.write_ctx_b || (wr_ctx_b.valid && !retire_ctx_b);
+  assign pending_b_index = b5.write_ctx_b ? b5.index : wr_ctx_b.index;
+
+  assign hold_context = (b4.write_ctx_a && pending_a && (pending_a_index != b4.index))
+                     || (b4.write_ctx_b && pending_b && (pending_b_index != b4.index));
+
+  // operations in flight that need a response slot or a bitmap slot
+  assign responders = 3'(responds(b1_op.kind)) + 3'(responds(b2_op.kind)) + 3'(responds(b3.op.kind))
+                    + 3'(b4.rsp_valid) + 3'(b5.rsp_valid);
+
+  assign bitmap_pushers = 3'(may_push_bitmap(b1_op.kind)) + 3'(may_push_bitmap(b2_op.kind))
+                        + 3'(may_push_bitmap(b3.op.kind)) + 3'(bitmap_push);
+
+endmodule
