@@ -10,6 +10,15 @@
     "rtl/sbr_mem_256x128.sv",
     "rtl/sbr_mem_rf_128x64.sv",
     "rtl/sbr_bist_engine.sv",
+    "rtl/sbr_bank_pkg.sv",
+    "rtl/sbr_bank_leg.sv",
+    "rtl/sbr_bank_pipe.sv",
+    "rtl/sbr_bank_issue.sv",
+    "rtl/sbr_bank_bitmap.sv",
+    "rtl/sbr_bank_counters.sv",
+    "rtl/sbr_bank_fbq.sv",
+    "rtl/sbr_bank_rsp.sv",
+    "rtl/sbr_bank.sv",
     "rtl/sbr_header_pkg.sv",
     "rtl/sbr_header_build.sv",
     "rtl/sbr_header_payload.sv",
