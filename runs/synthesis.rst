@@ -1,0 +1,148 @@
+First synthesis of every level
+==============================
+
+Each level was synthesized on its own with ``make -f mk/flow.mk synth-NAME``
+(Yosys with ``read_slang``, slow corner, ``SYNTH_ARGS = -noabc``, no adder
+map, Vt order LVT RVT SLVT, DFFHQx4 barred). The top keeps ``sbr_bank`` and
+``sbr_header`` as black boxes. The bank RTL was read from the working tree
+before ``design.json`` listed it, so its run passed the file list on the
+command line. Counts come from ``flow/scripts/synth_cells.py`` on each
+level's ``synth_stat.txt``. They are taken before the scan flop swap, which
+changes no count.
+
+Cells per level
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - copies
+     - cells
+     - flops
+     - buffers and inverters
+     - cell area (um2)
+     - SLVT
+     - plan
+   * - ``sbr_bank``
+     - 4
+     - 40,299
+     - 6,840
+     - 6,473
+     - 5,168
+     - 11.7%
+     - 21,000
+   * - ``sbr_header``
+     - 1
+     - 43,057
+     - 11,728
+     - 8,758
+     - 6,134
+     - 3.8%
+     - 19,000
+   * - ``sbr_router`` (own logic)
+     - 1
+     - 19,086
+     - 4,086
+     - 2,625
+     - 2,593
+     - 29.5%
+     - 12,000
+   * - all placed cells
+     -
+     - 223,339
+     - 43,174
+     -
+     - 29,399
+     - 11.7%
+     - 115,000
+
+The whole router comes to 223,339 cells against the planned 115,000, which
+is 1.94 times the plan. Every level stays under the specification's cell
+ceiling (42,000, 38,000 and 24,000), but the bank and the header partition
+are within 5% and 13% of it. The macros (6 per bank, 3 in the header) are
+not counted. They take about 4,270 um2 in each bank and in the header.
+
+Two causes stand out. The header partition holds 11,728 flops against the
+plan's 8,400. On every level, about one cell in six is an inverter or
+buffer, because the only flops with a scan twin (DFFHQNx1 to x3) have QN
+alone, so most flop outputs need an inverter. At depth 8, ``FB_QUEUE_DEPTH`` would take an
+estimated 1,500 cells out of each bank, which is far from enough. Bringing the total near 115,000 needs changes to the RTL.
+
+SLVT stays at 11.7% of all cells with LVT named first, which is well under
+the 35% limit. The top alone reaches 29.5%, so a change of the Vt order
+must be judged at the top first.
+
+Runtime
+-------
+
+Synthesis took 1 min 18 s for the bank (61 s in Yosys), 1 min for the
+header partition (43 s in Yosys) and 27 s for the top's netlist, one thread
+each.
+
+Placed slack of the header partition
+------------------------------------
+
+The header partition was taken through ``place-sbr_header`` on the stock
+floorplan (54% utilization, aspect 0.53, automatic macro placement, stock
+grid), which serves as a trial until the designed floorplan exists. Floorplan
+and placement took 6.5 minutes. Slack was read at the slow corner with ideal
+clocks and placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - worst setup (ps)
+     - setup TNS (ns)
+     - worst hold (ps)
+   * - flow mode, before the fix
+     - -233.7
+     - -1,383
+     - 3.5
+   * - flow mode, after the fix
+     - -149.6
+     - -98.7
+     - 3.5
+   * - ``func``
+     - -149.6
+     - -98.7
+     - 3.5
+   * - ``func``, register to register
+     - +155.9
+     -
+     -
+
+Before the fix, the worst paths started at ``test_mode`` and ``scan_en``,
+which have a 650 ps budget and fan out to 11,700 flops::
+
+    Startpoint: test_mode (input port clocked by clk)
+    Endpoint: u_payload.g_entry[23].value[129]$_DFF_P_
+    -233.7   slack (VIOLATED)
+
+The flow reads the SDC without a sign-off mode and leaves both free, at the
+core rate. No sign-off mode times them there, since ``test_mode`` is static
+and ``scan_en`` changes at the shift rate. The flow's reading now gives them
+five core cycles, as in shift.
+
+What remains are the paths from ``mn_ready`` and ``sn_ready``. Each ready
+enables the 300-bit output register of its egress skid buffer, and after a
+650 ps input budget the 350 ps left inside do not cover the buffer tree::
+
+    Startpoint: mn_ready (input port clocked by clk)
+    Endpoint: u_egress.u_mn_skid.out_data[298]$_DFFE_PP_
+    -149.6   slack (VIOLATED)
+
+The timing repair after the clock tree will not recover 150 ps here. The
+egress ready needs either a smaller budget from the top (it comes from the
+top's ``mn_ready`` and ``sn_ready`` ports with 400 ps of their own) or a
+register stage in the RTL.
+
+Not run
+-------
+
+The bank placement was started on the stock floorplan with the earlier flow
+reading of the SDC. The top was not floorplanned, because it needs the
+partitions' abstracts. No level has been taken through the clock tree or
+routing, so the tree-based port budgets and the repair after the tree are
+untested.
