@@ -124,34 +124,66 @@ module sbr_top_dispatch
 
   assign count_config_error = beat_accept && beat_config && config_error;
 
-  // One request register serves all four banks, each with its own valid. A
-  // new request waits until every pending one is taken, which costs one beat
-  // of decoupling and saves three 168-bit registers.
+  // The banks are far from the ingress, so their readies end in this two-entry
+  // buffer and the dispatch decision sees only request_room, a flop. The
+  // output entry is shared by the four banks, with a valid for each.
   bank_req_t            request;
   bank_req_t            request_q;
-  logic [NUM_BANKS-1:0] bank_free;
+  bank_req_t            spare;
+  logic [1:0]           spare_bank;
+  logic                 spare_valid;
   logic                 request_push;
+  logic                 request_advance;
 
-  assign request      = beat_packet ? packet_request : config_request;
-  assign bank_free    = ~req_valid | req_ready;
-  assign request_room = &bank_free;
-  assign request_push = beat_accept && to_bank;
+  assign request         = beat_packet ? packet_request : config_request;
+  assign request_push    = beat_accept && to_bank;
+  assign request_advance = !(|req_valid) || (|(req_valid & req_ready));
 
   for (genvar k = 0; k < NUM_BANKS; k++) begin : g_bank
-    assign req_data[k]  = request_q;
+    assign req_data[k] = request_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         req_valid[k] <= 1'b0;
-      end else if (bank_free[k]) begin
-        req_valid[k] <= request_push && (bank == 2'(k));
+      end else if (request_advance) begin
+        req_valid[k] <= spare_valid ? (spare_bank == 2'(k)) : (request_push && (bank == 2'(k)));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_push) begin
-      request_q <= request;
+    if (request_advance) begin
+      if (spare_valid) begin
+        request_q <= spare;
+      end else if (request_push) begin
+        request_q <= request;
+      end
+    end
+  end
+
+  // second entry, filled only while the output entry is held
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+    end else if (request_advance) begin
+      spare_valid <= 1'b0;
+    end else if (request_push) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_push && !request_advance) begin
+      spare      <= request;
+      spare_bank <= bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_room <= 1'b0;
+    end else begin
+      request_room <= request_advance || !(spare_valid || request_push);
     end
   end
 

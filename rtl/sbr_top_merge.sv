@@ -119,15 +119,46 @@ module sbr_top_merge
     {local_desc.kind, local_desc.data, local_desc.tag, local_desc.index, local_desc.target} = local_head;
   end
 
-  // serve the head of the order queue
-  logic order_ready;
+  // Hold the head of the order queue in a register, one-hot, so that the
+  // source select of the merge starts from flops and not from the queue's read
+  // mux. The banks' returns arrive from across the die.
+  logic                 head_valid;
+  logic                 head_local;
+  logic [NUM_BANKS-1:0] head_bank;
+  logic                 head_ready;
+  logic                 serve;
 
-  assign order_ready = order_local ? !local_empty : bank_ready[order_bank];
-  assign order_pop   = advance && !order_empty && order_ready;
-  assign local_pop   = order_pop && order_local;
+  assign head_ready = head_local ? !local_empty : |(head_bank & bank_ready);
+  assign serve      = advance && head_valid && head_ready;
+  assign order_pop  = !order_empty && (!head_valid || serve);
+  assign local_pop  = serve && head_local;
+  assign bank_take  = serve ? head_bank : '0;
 
-  for (genvar k = 0; k < NUM_BANKS; k++) begin : g_take
-    assign bank_take[k] = order_pop && !order_local && (order_bank == 2'(k));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (!head_valid || serve) begin
+      head_valid <= !order_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_pop) begin
+      head_local <= order_local;
+      for (int k = 0; k < NUM_BANKS; k++) begin
+        head_bank[k] <= !order_local && (order_bank == 2'(k));
+      end
+    end
+  end
+
+  // select the source named by the head
+  logic [DESC_W-1:0] selected;
+
+  always_comb begin
+    selected = head_local ? local_desc : '0;
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      selected = selected | (head_bank[k] ? bank_desc[k] : '0);
+    end
   end
 
   // merge register
@@ -135,13 +166,13 @@ module sbr_top_merge
     if (!rst_n) begin
       desc_valid <= 1'b0;
     end else if (advance) begin
-      desc_valid <= order_pop;
+      desc_valid <= serve;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (order_pop) begin
-      desc_data <= order_local ? local_desc : bank_desc[order_bank];
+    if (serve) begin
+      desc_data <= selected;
     end
   end
 
