@@ -153,8 +153,9 @@ module sbr_bank
   // B0
   logic       issue_valid;
   op_t        issue_op;
+  logic       busy_b1;
   logic       reader_b1;
-  logic [6:0] reader_b1_index;
+  logic [6:0] index_b1;
   logic       hold_context;
   logic [2:0] responders;
   logic [2:0] bitmap_pushers;
@@ -170,8 +171,9 @@ module sbr_bank
     .report_valid    (report_valid),
     .report          (report_head),
     .report_take     (report_take),
+    .busy_b1         (busy_b1),
     .reader_b1       (reader_b1),
-    .reader_b1_index (reader_b1_index),
+    .index_b1        (index_b1),
     .hold_context    (hold_context),
     .responders      (responders),
     .bitmap_pushers  (bitmap_pushers),
@@ -223,8 +225,9 @@ module sbr_bank
     .rst_n             (func_rst_n),
     .issue_valid       (issue_valid),
     .issue_op          (issue_op),
+    .busy_b1           (busy_b1),
     .reader_b1         (reader_b1),
-    .reader_b1_index   (reader_b1_index),
+    .index_b1          (index_b1),
     .hold_context      (hold_context),
     .responders        (responders),
     .bitmap_pushers    (bitmap_pushers),

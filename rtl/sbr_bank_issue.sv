@@ -16,8 +16,9 @@ module sbr_bank_issue
   output logic       report_take,
 
   // pipeline and queue state
+  input  logic       busy_b1,
   input  logic       reader_b1,
-  input  logic [6:0] reader_b1_index,
+  input  logic [6:0] index_b1,
   input  logic       hold_context,
   input  logic [2:0] responders,
   input  logic [2:0] bitmap_pushers,
@@ -78,7 +79,7 @@ module sbr_bank_issue
   assign bitmap_idle = (bitmap_count == 3'd0) && (bitmap_pushers == 3'd0);
   assign bitmap_room = (bitmap_count == 3'd0) || (4'(bitmap_count) + 4'(bitmap_pushers) < 4'(BMP_DEPTH));
   assign rsp_room    = (5'(rsp_count) + 5'(responders)) < 5'(RSP_DEPTH);
-  assign context_ok  = !hold_context && !(reader_b1 && (reader_b1_index != req.bearer[8:2]));
+  assign context_ok  = !hold_context && !(reader_b1 && (index_b1 != req.bearer[8:2]));
 
   assign req_ok = req_valid
                && (!reads_context(req_op.kind) || context_ok)
@@ -86,7 +87,8 @@ module sbr_bank_issue
                && (!may_push_bitmap(req_op.kind) || bitmap_room)
                && !((req_op.kind == OPK_READ) && (req.target == TGT_BITMAP) && !bitmap_idle);
 
-  assign report_ok = report_valid && bitmap_room;
+  // A report waits one cycle behind an operation of its own bearer
+  assign report_ok = report_valid && bitmap_room && !(busy_b1 && (index_b1 == report.bearer[8:2]));
 
   // round robin when both can go
   logic report_first;

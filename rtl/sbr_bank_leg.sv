@@ -6,6 +6,7 @@ module sbr_bank_leg
 (
   /* verilator lint_off UNUSEDSIGNAL */
   input  state_t  state,
+  input  state_t  stored,
   /* verilator lint_on UNUSEDSIGNAL */
   output result_t result
 );
@@ -41,8 +42,10 @@ module sbr_bank_leg
   assign is_read   = (op.kind == OPK_READ);
 
   // SNs in flight and window state
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0] flight_mn;
   logic [7:0] flight_sn;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic       open_mn;
   logic       open_sn;
 
@@ -131,19 +134,16 @@ module sbr_bank_leg
   assign packet_mn = assigned(win_mn, !open_mn, len);
   assign packet_sn = assigned(win_sn, !open_sn, len);
 
-  // report on its own leg
+  // A report is never issued right behind an operation of its own bearer, so
+  // it works on the B3 register without the bypass, and B2 has already
+  // compared its SN with the window. This keeps the multiply out of the
+  // one-cycle loop.
   window_t     report_window;
-  logic [7:0]  report_flight;
-  logic [23:0] outstanding;
-  logic [7:0]  newly_delivered;
   logic        accept;
   window_t     reported;
 
-  assign report_window   = op.leg ? win_sn : win_mn;
-  assign report_flight   = op.leg ? flight_sn : flight_mn;
-  assign outstanding     = report_window.next_sn + ~report.sn;
-  assign accept          = is_report && state.configured && (outstanding <= 24'(report_flight));
-  assign newly_delivered = report.sn[7:0] - report_window.delivered;
+  assign report_window = op.leg ? stored.win_sn : stored.win_mn;
+  assign accept        = is_report && stored.configured && stored.report_in_range;
 
   // An accepted report leaves at most 128 SNs outstanding, so the product fits
   // in 14 bits and needs no saturation.
@@ -151,7 +151,7 @@ module sbr_bank_leg
     reported           = report_window;
     reported.delivered = report.sn[7:0];
     reported.dbs       = state.report_dbs;
-    reported.bif       = 16'(outstanding[7:0] * report_window.mean_len);
+    reported.bif       = 16'(stored.report_outstanding * report_window.mean_len);
   end
 
   // chosen leg
@@ -220,11 +220,11 @@ module sbr_bank_leg
       bitmap.action = BMP_SET;
       bitmap.leg    = choose_sn;
       bitmap.pos    = choose_sn ? win_sn.next_sn[6:0] : win_mn.next_sn[6:0];
-    end else if (accept && (newly_delivered != 8'd0)) begin
+    end else if (accept && (stored.report_newly != 8'd0)) begin
       bitmap.action = BMP_CLEAR;
       bitmap.leg    = op.leg;
       bitmap.pos    = report_window.delivered[6:0] + 7'd1;
-      bitmap.count  = newly_delivered;
+      bitmap.count  = stored.report_newly;
     end else if (is_setup) begin
       bitmap.action = BMP_INIT;
     end

@@ -12,8 +12,9 @@ module sbr_bank_pipe
   input  op_t                   issue_op,
 
   // hazard view for B0
+  output logic                  busy_b1,
   output logic                  reader_b1,
-  output logic [6:0]            reader_b1_index,
+  output logic [6:0]            index_b1,
   output logic                  hold_context,
   output logic [2:0]            responders,
   output logic [2:0]            bitmap_pushers,
@@ -165,9 +166,16 @@ module sbr_bank_pipe
   assign b2_follows = (b3.op.kind != OPK_NONE) && (b3.op.bearer[8:2] == b2_index);
 
   logic [29:11] b2_dbs_bytes;
-  logic [10:0] b2_units;
+  logic [23:0]  b2_report_sn;
+  logic [10:0]  b2_units;
+  /* verilator lint_off UNUSEDSIGNAL */
+  window_t      b2_report_window;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]   b2_flight;
+  logic [23:0]  b2_outstanding;
 
   assign b2_dbs_bytes = b2_op.data[63:45];
+  assign b2_report_sn = b2_op.data[33:10];
   assign b2_units  = 11'((17'(b2_op.length) + 17'd31) >> 5);
 
   always_comb begin
@@ -186,6 +194,14 @@ module sbr_bank_pipe
     b2_state.configured = configured[b2_index]
                        || (b4.set_configured && (b4.index == b2_index))
                        || (b5.set_configured && (b5.index == b2_index));
+    // compare the report's SN with its leg's window
+    b2_report_window            = b2_op.leg ? b2_state.win_sn : b2_state.win_mn;
+    b2_flight                   = b2_report_window.next_sn[7:0] + ~b2_report_window.delivered;
+    b2_outstanding              = b2_report_window.next_sn + ~b2_report_sn;
+    b2_state.report_in_range    = (b2_outstanding <= 24'(b2_flight));
+    b2_state.report_outstanding = b2_outstanding[7:0];
+    b2_state.report_newly       = b2_report_sn[7:0] - b2_report_window.delivered;
+
     b2_state.take_ctx_a      = b2_follows && b3_result.write_ctx_a;
     b2_state.take_ctx_b      = b2_follows && b3_result.write_ctx_b;
     b2_state.take_mn         = b2_follows && b3_result.write_mn;
@@ -229,6 +245,7 @@ module sbr_bank_pipe
 
   sbr_bank_leg u_leg (
     .state  (b3_state),
+    .stored (b3),
     .result (b3_result)
   );
 
@@ -361,9 +378,10 @@ module sbr_bank_pipe
   assign rsp_push = b5.rsp_valid;
   assign rsp_desc = b5.rsp;
 
-  // B0 view of context readers
-  assign reader_b1       = b1_context;
-  assign reader_b1_index = b1_index;
+  // B0 view of the operation in B1
+  assign busy_b1   = (b1_op.kind != OPK_NONE);
+  assign reader_b1 = b1_context;
+  assign index_b1  = b1_index;
 
   // A context write register must be free in the cycle after next whenever
   // B4 brings a write of another bearer. Work out what the register will hold
