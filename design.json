@@ -65,10 +65,6 @@
   "bench": {
     "top": "sbr_tb",
     "files": [
-      "tb/macros/fakeram7_128x64.sv",
-      "tb/macros/fakeram7_64x256.sv",
-      "tb/macros/fakeram_256x128.sv",
-      "tb/macros/fakeregfile_128x64.sv",
       "tb/sbr_tb_pkg.sv",
       "tb/sbr_stream_check.sv",
       "tb/sbr_tb.sv"
@@ -84,7 +80,7 @@
       "tests/cases/spacing.in",
       "tests/cases/spacing.exp"
     ],
-    "seconds": 10,
+    "seconds": 6,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -93,6 +89,7 @@
       "+test=mbist_fault +mem_fault=u_header.u_pay_hi",
       "+test=cases +cases=basic,config_order",
       "+test=cases +cases=reports,spacing",
+      "+test=cases +cases=basic,config_order,reports,spacing +ready=70",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
     ]
