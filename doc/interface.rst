@@ -375,7 +375,11 @@ Bearer setup and update data:
 A bearer setup writes the context, clears both legs' windows and bitmaps,
 and marks the bearer configured. A window after setup holds next SN 0,
 delivered SN 0xFF, bytes in flight 0, desired buffer size 32 (64 KB) and mean
-length 0. A bearer update changes only the policy and the TEIDs. The bearer's
+length 0. A setup of a bearer that is already configured starts its SNs again at 0,
+and a report of the earlier setup that is still on its way would then be
+taken for the new SNs. Before you set up a live bearer again, disable it by
+an update and wait until its reports have stopped. A bearer update changes
+only the policy and the TEIDs. The bearer's
 COUNT, SNs, windows and bitmaps run on. An update of a bearer that is not
 configured is ignored and counted in the bank's ``packets_dropped``.
 

@@ -82,10 +82,14 @@ forwarding), B3 (leg decision and assignment), B4 (state registers), B5
 * Two operations that read ``ctx_a`` of different bearers are issued at least
   two cycles apart. Operations of one bearer may be issued in consecutive
   cycles. Configuration reads count as readers of ``ctx_a``.
-* B0 also holds back an operation that reads ``ctx_a`` or ``ctx_b`` for one
-  cycle when the memory's write register holds a write of another bearer and
-  the operation in B4 will write that memory next. The free cycle retires the
-  register, so no write is lost.
+* A read of ``ctx_a`` or ``ctx_b`` in B1 keeps that memory's write register
+  from retiring in that cycle. B0 therefore holds back an operation that
+  reads the memory when, in the cycle in which it would read, the register
+  would hold one bearer's write while B5 writes another bearer's word to the
+  same memory. The register as it will be in that cycle is the write that B5
+  makes now, or else the write that it holds now if a read blocks its
+  retirement now. The operation in B4 is the one that will be in B5 then.
+  The free cycle retires the register, so no write is lost.
 * ``ctx_a`` and ``ctx_b`` are single-port. B5 puts each write into the
   memory's one-entry write register, which writes the macro in the next cycle
   without a read of it.
@@ -100,8 +104,10 @@ forwarding), B3 (leg decision and assignment), B4 (state registers), B5
   (setup) or cleared by reset and by the memory test.
 * The bitmap updater takes set and clear operations from a four-entry queue,
   keeps one word per bitmap macro in registers and writes it back when another
-  bearer's word is needed. It stalls B0 only when its queue is full. A bitmap
-  read waits in the updater until every earlier set and clear is applied.
+  bearer's word is needed. B0 issues an operation that changes or reads the
+  bitmap only when the queue has room for it and for every such operation in
+  B1 to B5. A bitmap read waits in the updater until every earlier set and
+  clear is applied.
 
 ``sbr_header``
 --------------
