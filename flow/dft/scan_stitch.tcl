@@ -1,0 +1,424 @@
+# Scan chain stitching
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set design [$block getName]
+set dbu [$block getDbUnitsPerMicron]
+
+proc scan_is_buffer {master_name} {
+  return [regexp {^(BUFx|HB[1-4]x|CKBUF)} $master_name]
+}
+
+proc scan_is_inverter {master_name} {
+  return [regexp {^(INVx|CKINV)} $master_name]
+}
+
+# Follow a clock pin up through buffers, inverters and clock gates to its
+# source, which is a port or the output pin of some other cell.
+proc scan_clock_root {iterm} {
+  set net [$iterm getNet]
+  set inverted 0
+  for {set depth 0} {$net ne "NULL" && $depth < 200} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inverted]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list "undriven:[$net getName]" $inverted]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[scan_is_buffer $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[scan_is_inverter $master]} {
+      set net [[$inst findITerm A] getNet]
+      set inverted [expr {!$inverted}]
+    } elseif {[regexp {^ICGx} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [list "[$inst getName]/[[$driver getMTerm] getName]" $inverted]
+    }
+  }
+  return [list "unknown" $inverted]
+}
+
+# Find the pin that a tied scan output hangs on: walk back from the port
+# through buffers to the net of a tie cell, and return the pin that reads
+# that net, with the tie cell. An output that reaches no tie is not free.
+proc scan_tied_sink {bterm} {
+  set sink $bterm
+  set net [$bterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 50} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^TIE(LO|HI)x} $master]} {
+      return [list $sink $inst]
+    }
+    if {![scan_is_buffer $master]} {
+      return {}
+    }
+    set sink [$inst findITerm A]
+    set net [$sink getNet]
+  }
+  return {}
+}
+
+# Follow a scan input port forward through the input buffer, if any
+proc scan_head_net {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 50} {incr depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![scan_is_buffer [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $net
+}
+
+proc scan_output_net {inst} {
+  set qn [$inst findITerm QN]
+  if {[$qn getNet] eq "NULL"} {
+    $qn connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_qn"]
+  }
+  return [$qn getNet]
+}
+
+# Find this level's own chains
+# A chain is this level's own when its scan_out is still tied low, as the RTL
+# leaves it. At the top the partition chains already reach their ports.
+set chain_ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    set tied [scan_tied_sink $bterm]
+    if {$tied ne {}} {
+      set scan_in_port [$block findBTerm "scan_in\[$index\]"]
+      if {$scan_in_port eq "NULL"} {
+        error "scan_stitch: $design has scan_out\[$index\] but no scan_in\[$index\]"
+      }
+      dict set chain_ports $index [list $scan_in_port [lindex $tied 0] [lindex $tied 1]]
+    }
+  }
+}
+set chain_indices [lsort -integer [dict keys $chain_ports]]
+set chain_count [llength $chain_indices]
+if {$chain_count == 0} {
+  error "scan_stitch: $design has no tied scan_out port left to stitch"
+}
+puts "scan_stitch: $design has $chain_count chains of its own: [lindex $chain_indices 0] to [lindex $chain_indices end]"
+
+# Collect the scan flops with place and clock
+set core [$block getCoreArea]
+set core_y0 [$core yMin]
+set core_height [expr {[$core yMax] - $core_y0}]
+set flop_info [dict create]
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^SDF([HL])x} $master -> edge]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    incr unplaced
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [scan_clock_root [$inst findITerm CLK]] root inverted
+  if {$inverted} {
+    set edge [expr {$edge eq "H" ? "L" : "H"}]
+  }
+  dict set flop_info $inst [list $x $y "$root/$edge"]
+}
+if {$unplaced > 0} {
+  error "scan_stitch: $unplaced scan flops are not placed, so chains cannot follow placement"
+}
+puts "scan_stitch: [dict size $flop_info] scan flops"
+
+# Pair each synchronizer first stage with its second stage
+# A first stage must feed only the next flop, so it stands directly ahead of
+# its own second stage in the chain and never at a chain's end.
+set sync_pattern {_sync\.meta([^A-Za-z0-9_]|_reg|$)}
+if {[info exists ::env(DFT_SYNC_FIRST_PATTERN)]} {
+  set sync_pattern $::env(DFT_SYNC_FIRST_PATTERN)
+}
+set second_of [dict create]
+dict for {inst info} $flop_info {
+  if {![regexp $sync_pattern [$inst getName]]} {
+    continue
+  }
+  set seconds {}
+  set nets [list [scan_output_net $inst]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$load getMaster] getName]
+      if {[regexp {^SDF} $master] && $pin eq "D"} {
+        lappend seconds $load
+      } elseif {[$iterm isInputSignal] && ([scan_is_buffer $master] || [scan_is_inverter $master])} {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $seconds] != 1} {
+    error "scan_stitch: synchronizer stage [$inst getName] feeds [llength $seconds] flops, not one"
+  }
+  dict set second_of $inst [lindex $seconds 0]
+}
+set is_second [dict create]
+dict for {first second} $second_of {
+  dict set is_second $second 1
+}
+puts "scan_stitch: [dict size $second_of] synchronizers kept as pairs"
+
+# Group by clock
+# A unit is one flop, or a synchronizer pair placed at its first stage.
+set groups [dict create]
+dict for {inst info} $flop_info {
+  if {[dict exists $is_second $inst]} {
+    continue
+  }
+  lassign $info x y clock
+  set members [list $inst]
+  if {[dict exists $second_of $inst]} {
+    lappend members [dict get $second_of $inst]
+  }
+  dict lappend groups $clock [list $members $x $y]
+}
+set main_clock ""
+set main_size -1
+dict for {clock units} $groups {
+  set size 0
+  foreach unit $units {
+    incr size [llength [lindex $unit 0]]
+  }
+  dict set group_size $clock $size
+  puts "scan_stitch: clock $clock has $size flops"
+  if {$size > $main_size} {
+    set main_clock $clock
+    set main_size $size
+  }
+}
+foreach clock [dict keys $groups] {
+  if {$clock ne $main_clock && [string match */L $clock]} {
+    error "scan_stitch: falling-edge flops on $clock would need their own chain order"
+  }
+}
+
+# Order units in a serpentine
+# Bands run east and west, two for each chain, and alternate direction so
+# that a chain never jumps back across the block.
+set band_count [expr {2 * $chain_count}]
+set band_height [expr {double($core_height) / $band_count}]
+proc scan_serpentine {units core_y0 band_height band_count} {
+  set keyed {}
+  foreach unit $units {
+    lassign $unit members x y
+    set band [expr {int(($y - $core_y0) / $band_height)}]
+    set band [expr {max(0, min($band_count - 1, $band))}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $members $band $along]
+  }
+  # lsort is a merge sort, so the second sort keeps the order along each band
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set order {}
+  foreach unit $keyed {
+    lappend order [lindex $unit 0]
+  }
+  return $order
+}
+
+# Share flops between chains
+# Each other clock goes to the tail of one chain, behind a lockup latch, and
+# that chain takes fewer flops of the main clock.
+set total_flops [dict size $flop_info]
+set mean_length [expr {double($total_flops) / $chain_count}]
+set tails [dict create]
+set slot [expr {$chain_count - 1}]
+foreach clock [lsort [dict keys $groups]] {
+  if {$clock eq $main_clock} {
+    continue
+  }
+  if {$slot < 0 || [dict get $group_size $clock] > $mean_length} {
+    error "scan_stitch: clock $clock has too many flops to share a chain"
+  }
+  dict lappend tails $slot $clock
+  incr slot -1
+}
+set main_order [scan_serpentine [dict get $groups $main_clock] $core_y0 $band_height $band_count]
+
+# Cut the main order at running boundaries
+set chains [dict create]
+set cut_position 0
+set main_taken 0
+set boundary 0.0
+for {set c 0} {$c < $chain_count} {incr c} {
+  set tail {}
+  if {[dict exists $tails $c]} {
+    foreach clock [dict get $tails $c] {
+      foreach unit [scan_serpentine [dict get $groups $clock] $core_y0 $band_height $band_count] {
+        lappend tail {*}$unit
+      }
+    }
+  }
+  set boundary [expr {$boundary + $mean_length - [llength $tail]}]
+  set segment {}
+  while {$cut_position < [llength $main_order]} {
+    set unit [lindex $main_order $cut_position]
+    if {$c < $chain_count - 1 && $main_taken + [llength $unit] > round($boundary)} {
+      break
+    }
+    lappend segment {*}$unit
+    incr main_taken [llength $unit]
+    incr cut_position
+  }
+  dict set chains $c [concat $segment $tail]
+}
+
+# Connect each chain
+# A lockup latch (DLLx1, open while its clock is low) is clocked with the flop
+# ahead of it, so the bit that flop launches is held through the high phase
+# and the next clock takes it one edge later whatever their skew.
+set lockup_total 0
+set report {}
+foreach c [lsort -integer [dict keys $chains]] {
+  set index [lindex $chain_indices $c]
+  lassign [dict get $chain_ports $index] scan_in_port sink tie
+  set members [dict get $chains $c]
+  set previous_net [scan_head_net $scan_in_port]
+  set previous_clock ""
+  set previous_inst ""
+  set lockups 0
+  set lines {}
+  foreach inst $members {
+    set clock [lindex [dict get $flop_info $inst] 2]
+    if {$previous_clock ne "" && $clock ne $previous_clock} {
+      regexp {_ASAP7_75t_(R|L|SL)$} [[$previous_inst getMaster] getName] -> vt
+      set latch_name "scan_lockup_${index}_$lockups"
+      set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_$vt] $latch_name]
+      set latch_net [odb::dbNet_create $block "${latch_name}_q"]
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm Q] connect $latch_net
+      $latch setLocation {*}[$previous_inst getLocation]
+      $latch setPlacementStatus PLACED
+      lappend lines "lockup $latch_name [[$latch getMaster] getName] $previous_clock $clock"
+      set previous_net $latch_net
+      incr lockups
+    }
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous_net
+    lassign [dict get $flop_info $inst] x y
+    lappend lines [format "flop %s %s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
+      $clock [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set previous_net [scan_output_net $inst]
+    set previous_clock $clock
+    set previous_inst $inst
+  }
+
+  # Drive scan_out from the chain's last flop
+  $sink disconnect
+  $sink connect $previous_net
+  set tie_net [[$tie findITerm [expr {[regexp {^TIELO} [[$tie getMaster] getName]] ? "L" : "H"}]] getNet]
+  if {$tie_net ne "NULL" && [$tie_net getITermCount] == 1 && [$tie_net getBTermCount] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+
+  set clocks [lsort -unique [lmap line $lines {lindex [split $line] 3}]]
+  set clocks [lsort -unique [lmap clock $clocks {lindex [split $clock /] 0}]]
+  lappend report [list $index [llength $members] $lockups $clocks $lines]
+  incr lockup_total $lockups
+}
+
+# Check the chains
+set stitched 0
+set longest 0
+set bypass_on_chains 0
+foreach entry $report {
+  lassign $entry index length lockups clocks lines
+  incr stitched $length
+  set longest [expr {max($longest, $length)}]
+  set bypass 0
+  foreach line $lines {
+    if {[string match "flop *bypass_q*" $line]} {
+      incr bypass
+    }
+  }
+  incr bypass_on_chains $bypass
+  set last [lindex [split [lindex $lines end]] 1]
+  if {[regexp $sync_pattern $last]} {
+    error "scan_stitch: chain $index ends on synchronizer stage $last"
+  }
+  puts [format "scan_stitch: chain %2d  scan_in\[%d\] to scan_out\[%d\]  %5d flops  %d lockups  %s  %d bypass flops" \
+    $index $index $index $length $lockups [join $clocks ,] $bypass]
+}
+set ratio [expr {$longest / $mean_length}]
+puts [format "scan_stitch: %d flops on %d chains, mean %.1f, longest %d (%.3f of mean), %d lockup latches" \
+  $stitched $chain_count $mean_length $longest $ratio $lockup_total]
+puts "scan_stitch: $bypass_on_chains memory bypass flops on chains"
+if {$stitched != $total_flops} {
+  error "scan_stitch: [expr {$total_flops - $stitched}] scan flops are on no chain"
+}
+if {$ratio > 1.10} {
+  error "scan_stitch: longest chain is over 110% of the mean"
+}
+
+# Check the clock gate test enables
+set icg_count 0
+set icg_off_scan_en 0
+foreach inst [$block getInsts] {
+  if {[regexp {^ICGx} [[$inst getMaster] getName]]} {
+    incr icg_count
+    set net [[$inst findITerm SE] getNet]
+    while {$net ne "NULL" && [$net getBTermCount] == 0} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![scan_is_buffer [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net eq "NULL" || [$block findBTerm scan_en] ni [$net getBTerms]} {
+      puts "scan_stitch: clock gate [$inst getName] has SE off scan_en"
+      incr icg_off_scan_en
+    }
+  }
+}
+puts "scan_stitch: $icg_count clock gates, $icg_off_scan_en with SE off scan_en"
+
+# Write the chain order and the stitched netlist
+set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
+set out [open $chain_file w]
+puts $out "# Generated by flow/dft/scan_stitch.tcl: scan chains of $design in shift order, scan_in first"
+foreach entry $report {
+  lassign $entry index length lockups clocks lines
+  puts $out "chain $index scan_in\[$index\] scan_out\[$index\] length $length lockups $lockups clocks [join $clocks ,]"
+  foreach line $lines {
+    puts $out "  $line"
+  }
+}
+close $out
+puts "scan_stitch: chain order written to $chain_file"
+write_verilog [file join $::env(RESULTS_DIR) scan_stitched.v]
+puts "scan_stitch: stitched netlist written to [file join $::env(RESULTS_DIR) scan_stitched.v]"

@@ -1,0 +1,315 @@
+#!/usr/bin/env python3
+"""Scan shift simulation"""
+
+import argparse
+import glob
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+
+KIT_LIB_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
+KIT_VTS = ("LVT", "RVT", "SLVT")
+FLOP_MASTER = re.compile(r"^(SDF[HL]|DFF)")
+SCAN_MASTER = re.compile(r"^SDF[HL]x\d_ASAP7_75t_")
+ICG_MASTER = re.compile(r"^ICGx\w*_ASAP7_75t_(R|L|SL)$")
+
+
+def say(message):
+    print(f"scan_shift_sim: {message}", flush=True)
+
+
+def fail(message):
+    say(message)
+    print("SCAN SHIFT FAIL", flush=True)
+    sys.exit(1)
+
+
+def plain_name(name):
+    return name.replace("\\", "").strip()
+
+
+def read_chains(path):
+    chains = []
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "chain":
+            chains.append({
+                "index": int(words[1]),
+                "in": words[2],
+                "out": words[3],
+                "length": int(words[5]),
+                "lockups": int(words[7]),
+                "clocks": words[9].split(","),
+                "flops": [],
+            })
+        elif words[0] == "flop":
+            chains[-1]["flops"].append(plain_name(words[1]))
+    return chains
+
+
+def read_netlist(path, top):
+    text = open(path).read()
+    match = re.search(r"^\s*module\s+" + re.escape(top) + r"\b(.*?)^\s*endmodule", text, re.S | re.M)
+    if not match:
+        fail(f"no module {top} in {path}")
+    body = match.group(1)
+    ports = {}
+    for direction, msb, lsb, names in re.findall(
+            r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", body, re.M):
+        width = abs(int(msb) - int(lsb)) + 1 if msb else 1
+        for name in names.split(","):
+            ports[name.strip()] = (direction, width)
+    instances = {}
+    for master, name in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", body, re.M):
+        if master in ("module", "input", "output", "inout", "wire", "assign", "reg"):
+            continue
+        instances[plain_name(name)] = master
+    return ports, instances
+
+
+def kit_liberty(flow_home):
+    files = []
+    for group in KIT_LIB_GROUPS:
+        for vt in KIT_VTS:
+            found = sorted(glob.glob(f"{flow_home}/platforms/asap7/lib/NLDM/asap7sc7p5t_{group}_{vt}_SS_nldm_*.lib*"))
+            if not found:
+                fail(f"no {group} {vt} slow-corner Liberty under {flow_home}")
+            files.append(found[0])
+    return files
+
+
+def write_models(work, masters, flow_home, macro_libs):
+    if not shutil.which("yosys"):
+        fail("yosys is not on PATH")
+    script = os.path.join(work, "models.ys")
+    models = os.path.join(work, "cell_models.v")
+    with open(script, "w") as out:
+        for lib in kit_liberty(flow_home):
+            out.write(f"read_liberty -ignore_miss_func {lib}\n")
+        for lib in macro_libs:
+            out.write(f"read_liberty -lib {lib}\n")
+        out.write(f"write_verilog -noattr {models}\n")
+        out.write(f"write_verilog -noattr -blackboxes {models}.boxes\n")
+    result = subprocess.run(["yosys", "-q", "-s", script], capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"yosys could not write the cell models:\n{result.stderr[-2000:]}")
+    with open(models, "a") as out:
+        out.write(open(f"{models}.boxes").read())
+    defined = set(re.findall(r"^module\s+(\S+?)\s*\(", open(models).read(), re.M))
+
+    # Liberty describes the clock gates by a state table, which read_liberty
+    # leaves out, so their model is written here.
+    with open(models, "a") as out:
+        for master in sorted(masters):
+            if ICG_MASTER.match(master):
+                out.write(f"""
+module {master} (input CLK, input ENA, input SE, output GCLK);
+  reg enable_latched;
+  always @* if (!CLK) enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+""")
+                defined.add(master)
+    missing = sorted(m for m in masters if m not in defined and not m.startswith(("TAPCELL", "FILLER", "DECAP")))
+    if missing:
+        fail(f"no model for {', '.join(missing)}")
+    with open(models, "a") as out:
+        for master in sorted(masters):
+            if master not in defined:
+                out.write(f"module {master} ();\nendmodule\n")
+    return models
+
+
+def write_bench(work, top, ports, chains, clocks, cycles):
+    width = ports["scan_in"][1] if "scan_in" in ports else 1
+    lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
+    connections = []
+    for name, (direction, port_width) in sorted(ports.items()):
+        vector = f"[{port_width - 1}:0] " if port_width > 1 else ""
+        if direction == "input":
+            if name in clocks:
+                value = "1'b0"
+            elif name in ("scan_en", "test_mode") or name.endswith("_n"):
+                value = f"{{{port_width}{{1'b1}}}}"
+            else:
+                value = f"{{{port_width}{{1'b0}}}}"
+            lines.append(f"  reg {vector}{name} = {value};")
+        else:
+            lines.append(f"  wire {vector}{name};")
+        connections.append(f"    .{name}({name})")
+    lines.append(f"  reg [{width - 1}:0] pattern [0:{cycles - 1}];")
+    lines.append("  integer cycle;")
+    lines.append(f"  {top} dut (")
+    lines.append(",\n".join(connections))
+    lines.append("  );")
+    lines.append("  initial begin")
+    lines.append('    $readmemb("pattern.mem", pattern);')
+    lines.append(f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin")
+    lines.append("      scan_in = pattern[cycle];")
+    lines.append("      #2.5;")
+    lines.append('      $display("OBS %0d %b", cycle, scan_out);')
+    for clock in clocks:
+        lines.append(f"      {clock} = 1'b1;")
+    lines.append("      #2.5;")
+    for clock in clocks:
+        lines.append(f"      {clock} = 1'b0;")
+    lines.append("    end")
+    lines.append("    $finish;")
+    lines.append("  end")
+    lines.append("endmodule")
+    with open(os.path.join(work, "scan_shift_tb.v"), "w") as out:
+        out.write("\n".join(lines) + "\n")
+    return width
+
+
+def first_match(observed, pattern, start):
+    for delay in range(start, len(observed)):
+        for polarity in (0, 1):
+            window = range(delay, len(observed))
+            if len(window) >= 16 and all(observed[t] == str(pattern[t - delay] ^ polarity) for t in window):
+                return delay, polarity
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="shift a pattern through every scan chain of a netlist")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--work", default=None)
+    parser.add_argument("--macro-lib", action="append", default=[])
+    parser.add_argument("--margin", type=int, default=64)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+
+    flow_home = os.environ.get("FLOW_HOME")
+    if not flow_home:
+        fail("FLOW_HOME is not set")
+    for tool in ("iverilog", "vvp"):
+        if not shutil.which(tool):
+            fail(f"{tool} is not on PATH")
+    for path in (args.netlist, args.chains, *args.macro_lib):
+        if not os.path.isfile(path):
+            fail(f"no file {path}")
+    work = args.work or os.path.join("build", "dft", "shift", args.top)
+    os.makedirs(work, exist_ok=True)
+
+    # Read chains and netlist
+    chains = read_chains(args.chains)
+    if not chains:
+        fail(f"no chains in {args.chains}")
+    ports, instances = read_netlist(args.netlist, args.top)
+    for port in ("scan_in", "scan_out", "scan_en", "test_mode"):
+        if port not in ports:
+            fail(f"{args.top} has no port {port}")
+    say(f"{args.top}: {len(instances)} cells, {len(chains)} chains in {args.chains}")
+
+    # Check that every flop is a scan flop on a chain
+    flops = {name for name, master in instances.items() if FLOP_MASTER.match(master)}
+    plain = sorted(name for name in flops if not SCAN_MASTER.match(instances[name]))
+    on_chains = [name for chain in chains for name in chain["flops"]]
+    missing = sorted(flops - set(on_chains))
+    unknown = sorted(set(on_chains) - flops)
+    repeated = len(on_chains) - len(set(on_chains))
+    say(f"{len(flops)} flops in the netlist, {len(on_chains)} on chains")
+    problems = []
+    if plain:
+        problems.append(f"{len(plain)} flops are not scan flops, first {plain[0]}")
+    if missing:
+        problems.append(f"{len(missing)} flops are on no chain, first {missing[0]}")
+    if unknown:
+        problems.append(f"{len(unknown)} chain entries are not flops of the netlist, first {unknown[0]}")
+    if repeated:
+        problems.append(f"{repeated} flops stand on two chains")
+    for chain in chains:
+        if len(chain["flops"]) != chain["length"]:
+            problems.append(f"chain {chain['index']} lists {len(chain['flops'])} flops for length {chain['length']}")
+
+    # Check the balance
+    lengths = [chain["length"] for chain in chains]
+    mean = sum(lengths) / len(lengths)
+    say(f"chain lengths {min(lengths)} to {max(lengths)}, mean {mean:.1f}, longest {max(lengths) / mean:.3f} of mean")
+    if max(lengths) > 1.10 * mean:
+        problems.append("longest chain is over 110% of the mean")
+
+    # Build the simulation
+    clocks = sorted({clock for chain in chains for clock in chain["clocks"] if clock in ports})
+    if not clocks:
+        fail("no chain clock is a port of the netlist")
+    cycles = max(lengths) + args.margin
+    masters = set(instances.values())
+    say(f"writing cell models for {len(masters)} masters")
+    models = write_models(work, masters, flow_home, args.macro_lib)
+    width = write_bench(work, args.top, ports, chains, clocks, cycles)
+    generator = random.Random(args.seed)
+    patterns = {chain["index"]: [generator.randint(0, 1) for _ in range(cycles)] for chain in chains}
+    with open(os.path.join(work, "pattern.mem"), "w") as out:
+        for cycle in range(cycles):
+            bits = ["0"] * width
+            for index, pattern in patterns.items():
+                bits[width - 1 - index] = str(pattern[cycle])
+            out.write("".join(bits) + "\n")
+
+    # Run Icarus
+    say(f"compiling with Icarus, clocks {', '.join(clocks)} toggled together, scan_en and test_mode high")
+    compile_run = subprocess.run(
+        ["iverilog", "-g2012", "-o", "scan_shift.vvp", "scan_shift_tb.v",
+         os.path.abspath(args.netlist), os.path.abspath(models)],
+        cwd=work, capture_output=True, text=True, timeout=args.timeout)
+    if compile_run.returncode != 0:
+        fail(f"iverilog failed:\n{compile_run.stderr[-3000:]}")
+    say(f"shifting {cycles} cycles")
+    try:
+        sim_run = subprocess.run(["vvp", "-n", "scan_shift.vvp"], cwd=work, capture_output=True,
+                                 text=True, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        fail(f"simulation ran past {args.timeout} s")
+    if sim_run.returncode != 0:
+        fail(f"vvp failed:\n{sim_run.stderr[-3000:]}")
+    observed = {chain["index"]: [] for chain in chains}
+    for line in sim_run.stdout.splitlines():
+        words = line.split()
+        if len(words) == 3 and words[0] == "OBS":
+            bits = words[2].lower()
+            for index in observed:
+                observed[index].append(bits[width - 1 - index])
+    if any(len(values) != cycles for values in observed.values()):
+        fail(f"simulation printed {len(next(iter(observed.values())))} of {cycles} cycles")
+
+    # Compare each chain
+    for chain in chains:
+        index, length = chain["index"], chain["length"]
+        pattern, values = patterns[index], observed[index]
+        polarity = length % 2
+        expected = [str(pattern[t - length] ^ polarity) for t in range(length, cycles)]
+        if values[length:] == expected:
+            say(f"chain {index}: {length} flops, {chain['lockups']} lockups, pattern emerges after {length} cycles"
+                f"{' inverted' if polarity else ''}: pass")
+            continue
+        found = first_match(values, pattern, 0)
+        if found:
+            delay, seen_polarity = found
+            problems.append(f"chain {index}: pattern emerges after {delay} cycles "
+                            f"{'inverted' if seen_polarity else 'true'}, expected {length} "
+                            f"{'inverted' if polarity else 'true'}")
+        else:
+            tail = "".join(values[length:length + 32])
+            problems.append(f"chain {index}: pattern never emerges at {chain['out']} (from cycle {length}: {tail}...)")
+
+    for problem in problems:
+        say(problem)
+    if problems:
+        print("SCAN SHIFT FAIL", flush=True)
+        sys.exit(1)
+    say(f"{len(chains)} chains, {sum(lengths)} flops shifted through")
+    print("SCAN SHIFT PASS", flush=True)
+
+
+if __name__ == "__main__":
+    main()
