@@ -152,9 +152,11 @@ specification was written. The state of each test is in the README.
        cycle between them.
      - high
      - B0 holds back a reader of ``ctx_a`` or ``ctx_b`` for one cycle when the
-       write register holds another bearer's write and B4 writes that
-       memory next.
-     - Murphi pipeline model
+       write register, as it will be in the read cycle, holds another
+       bearer's write than the one B5 writes then. Judged on the register as
+       it is now, the rule still loses a write (packet of B, setup of A one
+       cycle later, packet of B at cycle 5), which the Murphi model showed.
+     - Murphi pipeline model (variants without the rule fail)
    * - PR2
      - A report and a packet of one bearer that reach the bank close
        together can be taken in either order, so a check that expects one
@@ -170,3 +172,19 @@ specification was written. The state of each test is in the README.
      - Replaced by retirement (SR1). The bank drops only packets of bearers
        that are not configured or disabled.
      - case ``reports``
+   * - PR4
+     - The bitmap updater stalled B0 only when its queue was full, but up to
+       five operations in B1 to B5 can still add to it, so the queue
+       overflows (reports at cycles 0 and 1, packets at cycles 2 to 7).
+     - high
+     - B0 reserves queue room for every bitmap operation in B1 to B5.
+     - Murphi pipeline model (variant without credits fails)
+   * - PR5
+     - Reports carry no setup generation. After a second setup of a live
+       bearer, a late report of the first setup confirms new SNs that were
+       never delivered.
+     - medium
+     - No change in hardware. The Interface page tells software to disable
+       the bearer and wait for its reports to stop before a new setup.
+     - Murphi message model (one setup per bearer; the variant with two
+       fails)
