@@ -4,9 +4,9 @@ First synthesis of every level
 Each level was synthesized on its own with ``make -f mk/flow.mk synth-NAME``
 (Yosys with ``read_slang``, slow corner, ``SYNTH_ARGS = -noabc``, no adder
 map, Vt order LVT RVT SLVT, DFFHQx4 barred). The top keeps ``sbr_bank`` and
-``sbr_header`` as black boxes. The bank RTL was read from the working tree
-before ``design.json`` listed it, so its run passed the file list on the
-command line. Counts come from ``flow/scripts/synth_cells.py`` on each
+``sbr_header`` as black boxes. The bank's count is from its third
+synthesis, on the committed RTL (the first two, on RTL still in progress,
+gave 40,680 and 40,299 cells). Counts come from ``flow/scripts/synth_cells.py`` on each
 level's ``synth_stat.txt``. They are taken before the scan flop swap, which
 changes no count.
 
@@ -26,11 +26,11 @@ Cells per level
      - plan
    * - ``sbr_bank``
      - 4
-     - 40,299
+     - 40,181
      - 6,840
-     - 6,473
-     - 5,168
-     - 11.7%
+     - 6,379
+     - 5,150
+     - 8.8%
      - 21,000
    * - ``sbr_header``
      - 1
@@ -50,14 +50,14 @@ Cells per level
      - 12,000
    * - all placed cells
      -
-     - 223,339
+     - 222,867
      - 43,174
      -
-     - 29,399
-     - 11.7%
+     - 29,327
+     - 9.6%
      - 115,000
 
-The whole router comes to 223,339 cells against the planned 115,000, which
+The whole router comes to 222,867 cells against the planned 115,000, which
 is 1.94 times the plan. Every level stays under the specification's cell
 ceiling (42,000, 38,000 and 24,000), but the bank and the header partition
 are within 5% and 13% of it. The macros (6 per bank, 3 in the header) are
@@ -69,7 +69,7 @@ buffer, because the only flops with a scan twin (DFFHQNx1 to x3) have QN
 alone, so most flop outputs need an inverter. At depth 8, ``FB_QUEUE_DEPTH`` would take an
 estimated 1,500 cells out of each bank, which is far from enough. Bringing the total near 115,000 needs changes to the RTL.
 
-SLVT stays at 11.7% of all cells with LVT named first, which is well under
+SLVT stays at 9.6% of all cells with LVT named first, which is well under
 the 35% limit. The top alone reaches 29.5%, so a change of the Vt order
 must be judged at the top first.
 
@@ -141,8 +141,10 @@ register stage in the RTL.
 Not run
 -------
 
-The bank placement was started on the stock floorplan with the earlier flow
-reading of the SDC. The top was not floorplanned, because it needs the
+The bank's trial placement on the stock floorplan stopped in macro placement
+at 52% utilization (``[ERROR MPL-0040] Annealing engine failed to find a
+valid solution``), since the stock placer cannot fit its six macros at that
+density. The designed floorplan will place them. The top was not floorplanned, because it needs the
 partitions' abstracts. No level has been taken through the clock tree or
 routing, so the tree-based port budgets and the repair after the tree are
 untested.
