@@ -100,7 +100,9 @@
     "fakeram7_128x64",
     "fakeregfile_128x64",
     "fakeram7_64x256",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "sbr_bank",
+    "sbr_header"
   ],
   "platform": "asap7",
   "flow": {

@@ -555,11 +555,15 @@ A core reset clears every pipeline, queue and counter, the configured-bearer
 and valid-peer registers, and the core side of the memory test. Memory
 contents are kept but count as undefined. ``in_ready`` and ``fb_ready`` are low
 from the second ``clk`` edge after ``rst_n`` falls until every partition is out
-of reset, and the egress streams are idle. A transfer that the neighbor
-offers in the two cycles after ``rst_n`` falls may be lost.
+of reset, and the egress streams are idle by the end of the minimum reset
+length. A transfer that the neighbor offers in the two cycles after ``rst_n``
+falls may be lost.
 
 A test reset alone clears the ``tck`` side of the memory test handshake and
-drives ``mbist_done`` and ``mbist_fail`` low. Traffic continues. A core reset
+drives ``mbist_done`` and ``mbist_fail`` low within 4 ``tck`` cycles. Traffic
+continues. When you assert both resets together, release ``rst_n`` no earlier
+than ``trst_n``, because a request left on the ``tck`` side from before the
+reset would otherwise start a march once the core is out of reset. A core reset
 alone during a march stops it, and the march starts again when the core
 reset ends, because the request from ``tck`` is still raised.
 
