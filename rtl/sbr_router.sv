@@ -85,8 +85,7 @@ module sbr_router
   logic              beat_discard;
   logic              beat_accept;
   logic [BEAT_W-1:0] beat_data;
-  logic              beat_last;
-  logic [4:0]        beat_empty;
+  logic              beat_full;
   logic [8:0]        beat_bearer;
   logic [15:0]       beat_length;
   logic [BEAT_W-1:0] payload_data;
@@ -114,10 +113,9 @@ module sbr_router
     .beat_discard       (beat_discard),
     .beat_accept        (beat_accept),
     .beat_data          (beat_data),
-    .beat_last          (beat_last),
-    .beat_empty         (beat_empty),
     .beat_bearer        (beat_bearer),
     .beat_length        (beat_length),
+    .beat_full          (beat_full),
     .payload_data       (payload_data),
     .payload_last       (payload_last),
     .payload_empty      (payload_empty),
@@ -158,10 +156,9 @@ module sbr_router
     .beat_discard       (beat_discard),
     .beat_accept        (beat_accept),
     .beat_data          (beat_data),
-    .beat_last          (beat_last),
-    .beat_empty         (beat_empty),
     .beat_bearer        (beat_bearer),
     .beat_length        (beat_length),
+    .beat_full          (beat_full),
     .payload_data       (payload_data),
     .payload_last       (payload_last),
     .payload_empty      (payload_empty),

@@ -4,8 +4,7 @@ module sbr_top_config
   import sbr_pkg::*;
 (
   input  logic [BEAT_W-1:0] beat_data,
-  input  logic              beat_last,
-  input  logic [4:0]        beat_empty,
+  input  logic              beat_full,
 
   output logic              bank_write,
   output logic              bank_read,
@@ -23,7 +22,6 @@ module sbr_top_config
 
   logic       is_write;
   logic       is_read;
-  logic       full_beat;
   logic       bearer_index;
   logic       bank_target;
   logic       header_target;
@@ -32,7 +30,6 @@ module sbr_top_config
   assign op           = config_op_t'(beat_data);
   assign is_write     = (op.opcode == OP_WRITE);
   assign is_read      = (op.opcode == OP_READ);
-  assign full_beat    = !beat_last || (beat_empty == 5'd0);
   assign bearer_index = !op.index[9];
 
   // legal opcode, target and index
@@ -67,9 +64,9 @@ module sbr_top_config
     endcase
   end
 
-  assign bank_write = full_beat && bank_target && is_write;
-  assign bank_read  = full_beat && bank_target && is_read;
-  assign local_op   = full_beat && (header_target || top_target);
+  assign bank_write = beat_full && bank_target && is_write;
+  assign bank_read  = beat_full && bank_target && is_read;
+  assign local_op   = beat_full && (header_target || top_target);
   assign error      = !(bank_write || bank_read || local_op);
   assign bank       = op.index[1:0];
 

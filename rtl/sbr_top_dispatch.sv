@@ -12,8 +12,7 @@ module sbr_top_dispatch
   input  logic                                  beat_discard,
   output logic                                  beat_accept,
   input  logic [BEAT_W-1:0]                     beat_data,
-  input  logic                                  beat_last,
-  input  logic [4:0]                            beat_empty,
+  input  logic                                  beat_full,
   input  logic [8:0]                            beat_bearer,
   input  logic [15:0]                           beat_length,
   input  logic [BEAT_W-1:0]                     payload_data,
@@ -57,8 +56,7 @@ module sbr_top_dispatch
 
   sbr_top_config u_config (
     .beat_data    (beat_data),
-    .beat_last    (beat_last),
-    .beat_empty   (beat_empty),
+    .beat_full    (beat_full),
     .bank_write   (config_write),
     .bank_read    (config_read),
     .bank         (config_bank),

@@ -22,10 +22,9 @@ module sbr_top_ingress
   output logic              beat_discard,
   input  logic              beat_accept,
   output logic [BEAT_W-1:0] beat_data,
-  output logic              beat_last,
-  output logic [4:0]        beat_empty,
   output logic [8:0]        beat_bearer,
   output logic [15:0]       beat_length,
+  output logic              beat_full,
 
   output logic [BEAT_W-1:0] payload_data,
   output logic              payload_last,
@@ -51,6 +50,8 @@ module sbr_top_ingress
   logic              skid_take;
   logic [SKID_W-1:0] skid_data;
   logic [9:0]        bearer;
+  logic              beat_last;
+  logic [4:0]        beat_empty;
 
   // port buffer
   sbr_skid #(
@@ -95,6 +96,16 @@ module sbr_top_ingress
   assign expected_last = (remaining == 9'd1);
   assign late_bad      = expected_last ? (!beat_last || (beat_empty != final_empty)) : beat_last;
 
+  // A configuration packet's last beat counts as full only when the beats
+  // add up to in_length, which the reference model checks instead of in_empty.
+  logic [10:0] config_left;
+  logic        config_aligned;
+  logic        config_fits;
+
+  assign config_fits = first ? ((beat_length[4:0] == 5'd0) && (beat_length[15:5] == 11'd1))
+                             : (config_aligned && (config_left == 11'd1));
+  assign beat_full   = !beat_last || ((beat_empty == 5'd0) && config_fits);
+
   // classify the beat
   logic is_data;
   logic is_config;
@@ -119,8 +130,11 @@ module sbr_top_ingress
   assign payload_last  = payload_end;
   assign payload_empty = !payload_end ? 5'd0 : (first ? tail_empty : final_empty);
 
-  // count events of taken beats
-  assign count_packet       = skid_take && first;
+  // count events of taken beats, a packet once its length has checked out
+  logic packet_end_good;
+
+  assign packet_end_good    = first ? (is_data && !first_bad && beat_last) : ((phase == FORWARD) && expected_last && !late_bad);
+  assign count_packet       = skid_take && packet_end_good;
   assign count_bearer_drop  = skid_take && first && !is_data && !is_config;
   assign count_length_error = skid_take && ((first && is_data && first_bad) || ((phase == FORWARD) && late_bad));
 
@@ -177,6 +191,18 @@ module sbr_top_ingress
         final_empty <= tail_empty;
       end else if (beat_payload) begin
         remaining <= remaining - 9'd1;
+      end
+    end
+  end
+
+  // count the beats of a configuration packet
+  always_ff @(posedge clk) begin
+    if (skid_take && beat_config) begin
+      if (first) begin
+        config_left    <= beat_length[15:5] - 11'd1;
+        config_aligned <= (beat_length[4:0] == 5'd0);
+      end else begin
+        config_left <= config_left - 11'd1;
       end
     end
   end
