@@ -161,6 +161,7 @@ module sbr_bank
   logic [2:0] bitmap_pushers;
   logic [3:0] rsp_count;
   logic [2:0] bitmap_count;
+  logic       bitmap_storing;
 
   sbr_bank_issue u_issue (
     .clk             (clk),
@@ -179,6 +180,7 @@ module sbr_bank
     .bitmap_pushers  (bitmap_pushers),
     .rsp_count       (rsp_count),
     .bitmap_count    (bitmap_count),
+    .bitmap_storing  (bitmap_storing),
     .issue_valid     (issue_valid),
     .issue_op        (issue_op)
   );
@@ -281,6 +283,7 @@ module sbr_bank
     .push_valid  (bitmap_push),
     .push_op     (bitmap_op),
     .count       (bitmap_count),
+    .storing     (bitmap_storing),
     .read_valid  (bitmap_read),
     .read_index  (bitmap_read_index),
     .read_leg    (bitmap_read_leg),

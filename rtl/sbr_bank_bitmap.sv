@@ -11,6 +11,7 @@ module sbr_bank_bitmap
   input  logic          push_valid,
   input  bitmap_op_t    push_op,
   output logic [2:0]    count,
+  output logic          storing,
 
   // configuration read, address at B1 and data at B2
   input  logic          read_valid,
@@ -139,8 +140,9 @@ module sbr_bank_bitmap
   logic push;
   logic pop;
 
-  assign push = push_valid && !(empty && done);
-  assign pop  = !empty && done;
+  assign push    = push_valid && !(empty && done);
+  assign pop     = !empty && done;
+  assign storing = push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

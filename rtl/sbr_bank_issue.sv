@@ -24,6 +24,7 @@ module sbr_bank_issue
   input  logic [2:0] bitmap_pushers,
   input  logic [3:0] rsp_count,
   input  logic [2:0] bitmap_count,
+  input  logic       bitmap_storing,
 
   // issue to B1
   output logic       issue_valid,
@@ -76,8 +77,12 @@ module sbr_bank_issue
   logic req_ok;
   logic report_ok;
 
-  assign bitmap_idle = (bitmap_count == 3'd0) && (bitmap_pushers == 3'd0);
-  assign bitmap_room = (bitmap_count == 3'd0) || (4'(bitmap_count) + 4'(bitmap_pushers) < 4'(BMP_DEPTH));
+  // Bitmap queue credits cover the candidate and every operation in B1 to B3
+  // that may queue one. The one in B4 needs an entry only when it is stored
+  // this cycle, because an operation that hits the cached word on arrival
+  // is applied at once.
+  assign bitmap_idle = (bitmap_count == 3'd0) && (bitmap_pushers == 3'd0) && !bitmap_storing;
+  assign bitmap_room = (4'(bitmap_count) + 4'(bitmap_storing) + 4'(bitmap_pushers) < 4'(BMP_DEPTH));
   assign rsp_room    = (5'(rsp_count) + 5'(responders)) < 5'(RSP_DEPTH);
   assign context_ok  = !hold_context && !(reader_b1 && (index_b1 != req.bearer[8:2]));
 

@@ -110,7 +110,7 @@ module sbr_bank_leg
 
     plain    = {1'b0, window.bif} + 17'(size);
     retired  = $signed({3'b0, window.bif}) - $signed({13'd0, window.mean_len}) + $signed({13'd0, size});
-    mean_sum = 8'(window.mean_len) * 8'd3 + 8'(size) + 8'd2;
+    mean_sum = 8'(window.mean_len) * 8'd3 + 8'(size) + ((size > window.mean_len) ? 8'd3 : 8'd0);
 
     if (!full) begin
       bif = plain[16] ? 16'hFFFF : plain[15:0];
@@ -124,7 +124,7 @@ module sbr_bank_leg
     next.next_sn   = window.next_sn + 24'd1;
     next.delivered = window.delivered + 8'(full);
     next.bif       = bif;
-    next.mean_len  = mean_sum[7:2];
+    next.mean_len  = (window.mean_len == 6'd0) ? size : mean_sum[7:2];
     return next;
   endfunction
 
@@ -262,7 +262,7 @@ module sbr_bank_leg
       result.rsp.index    = {op.leg, op.bearer};
       result.rsp.tag      = op.tag;
       result.rsp.status   = bearer_target && !state.configured;
-      result.rsp.data     = read_data;
+      result.rsp.data     = result.rsp.status ? '0 : read_data;
     end else begin
       result.rsp.kind     = DESC_PACKET;
       result.rsp.length   = op.length;

@@ -404,6 +404,6 @@ module sbr_bank_pipe
                     + 3'(b4.rsp_valid) + 3'(b5.rsp_valid);
 
   assign bitmap_pushers = 3'(may_push_bitmap(b1_op.kind)) + 3'(may_push_bitmap(b2_op.kind))
-                        + 3'(may_push_bitmap(b3.op.kind)) + 3'(bitmap_push);
+                        + 3'(may_push_bitmap(b3.op.kind));
 
 endmodule
