@@ -227,10 +227,15 @@ module sbr_bank_pipe
   always_comb begin
     b3_state = b3;
     if (b3.take_ctx_a) begin
-      b3_state.ctx_a = b4.ctx_a;
+      b3_state.ctx_a.next_count = b4.ctx_a.next_count;
     end
+
+    // Only a setup or an update changes the policy, and both also write
+    // ctx_b, so the policy follows the ctx_b select. This keeps the policy
+    // select off the wide COUNT and window selects.
     if (b3.take_ctx_b) begin
-      b3_state.ctx_b = b4.ctx_b;
+      b3_state.ctx_a.policy = b4.ctx_a.policy;
+      b3_state.ctx_b        = b4.ctx_b;
     end
     if (b3.take_mn) begin
       b3_state.win_mn = b4.win_mn;
