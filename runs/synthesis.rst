@@ -144,7 +144,10 @@ Not run
 The bank's trial placement on the stock floorplan stopped in macro placement
 at 52% utilization (``[ERROR MPL-0040] Annealing engine failed to find a
 valid solution``), since the stock placer cannot fit its six macros at that
-density. The designed floorplan will place them. The top was not floorplanned, because it needs the
+density. At 40% (a die of 133 x 198 um) it placed in 7 minutes. In ``func``
+its worst setup slack is -109.5 ps (TNS -117.6 ns), again from a port ready
+(``rsp_ready`` into ``u_rsp.entries[5][121]``). Register to register it has
++28.4 ps, and hold is -0.4 ps before the tree. The top was not floorplanned, because it needs the
 partitions' abstracts. No level has been taken through the clock tree or
 routing, so the tree-based port budgets and the repair after the tree are
 untested.
