@@ -1,18 +1,74 @@
 {
   "top": "sbr_bank",
-  "files": ["rtl/sbr_pkg.sv", "rtl/sbr_skid.sv", "rtl/sbr_sync2.sv", "rtl/sbr_clock_gate.sv", "rtl/sbr_mem_128x64.sv", "rtl/sbr_mem_64x256.sv", "rtl/sbr_mem_256x128.sv", "rtl/sbr_mem_rf_128x64.sv", "rtl/sbr_bist_engine.sv", "rtl/sbr_bank_pkg.sv", "rtl/sbr_bank_leg.sv", "rtl/sbr_bank_pipe.sv", "rtl/sbr_bank_issue.sv", "rtl/sbr_bank_bitmap.sv", "rtl/sbr_bank_counters.sv", "rtl/sbr_bank_fbq.sv", "rtl/sbr_bank_rsp.sv", "rtl/sbr_bank.sv", "rtl/sbr_header_pkg.sv", "rtl/sbr_header_build.sv", "rtl/sbr_header_payload.sv", "rtl/sbr_header_align.sv", "rtl/sbr_header_egress.sv", "rtl/sbr_header.sv", "rtl/sbr_top_fifo.sv", "rtl/sbr_top_config.sv", "rtl/sbr_top_ingress.sv", "rtl/sbr_top_dispatch.sv", "rtl/sbr_top_merge.sv", "rtl/sbr_top_feedback.sv", "rtl/sbr_top_counters.sv", "rtl/sbr_top_reset.sv", "rtl/sbr_top_mbist.sv", "rtl/sbr_top_tck.sv"],
+  "files": [
+    "rtl/sbr_pkg.sv",
+    "rtl/sbr_skid.sv",
+    "rtl/sbr_clock_gate.sv",
+    "rtl/sbr_mem_128x64.sv",
+    "rtl/sbr_mem_64x256.sv",
+    "rtl/sbr_mem_rf_128x64.sv",
+    "rtl/sbr_bist_engine.sv",
+    "rtl/sbr_bank_pkg.sv",
+    "rtl/sbr_bank_leg.sv",
+    "rtl/sbr_bank_pipe.sv",
+    "rtl/sbr_bank_issue.sv",
+    "rtl/sbr_bank_bitmap.sv",
+    "rtl/sbr_bank_counters.sv",
+    "rtl/sbr_bank_fbq.sv",
+    "rtl/sbr_bank_rsp.sv",
+    "rtl/sbr_bank.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "sbr_tb",
-    "files": ["rtl/sbr_router.sv", "tb/sbr_tb_pkg.sv", "tb/sbr_stream_check.sv", "tb/sbr_tb.sv"],
-    "instance": "dut.u_bank0",
+    "files": [
+      "rtl/sbr_sync2.sv",
+      "rtl/sbr_mem_256x128.sv",
+      "rtl/sbr_header_pkg.sv",
+      "rtl/sbr_header_build.sv",
+      "rtl/sbr_header_payload.sv",
+      "rtl/sbr_header_align.sv",
+      "rtl/sbr_header_egress.sv",
+      "rtl/sbr_header.sv",
+      "rtl/sbr_top_fifo.sv",
+      "rtl/sbr_top_config.sv",
+      "rtl/sbr_top_ingress.sv",
+      "rtl/sbr_top_dispatch.sv",
+      "rtl/sbr_top_merge.sv",
+      "rtl/sbr_top_feedback.sv",
+      "rtl/sbr_top_counters.sv",
+      "rtl/sbr_top_reset.sv",
+      "rtl/sbr_top_mbist.sv",
+      "rtl/sbr_top_tck.sv",
+      "rtl/sbr_router.sv",
+      "tb/sbr_tb_pkg.sv",
+      "tb/sbr_stream_check.sv",
+      "tb/sbr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/basic.in", "tests/cases/basic.exp", "tests/cases/config_order.in", "tests/cases/config_order.exp", "tests/cases/reports.in", "tests/cases/reports.exp", "tests/cases/spacing.in", "tests/cases/spacing.exp"],
-    "seconds": 10,
+    "data": [
+      "tests/cases/basic.in",
+      "tests/cases/basic.exp",
+      "tests/cases/config_order.in",
+      "tests/cases/config_order.exp",
+      "tests/cases/reports.in",
+      "tests/cases/reports.exp",
+      "tests/cases/spacing.in",
+      "tests/cases/spacing.exp"
+    ],
+    "seconds": 6,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -21,15 +77,29 @@
       "+test=mbist_fault +mem_fault=u_header.u_pay_hi",
       "+test=cases +cases=basic,config_order",
       "+test=cases +cases=reports,spacing",
+      "+test=cases +cases=basic,config_order,reports,spacing +ready=70",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
-    ]
+    ],
+    "instance": "dut.u_bank0"
   },
   "spec": "doc/specification.rst",
   "model": "model/sbr_model.py",
-  "macros": ["fakeram7_128x64", "fakeregfile_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sbr_bank/config.mk", "sdc": ["flow/sdc/sbr_bank.sdc"]},
+  "flow": {
+    "config": "flow/sbr_bank/config.mk",
+    "sdc": [
+      "flow/sdc/sbr_bank.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -54,3 +54,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in placement"
+
+# the header partition's payload macro, needed only by the top's bench
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]

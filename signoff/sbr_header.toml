@@ -48,3 +48,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in placement"
+
+# the banks' context and window macros, needed only by the top's bench
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
