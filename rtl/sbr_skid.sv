@@ -1,4 +1,4 @@
-// Two-entry skid buffer
+// Two-entry port buffer
 
 module sbr_skid #(
   parameter int W = 8
@@ -13,59 +13,62 @@ module sbr_skid #(
   output logic [W-1:0] out_data
 );
 
-  logic         skid_valid;
-  logic [W-1:0] skid_data;
+  // The port handshakes reach only the pointers and the count. Data entries
+  // load from flops alone, so neither in_valid nor out_ready fans out to W bits.
+  logic [W-1:0] entry [2];
+  logic         write_pointer;
+  logic         read_pointer;
+  logic [1:0]   count;
+  logic [1:0]   count_next;
   logic         accept;
-  logic         advance;
+  logic         take;
 
-  assign accept  = in_valid && in_ready;
-  assign advance = !out_valid || out_ready;
+  assign accept = in_valid && in_ready;
+  assign take   = out_valid && out_ready;
 
-  // output entry
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (advance) begin
-      out_valid <= skid_valid || accept;
+  // next fill level
+  always_comb begin
+    count_next = count;
+    if (accept && !take) begin
+      count_next = count + 2'd1;
+    end else if (take && !accept) begin
+      count_next = count - 2'd1;
     end
   end
 
-  // load data without in_valid in the enable, to keep the port path short
   always_ff @(posedge clk) begin
-    if (advance) begin
-      if (skid_valid) begin
-        out_data <= skid_data;
-      end else begin
-        out_data <= in_data;
+    if (!rst_n) begin
+      count         <= 2'd0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      in_ready      <= 1'b0;
+      out_valid     <= 1'b0;
+    end else begin
+      count     <= count_next;
+      in_ready  <= count_next != 2'd2;
+      out_valid <= count_next != 2'd0;
+      if (accept) begin
+        write_pointer <= !write_pointer;
+      end
+      if (take) begin
+        read_pointer <= !read_pointer;
       end
     end
   end
 
-  // second entry, filled only while the output entry is held
+  // fill the free entry while ready; a beat that is not accepted is not counted
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skid_valid <= 1'b0;
-    end else if (advance) begin
-      skid_valid <= 1'b0;
-    end else if (accept) begin
-      skid_valid <= 1'b1;
+    if (in_ready && !write_pointer) begin
+      entry[0] <= in_data;
     end
   end
 
-  // follow the input while empty, so the entry holds the beat it was filled with
   always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_data <= in_data;
+    if (in_ready && write_pointer) begin
+      entry[1] <= in_data;
     end
   end
 
-  // ready from the next fill state
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_ready <= 1'b0;
-    end else begin
-      in_ready <= advance || !(skid_valid || accept);
-    end
-  end
+  assign out_data = entry[read_pointer];
 
 endmodule
