@@ -257,7 +257,7 @@ def main():
             out.write("".join(bits) + "\n")
 
     # Run Icarus
-    say(f"compiling with Icarus, clocks {', '.join(clocks)} toggled together, scan_en and test_mode high")
+    say(f"compiling with Icarus; {' and '.join(clocks)} driven by one shift clock, scan_en and test_mode high")
     compile_run = subprocess.run(
         ["iverilog", "-g2012", "-o", "scan_shift.vvp", "scan_shift_tb.v",
          os.path.abspath(args.netlist), os.path.abspath(models)],

@@ -217,7 +217,7 @@ dict for {clock units} $groups {
   }
 }
 foreach clock [dict keys $groups] {
-  if {$clock ne $main_clock && [string match */L $clock]} {
+  if {[dict size $groups] > 1 && [string match */L $clock]} {
     error "scan_stitch: falling-edge flops on $clock would need their own chain order"
   }
 }

@@ -31,3 +31,7 @@ export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 2
 export PLACE_DENSITY = 0.62
 endif
+
+# Scan
+export POST_FLOORPLAN_TCL = $(SBR_FLOW)/dft/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(SBR_FLOW)/dft/scan_stitch.tcl

@@ -29,3 +29,7 @@ export CORE_ASPECT_RATIO = 0.53
 export CORE_MARGIN = 2
 export PLACE_DENSITY = 0.64
 endif
+
+# Scan
+export POST_FLOORPLAN_TCL = $(SBR_FLOW)/dft/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(SBR_FLOW)/dft/scan_stitch.tcl

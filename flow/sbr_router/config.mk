@@ -29,3 +29,7 @@ export MAX_ROUTING_LAYER = M7
 ifneq ($(wildcard $(SBR_FLOW)/floorplan/sbr_router.mk),)
 include $(SBR_FLOW)/floorplan/sbr_router.mk
 endif
+
+# Scan
+export POST_FLOORPLAN_TCL = $(SBR_FLOW)/dft/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(SBR_FLOW)/dft/scan_stitch.tcl
