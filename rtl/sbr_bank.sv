@@ -120,9 +120,9 @@ module sbr_bank
   logic        fb_out_valid;
   logic        fb_out_ready;
   logic [63:0] fb_out_data;
-  logic        report_valid;
-  logic        report_take;
-  logic [63:0] report_head;
+  logic           report_valid;
+  logic           report_take;
+  queued_report_t report_head;
 
   sbr_skid #(
     .W (64)

@@ -2,6 +2,7 @@
 
 module sbr_bank_fbq
   import sbr_pkg::*;
+  import sbr_bank_pkg::*;
 #(
   parameter int DEPTH = 16
 ) (
@@ -10,15 +11,17 @@ module sbr_bank_fbq
   input  logic        in_valid,
   output logic        in_ready,
   input  logic [63:0] in_data,
-  output logic        out_valid,
-  input  logic        out_take,
-  output logic [63:0] out_data
+  output logic           out_valid,
+  input  logic           out_take,
+  output queued_report_t out_data
 );
 
   localparam int PW = $clog2(DEPTH);
   localparam int CW = $clog2(DEPTH + 1);
 
-  logic [63:0]   entries [DEPTH];
+  queued_report_t entries [DEPTH];
+  report_t        report;
+  queued_report_t entry;
   logic [PW-1:0] read_pointer;
   logic [PW-1:0] write_pointer;
   logic [CW-1:0] count;
@@ -52,9 +55,20 @@ module sbr_bank_fbq
     end
   end
 
+  // Keep only what the bank uses: the local index, and the buffer size in
+  // 2 KB units, saturated at 1023.
+  assign report = report_t'(in_data);
+
+  always_comb begin
+    entry.index = report.bearer[8:2];
+    entry.leg   = report.leg;
+    entry.sn    = report.sn;
+    entry.dbs   = (report.dbs_bytes[29:21] != '0) ? 10'd1023 : report.dbs_bytes[20:11];
+  end
+
   always_ff @(posedge clk) begin
     if (push) begin
-      entries[write_pointer] <= in_data;
+      entries[write_pointer] <= entry;
     end
   end
 

@@ -12,7 +12,7 @@ module sbr_bank_issue
   input  bank_req_t  req,
   output logic       req_take,
   input  logic       report_valid,
-  input  report_t    report,
+  input  queued_report_t report,
   output logic       report_take,
 
   // pipeline and queue state
@@ -64,7 +64,7 @@ module sbr_bank_issue
   always_comb begin
     report_op           = '0;
     report_op.kind      = OPK_REPORT;
-    report_op.bearer    = report.bearer;
+    report_op.bearer    = {report.index, 2'b00};
     report_op.leg       = report.leg;
     report_op.data      = 128'(report);
   end
@@ -93,7 +93,7 @@ module sbr_bank_issue
                && !((req_op.kind == OPK_READ) && (req.target == TGT_BITMAP) && !bitmap_idle);
 
   // A report waits one cycle behind an operation of its own bearer
-  assign report_ok = report_valid && bitmap_room && !(busy_b1 && (index_b1 == report.bearer[8:2]));
+  assign report_ok = report_valid && bitmap_room && !(busy_b1 && (index_b1 == report.index));
 
   // round robin when both can go
   logic report_first;

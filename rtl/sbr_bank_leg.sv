@@ -15,7 +15,7 @@ module sbr_bank_leg
   ctx_a_t  ctx_a;
   policy_t policy;
   /* verilator lint_off UNUSEDSIGNAL */
-  report_t report;
+  queued_report_t report;
   /* verilator lint_on UNUSEDSIGNAL */
   window_t win_mn;
   window_t win_sn;
@@ -24,7 +24,7 @@ module sbr_bank_leg
   assign op     = state.op;
   assign ctx_a  = state.ctx_a;
   assign policy = state.ctx_a.policy;
-  assign report = report_t'(state.op.data[63:0]);
+  assign report = queued_report_t'(state.op.data[$bits(queued_report_t)-1:0]);
   assign win_mn = state.win_mn;
   assign win_sn = state.win_sn;
   assign len    = state.len;
@@ -150,7 +150,7 @@ module sbr_bank_leg
   always_comb begin
     reported           = report_window;
     reported.delivered = report.sn[7:0];
-    reported.dbs       = state.report_dbs;
+    reported.dbs       = report.dbs;
     reported.bif       = 16'(stored.report_outstanding * report_window.mean_len);
   end
 

@@ -79,13 +79,11 @@ module sbr_bank_pipe
 
   logic [BANK_BEARERS-1:0] configured;
 
-  // B1 operation register
+  // B1 operation register. The stage registers load in every cycle, because
+  // an enable would cost a multiplexer on every bit of these flops.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      b1_op.kind <= OPK_NONE;
-    end else if (issue_valid) begin
-      b1_op <= issue_op;
-    end else begin
+    b1_op <= issue_op;
+    if (!rst_n || !issue_valid) begin
       b1_op.kind <= OPK_NONE;
     end
   end
@@ -122,11 +120,8 @@ module sbr_bank_pipe
 
   // B2 operation register
   always_ff @(posedge clk) begin
+    b2_op <= b1_op;
     if (!rst_n) begin
-      b2_op.kind <= OPK_NONE;
-    end else if (b1_op.kind != OPK_NONE) begin
-      b2_op <= b1_op;
-    end else begin
       b2_op.kind <= OPK_NONE;
     end
   end
@@ -165,8 +160,9 @@ module sbr_bank_pipe
 
   assign b2_follows = (b3.op.kind != OPK_NONE) && (b3.op.bearer[8:2] == b2_index);
 
-  logic [29:11] b2_dbs_bytes;
-  logic [23:0]  b2_report_sn;
+  /* verilator lint_off UNUSEDSIGNAL */
+  queued_report_t b2_report;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [10:0]  b2_units;
   /* verilator lint_off UNUSEDSIGNAL */
   window_t      b2_report_window;
@@ -174,15 +170,13 @@ module sbr_bank_pipe
   logic [7:0]   b2_flight;
   logic [23:0]  b2_outstanding;
 
-  assign b2_dbs_bytes = b2_op.data[63:45];
-  assign b2_report_sn = b2_op.data[33:10];
+  assign b2_report = queued_report_t'(b2_op.data[$bits(queued_report_t)-1:0]);
   assign b2_units  = 11'((17'(b2_op.length) + 17'd31) >> 5);
 
   always_comb begin
     b2_state            = '0;
     b2_state.op         = b2_op;
     b2_state.len        = (b2_units > 11'd63) ? 6'd63 : b2_units[5:0];
-    b2_state.report_dbs = (b2_dbs_bytes[29:21] != '0) ? 10'd1023 : b2_dbs_bytes[20:11];
     b2_state.ctx_a      = ctx_a_t'(newest(b2_index, b4.write_ctx_a, b4.ctx_a, b5.write_ctx_a, b5.ctx_a,
                                           wr_ctx_a, ctx_a_rdata));
     b2_state.ctx_b      = ctx_b_t'(newest(b2_index, b4.write_ctx_b, b4.ctx_b, b5.write_ctx_b, b5.ctx_b,
@@ -197,10 +191,10 @@ module sbr_bank_pipe
     // compare the report's SN with its leg's window
     b2_report_window            = b2_op.leg ? b2_state.win_sn : b2_state.win_mn;
     b2_flight                   = b2_report_window.next_sn[7:0] + ~b2_report_window.delivered;
-    b2_outstanding              = b2_report_window.next_sn + ~b2_report_sn;
+    b2_outstanding              = b2_report_window.next_sn + ~b2_report.sn;
     b2_state.report_in_range    = (b2_outstanding <= 24'(b2_flight));
     b2_state.report_outstanding = b2_outstanding[7:0];
-    b2_state.report_newly       = b2_report_sn[7:0] - b2_report_window.delivered;
+    b2_state.report_newly       = b2_report.sn[7:0] - b2_report_window.delivered;
 
     b2_state.take_ctx_a      = b2_follows && b3_result.write_ctx_a;
     b2_state.take_ctx_b      = b2_follows && b3_result.write_ctx_b;
@@ -214,11 +208,8 @@ module sbr_bank_pipe
 
   // B3 state register
   always_ff @(posedge clk) begin
+    b3 <= b2_state;
     if (!rst_n) begin
-      b3.op.kind <= OPK_NONE;
-    end else if (b2_op.kind != OPK_NONE) begin
-      b3 <= b2_state;
-    end else begin
       b3.op.kind <= OPK_NONE;
     end
   end

@@ -14,7 +14,17 @@ package sbr_bank_pkg;
     OPK_READ   = 3'd5
   } op_kind_e;
 
-  // One operation at B1 and B2. A report carries its report_t in data[63:0].
+  // report as held in the feedback queue, with the buffer size already in
+  // 2 KB units
+  typedef struct packed {
+    logic [9:0]  dbs;
+    logic [23:0] sn;
+    logic        leg;
+    logic [6:0]  index;
+  } queued_report_t;
+
+  // One operation at B1 and B2. A report carries its queued_report_t in the
+  // low bits of data.
   typedef struct packed {
     logic [127:0] data;
     logic [15:0]  length;
@@ -56,7 +66,6 @@ package sbr_bank_pkg;
   typedef struct packed {
     op_t         op;
     logic [5:0]  len;
-    logic [9:0]  report_dbs;
     logic        report_in_range;
     logic [7:0]  report_outstanding;
     logic [7:0]  report_newly;
@@ -110,6 +119,16 @@ package sbr_bank_pkg;
     delivered: 8'hFF,
     next_sn:   24'd0
   };
+
+  // response as held in the response queue; detail is {drop, length} for a
+  // packet and {status, tag, target} for a read
+  typedef struct packed {
+    logic [127:0] data;
+    logic [16:0]  detail;
+    logic         leg;
+    logic [8:0]   bearer;
+    logic         read;
+  } rsp_entry_t;
 
   localparam int RSP_DEPTH = 8;
   localparam int BMP_DEPTH = 4;

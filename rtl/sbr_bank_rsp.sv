@@ -14,12 +14,51 @@ module sbr_bank_rsp
   output logic [DESC_W-1:0] rsp_data
 );
 
-  desc_t      entries [RSP_DEPTH];
+  rsp_entry_t entries [RSP_DEPTH];
+  rsp_entry_t push_entry;
+  rsp_entry_t head_entry;
+  desc_t      head_desc;
   logic [2:0] read_pointer;
   logic [2:0] write_pointer;
   logic       send_free;
   logic       push;
   logic       pop;
+
+  // pack a response for the queue
+  always_comb begin
+    push_entry        = '0;
+    push_entry.read   = (push_desc.kind == DESC_READ_DATA);
+    push_entry.bearer = push_desc.bearer;
+    push_entry.data   = push_desc.data;
+    if (push_entry.read) begin
+      push_entry.leg    = push_desc.index[9];
+      push_entry.detail = {4'd0, push_desc.status, push_desc.tag, push_desc.target};
+    end else begin
+      push_entry.leg    = push_desc.leg;
+      push_entry.detail = {push_desc.drop, push_desc.length};
+    end
+  end
+
+  // unpack the head of the queue
+  assign head_entry = entries[read_pointer];
+
+  always_comb begin
+    head_desc        = '0;
+    head_desc.bearer = head_entry.bearer;
+    head_desc.data   = head_entry.data;
+    if (head_entry.read) begin
+      head_desc.kind   = DESC_READ_DATA;
+      head_desc.index  = {head_entry.leg, head_entry.bearer};
+      head_desc.status = head_entry.detail[12];
+      head_desc.tag    = head_entry.detail[11:4];
+      head_desc.target = head_entry.detail[3:0];
+    end else begin
+      head_desc.kind   = DESC_PACKET;
+      head_desc.leg    = head_entry.leg;
+      head_desc.drop   = head_entry.detail[16];
+      head_desc.length = head_entry.detail[15:0];
+    end
+  end
 
   // B5 goes straight to the send register when nothing waits ahead of it
   assign send_free = !rsp_valid || rsp_ready;
@@ -37,7 +76,7 @@ module sbr_bank_rsp
   always_ff @(posedge clk) begin
     if (send_free) begin
       if (count != 4'd0) begin
-        rsp_data <= entries[read_pointer];
+        rsp_data <= head_desc;
       end else if (push_valid) begin
         rsp_data <= push_desc;
       end
@@ -63,7 +102,7 @@ module sbr_bank_rsp
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entries[write_pointer] <= push_desc;
+      entries[write_pointer] <= push_entry;
     end
   end
 
