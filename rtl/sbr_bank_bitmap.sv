@@ -88,28 +88,33 @@ module sbr_bank_bitmap
     end
   end
 
-  // apply the head operation to the cached or fetched word
+  // Select one half of a cached or fetched word. A configuration read in B2
+  // borrows this selector, which is free then because the updater is idle.
+  logic         read_busy;
+  logic         read_cached_q;
+  logic         read_macro_q;
+  logic         read_leg_q;
+  logic         source_macro;
+  logic         source_leg;
+  logic         source_fetched;
   logic [255:0] source_word;
   logic [127:0] source_half;
   logic [127:0] new_half;
-  logic [255:0] new_word;
 
-  assign source_word = read_wait ? macro_rdata[macro] : cache_word[macro];
-  assign source_half = head.leg ? source_word[255:128] : source_word[127:0];
+  assign source_macro   = read_busy ? read_macro_q : macro;
+  assign source_leg     = read_busy ? read_leg_q : head.leg;
+  assign source_fetched = read_busy ? !read_cached_q : read_wait;
+  assign source_word    = source_fetched ? macro_rdata[source_macro] : cache_word[source_macro];
+  assign source_half    = source_leg ? source_word[255:128] : source_word[127:0];
+  assign read_data      = source_half;
 
+  // apply the head operation to its half
   always_comb begin
     case (head.action)
       BMP_SET:   new_half = source_half | set_mask;
       BMP_CLEAR: new_half = source_half & ~clear_mask;
       default:   new_half = source_half;
     endcase
-    if (head.action == BMP_INIT) begin
-      new_word = '0;
-    end else if (head.leg) begin
-      new_word = {new_half, source_word[127:0]};
-    end else begin
-      new_word = {source_word[255:128], new_half};
-    end
   end
 
   // update the cache
@@ -129,10 +134,22 @@ module sbr_bank_bitmap
     end
   end
 
+  // The operated half takes the new bits. The other half keeps its cached
+  // bits, or takes the fetched ones when the word has just been read.
   always_ff @(posedge clk) begin
-    if (done) begin
-      cache_addr[macro] <= word_addr;
-      cache_word[macro] <= new_word;
+    for (int m = 0; m < 2; m++) begin
+      if (done && (macro == 1'(m))) begin
+        cache_addr[m] <= word_addr;
+        for (int h = 0; h < 2; h++) begin
+          if (head.action == BMP_INIT) begin
+            cache_word[m][h*128 +: 128] <= '0;
+          end else if (head.leg == 1'(h)) begin
+            cache_word[m][h*128 +: 128] <= new_half;
+          end else if (read_wait) begin
+            cache_word[m][h*128 +: 128] <= macro_rdata[m][h*128 +: 128];
+          end
+        end
+      end
     end
   end
 
@@ -167,15 +184,19 @@ module sbr_bank_bitmap
   end
 
   // configuration read; B0 issues it only while the updater is idle
-  logic       read_macro;
-  logic       read_hit;
-  logic       read_cached_q;
-  logic       read_macro_q;
-  logic       read_leg_q;
-  logic [255:0] read_word;
+  logic read_macro;
+  logic read_hit;
 
   assign read_macro = read_index[0];
   assign read_hit   = cache_valid[read_macro] && (cache_addr[read_macro] == read_index[6:1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_busy <= 1'b0;
+    end else begin
+      read_busy <= read_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
@@ -184,9 +205,6 @@ module sbr_bank_bitmap
       read_leg_q    <= read_leg;
     end
   end
-
-  assign read_word = read_cached_q ? cache_word[read_macro_q] : macro_rdata[read_macro_q];
-  assign read_data = read_leg_q ? read_word[255:128] : read_word[127:0];
 
   // macro pins
   always_comb begin
