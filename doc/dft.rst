@@ -1,0 +1,266 @@
+Scan
+====
+
+Every flop of the router is a multiplexed-D scan flop, and each hardened
+level stitches its own flops into chains of its own. A partition has 8
+chains on its ``scan_in[7:0]`` and ``scan_out[7:0]``. The top has 48 scan
+ports: bank ``k`` uses top chains ``8k`` to ``8k+7``, the header partition 32
+to 39, and the top's own flops 40 to 47. Chain ``i`` of a level runs from
+``scan_in[i]`` to ``scan_out[i]`` of that level. The RTL ties every
+``scan_out`` low, and the flow replaces the tie with the chain.
+
+In shift, ``test_mode`` and ``scan_en`` are high and the test controller
+drives ``clk`` and ``tck`` from its 200 MHz shift clock. Every clock gate
+passes the clock then, because its test enable is ``scan_en``, and the
+memory wrappers' bypass registers are clocked because their gate is enabled
+by ``test_mode``.
+
+Chains
+------
+
+The chains are cut by placement, so their lengths follow the flop count of
+each run. The stitch prints the table below for every run and fails when the
+longest chain is more than 110% of its level's mean. The figures here come
+from the runs named in the last section.
+
+``sbr_bank`` (6,840 flops, 768 of them memory bypass flops):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - length
+     - clocks
+     - lockup latches
+   * - 0 to 7
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - 855 each
+     - ``clk``
+     - 0
+
+``sbr_router``, own flops (4,255 flops, 35 of them on ``tck``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - length
+     - clocks
+     - lockup latches
+   * - 40 to 43, 45, 46
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - 532
+     - ``clk``
+     - 0
+   * - 44
+     - ``scan_in[44]`` to ``scan_out[44]``
+     - 531
+     - ``clk``
+     - 0
+   * - 47
+     - ``scan_in[47]`` to ``scan_out[47]``
+     - 532 (497 on ``clk``, then 35 on ``tck``)
+     - ``clk``, ``tck``
+     - 1
+
+``sbr_header`` (11,144 flops, 384 of them memory bypass flops):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - length
+     - clocks
+     - lockup latches
+   * - 0 to 7
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - 1,393 each
+     - ``clk``
+     - 0
+
+``u_peer`` has 128 bypass flops and not 256, because the upper half of the
+peer word is written as a constant and never read, so synthesis removes
+those bits. The other wrappers keep one bypass flop for every data bit.
+
+Scan flops
+----------
+
+Synthesis maps every flop to ``DFFHQNx*``, because ``DFFHQx4`` has no scan
+twin and is in ``DONT_USE_CELLS``. ``flow/dft/scan_replace.tcl`` swaps each
+plain flop for the scan flop of the same edge, size and threshold voltage
+(``DFFHQNx1_ASAP7_75t_L`` becomes ``SDFHx1_ASAP7_75t_L``), connects SE to
+``scan_en`` and ties SI to the flop's own QN until the stitch. The instance
+keeps its name, so equivalence checks match registers by name.
+
+The ASAP7 scan flops have QN only. A ``DFFHQNx*`` keeps its function
+unchanged. A ``DFF*Qx4`` that reaches the swap gets an inverter ahead of D
+(or loses the inverter that already drives only that D), so that its QN
+carries the old Q. The scan flops have no asynchronous set or reset, so a
+``DFFASRHQN`` cannot be swapped. The script lists any such flop as not
+scannable, and the RTL has none.
+
+The swap counts the flops before and after and stops the flow if the count
+changes or a plain flop is left. The flow's synthesis hook already swaps the
+flops of ``1_synth.odb``, so on the normal flow this pass finds every flop
+swapped and only checks the counts and the ties.
+
+Stitching rules
+---------------
+
+``flow/dft/scan_stitch.tcl`` runs after global placement and applies these
+rules:
+
+* A level's own chains are those whose ``scan_out`` still leads back through
+  buffers to a tie cell. At the top the partition chains are wired in the
+  RTL, so only chains 40 to 47 are stitched there.
+* Each flop's clock is traced back through buffers, inverters and clock gates
+  to its port, so the flops behind a clock gate and the bypass registers
+  count as ``clk`` flops.
+* The flops of the largest clock group are ordered in a serpentine of
+  horizontal bands, two bands for every chain, sorted by x and alternating in
+  direction. The order is cut at multiples of the mean length, so the
+  chains differ by at most two flops.
+* The flops of any other clock (``tck`` at the top) go to the tail of the last
+  chain, behind a ``DLLx1`` lockup latch, and that chain takes fewer ``clk``
+  flops. The latch is clocked with the flop ahead of it and is open while that
+  clock is low, so the bit is held through the high phase and the next clock
+  takes it one edge later whatever their skew. A latch adds no shift cycle.
+* A synchronizer first stage (``sbr_sync2``'s ``meta``) stands directly ahead
+  of its own second stage. It then feeds only that flop, and no chain ends on
+  it.
+* Falling-edge flops stop the stitch, because none are expected and their
+  chain order would need its own rule.
+
+Note that every flop inverts, so the bit at ``scan_out[i]`` is the bit
+shifted in L cycles earlier, inverted when the length L is odd.
+
+The stitch also checks that every clock gate's SE leads to ``scan_en``, and
+that every scan flop is on a chain. It writes two files into the level's
+results folder: ``scan_chains.txt``, the chain order, and
+``scan_stitched.v``, the netlist as stitched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line in ``scan_chains.txt``
+     - fields
+   * - ``chain``
+     - index, input port, output port, ``length`` and flop count, ``lockups``
+       and latch count, ``clocks`` and clock ports
+   * - ``flop``
+     - instance, master, clock and edge (``clk/H``), x and y in um
+   * - ``lockup``
+     - instance, master, clock before it, clock after it
+
+Flow hooks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ORFS variable
+     - script
+     - set in
+   * - ``POST_FLOORPLAN_TCL``
+     - ``flow/dft/scan_replace.tcl``
+     - ``flow/NAME/config.mk`` of every level
+   * - ``POST_GLOBAL_PLACE_TCL``
+     - ``flow/dft/scan_stitch.tcl``
+     - ``flow/NAME/config.mk`` of every level
+
+The stitch uses ``POST_GLOBAL_PLACE_TCL`` and not
+``POST_GLOBAL_PLACE_SKIP_IO_TCL``, because the designed floorplans place
+every pin, and the flow then skips the placement without pins. Resizing,
+detailed placement and the clock tree follow the stitch, so the shift paths
+are legalized, clocked and repaired for hold like any other path.
+
+Shift simulation
+----------------
+
+``scripts/scan_shift_sim.py`` flushes every chain of a stitched netlist in
+Icarus. It builds the cell models from the kit's slow-corner Liberty with
+Yosys ``read_liberty``, adds its own model of the ICG cells (which
+``read_liberty`` leaves out) and takes the memories and partitions as black
+boxes from their Liberty. It then holds ``scan_en`` and ``test_mode`` high,
+every ``*_n`` input high, and every other input low, and shifts a random
+pattern into all chains at once for the longest chain's length plus 64
+cycles.
+
+To run it on a level after placement:
+
+.. code-block:: sh
+
+   make scan-shift-sbr_bank
+   make scan-shift-sbr_bank DFT_STAGE=6_final
+
+or directly:
+
+.. code-block:: sh
+
+   python3 scripts/scan_shift_sim.py --top sbr_bank \
+     --netlist build/flow/sbr_bank/results/asap7/sbr_bank/base/scan_stitched.v \
+     --chains build/flow/sbr_bank/results/asap7/sbr_bank/base/scan_chains.txt \
+     --macro-lib $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib ...
+
+The script passes only when every chain's pattern emerges at its
+``scan_out`` exactly its length later, with the inversion that its length
+gives. It also fails when a flop of the netlist is not a scan flop, is on no
+chain or on two chains, when the longest chain is over 110% of the mean, and
+when a tool, file or model is missing. For a chain that fails, it prints the
+delay at which the pattern does emerge, or that it never does. Its last line
+is ``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``.
+
+Runs
+----
+
+The bank and the header partition were built with ORFS in a scratch folder
+through detailed placement, with both scan hooks in the flow. Their netlists
+were written from ``3_place.odb``, so they hold the buffers that repair added
+on the chains. The cut copy comes from a stitch of the bank's global placement
+in a separate OpenROAD session. The top's own logic was synthesized by ORFS,
+its partition instances were removed, and it was placed at 40% utilization in
+a plain OpenROAD session before the swap and the stitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - flops
+     - chains
+     - simulation time
+     - result
+   * - ``sbr_bank``, after detailed placement
+     - 43,445
+     - 6,840
+     - 8 of 855
+     - 62 s
+     - pass
+   * - ``sbr_bank``, after global placement, SI of one flop of chain 3 cut in a copy
+     - 43,343
+     - 6,840
+     - 8 of 855
+     - 70 s
+     - fail, chain 3 never emerges (X from cycle 855)
+   * - ``sbr_header``, after detailed placement
+     - 32,659
+     - 11,144
+     - 8 of 1,393
+     - 69 s
+     - pass
+   * - ``sbr_router`` own logic, partitions removed, placed without the
+       designed floorplan
+     - 19,041
+     - 4,255
+     - 8 of 531 to 532
+     - 26 s
+     - pass
+
+The bank ran with the stock macro placement (halo of 4 um) because its
+designed floorplan was not yet in place, and the header with its designed
+floorplan. The chain lengths do not depend on either. The whole top has not
+been stitched, since that needs the partitions' abstracts, and no routed or
+final netlist has been simulated.
