@@ -216,10 +216,10 @@ module sbr_bank_leg
     bitmap.index = op.bearer[8:2];
     if (take) begin
       // A full window holds exactly 128 SNs, so the retired SN and the new
-      // one share a bit and setting it covers both.
+      // one share a bit and setting it covers both. B4 fills in the bit
+      // position from the chosen leg's SN.
       bitmap.action = BMP_SET;
       bitmap.leg    = choose_sn;
-      bitmap.pos    = choose_sn ? win_sn.next_sn[6:0] : win_mn.next_sn[6:0];
     end else if (accept && (stored.report_newly != 8'd0)) begin
       bitmap.action = BMP_CLEAR;
       bitmap.leg    = op.leg;

@@ -264,13 +264,11 @@ module sbr_bank_pipe
     end
   end
 
-  // B4 counters and bitmap queue
+  // B4 counters
   assign count_dropped = b4.dropped;
   assign count_ignored = b4.ignored;
   assign count_overrun = b4.overrun;
   assign count_retired = b4.retired;
-  assign bitmap_push   = (b4.bitmap.action != BMP_NONE);
-  assign bitmap_op     = b4.bitmap;
 
   // B4 reduces the packet fields to the chosen leg's, or samples the counters
   /* verilator lint_off UNUSEDSIGNAL */
@@ -290,6 +288,16 @@ module sbr_bank_pipe
       b4_assignment = '0;
     end
   end
+
+  // B4 bitmap operation, with the SN bit of the chosen leg for a packet
+  always_comb begin
+    bitmap_op = b4.bitmap;
+    if (b4.bitmap.action == BMP_SET) begin
+      bitmap_op.pos = b4.rsp.leg ? b4_fields.sn_sn[6:0] : b4_fields.mn_sn[6:0];
+    end
+  end
+
+  assign bitmap_push = (b4.bitmap.action != BMP_NONE);
 
   // B5 register
   always_ff @(posedge clk) begin
