@@ -147,7 +147,8 @@ module sbr_bank
     .in_data   (fb_out_data),
     .out_valid (report_valid),
     .out_take  (report_take),
-    .out_data  (report_head)
+    .out_data  (report_head),
+    .scan_en   (scan_en)
   );
 
   // B0
@@ -292,7 +293,8 @@ module sbr_bank
     .macro_we    (bmp_we),
     .macro_addr  (bmp_addr),
     .macro_wdata (bmp_wdata),
-    .macro_rdata (bmp_rdata)
+    .macro_rdata (bmp_rdata),
+    .scan_en     (scan_en)
   );
 
   // counters
@@ -315,7 +317,8 @@ module sbr_bank
     .count      (rsp_count),
     .rsp_valid  (rsp_valid),
     .rsp_ready  (rsp_ready),
-    .rsp_data   (rsp_data)
+    .rsp_data   (rsp_data),
+    .scan_en    (scan_en)
   );
 
   // memories

@@ -24,7 +24,8 @@ module sbr_bank_bitmap
   output logic [1:0]    macro_we,
   output logic [1:0][5:0]   macro_addr,
   output logic [1:0][255:0] macro_wdata,
-  input  logic [1:0][255:0] macro_rdata
+  input  logic [1:0][255:0] macro_rdata,
+  input  logic          scan_en
 );
 
   // queue
@@ -136,20 +137,40 @@ module sbr_bank_bitmap
 
   // The operated half takes the new bits. The other half keeps its cached
   // bits, or takes the fetched ones when the word has just been read.
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 2; m++) begin
+  for (genvar m = 0; m < 2; m++) begin : g_cache
+    always_ff @(posedge clk) begin
       if (done && (macro == 1'(m))) begin
         cache_addr[m] <= word_addr;
-        for (int h = 0; h < 2; h++) begin
-          if (head.action == BMP_INIT) begin
-            cache_word[m][h*128 +: 128] <= '0;
-          end else if (head.leg == 1'(h)) begin
-            cache_word[m][h*128 +: 128] <= new_half;
-          end else if (read_wait) begin
-            cache_word[m][h*128 +: 128] <= macro_rdata[m][h*128 +: 128];
-          end
+      end
+    end
+
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic half_load;
+      logic half_clk;
+
+      assign half_load = done && (macro == 1'(m))
+                      && ((head.action == BMP_INIT) || (head.leg == 1'(h)) || read_wait);
+
+      sbr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (half_load),
+        .test_enable (scan_en),
+        .gated_clk   (half_clk)
+      );
+
+      logic [127:0] value;
+
+      always_ff @(posedge half_clk) begin
+        if (head.action == BMP_INIT) begin
+          value <= '0;
+        end else if (head.leg == 1'(h)) begin
+          value <= new_half;
+        end else begin
+          value <= macro_rdata[m][h*128 +: 128];
         end
       end
+
+      assign cache_word[m][h*128 +: 128] = value;
     end
   end
 

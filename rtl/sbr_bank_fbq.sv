@@ -13,7 +13,8 @@ module sbr_bank_fbq
   input  logic [63:0] in_data,
   output logic           out_valid,
   input  logic           out_take,
-  output queued_report_t out_data
+  output queued_report_t out_data,
+  input  logic           scan_en
 );
 
   localparam int PW = $clog2(DEPTH);
@@ -66,10 +67,24 @@ module sbr_bank_fbq
     entry.dbs   = (report.dbs_bytes[29:21] != '0) ? 10'd1023 : report.dbs_bytes[20:11];
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= entry;
+  // load each entry through its own clock gate
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    sbr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (write_pointer == PW'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    queued_report_t value;
+
+    always_ff @(posedge entry_clk) begin
+      value <= entry;
     end
+
+    assign entries[i] = value;
   end
 
 endmodule

@@ -11,10 +11,13 @@ module sbr_bank_rsp
   output logic [3:0]        count,
   output logic              rsp_valid,
   input  logic              rsp_ready,
-  output logic [DESC_W-1:0] rsp_data
+  output logic [DESC_W-1:0] rsp_data,
+  input  logic              scan_en
 );
 
   rsp_entry_t entries [RSP_DEPTH];
+  logic       send_load;
+  logic       send_clk;
   rsp_entry_t push_entry;
   rsp_entry_t head_entry;
   desc_t      head_desc;
@@ -73,14 +76,19 @@ module sbr_bank_rsp
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send_free) begin
-      if (count != 4'd0) begin
-        rsp_data <= head_desc;
-      end else if (push_valid) begin
-        rsp_data <= push_desc;
-      end
-    end
+  // Storage loads through clock gates, because an enable multiplexer on
+  // every bit would cost more cells than the gates.
+  assign send_load = send_free && ((count != 4'd0) || push_valid);
+
+  sbr_clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (send_load),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
+    rsp_data <= (count != 4'd0) ? head_desc : push_desc;
   end
 
   // queue behind the send register
@@ -100,10 +108,23 @@ module sbr_bank_rsp
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_entry;
+  for (genvar i = 0; i < RSP_DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    sbr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (write_pointer == 3'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    rsp_entry_t value;
+
+    always_ff @(posedge entry_clk) begin
+      value <= push_entry;
     end
+
+    assign entries[i] = value;
   end
 
 endmodule
