@@ -49,7 +49,12 @@ from the runs named in the last section.
      - length
      - clocks
      - lockup latches
-   * - 40 to 43, 45, 46
+   * - 40
+     - ``scan_in[40]`` to ``scan_out[40]``
+     - 532 (35 on ``tck``, then 497 on ``clk``)
+     - ``tck``, ``clk``
+     - 1
+   * - 41 to 43, 45 to 47
      - ``scan_in[i]`` to ``scan_out[i]``
      - 532
      - ``clk``
@@ -59,11 +64,6 @@ from the runs named in the last section.
      - 531
      - ``clk``
      - 0
-   * - 47
-     - ``scan_in[47]`` to ``scan_out[47]``
-     - 532 (497 on ``clk``, then 35 on ``tck``)
-     - ``clk``, ``tck``
-     - 1
 
 ``sbr_header`` (11,144 flops, 384 of them memory bypass flops):
 
@@ -123,11 +123,13 @@ rules:
   horizontal bands, two bands for every chain, sorted by x and alternating in
   direction. The order is cut at multiples of the mean length, so the
   chains differ by at most two flops.
-* The flops of any other clock (``tck`` at the top) go to the tail of the last
-  chain, behind a ``DLLx1`` lockup latch, and that chain takes fewer ``clk``
-  flops. The latch is clocked with the flop ahead of it and is open while that
-  clock is low, so the bit is held through the high phase and the next clock
-  takes it one edge later whatever their skew. A latch adds no shift cycle.
+* The flops of any other clock (``tck`` at the top) join the chain end
+  (a head or a tail of the equal cut) that lies nearest to their centre,
+  through a ``DLLx1`` lockup latch, and that chain takes fewer ``clk`` flops.
+  They are ordered from the joining flop to the nearest flop each time. The
+  latch is clocked with the flop ahead of it and is open while that clock is
+  low, so the bit is held through the high phase and the next clock takes it
+  one edge later whatever their skew. A latch adds no shift cycle.
 * A synchronizer first stage (``sbr_sync2``'s ``meta``) stands directly ahead
   of its own second stage. It then feeds only that flop, and no chain ends on
   it.
@@ -188,6 +190,10 @@ boxes from their Liberty. It then holds ``scan_en`` and ``test_mode`` high,
 every ``*_n`` input high, and every other input low, and shifts a random
 pattern into all chains at once for the longest chain's length plus 64
 cycles.
+
+With two clocks, the shift runs twice: once with ``tck`` rising 1 ns after
+``clk`` and once the other way round, in a 9 ns cycle. A chain that changes
+clock without a lockup latch then gains or loses a bit in one of the runs.
 
 To run it on a level after placement:
 
@@ -252,12 +258,18 @@ a plain OpenROAD session before the swap and the stitch.
      - 69 s
      - pass
    * - ``sbr_router`` own logic, partitions removed, placed without the
-       designed floorplan
+       designed floorplan, two skewed runs
      - 19,041
      - 4,255
      - 8 of 531 to 532
-     - 26 s
+     - 27 s
      - pass
+   * - ``sbr_router`` as above, lockup latch of chain 40 bypassed in a copy
+     - 19,041
+     - 4,255
+     - 8 of 531 to 532
+     - 27 s
+     - fail, chain 40 emerges after 531 cycles with ``clk`` late
 
 The bank ran with the stock macro placement (halo of 4 um) because its
 designed floorplan was not yet in place, and the header with its designed

@@ -144,20 +144,36 @@ def write_bench(work, top, ports, chains, clocks, cycles):
         connections.append(f"    .{name}({name})")
     lines.append(f"  reg [{width - 1}:0] pattern [0:{cycles - 1}];")
     lines.append("  integer cycle;")
+    lines.append("  reg lag;")
     lines.append(f"  {top} dut (")
     lines.append(",\n".join(connections))
     lines.append("  );")
+
+    # With two clocks, +lag makes the first clock rise 1 ns after the others,
+    # and without it the others rise 1 ns after the first. A missing lockup
+    # latch then loses or gains a bit in one of the two runs.
+    early = clocks[:1]
+    late = clocks[1:]
     lines.append("  initial begin")
+    lines.append('    lag = $test$plusargs("lag");')
     lines.append('    $readmemb("pattern.mem", pattern);')
     lines.append(f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin")
     lines.append("      scan_in = pattern[cycle];")
-    lines.append("      #2.5;")
+    lines.append("      #4;")
     lines.append('      $display("OBS %0d %b", cycle, scan_out);')
-    for clock in clocks:
-        lines.append(f"      {clock} = 1'b1;")
-    lines.append("      #2.5;")
-    for clock in clocks:
-        lines.append(f"      {clock} = 1'b0;")
+    for level, delay in (("1'b1", "#1"), ("1'b0", "#2")):
+        lines.append("      if (!lag) begin")
+        lines.extend(f"        {clock} = {level};" for clock in early)
+        lines.append("      end else begin")
+        lines.extend(f"        {clock} = {level};" for clock in late)
+        lines.append("      end")
+        lines.append("      #1;")
+        lines.append("      if (!lag) begin")
+        lines.extend(f"        {clock} = {level};" for clock in late)
+        lines.append("      end else begin")
+        lines.extend(f"        {clock} = {level};" for clock in early)
+        lines.append("      end")
+        lines.append(f"      {delay};")
     lines.append("    end")
     lines.append("    $finish;")
     lines.append("  end")
@@ -257,50 +273,56 @@ def main():
             out.write("".join(bits) + "\n")
 
     # Run Icarus
-    say(f"compiling with Icarus; {' and '.join(clocks)} driven by one shift clock, scan_en and test_mode high")
+    say(f"compiling with Icarus; clocks {' and '.join(clocks)}, with scan_en and test_mode held high")
     compile_run = subprocess.run(
         ["iverilog", "-g2012", "-o", "scan_shift.vvp", "scan_shift_tb.v",
          os.path.abspath(args.netlist), os.path.abspath(models)],
         cwd=work, capture_output=True, text=True, timeout=args.timeout)
     if compile_run.returncode != 0:
         fail(f"iverilog failed:\n{compile_run.stderr[-3000:]}")
-    say(f"shifting {cycles} cycles")
-    try:
-        sim_run = subprocess.run(["vvp", "-n", "scan_shift.vvp"], cwd=work, capture_output=True,
-                                 text=True, timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        fail(f"simulation ran past {args.timeout} s")
-    if sim_run.returncode != 0:
-        fail(f"vvp failed:\n{sim_run.stderr[-3000:]}")
-    observed = {chain["index"]: [] for chain in chains}
-    for line in sim_run.stdout.splitlines():
-        words = line.split()
-        if len(words) == 3 and words[0] == "OBS":
-            bits = words[2].lower()
-            for index in observed:
-                observed[index].append(bits[width - 1 - index])
-    if any(len(values) != cycles for values in observed.values()):
-        fail(f"simulation printed {len(next(iter(observed.values())))} of {cycles} cycles")
+    runs = [("", [])]
+    if len(clocks) > 1:
+        runs = [(f", {', '.join(clocks[1:])} 1 ns after {clocks[0]}", []),
+                (f", {clocks[0]} 1 ns after {', '.join(clocks[1:])}", ["+lag"])]
+    for label, plusargs in runs:
+        say(f"shifting {cycles} cycles{label}")
+        try:
+            sim_run = subprocess.run(["vvp", "-n", "scan_shift.vvp", *plusargs], cwd=work,
+                                     capture_output=True, text=True, timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            fail(f"simulation ran past {args.timeout} s")
+        if sim_run.returncode != 0:
+            fail(f"vvp failed:\n{sim_run.stderr[-3000:]}")
+        observed = {chain["index"]: [] for chain in chains}
+        for line in sim_run.stdout.splitlines():
+            words = line.split()
+            if len(words) == 3 and words[0] == "OBS":
+                bits = words[2].lower()
+                for index in observed:
+                    observed[index].append(bits[width - 1 - index])
+        if any(len(values) != cycles for values in observed.values()):
+            fail(f"simulation printed {len(next(iter(observed.values())))} of {cycles} cycles")
 
-    # Compare each chain
-    for chain in chains:
-        index, length = chain["index"], chain["length"]
-        pattern, values = patterns[index], observed[index]
-        polarity = length % 2
-        expected = [str(pattern[t - length] ^ polarity) for t in range(length, cycles)]
-        if values[length:] == expected:
-            say(f"chain {index}: {length} flops, {chain['lockups']} lockups, pattern emerges after {length} cycles"
-                f"{' inverted' if polarity else ''}: pass")
-            continue
-        found = first_match(values, pattern, 0)
-        if found:
-            delay, seen_polarity = found
-            problems.append(f"chain {index}: pattern emerges after {delay} cycles "
-                            f"{'inverted' if seen_polarity else 'true'}, expected {length} "
-                            f"{'inverted' if polarity else 'true'}")
-        else:
-            tail = "".join(values[length:length + 32])
-            problems.append(f"chain {index}: pattern never emerges at {chain['out']} (from cycle {length}: {tail}...)")
+        # Compare each chain
+        for chain in chains:
+            index, length = chain["index"], chain["length"]
+            pattern, values = patterns[index], observed[index]
+            polarity = length % 2
+            expected = [str(pattern[t - length] ^ polarity) for t in range(length, cycles)]
+            if values[length:] == expected:
+                say(f"chain {index}: {length} flops, {chain['lockups']} lockups, pattern emerges after "
+                    f"{length} cycles{' inverted' if polarity else ''}: pass")
+                continue
+            found = first_match(values, pattern, 0)
+            if found:
+                delay, seen_polarity = found
+                problems.append(f"chain {index}{label}: pattern emerges after {delay} cycles "
+                                f"{'inverted' if seen_polarity else 'true'}, expected {length} "
+                                f"{'inverted' if polarity else 'true'}")
+            else:
+                tail = "".join(values[length:length + 32])
+                problems.append(f"chain {index}{label}: pattern never emerges at {chain['out']} "
+                                f"(from cycle {length}: {tail}...)")
 
     for problem in problems:
         say(problem)

@@ -246,24 +246,91 @@ proc scan_serpentine {units core_y0 band_height band_count} {
   return $order
 }
 
-# Share flops between chains
-# Each other clock goes to the tail of one chain, behind a lockup latch, and
-# that chain takes fewer flops of the main clock.
+# Order the main clock
 set total_flops [dict size $flop_info]
 set mean_length [expr {double($total_flops) / $chain_count}]
+set main_order [scan_serpentine [dict get $groups $main_clock] $core_y0 $band_height $band_count]
+set main_flat {}
+foreach unit $main_order {
+  lappend main_flat {*}$unit
+}
+
+# Order a small group from the flop it joins, always to the nearest unit
+proc scan_nearest_order {units start_x start_y} {
+  set order {}
+  set x $start_x
+  set y $start_y
+  while {[llength $units] > 0} {
+    set best 0
+    set best_distance Inf
+    for {set i 0} {$i < [llength $units]} {incr i} {
+      lassign [lindex $units $i] members unit_x unit_y
+      set distance [expr {abs($unit_x - $x) + abs($unit_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    lassign [lindex $units $best] members x y
+    lappend order $members
+    set units [lreplace $units $best $best]
+  }
+  return $order
+}
+
+# Join each other clock to the nearest chain end
+# Such a group takes the head or the tail of one chain, behind or ahead of a
+# lockup latch, and that chain takes fewer flops of the main clock.
+set heads [dict create]
 set tails [dict create]
-set slot [expr {$chain_count - 1}]
+set main_count [llength $main_flat]
 foreach clock [lsort [dict keys $groups]] {
   if {$clock eq $main_clock} {
     continue
   }
-  if {$slot < 0 || [dict get $group_size $clock] > $mean_length} {
+  if {[dict get $group_size $clock] > $mean_length} {
     error "scan_stitch: clock $clock has too many flops to share a chain"
   }
-  dict lappend tails $slot $clock
-  incr slot -1
+  set center_x 0.0
+  set center_y 0.0
+  foreach unit [dict get $groups $clock] {
+    set center_x [expr {$center_x + [lindex $unit 1]}]
+    set center_y [expr {$center_y + [lindex $unit 2]}]
+  }
+  set center_x [expr {$center_x / [llength [dict get $groups $clock]]}]
+  set center_y [expr {$center_y / [llength [dict get $groups $clock]]}]
+  set best {}
+  set best_distance Inf
+  for {set c 0} {$c < $chain_count} {incr c} {
+    if {[dict exists $heads $c] || [dict exists $tails $c]} {
+      continue
+    }
+    set head [lindex $main_flat [expr {int(round($c * double($main_count) / $chain_count))}]]
+    set tail [lindex $main_flat [expr {int(round(($c + 1) * double($main_count) / $chain_count)) - 1}]]
+    foreach end {head tail} flop [list $head $tail] {
+      lassign [dict get $flop_info $flop] x y
+      set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+      if {$distance < $best_distance} {
+        set best [list $c $end $x $y]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "scan_stitch: more clocks than chains"
+  }
+  lassign $best c end x y
+  set order [scan_nearest_order [dict get $groups $clock] $x $y]
+  if {$end eq "head"} {
+    set order [lreverse $order]
+  }
+  set flops {}
+  foreach unit $order {
+    lappend flops {*}$unit
+  }
+  dict set ${end}s $c $flops
+  puts "scan_stitch: clock $clock joins the $end of chain [lindex $chain_indices $c]"
 }
-set main_order [scan_serpentine [dict get $groups $main_clock] $core_y0 $band_height $band_count]
 
 # Cut the main order at running boundaries
 set chains [dict create]
@@ -271,15 +338,15 @@ set cut_position 0
 set main_taken 0
 set boundary 0.0
 for {set c 0} {$c < $chain_count} {incr c} {
+  set head {}
   set tail {}
-  if {[dict exists $tails $c]} {
-    foreach clock [dict get $tails $c] {
-      foreach unit [scan_serpentine [dict get $groups $clock] $core_y0 $band_height $band_count] {
-        lappend tail {*}$unit
-      }
-    }
+  if {[dict exists $heads $c]} {
+    set head [dict get $heads $c]
   }
-  set boundary [expr {$boundary + $mean_length - [llength $tail]}]
+  if {[dict exists $tails $c]} {
+    set tail [dict get $tails $c]
+  }
+  set boundary [expr {$boundary + $mean_length - [llength $head] - [llength $tail]}]
   set segment {}
   while {$cut_position < [llength $main_order]} {
     set unit [lindex $main_order $cut_position]
@@ -290,7 +357,7 @@ for {set c 0} {$c < $chain_count} {incr c} {
     incr main_taken [llength $unit]
     incr cut_position
   }
-  dict set chains $c [concat $segment $tail]
+  dict set chains $c [concat $head $segment $tail]
 }
 
 # Connect each chain
