@@ -1,0 +1,19 @@
+# Bank partition floorplan settings
+
+# Outline
+export DIE_AREA = 0 0 112.968 178.2
+export CORE_AREA = 1.08 1.08 111.888 177.12
+
+# Macros, pins and keep-outs
+export FOOTPRINT_TCL = $(SBR_FLOW)/floorplan/sbr_bank.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Power grid
+export PDN_TCL = $(SBR_FLOW)/floorplan/pdn_partition.tcl
+export SBR_STRAPS_M5 = 0.300 0.12 0.072 5.4
+export SBR_STRAPS_M6 = 0.513 0.288 0.096 5.4
+
+# Placement
+export PLACE_DENSITY = 0.60
