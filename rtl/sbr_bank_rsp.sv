@@ -24,8 +24,6 @@ module sbr_bank_rsp
   logic [2:0] read_pointer;
   logic [2:0] write_pointer;
   logic       send_free;
-  logic       push;
-  logic       pop;
 
   // pack a response for the queue
   always_comb begin
@@ -63,22 +61,36 @@ module sbr_bank_rsp
     end
   end
 
-  // B5 goes straight to the send register when nothing waits ahead of it
+  // B5 goes straight to the send register when nothing waits ahead of it.
+  // rsp_ready arrives late from the top, so every next state below is
+  // formed for both of its values and picked by it at the end.
+  logic       waiting;
+  logic [3:0] count_held;
+  logic [3:0] count_moved;
+  logic [2:0] write_held;
+  logic [2:0] write_moved;
+  logic [2:0] read_moved;
+
+  assign waiting   = (count != 4'd0);
   assign send_free = !rsp_valid || rsp_ready;
-  assign pop       = send_free && (count != 4'd0);
-  assign push      = push_valid && !(send_free && (count == 4'd0));
+
+  assign count_held  = count + 4'(push_valid);
+  assign count_moved = waiting ? count - 4'd1 + 4'(push_valid) : 4'd0;
+  assign write_held  = write_pointer + 3'(push_valid);
+  assign write_moved = waiting ? write_pointer + 3'(push_valid) : write_pointer;
+  assign read_moved  = waiting ? read_pointer + 3'd1 : read_pointer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
     end else if (send_free) begin
-      rsp_valid <= (count != 4'd0) || push_valid;
+      rsp_valid <= waiting || push_valid;
     end
   end
 
   // Storage loads through clock gates, because an enable multiplexer on
   // every bit would cost more cells than the gates.
-  assign send_load = send_free && ((count != 4'd0) || push_valid);
+  assign send_load = send_free && (waiting || push_valid);
 
   sbr_clock_gate u_send_gate (
     .clk         (clk),
@@ -88,7 +100,7 @@ module sbr_bank_rsp
   );
 
   always_ff @(posedge send_clk) begin
-    rsp_data <= (count != 4'd0) ? head_desc : push_desc;
+    rsp_data <= waiting ? head_desc : push_desc;
   end
 
   // queue behind the send register
@@ -97,23 +109,25 @@ module sbr_bank_rsp
       read_pointer  <= '0;
       write_pointer <= '0;
       count         <= '0;
+    end else if (send_free) begin
+      read_pointer  <= read_moved;
+      write_pointer <= write_moved;
+      count         <= count_moved;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 3'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
-      end
-      count <= count + 4'(push) - 4'(pop);
+      write_pointer <= write_held;
+      count         <= count_held;
     end
   end
 
+  // A response is written at the tail even when it also goes straight to
+  // the send register, which keeps rsp_ready out of the gate enables. The
+  // tail pointer then does not move, so the copy is never read.
   for (genvar i = 0; i < RSP_DEPTH; i++) begin : g_entry
     logic entry_clk;
 
     sbr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && (write_pointer == 3'(i))),
+      .enable      (push_valid && (write_pointer == 3'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
