@@ -23,7 +23,7 @@ each run. The stitch prints the table below for every run and fails when the
 longest chain is more than 110% of its level's mean. The figures here come
 from the runs named in the last section.
 
-``sbr_bank`` (6,840 flops, 768 of them memory bypass flops):
+``sbr_bank`` (6,287 flops, 768 of them memory bypass flops):
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +33,14 @@ from the runs named in the last section.
      - length
      - clocks
      - lockup latches
-   * - 0 to 7
+   * - 0 to 3, 5 to 7
      - ``scan_in[i]`` to ``scan_out[i]``
-     - 855 each
+     - 786
+     - ``clk``
+     - 0
+   * - 4
+     - ``scan_in[4]`` to ``scan_out[4]``
+     - 785
      - ``clk``
      - 0
 
@@ -223,12 +228,12 @@ Runs
 ----
 
 The bank and the header partition were built with ORFS in a scratch folder
-through detailed placement, with both scan hooks in the flow. Their netlists
-were written from ``3_place.odb``, so they hold the buffers that repair added
-on the chains. The cut copy comes from a stitch of the bank's global placement
-in a separate OpenROAD session. The top's own logic was synthesized by ORFS,
-its partition instances were removed, and it was placed at 40% utilization in
-a plain OpenROAD session before the swap and the stitch.
+through detailed placement, with both scan hooks in the flow and their
+designed floorplans. Their netlists were written from ``3_place.odb``, so
+they hold the buffers that repair added on the chains. The top's own logic
+was synthesized by ORFS, its partition instances were removed, and it was
+placed at 40% utilization in a plain OpenROAD session before the swap and the
+stitch.
 
 .. list-table::
    :header-rows: 1
@@ -240,17 +245,17 @@ a plain OpenROAD session before the swap and the stitch.
      - simulation time
      - result
    * - ``sbr_bank``, after detailed placement
-     - 43,445
-     - 6,840
-     - 8 of 855
-     - 62 s
+     - 32,739
+     - 6,287
+     - 8 of 785 to 786
+     - 49 s
      - pass
-   * - ``sbr_bank``, after global placement, SI of one flop of chain 3 cut in a copy
-     - 43,343
-     - 6,840
-     - 8 of 855
-     - 70 s
-     - fail, chain 3 never emerges (X from cycle 855)
+   * - ``sbr_bank`` as above, SI of one flop of chain 5 cut in a copy
+     - 32,739
+     - 6,287
+     - 8 of 785 to 786
+     - 37 s
+     - fail, chain 5 never emerges (X from cycle 786)
    * - ``sbr_header``, after detailed placement
      - 32,659
      - 11,144
@@ -271,8 +276,6 @@ a plain OpenROAD session before the swap and the stitch.
      - 27 s
      - fail, chain 40 emerges after 531 cycles with ``clk`` late
 
-The bank ran with the stock macro placement (halo of 4 um) because its
-designed floorplan was not yet in place, and the header with its designed
-floorplan. The chain lengths do not depend on either. The whole top has not
-been stitched, since that needs the partitions' abstracts, and no routed or
-final netlist has been simulated.
+The chain lengths depend on the flop count alone, not on the floorplan. The
+whole top has not been stitched, since that needs the partitions' abstracts,
+and no routed or final netlist has been simulated.

@@ -125,7 +125,7 @@ endmodule
     return models
 
 
-def write_bench(work, top, ports, chains, clocks, cycles):
+def write_bench(work, top, ports, clocks, cycles):
     width = ports["scan_in"][1] if "scan_in" in ports else 1
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
     connections = []
@@ -183,8 +183,8 @@ def write_bench(work, top, ports, chains, clocks, cycles):
     return width
 
 
-def first_match(observed, pattern, start):
-    for delay in range(start, len(observed)):
+def first_match(observed, pattern):
+    for delay in range(len(observed)):
         for polarity in (0, 1):
             window = range(delay, len(observed))
             if len(window) >= 16 and all(observed[t] == str(pattern[t - delay] ^ polarity) for t in window):
@@ -262,7 +262,7 @@ def main():
     masters = set(instances.values())
     say(f"writing cell models for {len(masters)} masters")
     models = write_models(work, masters, flow_home, args.macro_lib)
-    width = write_bench(work, args.top, ports, chains, clocks, cycles)
+    width = write_bench(work, args.top, ports, clocks, cycles)
     generator = random.Random(args.seed)
     patterns = {chain["index"]: [generator.randint(0, 1) for _ in range(cycles)] for chain in chains}
     with open(os.path.join(work, "pattern.mem"), "w") as out:
@@ -313,7 +313,7 @@ def main():
                 say(f"chain {index}: {length} flops, {chain['lockups']} lockups, pattern emerges after "
                     f"{length} cycles{' inverted' if polarity else ''}: pass")
                 continue
-            found = first_match(values, pattern, 0)
+            found = first_match(values, pattern)
             if found:
                 delay, seen_polarity = found
                 problems.append(f"chain {index}{label}: pattern emerges after {delay} cycles "
