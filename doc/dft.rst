@@ -18,7 +18,7 @@ by ``test_mode``.
 Chains
 ------
 
-The chains are cut by placement, so their lengths follow the flop count of
+The chains are cut by placement, and their lengths follow the flop count of
 each run. The stitch prints the table below for every run and fails when the
 longest chain is more than 110% of its level's mean. The figures here come
 from the runs named in the last section.
@@ -86,9 +86,10 @@ from the runs named in the last section.
      - ``clk``
      - 0
 
-``u_peer`` has 128 bypass flops and not 256, because the upper half of the
-peer word is written as a constant and never read, so synthesis removes
-those bits. The other wrappers keep one bypass flop for every data bit.
+``u_peer`` has 128 bypass flops and not 256. The header never reads the
+upper half of the peer word, so synthesis removes the bypass flops of that
+half, and the macro's ``wd_in[255:128]`` (which carry only the BIST data bit)
+are not observed. The other wrappers keep one bypass flop for every data bit.
 
 Scan flops
 ----------
@@ -129,7 +130,7 @@ rules:
   direction. The order is cut at multiples of the mean length, so the
   chains differ by at most two flops.
 * The flops of any other clock (``tck`` at the top) join the chain end
-  (a head or a tail of the equal cut) that lies nearest to their centre,
+  (a head or a tail of the equal cut) that lies nearest to their center,
   through a ``DLLx1`` lockup latch, and that chain takes fewer ``clk`` flops.
   They are ordered from the joining flop to the nearest flop each time. The
   latch is clocked with the flop ahead of it and is open while that clock is
