@@ -74,10 +74,12 @@ module sbr_bank_pipe
   /* verilator lint_on UNUSEDSIGNAL */
   write_reg_t wr_ctx_a;
   write_reg_t wr_ctx_b;
-  write_reg_t wr_mn;
-  write_reg_t wr_sn;
+  window_t    wr_mn;
+  window_t    wr_sn;
 
   logic [BANK_BEARERS-1:0] configured;
+  state_t                  b3_state;
+  result_t                 b3_result;
 
   // B1 operation register. The stage registers load in every cycle, because
   // an enable would cost a multiplexer on every bit of these flops.
@@ -126,27 +128,81 @@ module sbr_bank_pipe
     end
   end
 
-  // B2 forwarding, newest first: B4, B5, write register, macro
+  // B2 forwarding, newest first: B4, B5, write register, macro. The sources
+  // are matched at B1 against what each stage will hold one cycle later and
+  // registered, so B2 starts from flop selects.
+  typedef struct packed {
+    logic b4;
+    logic b5;
+    logic held;
+  } source_t;
+
+  source_t    b1_ctx_a;
+  source_t    b1_ctx_b;
+  source_t    b1_mn;
+  source_t    b1_sn;
+  source_t    b2_ctx_a;
+  source_t    b2_ctx_b;
+  source_t    b2_mn;
+  source_t    b2_sn;
+  logic       b2_configured_b4;
+  logic       b2_configured_b5;
+  logic       pending_a;
+  logic [6:0] pending_a_index;
+  logic       pending_b;
+  logic [6:0] pending_b_index;
+  logic       b1_after_b3;
+  logic       b1_after_b4;
+
+  // a context write register as it will be in the next cycle
+  assign pending_a       = b5.write_ctx_a || (wr_ctx_a.valid && !retire_ctx_a);
+  assign pending_a_index = b5.write_ctx_a ? b5.index : wr_ctx_a.index;
+  assign pending_b       = b5.write_ctx_b || (wr_ctx_b.valid && !retire_ctx_b);
+  assign pending_b_index = b5.write_ctx_b ? b5.index : wr_ctx_b.index;
+
+  assign b1_after_b3 = (b3.op.bearer[8:2] == b1_index);
+  assign b1_after_b4 = (b4.index == b1_index);
+
+  assign b1_ctx_a = '{b4:   b1_after_b3 && b3_result.write_ctx_a,
+                      b5:   b1_after_b4 && b4.write_ctx_a,
+                      held: pending_a && (pending_a_index == b1_index)};
+  assign b1_ctx_b = '{b4:   b1_after_b3 && b3_result.write_ctx_b,
+                      b5:   b1_after_b4 && b4.write_ctx_b,
+                      held: pending_b && (pending_b_index == b1_index)};
+  assign b1_mn    = '{b4:   b1_after_b3 && b3_result.write_mn,
+                      b5:   b1_after_b4 && b4.write_mn,
+                      held: b5.write_mn && (b5.index == b1_index)};
+  assign b1_sn    = '{b4:   b1_after_b3 && b3_result.write_sn,
+                      b5:   b1_after_b4 && b4.write_sn,
+                      held: b5.write_sn && (b5.index == b1_index)};
+
+  always_ff @(posedge clk) begin
+    b2_ctx_a         <= b1_ctx_a;
+    b2_ctx_b         <= b1_ctx_b;
+    b2_mn            <= b1_mn;
+    b2_sn            <= b1_sn;
+    b2_configured_b4 <= b1_after_b3 && b3_result.set_configured;
+    b2_configured_b5 <= b1_after_b4 && b4.set_configured;
+  end
+
   logic [6:0] b2_index;
   state_t     b2_state;
 
   assign b2_index = b2_op.bearer[8:2];
 
   function automatic logic [63:0] newest(
-    input logic [6:0]  index,
-    input logic        b4_write,
+    input source_t     source,
     input logic [63:0] b4_word,
-    input logic        b5_write,
     input logic [63:0] b5_word,
-    input write_reg_t  held,
+    input logic [63:0] held_word,
     input logic [63:0] macro_word
   );
-    if (b4_write && (b4.index == index)) begin
+    if (source.b4) begin
       return b4_word;
-    end else if (b5_write && (b5.index == index)) begin
+    end else if (source.b5) begin
       return b5_word;
-    end else if (held.valid && (held.index == index)) begin
-      return held.word;
+    end else if (source.held) begin
+      return held_word;
     end else begin
       return macro_word;
     end
@@ -154,8 +210,6 @@ module sbr_bank_pipe
 
   // The operation in B3 will be in B4 when this one reaches B3. Its write
   // enables are late, so the bypass selects are formed here and registered.
-  state_t  b3_state;
-  result_t b3_result;
   logic    b2_follows;
 
   assign b2_follows = (b3.op.kind != OPK_NONE) && (b3.op.bearer[8:2] == b2_index);
@@ -177,17 +231,11 @@ module sbr_bank_pipe
     b2_state            = '0;
     b2_state.op         = b2_op;
     b2_state.len        = (b2_units > 11'd63) ? 6'd63 : b2_units[5:0];
-    b2_state.ctx_a      = ctx_a_t'(newest(b2_index, b4.write_ctx_a, b4.ctx_a, b5.write_ctx_a, b5.ctx_a,
-                                          wr_ctx_a, ctx_a_rdata));
-    b2_state.ctx_b      = ctx_b_t'(newest(b2_index, b4.write_ctx_b, b4.ctx_b, b5.write_ctx_b, b5.ctx_b,
-                                          wr_ctx_b, ctx_b_rdata));
-    b2_state.win_mn     = window_t'(newest(b2_index, b4.write_mn, b4.win_mn, b5.write_mn, b5.win_mn,
-                                           wr_mn, win_mn_rdata));
-    b2_state.win_sn     = window_t'(newest(b2_index, b4.write_sn, b4.win_sn, b5.write_sn, b5.win_sn,
-                                           wr_sn, win_sn_rdata));
-    b2_state.configured = configured[b2_index]
-                       || (b4.set_configured && (b4.index == b2_index))
-                       || (b5.set_configured && (b5.index == b2_index));
+    b2_state.ctx_a      = ctx_a_t'(newest(b2_ctx_a, b4.ctx_a, b5.ctx_a, wr_ctx_a.word, ctx_a_rdata));
+    b2_state.ctx_b      = ctx_b_t'(newest(b2_ctx_b, b4.ctx_b, b5.ctx_b, wr_ctx_b.word, ctx_b_rdata));
+    b2_state.win_mn     = window_t'(newest(b2_mn, b4.win_mn, b5.win_mn, wr_mn, win_mn_rdata));
+    b2_state.win_sn     = window_t'(newest(b2_sn, b4.win_sn, b5.win_sn, wr_sn, win_sn_rdata));
+    b2_state.configured = configured[b2_index] || b2_configured_b4 || b2_configured_b5;
     // compare the report's SN with its leg's window
     b2_report_window            = b2_op.leg ? b2_state.win_sn : b2_state.win_mn;
     b2_flight                   = b2_report_window.next_sn[7:0] + ~b2_report_window.delivered;
@@ -327,15 +375,10 @@ module sbr_bank_pipe
   assign win_sn_wdata = b5.win_sn;
 
   // Keep each window write one more cycle, because a read in the cycle of the
-  // write returns the old word.
+  // write returns the old word. Its match was taken at B1.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wr_mn.valid <= 1'b0;
-      wr_sn.valid <= 1'b0;
-    end else begin
-      wr_mn <= '{valid: b5.write_mn, index: b5.index, word: b5.win_mn};
-      wr_sn <= '{valid: b5.write_sn, index: b5.index, word: b5.win_sn};
-    end
+    wr_mn <= b5.win_mn;
+    wr_sn <= b5.win_sn;
   end
 
   // B5 context writes wait in the write registers for a cycle with no read
@@ -390,16 +433,6 @@ module sbr_bank_pipe
   // A context write register must be free in the cycle after next whenever
   // B4 brings a write of another bearer. Work out what the register will hold
   // then, including a write that B5 puts into it now, and hold back readers.
-  logic       pending_a;
-  logic [6:0] pending_a_index;
-  logic       pending_b;
-  logic [6:0] pending_b_index;
-
-  assign pending_a       = b5.write_ctx_a || (wr_ctx_a.valid && !retire_ctx_a);
-  assign pending_a_index = b5.write_ctx_a ? b5.index : wr_ctx_a.index;
-  assign pending_b       = b5.write_ctx_b || (wr_ctx_b.valid && !retire_ctx_b);
-  assign pending_b_index = b5.write_ctx_b ? b5.index : wr_ctx_b.index;
-
   assign hold_context = (b4.write_ctx_a && pending_a && (pending_a_index != b4.index))
                      || (b4.write_ctx_b && pending_b && (pending_b_index != b4.index));
 
