@@ -66,7 +66,11 @@
       "tests/cases/reports.in",
       "tests/cases/reports.exp",
       "tests/cases/spacing.in",
-      "tests/cases/spacing.exp"
+      "tests/cases/spacing.exp",
+      "tests/cases/protocol.in",
+      "tests/cases/protocol.exp",
+      "tests/cases/pressure.in",
+      "tests/cases/pressure.exp"
     ],
     "seconds": 6,
     "timescale": "1ns/1ps",
@@ -75,9 +79,9 @@
       "+test=mbist",
       "+test=mbist_fault +mem_fault=u_bank2.u_win_sn",
       "+test=mbist_fault +mem_fault=u_header.u_pay_hi",
-      "+test=cases +cases=basic,config_order",
-      "+test=cases +cases=reports,spacing",
-      "+test=cases +cases=basic,config_order,reports,spacing +ready=70",
+      "+test=cases +cases=basic,config_order,protocol",
+      "+test=cases +cases=reports,spacing,pressure",
+      "+test=cases +cases=basic,config_order,reports,spacing,protocol,pressure +ready=70",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
     ],

@@ -99,8 +99,11 @@ class Case:
 
     # Feedback events
 
-    def report(self, bearer, leg, sn, dbs_bytes, gap=0):
-        self.before_report()
+    # A report sent alongside runs against every ingress event since the last Q, so
+    # its outcome must not depend on its order against them.
+    def report(self, bearer, leg, sn, dbs_bytes, gap=0, alongside=False):
+        if not alongside:
+            self.before_report()
         word = report_word(bearer, leg, sn, dbs_bytes)
         self.inputs.append("R %d %016x" % (gap, word))
         return self.router.report(word)
@@ -475,7 +478,150 @@ def measure_error(packets=400):
     return worst <= 0
 
 
-SCENARIOS = (basic, spacing, config_order, reports)
+# Counterexamples of the protocol models
+
+def protocol():
+    case = Case("protocol")
+    for index in (0, 1):
+        case.write_peer(index, peer(index))
+
+    for bank in range(4):
+        case.note("bank %d lost ctx_a write: packet of B, setup of A, packet of B four cycles on"
+                  % bank)
+        first, second = 4 + bank, 8 + bank
+        case.setup(first, 0xA000, Policy(MODE_MN_ONLY, [0, 1]), teid(first, MN), teid(first, SN))
+        case.setup(second, 0xB000, Policy(MODE_SN_ONLY, [0, 1]), teid(second, MN),
+                   teid(second, SN))
+        # Packets of B and a third bearer queue at B0 under the ctx_a spacing rule, so
+        # the setup issues right behind B whatever the latency of the configuration path.
+        third = 12 + bank
+        case.setup(third, 0xC000, Policy(MODE_MN_ONLY, [0, 1]), teid(third, MN), teid(third, SN))
+        for distance in range(9):
+            for _ in range(2):
+                case.packet(third, 1)
+                case.packet(second, 1)
+            case.setup(first, 0xA000 + 0x100 * distance, Policy(MODE_MN_ONLY, [0, 1]),
+                       teid(first, MN), teid(first, SN))
+            case.packet(second, 1, gap=distance)
+            for _ in range(3):
+                case.packet(second, 1)
+            case.packet(first, 1)
+        for bearer in (first, second, third):
+            case.read(TGT_SETUP, bearer)
+
+        case.note("bank %d B5 forwarding: packets of one bearer three cycles apart" % bank)
+        for _ in range(6):
+            case.packet(second, 1, gap=2)
+        case.read(TGT_WINDOW, second)
+
+        case.note("bank %d bitmap queue full: reports and packets of B while the updater "
+                  "swaps words" % bank)
+        busy, target = 64 + bank, 72 + bank
+        for bearer in (busy, target):
+            case.setup(bearer, bearer << 12, Policy(MODE_MN_ONLY, [0, 1]), teid(bearer, MN),
+                       teid(bearer, SN))
+        for _ in range(4):
+            case.packet(target, 1)
+        case.quiet(REPORT_SETTLE_CYCLES)
+        for _ in range(4):
+            case.packet(busy, 1)
+            case.packet(target, 1)
+        case.report(target, MN, 1, 64 * 1024, alongside=True)
+        case.report(target, MN, 3, 64 * 1024, alongside=True)
+        for _ in range(6):
+            case.packet(target, 1)
+        case.quiet(REPORT_SETTLE_CYCLES)
+        case.read(TGT_BITMAP, target)
+        case.read(TGT_BITMAP, busy)
+        case.read(TGT_BANK_CNT, bank)
+
+    case.note("configuration read among packets of two banks")
+    case.packet(64, 1)
+    case.update(64, Policy(MODE_SN_ONLY, [0, 1]), 0x66000001, 0x66000002)
+    case.read(TGT_SETUP, 5)
+    case.packet(5, 1)
+    case.packet(64, 1)
+
+    case.note("report of an earlier setup confirms the new SN 0")
+    again = 13
+    case.setup(again, 0x300, Policy(MODE_MN_ONLY, [0, 1]), teid(again, MN), teid(again, SN))
+    case.packet(again, 1)
+    case.setup(again, 0x400, Policy(MODE_MN_ONLY, [0, 1]), teid(again, MN), teid(again, SN))
+    case.packet(again, 1)
+    case.report(again, MN, 0, 64 * 1024)
+    case.quiet(REPORT_SETTLE_CYCLES)
+    case.read(TGT_WINDOW, again)
+    case.read(TGT_BITMAP, again)
+    case.read(TGT_BANK_CNT, again & 3)
+    return case
+
+
+# Bitmap words of both macros and feedback back-pressure in every bank
+
+def pressure():
+    case = Case("pressure")
+    for index in (0, 1):
+        case.write_peer(index, peer(index))
+
+    for bank in range(4):
+        even = (4 * 10 + bank, 4 * 12 + bank)
+        odd = (4 * 11 + bank, 4 * 13 + bank)
+        case.note("bank %d: bitmap words of even and odd local indices" % bank)
+        for bearer in even:
+            case.setup(bearer, bearer << 16, Policy(MODE_MN_ONLY, [0, 1]), teid(bearer, MN),
+                       teid(bearer, SN))
+        for bearer in odd:
+            case.setup(bearer, bearer << 16, Policy(MODE_SN_ONLY, [0, 1]), teid(bearer, MN),
+                       teid(bearer, SN))
+        for _ in range(8):
+            for bearer in even:
+                case.packet(bearer, 1)
+        for _ in range(8):
+            for bearer in odd:
+                case.packet(bearer, 1)
+        for _ in range(3):
+            for bearer in even + odd:
+                case.packet(bearer, 1)
+        for bearer in even + odd:
+            case.read(TGT_BITMAP, bearer)
+            case.read(TGT_BITMAP, bearer | 1 << 9)
+
+        case.note("bank %d: bitmaps after reports" % bank)
+        for bearer in even:
+            case.report_outstanding(bearer, MN, 3, 64 * 1024)
+        for bearer in odd:
+            case.report_outstanding(bearer, SN, 5, 64 * 1024)
+        case.quiet(REPORT_SETTLE_CYCLES)
+        for bearer in even + odd:
+            case.read(TGT_BITMAP, bearer)
+            case.read(TGT_BITMAP, bearer | 1 << 9)
+        case.read(TGT_WINDOW, even[0])
+        case.read(TGT_WINDOW, odd[0])
+
+    case.note("reports to every bank under feedback back-pressure")
+    for bank in range(4):
+        # The flood bearer's peer is never written, so its packets keep the bank busy
+        # with no egress beat to hold ingress back.
+        flood = 4 * 20 + bank
+        case.quiet()
+        case.setup(flood, 0x7000 * (bank + 1), Policy(MODE_MN_ONLY, [40, 41]), teid(flood, MN),
+                   teid(flood, SN))
+        for _ in range(120):
+            case.packet(flood, 1)
+        for number in range(96):
+            other = (bank + 1 + number % 3) & 3
+            bearer = 4 * (100 + number % 8) + (bank if number % 4 != 3 else other)
+            case.report(bearer, number & 1, number, 64 * 1024, alongside=True)
+        case.quiet(REPORT_SETTLE_CYCLES)
+        for counters in range(4):
+            case.read(TGT_BANK_CNT, counters)
+        case.read(TGT_SETUP, flood)
+    case.read(TGT_HEADER_CNT)
+    case.read(TGT_TOP_CNT)
+    return case
+
+
+SCENARIOS = (basic, spacing, config_order, reports, protocol, pressure)
 
 
 def generate(folder):

@@ -1188,11 +1188,19 @@ module sbr_tb;
 
   string case_dir = "tests/cases";
 
+  // feedback back-pressure seen by a case
+  int fb_held = 0;
+
+  always @(posedge clk) begin
+    if (!core_hold && fb_valid && !fb_ready) fb_held <= fb_held + 1;
+  end
+
   task automatic run_case(input string name);
     event_t events[$];
     event_t segment[$];
     int     errors_before;
     errors_before = errors;
+    fb_held = 0;
     read_events({case_dir, "/", name, ".in"}, events);
     read_expectations({case_dir, "/", name, ".exp"});
     $display("case %s: %0d events, %0d MN and %0d SN packets expected", name, events.size(),
@@ -1213,6 +1221,7 @@ module sbr_tb;
       fail($sformatf("case %s: %0d MN and %0d SN packets never left", name, expected[0].size(),
                      expected[1].size()));
     flush_egress();
+    $display("case %s: feedback held off for %0d cycles", name, fb_held);
     $display("case %s: %s", name, (errors == errors_before) ? "passed" : "FAILED");
   endtask
 
