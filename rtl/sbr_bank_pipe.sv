@@ -163,18 +163,15 @@ module sbr_bank_pipe
   assign b1_after_b3 = (b3.op.bearer[8:2] == b1_index);
   assign b1_after_b4 = (b4.index == b1_index);
 
-  assign b1_ctx_a = '{b4:   b1_after_b3 && b3_result.write_ctx_a,
-                      b5:   b1_after_b4 && b4.write_ctx_a,
-                      held: pending_a && (pending_a_index == b1_index)};
-  assign b1_ctx_b = '{b4:   b1_after_b3 && b3_result.write_ctx_b,
-                      b5:   b1_after_b4 && b4.write_ctx_b,
-                      held: pending_b && (pending_b_index == b1_index)};
-  assign b1_mn    = '{b4:   b1_after_b3 && b3_result.write_mn,
-                      b5:   b1_after_b4 && b4.write_mn,
-                      held: b5.write_mn && (b5.index == b1_index)};
-  assign b1_sn    = '{b4:   b1_after_b3 && b3_result.write_sn,
-                      b5:   b1_after_b4 && b4.write_sn,
-                      held: b5.write_sn && (b5.index == b1_index)};
+  // sources in the order b4, b5, held
+  assign b1_ctx_a = {b1_after_b3 && b3_result.write_ctx_a, b1_after_b4 && b4.write_ctx_a,
+                     pending_a && (pending_a_index == b1_index)};
+  assign b1_ctx_b = {b1_after_b3 && b3_result.write_ctx_b, b1_after_b4 && b4.write_ctx_b,
+                     pending_b && (pending_b_index == b1_index)};
+  assign b1_mn    = {b1_after_b3 && b3_result.write_mn, b1_after_b4 && b4.write_mn,
+                     b5.write_mn && (b5.index == b1_index)};
+  assign b1_sn    = {b1_after_b3 && b3_result.write_sn, b1_after_b4 && b4.write_sn,
+                     b5.write_sn && (b5.index == b1_index)};
 
   always_ff @(posedge clk) begin
     b2_ctx_a         <= b1_ctx_a;
@@ -386,7 +383,7 @@ module sbr_bank_pipe
     if (!rst_n) begin
       wr_ctx_a.valid <= 1'b0;
     end else if (b5.write_ctx_a) begin
-      wr_ctx_a <= '{valid: 1'b1, index: b5.index, word: b5.ctx_a};
+      wr_ctx_a <= {1'b1, b5.index, b5.ctx_a};
     end else if (retire_ctx_a) begin
       wr_ctx_a.valid <= 1'b0;
     end
@@ -396,7 +393,7 @@ module sbr_bank_pipe
     if (!rst_n) begin
       wr_ctx_b.valid <= 1'b0;
     end else if (b5.write_ctx_b) begin
-      wr_ctx_b <= '{valid: 1'b1, index: b5.index, word: b5.ctx_b};
+      wr_ctx_b <= {1'b1, b5.index, b5.ctx_b};
     end else if (retire_ctx_b) begin
       wr_ctx_b.valid <= 1'b0;
     end

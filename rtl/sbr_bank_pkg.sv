@@ -112,13 +112,8 @@ package sbr_bank_pkg;
   } write_reg_t;
 
   // window after a bearer setup
-  localparam window_t WINDOW_INIT = '{
-    mean_len:  6'd0,
-    dbs:       INITIAL_DBS,
-    bif:       16'd0,
-    delivered: 8'hFF,
-    next_sn:   24'd0
-  };
+  // mean_len, dbs, bif, delivered, next_sn
+  localparam window_t WINDOW_INIT = {6'd0, INITIAL_DBS, 16'd0, 8'hFF, 24'd0};
 
   // response as held in the response queue; detail is {drop, length} for a
   // packet and {status, tag, target} for a read
