@@ -4,7 +4,7 @@ module sbr_bank
   import sbr_pkg::*;
   import sbr_bank_pkg::*;
 #(
-  parameter int FB_QUEUE_DEPTH = 16
+  parameter int FB_QUEUE_DEPTH = 8
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
