@@ -76,7 +76,9 @@ forwarding), B3 (leg decision and assignment), B4 (state registers), B5
 (write-back and response), B6 (response port register).
 
 * B0 chooses between the request port and the feedback queue, round robin
-  when both wait.
+  when both wait. A report is not issued in the cycle after any operation of
+  its own bearer, so a report reads its bearer's state from the B3 register
+  and its multiply stays out of the one-cycle loop.
 * B0 issues an operation only when the response FIFO has room for it and for
   every operation in B1 to B5.
 * Two operations that read ``ctx_a`` of different bearers are issued at least
@@ -104,10 +106,14 @@ forwarding), B3 (leg decision and assignment), B4 (state registers), B5
   (setup) or cleared by reset and by the memory test.
 * The bitmap updater takes set and clear operations from a four-entry queue,
   keeps one word per bitmap macro in registers and writes it back when another
-  bearer's word is needed. B0 issues an operation that changes or reads the
-  bitmap only when the queue has room for it and for every such operation in
-  B1 to B5. A bitmap read waits in the updater until every earlier set and
-  clear is applied.
+  bearer's word is needed. B0 issues an operation that changes the bitmap
+  only when the queue has room for it and for every such operation in B1 to
+  B3, and in B4 when B4 will store into the queue. An operation that finds
+  its bearer's word cached is applied at once. A bitmap read waits at B0
+  until the updater is idle and no bitmap operation is in flight.
+* A retired SN and the new SN of a full window share one bitmap bit, so
+  setting the new SN's bit covers both.
+* The response FIFO holds 8 entries.
 
 ``sbr_header``
 --------------
