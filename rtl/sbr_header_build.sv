@@ -327,7 +327,10 @@ module sbr_header_build
   job_t s3_job;
 
   always_comb begin
-    s3_job.kind       = s3_send ? JOB_PACKET : JOB_DISCARD;
+    s3_job.kind       = JOB_DISCARD;
+    if (s3_send) begin
+      s3_job.kind = JOB_PACKET;
+    end
     s3_job.leg        = s3_desc.leg;
     s3_job.bearer     = {1'b0, s3_desc.bearer};
     s3_job.count      = s3_assign.count;
@@ -354,26 +357,26 @@ module sbr_header_build
   logic [$clog2(JOB_DEPTH)-1:0] job_write_ptr;
   logic [$clog2(JOB_DEPTH)-1:0] job_read_ptr;
   logic [2:0]                   job_count;
-  job_t                         job_entry [JOB_DEPTH];
-  logic [JOB_DEPTH-1:0]         job_entry_clk;
+  job_t [JOB_DEPTH-1:0]         job_entry;
 
   assign job_push = s3_valid && !s3_no_job;
 
-  for (genvar i = 0; i < JOB_DEPTH; i++) begin : g_job
-    sbr_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (job_push && (job_write_ptr == i)),
-      .test_enable (scan_en),
-      .gated_clk   (job_entry_clk[i])
-    );
-
+  for (genvar slot = 0; slot < JOB_DEPTH; slot++) begin : g_job
+    logic entry_clk;
     job_t value;
 
-    always_ff @(posedge job_entry_clk[i]) begin
+    sbr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (job_push && (job_write_ptr == $clog2(JOB_DEPTH)'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       value <= s3_job;
     end
 
-    assign job_entry[i] = value;
+    assign job_entry[slot] = value;
   end
 
   always_ff @(posedge clk) begin

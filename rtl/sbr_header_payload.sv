@@ -99,26 +99,26 @@ module sbr_header_payload
 
   // register FIFO entries
   logic [PAY_W-1:0]      fifo_wdata;
-  logic [PAY_W-1:0]      fifo_entry [FIFO_BEATS];
-  logic [FIFO_BEATS-1:0] fifo_entry_clk;
+  logic [FIFO_BEATS-1:0][PAY_W-1:0] fifo_entry;
 
   assign fifo_wdata = read_pending ? {read_last, store_rdata} : in_beat;
 
-  for (genvar i = 0; i < FIFO_BEATS; i++) begin : g_entry
-    sbr_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (fifo_write && (fifo_write_ptr == i)),
-      .test_enable (scan_en),
-      .gated_clk   (fifo_entry_clk[i])
-    );
-
+  for (genvar slot = 0; slot < FIFO_BEATS; slot++) begin : g_entry
+    logic             entry_clk;
     logic [PAY_W-1:0] value;
 
-    always_ff @(posedge fifo_entry_clk[i]) begin
+    sbr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fifo_write && (fifo_write_ptr == PTR_W'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       value <= fifo_wdata;
     end
 
-    assign fifo_entry[i] = value;
+    assign fifo_entry[slot] = value;
   end
 
   // FIFO pointers

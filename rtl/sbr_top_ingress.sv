@@ -77,12 +77,14 @@ module sbr_top_ingress
   logic [4:0] final_empty;
 
   // check the length on the first beat
+  logic        first;
   logic        length_ok;
   logic [8:0]  beats;
   logic        single;
   logic [4:0]  tail_empty;
   logic        first_bad;
 
+  assign first      = (phase == START);
   assign length_ok  = (beat_length != 16'd0) && (beat_length <= 16'(MAX_LENGTH));
   assign beats      = beat_length[13:5] + 9'(beat_length[4:0] != 5'd0);
   assign single     = (beat_length[15:5] == 11'd0) || (beat_length == 16'd32);
@@ -109,11 +111,9 @@ module sbr_top_ingress
   // classify the beat
   logic is_data;
   logic is_config;
-  logic first;
 
   assign is_data   = !bearer[9];
   assign is_config = (bearer == CONFIG_BEARER);
-  assign first     = (phase == START);
 
   assign beat_packet  = skid_valid && first && is_data && !first_bad;
   assign beat_config  = skid_valid && (first ? is_config : (phase == CONFIG));
@@ -157,8 +157,10 @@ module sbr_top_ingress
         end
 
         FORWARD: begin
-          if (expected_last) begin
-            phase <= beat_last ? START : DISCARD;
+          if (expected_last && beat_last) begin
+            phase <= START;
+          end else if (expected_last) begin
+            phase <= DISCARD;
           end else if (beat_last) begin
             phase <= PAD;
           end
