@@ -581,6 +581,28 @@ module sbr_tb;
     if (reset_quiet && (mn_valid || sn_valid)) fail("egress valid while the core is in reset");
   end
 
+  // The partitions see rst_n through the synchronizer, the distribution stage
+  // and their own two entry stages, so none is out of reset before the fifth clk
+  // edge after rst_n rises. A port that is ready at one of those edges would take
+  // a transfer while a partition is still in reset.
+  localparam int PARTITION_RESET_EDGES = 5;
+
+  int  release_edges = 0;
+  int  opened_edge   = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      release_edges <= 0;
+      opened_edge   <= 0;
+    end else begin
+      if (release_edges < PARTITION_RESET_EDGES && (in_ready || fb_ready))
+        fail($sformatf("%s high at clk edge %0d after rst_n rose, before every partition is out of reset",
+                       in_ready ? "in_ready" : "fb_ready", release_edges + 1));
+      if (opened_edge == 0 && in_ready && fb_ready) opened_edge <= release_edges + 1;
+      if (release_edges < 1000000) release_edges <= release_edges + 1;
+    end
+  end
+
   always @(posedge tck) begin
     if (!trst_n) begin
       test_reset_edges <= test_reset_edges + 1;
@@ -696,6 +718,7 @@ module sbr_tb;
     wait_ready(MBIST_LIMIT, "power-up reset");
     waited = cycle - waited;
     if (waited > 200) $display("  note: ports opened %0d cycles after the resets, after a march", waited);
+    else $display("  ports opened at clk edge %0d after rst_n rose", opened_edge);
     tick();
     core_hold = 1'b0;
   endtask
