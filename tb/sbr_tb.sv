@@ -864,6 +864,86 @@ module sbr_tb;
     rate = real'(start_log[leg][first + 12] - start_log[leg][first]) / 12.0;
   endtask
 
+  // Send a burst of one-beat packets of one bearer back to back. Its MN peer is
+  // never written, so the header drops every packet after its COUNT is used and
+  // no egress beat holds the ingress back. The header takes such drops at about
+  // three in five cycles, so the burst is kept short enough for the buffers
+  // behind the bank to absorb it.
+  task automatic same_bearer_run(input int bearer, input int packets, output real rate);
+    config_t      ops[$];
+    bit           sent;
+    longint       first;
+    logic [127:0] value;
+    logic [127:0] window;
+    logic [127:0] care;
+    logic [31:0]  start_count;
+    wait_drain(2000);
+    value = bearer_value(bearer, MODE_MN_ONLY);
+    value[39:34] = 6'd40;
+    start_count = value[31:0];
+    ops.push_back(write_op(TGT_SETUP, bearer, value));
+    send_config(ops, 0, sent);
+    first = 0;
+    for (int i = 0; i < packets; i++) begin
+      send_data(bearer, 32, i, 0, sent);
+      if (i == 0) first = first_beat_cycle;
+    end
+    rate = real'(first_beat_cycle - first) / real'(packets - 1);
+
+    // check that COUNT and SN ran on through the run
+    value[39:34] = 6'd0;
+    ops.delete();
+    ops.push_back(write_op(TGT_UPDATE, bearer, value));
+    send_config(ops, 0, sent);
+    send_data(bearer, 64, 200, 0, sent);
+    window = '0;
+    window[23:0] = 24'(packets + 1);
+    care = '0;
+    care[23:0] = '1;
+    ops.delete();
+    ops.push_back(read_op(TGT_SETUP, bearer, '0, '0));
+    ops.push_back(read_op(TGT_WINDOW, bearer, window, care));
+    send_config(ops, 0, sent);
+    wait_drain(2000);
+    if (next_count[bearer] != start_count + 32'(packets + 1))
+      fail($sformatf("bench model COUNT %08h after the run", next_count[bearer]));
+  endtask
+
+  // Stall MN egress from idle so that the register FIFO and then the overflow
+  // store fill. Ingress beats 0 to 23 go to the FIFO and 24 to 279 to the store,
+  // and beats 22 to 26 each end a packet, so the last flags at the store's
+  // first and last entries differ from their neighbours'.
+  task automatic full_store_stall(input int bearers[$], input int stall_cycles);
+    int     lengths[$] = '{704, 32, 32, 32, 32, 32, 1500, 1500, 1500, 1500, 1500, 1500, 1500};
+    longint taken_before;
+    bit     sent;
+    wait_drain(2000);
+    wait_quiet(40, 4000);
+    stall[0] = 1'b1;
+    fork
+      foreach (lengths[i]) send_data(bearers[i % bearers.size()], lengths[i], 50 + i, 0, sent);
+      begin
+        ingress_beats = 0;
+        repeat (stall_cycles) tick();
+        taken_before = ingress_beats;
+        stall[0] = 1'b0;
+      end
+    join
+    $display("  MN stalled %0d cycles: %0d ingress beats taken in that time", stall_cycles,
+             taken_before);
+    if (taken_before < 280)
+      fail($sformatf("only %0d beats taken while egress was stalled, the overflow store never filled",
+                     taken_before));
+    wait_drain(4000);
+  endtask
+
+  // ingress beats taken
+  longint ingress_beats = 0;
+
+  always @(posedge clk) begin
+    if (in_valid && in_ready) ingress_beats <= ingress_beats + 1;
+  end
+
   // workload
   task automatic run_workload();
     int  bearers[$] = '{3, 4, 9, 14, 17, 22, 27, 32};
@@ -873,6 +953,7 @@ module sbr_tb;
     real recovered [2];
     real figure_64;
     real figure_1500;
+    real same_bearer;
     config_t ops[$];
     bit  sent;
 
@@ -906,14 +987,25 @@ module sbr_tb;
                leg ? "SN" : "MN", leg ? "sn" : "mn", recovered[leg]);
       if (recovered[leg] > RATE_1500_LIMIT)
         fail($sformatf("rate after the stall %0.2f is over %0.1f", recovered[leg], RATE_1500_LIMIT));
+      if (leg == 0) begin
+        $display("workload: MN stall that fills the overflow store");
+        full_store_stall(bearers, 700);
+      end
     end
     wait_drain(2000);
+
+    $display("workload: one-beat packets of one bearer back to back");
+    same_bearer_run(44, 16, same_bearer);
+    $display("  %0.2f cycles per packet", same_bearer);
 
     figure_64   = (rate_64[0] > rate_64[1]) ? rate_64[0] : rate_64[1];
     figure_1500 = (rate_1500[0] > rate_1500[1]) ? rate_1500[0] : rate_1500[1];
     $display("FIGURE latency_cycles %0d", worst_latency);
     $display("FIGURE cycles_per_packet_64b %0.2f", figure_64);
     $display("FIGURE cycles_per_packet_1500b %0.2f", figure_1500);
+    $display("FIGURE same_bearer_cycles_per_packet %0.2f", same_bearer);
+    if (same_bearer > 1.0)
+      fail($sformatf("one bearer took %0.2f cycles per packet, not one per cycle", same_bearer));
     if (worst_latency > LATENCY_LIMIT)
       fail($sformatf("latency %0d cycles is over %0d", worst_latency, LATENCY_LIMIT));
     if (figure_64 > RATE_64_LIMIT)
