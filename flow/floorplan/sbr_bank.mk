@@ -1,8 +1,8 @@
 # Bank partition floorplan settings
 
 # Outline
-export DIE_AREA = 0 0 112.968 178.2
-export CORE_AREA = 1.08 1.08 111.888 177.12
+export DIE_AREA = 0 0 108.378 165.24
+export CORE_AREA = 1.08 1.08 107.298 164.16
 
 # Macros, pins and keep-outs
 export FOOTPRINT_TCL = $(SBR_FLOW)/floorplan/sbr_bank.tcl
@@ -16,4 +16,6 @@ export SBR_STRAPS_M5 = 0.300 0.12 0.072 5.4
 export SBR_STRAPS_M6 = 0.513 0.288 0.096 5.4
 
 # Placement
-export PLACE_DENSITY = 0.60
+# Half density spreads the cells over the whole free area and leaves room
+# for timing repair and hold buffers, for about 3% more wire than at 0.60.
+export PLACE_DENSITY = 0.50

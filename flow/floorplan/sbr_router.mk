@@ -1,8 +1,8 @@
 # Router top floorplan settings
 
 # Outline
-export DIE_AREA = 0 0 490.752 306.48
-export CORE_AREA = 2.16 2.16 488.592 304.32
+export DIE_AREA = 0 0 472.392 293.49
+export CORE_AREA = 2.16 2.16 470.232 291.33
 
 # Partitions, pins and channels
 export FOOTPRINT_TCL = $(SBR_FLOW)/floorplan/sbr_router.tcl
