@@ -77,8 +77,8 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=mbist_fault +mem_fault=u_bank2.u_win_sn",
-      "+test=mbist_fault +mem_fault=u_header.u_pay_hi",
+      "+test=mbist_fault +mem_fault=u_bank0.u_ctx_a,u_bank1.u_win_mn,u_bank2.u_bmp_1,u_header.u_pay_lo",
+      "+test=mbist_fault +mem_fault_kind=coupling +mem_fault=u_bank3.u_ctx_b,u_bank2.u_win_sn,u_bank1.u_bmp_0,u_header.u_peer,u_header.u_pay_hi",
       "+test=cases +cases=basic,config_order,protocol",
       "+test=cases +cases=reports,spacing,pressure",
       "+test=cases +cases=basic,config_order,reports,spacing,protocol,pressure +ready=70",

@@ -1167,12 +1167,14 @@ module sbr_tb;
 
   task automatic run_mbist_fault();
     string       path;
+    string       kind;
     logic [26:0] mask;
     real         cycles;
     watchdog = 30000;
     if (!$value$plusargs("mem_fault=%s", path)) path = "";
+    if (!$value$plusargs("mem_fault_kind=%s", kind)) kind = "stuck";
     mask = fault_mask(path);
-    $display("mbist_fault: fault planted in '%s', expected mbist_fail %07h", path, mask);
+    $display("mbist_fault: %s fault planted in '%s', expected mbist_fail %07h", kind, path, mask);
     if (mask == '0) fail("+mem_fault names no memory instance");
     power_up();
     march(mask, MBIST_LIMIT, cycles);

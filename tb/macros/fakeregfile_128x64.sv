@@ -15,15 +15,21 @@ module fakeregfile_128x64 (
   localparam int DEPTH = 128;
 
   logic [63:0] mem [DEPTH];
-  logic        faulty;
+  logic        stuck_fault;
+  logic        coupling_fault;
   string       fault_path;
+  string       fault_kind;
 
-  // plant the stuck-at fault when the plusarg names this instance
+  // plant a fault when the plusarg names this instance
   initial begin
-    faulty = 1'b0;
-    if ($value$plusargs("mem_fault=%s", fault_path)) begin
-      faulty = macro_path_has($sformatf("%m"), fault_path);
-      if (faulty) begin
+    stuck_fault    = 1'b0;
+    coupling_fault = 1'b0;
+    if ($value$plusargs("mem_fault=%s", fault_path) && macro_path_has($sformatf("%m"), fault_path)) begin
+      if ($value$plusargs("mem_fault_kind=%s", fault_kind) && fault_kind == "coupling") begin
+        coupling_fault = 1'b1;
+        $display("MODEL %m: a write taking bit 0 of word 0 from 1 to 0 sets bit 0 of word 1");
+      end else begin
+        stuck_fault = 1'b1;
         $display("MODEL %m: bit 0 of word 1 stuck at 0");
       end
     end
@@ -47,6 +53,9 @@ module fakeregfile_128x64 (
       end
     end else if (wen_in) begin
       mem[waddr_in] <= stuck(waddr_in, (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in));
+      if (coupling_fault && waddr_in == 7'd0 && wmask_in[0] && mem[0][0] && !wdata_in[0]) begin
+        mem[1][0] <= 1'b1;
+      end
     end
   end
 
@@ -62,12 +71,26 @@ module fakeregfile_128x64 (
 
   function automatic logic [63:0] stuck(input logic [6:0] address, input logic [63:0] word);
     stuck = word;
-    if (faulty && address == 7'd1) begin
+    if (stuck_fault && address == 7'd1) begin
       stuck[0] = 1'b0;
     end
   endfunction
 
-  function automatic bit macro_path_has(input string path, input string part);
+  // match any entry of a comma-separated list of path parts
+  function automatic bit macro_path_has(input string path, input string list);
+    int from = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list[k] == ",") begin
+        if (k > from && path_has(path, list.substr(from, k - 1))) begin
+          return 1'b1;
+        end
+        from = k + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit path_has(input string path, input string part);
     for (int i = 0; i + part.len() <= path.len(); i++) begin
       if (path.substr(i, i + part.len() - 1) == part) begin
         return 1'b1;
