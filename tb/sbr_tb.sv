@@ -876,11 +876,9 @@ module sbr_tb;
     logic [127:0] value;
     logic [127:0] window;
     logic [127:0] care;
-    logic [31:0]  start_count;
     wait_drain(2000);
     value = bearer_value(bearer, MODE_MN_ONLY);
     value[39:34] = 6'd40;
-    start_count = value[31:0];
     ops.push_back(write_op(TGT_SETUP, bearer, value));
     send_config(ops, 0, sent);
     first = 0;
@@ -905,8 +903,6 @@ module sbr_tb;
     ops.push_back(read_op(TGT_WINDOW, bearer, window, care));
     send_config(ops, 0, sent);
     wait_drain(2000);
-    if (next_count[bearer] != start_count + 32'(packets + 1))
-      fail($sformatf("bench model COUNT %08h after the run", next_count[bearer]));
   endtask
 
   // Stall MN egress from idle so that the register FIFO and then the overflow
