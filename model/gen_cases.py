@@ -621,7 +621,39 @@ def pressure():
     return case
 
 
-SCENARIOS = (basic, spacing, config_order, reports, protocol, pressure)
+# Split-mode probe of a full leg in every bank
+
+def probe():
+    case = Case("probe")
+    for index in (0, 1):
+        case.write_peer(index, peer(index))
+
+    case.note("fill one leg of a bearer in every bank with no report")
+    dead_sn = [4 * 30 + bank for bank in range(4)]
+    dead_mn = [4 * 31 + bank for bank in range(4)]
+    for bank in range(4):
+        case.setup(dead_sn[bank], bank << 16 | 0x6E, Policy(MODE_SN_ONLY, [0, 1]),
+                   teid(dead_sn[bank], MN), teid(dead_sn[bank], SN))
+        case.setup(dead_mn[bank], bank << 16 | 0x16E, Policy(MODE_MN_ONLY, [0, 1]),
+                   teid(dead_mn[bank], MN), teid(dead_mn[bank], SN))
+    for _ in range(130):
+        for bearer in dead_sn + dead_mn:
+            case.packet(bearer, 1)
+
+    case.note("split mode: the full leg is taken once at COUNT low byte 255")
+    for bearer in dead_sn + dead_mn:
+        case.update(bearer, Policy(MODE_SPLIT, [0, 1]), teid(bearer, MN), teid(bearer, SN))
+    for _ in range(18):
+        for bearer in dead_sn + dead_mn:
+            case.packet(bearer, 1)
+    for bearer in dead_sn + dead_mn:
+        case.read(TGT_WINDOW, bearer)
+    for bank in range(4):
+        case.read(TGT_BANK_CNT, bank)
+    return case
+
+
+SCENARIOS = (basic, spacing, config_order, reports, protocol, pressure, probe)
 
 
 def generate(folder):
