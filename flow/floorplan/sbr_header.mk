@@ -1,8 +1,8 @@
 # Header partition floorplan settings
 
 # Outline
-export DIE_AREA = 0 0 213.948 93.96
-export CORE_AREA = 1.08 1.08 212.868 92.88
+export DIE_AREA = 0 0 214.866 93.96
+export CORE_AREA = 1.08 1.08 213.786 92.88
 
 # Macros, pins and keep-outs
 export FOOTPRINT_TCL = $(SBR_FLOW)/floorplan/sbr_header.tcl
@@ -15,5 +15,7 @@ export SBR_STRAPS_M5 = 0.300 0.12 0.072 5.4
 export SBR_STRAPS_M6 = 0.513 0.288 0.096 5.4
 
 # Placement
-export PLACE_DENSITY = 0.60
+# Half density spreads the cells over the whole free area and leaves room
+# for timing repair and hold buffers, for about 3% more wire than at 0.60.
+export PLACE_DENSITY = 0.50
 export MACRO_PLACE_HALO = 2 2
