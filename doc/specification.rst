@@ -24,27 +24,46 @@ Levels
    * - level
      - module
      - instances
-     - cells (plan)
+     - cells, first plan
+     - cells, corrected plan
      - macros
    * - top
      - ``sbr_router``
      - 1
      - 12,000 of its own
+     - 21,000 of its own
      - none directly
    * - bank partition
      - ``sbr_bank``
      - 4 (``u_bank0`` to ``u_bank3``)
      - 21,000 each
+     - 29,500 each
      - 6 each
    * - header partition
      - ``sbr_header``
      - 1 (``u_header``)
      - 19,000
+     - 32,000
      - 3
 
-The plan totals about 115,000 placed cells. The feedback queue depth
-``FB_QUEUE_DEPTH`` (8 to 24) is the sizing parameter. Measured counts are in
-the synthesis record of runs/.
+The first plan totalled about 115,000 placed cells. The first synthesis of
+every level came to about 201,000 synthesized cells with ``FB_QUEUE_DEPTH`` at
+8, the low end of its range, so the plan is corrected to those counts. The
+parameter is the only size setting, and it moves each bank by about 1,200
+cells. Four things account for the difference:
+
+* ASAP7's only flops with a scan twin have a QN output alone, so about one
+  cell in six is an inverter.
+* Every partition port is a two-entry buffer, as the port rules require, and
+  both 311-bit egress streams have one. The header partition holds 11,100
+  flops against the 8,400 of the first estimate.
+* Each memory's read data has a test-mode bypass register (768 flops in a
+  bank).
+* The bank's response FIFO of 8 entries of 156 bits covers the longest wait
+  at the return merge.
+
+The function is unchanged. The synthesis record in runs/ has the counts of
+each level.
 
 Data flow
 ---------
