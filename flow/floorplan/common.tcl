@@ -60,8 +60,8 @@ proc fp_place_macro {inst x y orient} {
 
 # Reserve room for hold buffers in front of a macro's pin edge
 # The fakeram pins sit on the west edge in R0, so they face east when the
-# macro is mirrored (MY). The strip is a soft blockage: global placement
-# leaves it empty, while repair and legalization may still use it.
+# macro is mirrored (MY). The strip is a soft blockage, which global
+# placement leaves empty and repair and legalization may still use.
 proc fp_pin_keepout {inst halo buffers fill} {
   set block [ord::get_db_block]
   set master [$inst getMaster]
@@ -179,7 +179,7 @@ proc fp_straps {layer} {
   return [list $offset [expr {2 * $width + $spacing}] $pitch]
 }
 
-# Spread ports along one die edge, west to east or south to north, west to east or south to north
+# Spread ports along one die edge, west to east or south to north
 proc fp_edge_pins {ports edge layer low high {straps {}}} {
   set die [fp_rect die]
   set tech_layer [[ord::get_db_tech] findLayer $layer]

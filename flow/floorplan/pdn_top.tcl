@@ -43,7 +43,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Partition grid: only the M6 to M7 connection over each partition
+# Partition grid with only the M6 to M7 connection
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
