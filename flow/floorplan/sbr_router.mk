@@ -6,6 +6,8 @@ export CORE_AREA = 2.16 2.16 470.232 291.33
 
 # Partitions, pins and channels
 export FOOTPRINT_TCL = $(SBR_FLOW)/floorplan/sbr_router.tcl
+# The macro placer still checks each fixed macro with its halo against the
+# core and stops (MPL-0006) at the stock 10 um, before finding nothing to do.
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
