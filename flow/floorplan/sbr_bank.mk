@@ -19,5 +19,5 @@ export SBR_STRAPS_M6 = 0.513 0.288 0.096 5.4
 
 # Placement
 # Half density spreads the cells over the whole free area and leaves room
-# for timing repair and hold buffers, for about 3% more wire than at 0.60.
+# for timing repair and hold buffers, for about 5% more wire than at 0.60.
 export PLACE_DENSITY = 0.50
