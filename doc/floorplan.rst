@@ -40,7 +40,8 @@ The scripts run inside the ORFS flow of each level through these hooks:
 
 ``FOOTPRINT_TCL`` runs during the floorplan step. It places and fixes the
 macros, creates the keep-outs and places every port with ``place_pin``, so
-the flow's own pin placement and the macro placer are skipped. The script
+the flow skips its own pin placement and the macro placer finds nothing left
+to place. The script
 stops with an error if a macro or port that it expects is missing or if any
 port is left unplaced.
 
