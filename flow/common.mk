@@ -31,6 +31,7 @@ export SBR_SDC = $(SDC_FILE)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(SBR_FLOW)/scripts/set_rc.tcl
 
 # Floorplan

@@ -1,6 +1,7 @@
 # Implementation flow targets
 
 FLOW_LEVELS := sbr_bank sbr_header sbr_router
+FLOW_PARTITIONS := sbr_bank sbr_header
 FLOW_BUILD := build/flow
 FLOW_THREADS := 4
 
@@ -18,7 +19,8 @@ flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 # RTL inputs
 FLOW_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: $(foreach level,$(FLOW_LEVELS),synth-$(level) floorplan-$(level) place-$(level) early-$(level))
+.PHONY: $(foreach level,$(FLOW_LEVELS),synth-$(level) floorplan-$(level) place-$(level) early-$(level)) \
+	views $(addprefix views-,$(FLOW_PARTITIONS))
 
 # Synthesis
 synth-sbr_bank synth-sbr_header: synth-%: $(FLOW_RTL)
@@ -36,6 +38,9 @@ $(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%: synth-%
 	@echo "floorplan-$*: floorplan into $(FLOW_BUILD)/$*"
 	$(call flow_orfs,$*) floorplan
 
+# The top reads the partitions as macros, so their views come first
+floorplan-sbr_router: views
+
 $(addprefix place-,$(FLOW_LEVELS)): place-%: floorplan-%
 	@echo "place-$*: placement into $(FLOW_BUILD)/$*"
 	$(call flow_orfs,$*) place
@@ -44,3 +49,27 @@ $(addprefix place-,$(FLOW_LEVELS)): place-%: floorplan-%
 $(addprefix early-,$(FLOW_LEVELS)): early-%: synth-%
 	@echo "early-$*: constraints of $* on its netlist"
 	signoff run signoff/$*.toml --early $(call flow_results,$*)/1_2_yosys.v
+
+# Partition views
+# The views are written from the newest database of the partition's own
+# build (routed, else placed), or from VIEW_ODB_NAME when that is given.
+VIEW_CORNERS := slow fast typ
+flow_views = $(FLOW_BUILD)/$(1)/views
+view_odb = $(or $(VIEW_ODB_$(1)),$(firstword $(wildcard $(addprefix $(call flow_results,$(1))/,6_final.odb 3_place.odb))))
+
+views: $(addprefix views-,$(FLOW_PARTITIONS))
+
+# Write each corner in a session of its own, and the LEF with the slow one
+$(addprefix views-,$(FLOW_PARTITIONS)): views-%:
+	@test -f "$(call view_odb,$*)" || { echo "views-$*: no routed or placed database of $*"; exit 1; }
+	@echo "views-$*: LEF and Liberty of $* from $(call view_odb,$*) into $(call flow_views,$*)"
+	@for corner in $(VIEW_CORNERS); do \
+	  lef=; if [ $$corner = slow ]; then lef=$(CURDIR)/$(call flow_views,$*)/$*.lef; fi; \
+	  echo "views-$*: $$corner corner"; \
+	  start=$$(date +%s); \
+	  $(call flow_orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+	    VIEW_ODB=$(abspath $(call view_odb,$*)) VIEW_DIR=$(CURDIR)/$(call flow_views,$*) \
+	    VIEW_LEF=$$lef > /dev/null || { tail -20 $(FLOW_BUILD)/$*/logs/asap7/$*/base/views_$$corner.log; exit 1; }; \
+	  echo "views-$*: $$corner corner took $$(( $$(date +%s) - start )) s"; \
+	done
