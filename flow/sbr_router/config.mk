@@ -8,24 +8,32 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export VERILOG_FILES = $(call sbr_rtl_files,design.json)
 
 # Partitions
-# Synthesis keeps the partitions as black boxes. Placement reads their
-# abstracts from their own builds.
+# Synthesis keeps the partitions as black boxes. From the floorplan on they
+# are macros, read from the views that make views writes from each
+# partition's own build.
 export SYNTH_BLACKBOXES = sbr_bank sbr_header
 
 # Slang checks every module it reads, the memory wrappers too, so the
 # memories' Liberty is loaded to make their macros known cells. No memory
-# stands at this level.
+# stands at this level, so the corner lists below leave them out.
 export ADDITIONAL_LIBS = $(foreach macro,fakeram7_128x64 fakeregfile_128x64 fakeram7_64x256 fakeram_256x128,$(SBR_KIT)/lib/NLDM/$(macro).lib)
-SBR_PARTITION_RESULTS = $(SBR_ROOT)/build/flow/$(1)/results/asap7/$(1)/base
-export ADDITIONAL_LEFS = $(foreach part,sbr_bank sbr_header,$(call SBR_PARTITION_RESULTS,$(part))/$(part).lef)
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach part,sbr_bank sbr_header,$(call SBR_PARTITION_RESULTS,$(part))/$(part)_slow.lib)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach part,sbr_bank sbr_header,$(call SBR_PARTITION_RESULTS,$(part))/$(part)_fast.lib)
+
+SBR_PARTITIONS = sbr_bank sbr_header
+SBR_VIEWS = $(foreach part,$(SBR_PARTITIONS),$(SBR_ROOT)/build/flow/$(part)/views/$(part)$(1))
+export ADDITIONAL_LEFS = $(call SBR_VIEWS,.lef)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call SBR_VIEWS,_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call SBR_VIEWS,_fast.lib)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(call SBR_VIEWS,_typ.lib)
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Floorplan
+# The channels between banks are closed by hard blockages. Their rows are cut
+# before the taps go in, since endcaps left under a blockage fail the
+# detailed placer's row check.
+export PRE_TAPCELL_TCL = $(SBR_FLOW)/scripts/cut_channel_rows.tcl
 ifneq ($(wildcard $(SBR_FLOW)/floorplan/sbr_router.mk),)
 include $(SBR_FLOW)/floorplan/sbr_router.mk
 endif
