@@ -20,18 +20,18 @@ sdc = ["flow/sdc/sbr_router.sdc"]
 name = "mbist"
 sdc = ["flow/sdc/sbr_router.sdc"]
 
-# hardened partitions, from their own builds
+# hardened partitions, views written by make views from their own builds
 [[macro]]
 name = "sbr_bank"
-lef = "build/flow/sbr_bank/results/asap7/sbr_bank/base/sbr_bank.lef"
+lef = "build/flow/sbr_bank/views/sbr_bank.lef"
 gds = "build/flow/sbr_bank/results/asap7/sbr_bank/base/6_final.gds"
-lib = { slow = "build/flow/sbr_bank/results/asap7/sbr_bank/base/sbr_bank_slow.lib", fast = "build/flow/sbr_bank/results/asap7/sbr_bank/base/sbr_bank_fast.lib" }
+lib = { slow = "build/flow/sbr_bank/views/sbr_bank_slow.lib", typical = "build/flow/sbr_bank/views/sbr_bank_typ.lib", fast = "build/flow/sbr_bank/views/sbr_bank_fast.lib" }
 
 [[macro]]
 name = "sbr_header"
-lef = "build/flow/sbr_header/results/asap7/sbr_header/base/sbr_header.lef"
+lef = "build/flow/sbr_header/views/sbr_header.lef"
 gds = "build/flow/sbr_header/results/asap7/sbr_header/base/6_final.gds"
-lib = { slow = "build/flow/sbr_header/results/asap7/sbr_header/base/sbr_header_slow.lib", fast = "build/flow/sbr_header/results/asap7/sbr_header/base/sbr_header_fast.lib" }
+lib = { slow = "build/flow/sbr_header/views/sbr_header_slow.lib", typical = "build/flow/sbr_header/views/sbr_header_typ.lib", fast = "build/flow/sbr_header/views/sbr_header_fast.lib" }
 
 # memories inside the partitions
 [[macro]]
