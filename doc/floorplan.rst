@@ -404,8 +404,11 @@ The header partition misses by 17 ps on a few egress outputs and on one
 register of the payload port's skid buffer, which timing repair is expected
 to close. The floorplan check passed on both partitions, with every scan flop
 on one of eight balanced chains (744 to 745 flops in a bank, 1,392 in the
-header partition), and so did the early sign-off run (taps and constraints). The top's check passed except for the scan test, because
-the stand-alone session read the netlist from before the scan flop swap.
+header partition), and so did the early sign-off run (taps and constraints). The top's check passed on the floorplan that the flow's ``place-sbr_router``
+target built from views of these partition placements, with the scan chain
+check skipped because the chains are stitched after global placement. On the
+stand-alone session it passed except for the scan test, because that session
+read the netlist from before the scan flop swap.
 The floorplan check was seen to fail on two scratch copies of the bank: one
 with ``u_ctx_a`` turned to R0 (orientation, edge, halo and keep-out fail) and
 one with ``rsp_data[3]`` and ``fbq_data[7]`` swapped (order fails).
