@@ -328,8 +328,9 @@ The static drop limit of 3% per rail is shared as 2.5% for the top and 0.5%
 for each partition, because the drops of the levels add and a partition fed
 over its own pins drops a few tenths of a percent. The top is fed from the
 chip's bumps above the router. VDD and VSS bumps each stand on a 50 um square
-grid, the VSS grid offset by 25 um in x and y, and each bump is modelled as
-points spread over a 16 um pad on the M9 straps. The SRAMs are counted at 3 mW
+grid, VDD bumps at (25 + 50i, 25 + 50j) um from the die origin and VSS bumps
+25 um further in x and y, and each bump is modelled as points spread over a
+16 um pad on the M9 straps, which are centred on the bumps. The SRAMs are counted at 3 mW
 (128x64 and the register file), 5 mW (64x256) and 6 mW (256x128), which are
 estimates.
 
