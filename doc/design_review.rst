@@ -34,7 +34,7 @@ specification was written. The state of each test is in the README.
      - high
      - Forwarding to B2 from B4, B5 and a write register at each of
        ``ctx_a``, ``ctx_b``, ``win_mn`` and ``win_sn``, and the B3 loop.
-     - Murphi pipeline model; case ``spacing``
+     - Murphi pipeline model; cases ``spacing`` and ``protocol``
    * - DR3
      - A configuration read outside the order queue takes the order slot of
        the next packet, and every later packet leaves with another packet's
@@ -56,7 +56,7 @@ specification was written. The state of each test is in the README.
      - high
      - One-entry write register retired in a cycle without a read,
        forwarding to B2, and the hold-back rule of PR1.
-     - Murphi pipeline model; case ``spacing``
+     - Murphi pipeline model; cases ``spacing`` and ``protocol``
    * - DR6
      - A delayed old report reopens a closed leg. A 4 MiB buffer size cut to
        16 bits reads as zero.
@@ -108,7 +108,8 @@ specification was written. The state of each test is in the README.
      - A chosen leg whose window is full retires its oldest SN as lost.
        With no open leg the packet still goes out, and in split mode a full
        leg is tried when the COUNT's low byte is 255.
-     - case ``reports`` (leg never delivered)
+     - cases ``reports`` (leg never delivered) and ``probe`` (full leg taken at
+       COUNT low byte 255)
    * - SR2
      - Context reads between short packets of one bank keep ``ctx_a`` busy,
        so a write register is overwritten and a COUNT update is lost.
@@ -116,7 +117,7 @@ specification was written. The state of each test is in the README.
      - Configuration reads count as ``ctx_a`` readers for the two-cycle
        rule, and B0 holds back a reader when the write register would be
        overwritten by another bearer (PR1).
-     - Murphi pipeline model; case ``config_order``
+     - Murphi pipeline model; cases ``config_order`` and ``protocol``
    * - SR3
      - Rewriting a live bearer's context to change its policy rewinds its
        COUNT and SNs under the same key.
@@ -156,7 +157,8 @@ specification was written. The state of each test is in the README.
        bearer's write than the one B5 writes then. Judged on the register as
        it is now, the rule still loses a write (packet of B, setup of A one
        cycle later, packet of B at cycle 5), which the Murphi model showed.
-     - Murphi pipeline model (variants without the rule fail)
+     - Murphi pipeline model (variants without the rule fail); case
+       ``protocol`` (the counterexample in every bank)
    * - PR2
      - A report and a packet of one bearer that reach the bank close
        together can be taken in either order, so a check that expects one
@@ -178,7 +180,8 @@ specification was written. The state of each test is in the README.
        overflows (reports at cycles 0 and 1, packets at cycles 2 to 7).
      - high
      - B0 reserves queue room for every bitmap operation in B1 to B5.
-     - Murphi pipeline model (variant without credits fails)
+     - Murphi pipeline model (variant without credits fails); cases
+       ``protocol`` and ``pressure``
    * - PR5
      - Reports carry no setup generation. After a second setup of a live
        bearer, a late report of the first setup confirms new SNs that were
