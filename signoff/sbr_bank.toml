@@ -59,3 +59,14 @@ reason = "scan flops replace the plain flops after synthesis, and the chains are
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
+
+# ports that the bank's function leaves unused
+[[allow]]
+what = "unread_input"
+names = ["fbq_data[0]", "fbq_data[1]", "fbq_data[34]", "fbq_data[35]", "fbq_data[36]", "fbq_data[37]", "fbq_data[38]", "fbq_data[39]", "fbq_data[40]", "fbq_data[41]", "fbq_data[42]", "fbq_data[43]", "fbq_data[44]"]
+reason = "a report's bearer bits 1:0 select the bank, which the top has done, and the buffer size is kept in 2 KB units, so its low 11 bits are dropped"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[1]", "rsp_data[2]"]
+reason = "a bank sends only packet and read-data responses, so the upper two bits of the 3-bit descriptor kind are always 0"

@@ -57,3 +57,14 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# ports that the header partition's function leaves unused or fixed
+[[allow]]
+what = "unread_input"
+names = ["pay_empty"]
+reason = "the egress empty count follows from the descriptor's length, which the top has already checked against in_empty, so the payload port's copy is not stored"
+
+[[allow]]
+what = "constant_output"
+names = ["mn_offset[2]", "mn_offset[3]", "mn_offset[6]", "sn_offset[2]", "sn_offset[3]", "sn_offset[6]"]
+reason = "the ciphering offset is 51 on a packet and 0 on a read response, and bits 2, 3 and 6 are 0 in both"

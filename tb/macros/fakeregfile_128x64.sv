@@ -77,11 +77,19 @@ module fakeregfile_128x64 (
   endfunction
 
   // match any entry of a comma-separated list of path parts
+  // A flat netlist names the macro by an escaped identifier such as
+  // '\u_ctx_a.u_macro ', so backslashes and spaces are dropped before matching.
   function automatic bit macro_path_has(input string path, input string list);
     int from = 0;
+    string clean = "";
+    for (int k = 0; k < path.len(); k++) begin
+      if (path[k] != "\\" && path[k] != " ") begin
+        clean = {clean, path.substr(k, k)};
+      end
+    end
     for (int k = 0; k <= list.len(); k++) begin
       if (k == list.len() || list[k] == ",") begin
-        if (k > from && path_has(path, list.substr(from, k - 1))) begin
+        if (k > from && path_has(clean, list.substr(from, k - 1))) begin
           return 1'b1;
         end
         from = k + 1;
@@ -90,13 +98,33 @@ module fakeregfile_128x64 (
     return 1'b0;
   endfunction
 
+  // Each dot-separated name of the part must appear in the path in order, so
+  // a netlist that renames u_ctx_a.u_macro to u_u_ctx_a.u_macro still matches.
   function automatic bit path_has(input string path, input string part);
-    for (int i = 0; i + part.len() <= path.len(); i++) begin
-      if (path.substr(i, i + part.len() - 1) == part) begin
-        return 1'b1;
+    int position = 0;
+    int from = 0;
+    for (int k = 0; k <= part.len(); k++) begin
+      if (k == part.len() || part[k] == ".") begin
+        if (k > from) begin
+          position = find_from(path, part.substr(from, k - 1), position);
+          if (position < 0) begin
+            return 1'b0;
+          end
+        end
+        from = k + 1;
       end
     end
-    return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // end of the first match of name at or after start, or -1
+  function automatic int find_from(input string path, input string name, input int start);
+    for (int i = start; i + name.len() <= path.len(); i++) begin
+      if (path.substr(i, i + name.len() - 1) == name) begin
+        return i + name.len();
+      end
+    end
+    return -1;
   endfunction
 
 endmodule
