@@ -19,8 +19,8 @@ flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 # RTL inputs
 FLOW_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: $(foreach level,$(FLOW_LEVELS),synth-$(level) floorplan-$(level) place-$(level) early-$(level)) \
-	views $(addprefix views-,$(FLOW_PARTITIONS))
+.PHONY: $(foreach level,$(FLOW_LEVELS),synth-$(level) floorplan-$(level) place-$(level) place-repair-$(level) early-$(level)) \
+	views $(addprefix views-,$(FLOW_PARTITIONS)) flat-timing
 
 # Synthesis
 synth-sbr_bank synth-sbr_header: synth-%: $(FLOW_RTL)
@@ -44,6 +44,13 @@ floorplan-sbr_router: views
 $(addprefix place-,$(FLOW_LEVELS)): place-%: floorplan-%
 	@echo "place-$*: placement into $(FLOW_BUILD)/$*"
 	$(call flow_orfs,$*) place
+
+# Post-placement timing repair
+# The flow's repair after placement writes 3_6_place_repair_timing.odb beside
+# 3_place.odb, and the clock tree step still starts from 3_place.odb.
+$(addprefix place-repair-,$(FLOW_LEVELS)): place-repair-%: place-%
+	@echo "place-repair-$*: timing repair after placement in $(FLOW_BUILD)/$*"
+	$(call flow_orfs,$*) place_repair_timing
 
 # Early sign-off on the synthesized netlist
 $(addprefix early-,$(FLOW_LEVELS)): early-%: synth-%
@@ -73,3 +80,18 @@ $(addprefix views-,$(FLOW_PARTITIONS)): views-%:
 	    VIEW_LEF=$$lef > /dev/null || { tail -20 $(FLOW_BUILD)/$*/logs/asap7/$*/base/views_$$corner.log; exit 1; }; \
 	  echo "views-$*: $$corner corner took $$(( $$(date +%s) - start )) s"; \
 	done
+
+# Flat timing
+# Every level's netlist and parasitics come from its own sign-off run, so
+# this runs only after each level is routed and signed off.
+FLAT_MODES := func mbist
+FLAT_BUILD := build/flat
+
+flat-timing:
+	@mkdir -p $(FLAT_BUILD)
+	@for mode in $(FLAT_MODES); do for corner in slow fast; do \
+	  echo "flat-timing: $$mode mode at the $$corner corner, log in $(FLAT_BUILD)/$${mode}_$$corner.log"; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_splash -threads $(FLOW_THREADS) -exit scripts/flat_timing.tcl \
+	    > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 || { grep "^flat_timing:" $(FLAT_BUILD)/$${mode}_$$corner.log; exit 1; }; \
+	  grep "^flat_timing:" $(FLAT_BUILD)/$${mode}_$$corner.log; \
+	done; done
