@@ -66,6 +66,33 @@ if {$built} {
   set_propagated_clock [all_clocks]
 }
 
+# Find the outputs that tie cells hold
+# A constant output has no arc in the model, so the top would report its
+# port as an unconstrained endpoint. Such pins get a constant function below.
+set constants {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^TIE(LO|HI)x} $master -> level]} {
+      dict set constants [$bterm getName] [expr {$level eq "HI" ? 1 : 0}]
+      break
+    }
+    if {![regexp {^(BUFx|HB[1-4]x)} $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+puts "write_views: [dict size $constants] outputs held by tie cells"
+
 # Write the timing model
 # The clock's source latency belongs to the top, so the model holds only the
 # partition's own insertion delay.
@@ -91,6 +118,24 @@ if {!$built} {
   puts -nonewline $lib_channel $model
   close $lib_channel
   puts "write_views: clock tree paths of the ideal clock set to zero"
+}
+
+# Declare the constant outputs
+if {[dict size $constants] > 0} {
+  set lib_channel [open $lib_file]
+  set model [read $lib_channel]
+  close $lib_channel
+  dict for {pin value} $constants {
+    regsub -all {[][\\$.*+?(){}^|]} $pin {\\&} pattern
+    set found [regsub "(pin\\(\"$pattern\"\\) \\\{\n(\\s*)direction : output;)" $model \
+      "\\1\n\\2function : \"$value\";" model]
+    if {$found != 1} {
+      error "write_views: no output pin $pin in $lib_file"
+    }
+  }
+  set lib_channel [open $lib_file w]
+  puts -nonewline $lib_channel $model
+  close $lib_channel
 }
 puts "write_views: wrote $lib_file"
 
