@@ -34,12 +34,18 @@ synth-sbr_router: $(FLOW_RTL)
 	$(call flow_orfs,sbr_router) $(CURDIR)/$(call flow_results,sbr_router)/1_2_yosys.v
 
 # Floorplan and placement
-$(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%: synth-%
+$(addprefix floorplan-,$(FLOW_PARTITIONS)): floorplan-%: synth-%
 	@echo "floorplan-$*: floorplan into $(FLOW_BUILD)/$*"
 	$(call flow_orfs,$*) floorplan
 
-# The top reads the partitions as macros, so their views come first
-floorplan-sbr_router: views
+# Start the top again from its netlist on fresh views
+# ORFS keeps the partitions' LEF in 1_synth.odb and tracks neither the LEF
+# nor the Liberty, so the top's database and later stages are removed here.
+floorplan-sbr_router: synth-sbr_router views
+	@echo "floorplan-sbr_router: floorplan on the current views into $(FLOW_BUILD)/sbr_router"
+	rm -f $(call flow_results,sbr_router)/1_synth.odb
+	$(call flow_orfs,sbr_router) clean_floorplan clean_place > /dev/null
+	$(call flow_orfs,sbr_router) floorplan
 
 $(addprefix place-,$(FLOW_LEVELS)): place-%: floorplan-%
 	@echo "place-$*: placement into $(FLOW_BUILD)/$*"
