@@ -253,7 +253,11 @@ No clock tree, routing or sign-off timing was run at the top. Hold was read
 before the tree, with ideal clocks. The views are of placed partitions, so
 their arcs have no insertion delay and their clock pins carry the whole
 unbuffered clock load (1.4 to 1.8 pF). The typical views are written but not
-read by the flow. ``scripts/flat_timing.tcl`` needs every level's sign-off
+read by the flow. The view script was also run once on a bank database
+after the clock tree (``4_cts.odb``), where its clock pin takes 16 fF, its
+clock tree path is 213 to 272 ps and ``rsp_valid`` leaves 450 ps (slow) and
+260 ps (fast) after the clock. ``make views`` itself takes only a routed or
+a placed database. ``scripts/flat_timing.tcl`` needs every level's sign-off
 netlist and parasitics and exits 1 without them. It was run once on
 netlists and placement-estimated SPEF of the placed levels, which it read
 and linked, but with unbuffered clocks its slacks mean nothing. The header

@@ -11,6 +11,13 @@ set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
+# Tell the clock state from the flow stage
+set stage [file rootname [file tail $::env(VIEW_ODB)]]
+if {![regexp {^([1-6])_} $stage -> step]} {
+  error "write_views: $stage is not named by its flow stage, so the clock state is unknown"
+}
+set built [expr {$step >= 4}]
+
 # Load one corner only
 # With several corners loaded, write_timing_model gives every view the slow
 # clock-to-output, so each corner is written in a session of its own.
@@ -27,8 +34,6 @@ foreach lib $::env($lib_list) {
 # Read the constraints without drivers
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the set_driving_cell lines are left out of the copy that is read here.
-set stage [file rootname [file tail $::env(VIEW_ODB)]]
-set built [regexp {^[456]_} $stage]
 set ::clock_tree_built $built
 set sdc_copy [file join $view_dir ${design}_${corner}_views.sdc]
 set source_file [open $::env(SBR_SDC)]
