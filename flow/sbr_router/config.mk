@@ -25,6 +25,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call SBR_VIEWS,_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call SBR_VIEWS,_fast.lib)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(call SBR_VIEWS,_typ.lib)
 
+# Partition layouts for the GDS merge
+export ADDITIONAL_GDS = $(foreach part,$(SBR_PARTITIONS),$(SBR_ROOT)/build/flow/$(part)/results/asap7/$(part)/base/6_final.gds)
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
