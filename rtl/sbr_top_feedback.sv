@@ -49,7 +49,15 @@ module sbr_top_feedback
 
   assign bank_free    = ~fbq_valid | fbq_ready;
   assign report_take  = report_valid && (&bank_free);
-  assign count_report = report_take;
+
+  // count a cycle late, to keep the counter's carry off the path from the banks' readies
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_report <= 1'b0;
+    end else begin
+      count_report <= report_take;
+    end
+  end
 
   for (genvar k = 0; k < NUM_BANKS; k++) begin : g_bank
     assign fbq_data[k] = report_q;
