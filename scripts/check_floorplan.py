@@ -59,7 +59,8 @@ PLANS = {
             "u_bank1": ("R0", {"north"}),
             "u_bank2": ("R0", {"north"}),
             "u_bank3": ("R0", {"north"}),
-            "u_header": ("R0", {"south"}),
+            # four rows and the halo stay free under the header for its port buffers
+            "u_header": ("R0", {"south"}, 4.0),
         },
         "row_order": ["u_bank0", "u_bank1", "u_bank2", "u_bank3"],
         "edges": {
@@ -152,17 +153,17 @@ def macro_pin_side(block, inst):
     return "west" if mean < centre else "east"
 
 
-def edges_touched(core, box):
+def edges_touched(core, box, reach=EDGE_UM):
     cx0, cy0, cx1, cy1 = core
     x0, y0, x1, y1 = box
     touched = set()
-    if abs(x0 - cx0) <= EDGE_UM:
+    if abs(x0 - cx0) <= reach:
         touched.add("west")
-    if abs(x1 - cx1) <= EDGE_UM:
+    if abs(x1 - cx1) <= reach:
         touched.add("east")
-    if abs(y0 - cy0) <= EDGE_UM:
+    if abs(y0 - cy0) <= reach:
         touched.add("south")
-    if abs(y1 - cy1) <= EDGE_UM:
+    if abs(y1 - cy1) <= reach:
         touched.add("north")
     return touched
 
@@ -214,7 +215,7 @@ def check_macros(checker, db, block, plan, level):
 
     planned = plan["macros"]
     found = {}
-    for name, (orient, edges) in planned.items():
+    for name, (orient, edges, *reach) in planned.items():
         inst = find_macro(block, name)
         if inst is None:
             checker.report(False, f"macro {name}", "not found exactly once")
@@ -225,7 +226,7 @@ def check_macros(checker, db, block, plan, level):
         checker.report(status in ("FIRM", "LOCKED", "COVER"), f"fixed {name}", status)
         checker.report(inst.getOrient() == orient, f"orientation {name}",
                        f"{inst.getOrient()} against {orient}")
-        touched = edges_touched(core, box)
+        touched = edges_touched(core, box, reach[0] if reach else EDGE_UM)
         checker.report(edges <= touched, f"edge {name}",
                        f"on {'/'.join(sorted(touched)) or 'no'} core edge, planned "
                        f"{'/'.join(sorted(edges))}")

@@ -38,10 +38,12 @@ foreach left [lrange $banks 0 2] right [lrange $banks 1 3] {
 }
 
 # Place the header partition in the middle of the south edge
+# Four rows stay free under it, so that the buffers between its egress pins
+# and the top's MN and SN ports sit right above the ports.
 set header [fp_find_macro u_header]
 lassign [fp_macro_size $header] header_width header_height
 set header_x [expr {round(($west + $east - $header_width) / 2.0 / $grid) * $grid}]
-set header_y [expr {ceil([dict get $core y0] / $grid) * $grid}]
+set header_y [expr {ceil(([dict get $core y0] + $halo + 4 * 0.27) / $grid) * $grid}]
 place_macro -macro_name [$header getName] -location [list $header_x $header_y] \
   -orientation R0 -exact
 $header setPlacementStatus FIRM
