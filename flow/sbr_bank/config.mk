@@ -35,3 +35,15 @@ endif
 # Scan
 export POST_FLOORPLAN_TCL = $(SBR_FLOW)/dft/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(SBR_FLOW)/dft/scan_stitch.tcl
+
+# Clock tree
+# The SRAM clock pins leave the tree before it is built and join the
+# register tree afterwards, ahead of the post-tree repair.
+export PRE_CTS_TCL = $(SBR_FLOW)/scripts/cts_macro_clocks.tcl
+export POST_CTS_TCL = $(SBR_FLOW)/scripts/cts_repair.tcl
+export CTS_BUF_DISTANCE = 60
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 25
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(SBR_FLOW)/scripts/route_report.tcl
