@@ -1,0 +1,115 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is at the slow corner
+(SS, 0.63 V, 100 C) in the flow's reading of the constraints, with the
+fakeram macros on their typical-only models, so every figure here is an
+estimate until sign-off has run on the routed level. Hold is at the fast
+corner. Area is the placed cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area or utilization
+     - record
+   * - first synthesis
+     - all
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 222,867 cells
+     - synthesis.rst
+   * - stock floorplan trial
+     - ``sbr_bank``
+     - placement
+     - -109.5
+     - -117.6
+     - -0.4
+     - 
+     - 
+     - 40%
+     - synthesis.rst
+   * - stock floorplan trial
+     - ``sbr_header``
+     - placement
+     - -149.6
+     - -98.7
+     - +3.5
+     - 
+     - 
+     - 54%
+     - synthesis.rst
+   * - designed floorplan
+     - ``sbr_bank``
+     - placement, global route
+     - +9.6
+     - 0
+     - 
+     - 0
+     - 
+     - 50.7%
+     - ../doc/floorplan.rst
+   * - designed floorplan
+     - ``sbr_header``
+     - placement, global route
+     - -17.1
+     - -0.33
+     - 
+     - 0
+     - 
+     - 54.0%
+     - ../doc/floorplan.rst
+   * - top, header on the core edge
+     - ``sbr_router``
+     - placement and repair
+     - -128.0
+     - -6.28
+     - +12.6
+     - 
+     - 
+     - 22,444 cells
+     - sbr_router_place.rst
+   * - top, header raised by four rows
+     - ``sbr_router``
+     - placement and repair
+     - -63.6
+     - -0.14
+     - 
+     - 
+     - 
+     - 
+     - sbr_router_place.rst
+   * - partition clock trees
+     - ``sbr_bank``
+     - global route
+     - +0.4
+     - 0
+     - met
+     - 0
+     - 
+     - 
+     - sbr_bank_route.rst
+   * - partition clock trees
+     - ``sbr_header``
+     - global route
+     - -0.2
+     - 
+     - met
+     - 0
+     - 
+     - 
+     - sbr_header_route.rst
+
+The trials on the stock floorplan ran on the RTL before its port buffers
+were rebuilt, so their port paths are not comparable with the later runs.
