@@ -180,10 +180,12 @@ signoff-verdict:
 
 # Measure port register skew at each corner
 # The partitions write their port register latencies first, and the top
-# session adds them to the arrival at each partition pin.
+# session adds them to the arrival at each partition pin. A corner stops at
+# its first failed session, and the other corner is still measured.
 port-skew:
 	@mkdir -p $(PORT_SKEW_BUILD)
-	@for corner in $(PORT_SKEW_CORNERS); do \
+	@failed=0; \
+	for corner in $(PORT_SKEW_CORNERS); do \
 	  for entry in $(foreach level,$(FLOW_LEVELS),$(level)=$(call final_results,$(level))/6_final.odb); do \
 	    level=$${entry%%=*}; odb=$${entry#*=}; \
 	    log=$(PORT_SKEW_BUILD)/$${level}_$$corner.log; \
@@ -192,9 +194,12 @@ port-skew:
 	      openroad -no_splash -threads $(SIGNOFF_THREADS) -exit scripts/port_skew.tcl > $$log 2>&1; \
 	    status=$$?; \
 	    grep -E "^port_skew:|^PORT SKEW" $$log; \
-	    [ $$status -eq 0 ] || { echo "port-skew: $$level failed at the $$corner corner (exit $$status)"; exit 1; }; \
+	    if [ $$status -ne 0 ]; then \
+	      echo "port-skew: $$level failed at the $$corner corner (exit $$status)"; failed=$$((failed + 1)); break; \
+	    fi; \
 	  done; \
-	done
+	done; \
+	test $$failed -eq 0
 
 # Sum the static drop of the levels
 ir-sum:
