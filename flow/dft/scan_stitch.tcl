@@ -122,6 +122,75 @@ if {$chain_count == 0} {
 }
 puts "scan_stitch: $design has $chain_count chains of its own: [lindex $chain_indices 0] to [lindex $chain_indices end]"
 
+# Find the chains that run through partitions
+# Such a scan_out port is driven, through buffers, by a partition's own
+# scan_out pin. Its scan_in port must reach the partition's scan_in pin of the
+# same index.
+proc scan_port_driver {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 50} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {![scan_is_buffer [[$inst getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+set partition_chains [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index] || [dict exists $chain_ports $index]} {
+    continue
+  }
+  set driver [scan_port_driver $bterm]
+  if {$driver eq {} || ![[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set partition [$driver getInst]
+  if {![regexp {^scan_out\[([0-9]+)\]$} [[$driver getMTerm] getName] -> segment]} {
+    error "scan_stitch: scan_out\[$index\] is driven by [$partition getName]/[[$driver getMTerm] getName]"
+  }
+  set scan_in_port [$block findBTerm "scan_in\[$index\]"]
+  set head [expr {$scan_in_port eq "NULL" ? "NULL" : [scan_head_net $scan_in_port]}]
+  set entry [$partition findITerm "scan_in\[$segment\]"]
+  if {$head eq "NULL" || $entry eq "NULL" || [$entry getNet] ne $head} {
+    error "scan_stitch: scan_in\[$index\] does not reach [$partition getName]/scan_in\[$segment\]"
+  }
+  dict set partition_chains $index [list $bterm $partition $segment]
+}
+puts "scan_stitch: $design has [dict size $partition_chains] chains through partitions"
+
+# Read the partitions' own chain lengths
+# Each partition's scan_chains.txt lies in its results folder beside the
+# views folder that ADDITIONAL_LEFS names.
+set segment_length [dict create]
+set partition_masters [lsort -unique [lmap {index entry} $partition_chains {[[lindex $entry 1] getMaster] getName}]]
+foreach master $partition_masters {
+  set found ""
+  foreach lef [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : {}}] {
+    if {[file rootname [file tail $lef]] eq $master} {
+      set found [file join [file dirname [file dirname $lef]] results $::env(PLATFORM) $master base scan_chains.txt]
+    }
+  }
+  if {$found eq "" || ![file readable $found]} {
+    puts "scan_stitch: warning, no chain list of $master, its segment lengths are unknown"
+    continue
+  }
+  set in [open $found]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^chain ([0-9]+) \S+ \S+ length ([0-9]+)} $line -> segment length]} {
+      dict set segment_length $master $segment $length
+    }
+  }
+  close $in
+  puts "scan_stitch: segment lengths of $master from $found"
+}
+
 # Collect the scan flops with place and clock
 set core [$block getCoreArea]
 set core_y0 [$core yMin]
@@ -188,6 +257,74 @@ dict for {first second} $second_of {
 }
 puts "scan_stitch: [dict size $second_of] synchronizers kept as pairs"
 
+# End each partition chain on a top flop near its port
+# The wire from the partition to the test ports is long, so a flop of the
+# same clock next to each port takes it as a full-cycle path. Synchronizer
+# stages are never used, and each flop leaves the top's own chains.
+set candidates {}
+dict for {inst info} $flop_info {
+  if {![dict exists $second_of $inst] && ![dict exists $is_second $inst]} {
+    lappend candidates $inst
+  }
+}
+set pairs {}
+dict for {index entry} $partition_chains {
+  lassign $entry bterm partition segment
+  lassign [scan_clock_root [$partition findITerm clk]] root inverted
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set near {}
+  foreach inst $candidates {
+    lassign [dict get $flop_info $inst] x y clock
+    if {$clock eq "$root/H"} {
+      lappend near [list $inst [expr {abs($x - $port_x) + abs($y - $port_y)}]]
+    }
+  }
+  foreach candidate [lrange [lsort -real -index 1 $near] 0 [dict size $partition_chains]] {
+    lappend pairs [list $index {*}$candidate]
+  }
+}
+set end_flop [dict create]
+set taken [dict create]
+foreach pair [lsort -real -index 2 $pairs] {
+  lassign $pair index inst distance
+  if {![dict exists $end_flop $index] && ![dict exists $taken $inst]} {
+    dict set end_flop $index [list $inst $distance]
+    dict set taken $inst 1
+  }
+}
+set end_distances {}
+set spliced_info [dict create]
+dict for {index entry} $partition_chains {
+  if {![dict exists $end_flop $index]} {
+    error "scan_stitch: no free flop on the partition's clock to end chain $index"
+  }
+  lassign $entry bterm partition segment
+  lassign [dict get $end_flop $index] inst distance
+  # Move the partition side to a net of its own, because a netlist written
+  # with the port's name on an inner net drives the port twice.
+  set port_net [$bterm getNet]
+  set segment_net [odb::dbNet_create $block "scan_segment_$index"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $segment_net
+  }
+  $bterm disconnect
+  odb::dbNet_destroy $port_net
+  set si [$inst findITerm SI]
+  $si disconnect
+  $si connect $segment_net
+  $bterm connect [scan_output_net $inst]
+  lappend end_distances [expr {double($distance) / $dbu}]
+  dict set spliced_info $inst [dict get $flop_info $inst]
+  dict unset flop_info $inst
+}
+if {[llength $end_distances] > 0} {
+  puts [format "scan_stitch: %d partition chains end on a top flop, %.1f to %.1f um from the port" \
+    [llength $end_distances] [tcl::mathfunc::min {*}$end_distances] [tcl::mathfunc::max {*}$end_distances]]
+}
+
 # Group by clock
 # A unit is one flop, or a synchronizer pair placed at its first stage.
 set groups [dict create]
@@ -248,6 +385,7 @@ proc scan_serpentine {units core_y0 band_height band_count} {
 
 # Order the main clock
 set total_flops [dict size $flop_info]
+set spliced_count [dict size $end_flop]
 set mean_length [expr {double($total_flops) / $chain_count}]
 set main_order [scan_serpentine [dict get $groups $main_clock] $core_y0 $band_height $band_count]
 set main_flat {}
@@ -441,6 +579,26 @@ foreach entry $report {
   puts [format "scan_stitch: chain %2d  scan_in\[%d\] to scan_out\[%d\]  %5d flops  %d lockups  %s  %d bypass flops" \
     $index $index $index $length $lockups [join $clocks ,] $bypass]
 }
+set partition_report {}
+dict for {index entry} $partition_chains {
+  lassign $entry bterm partition segment
+  lassign [dict get $end_flop $index] inst
+  set master [[$partition getMaster] getName]
+  lassign [dict get $spliced_info $inst] x y clock
+  set length unknown
+  if {[dict exists $segment_length $master $segment]} {
+    set length [dict get $segment_length $master $segment]
+  }
+  set lines [list "partition [$partition getName] $master scan_in\[$segment\] scan_out\[$segment\] length $length" \
+    [format "flop %s %s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] $clock \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  if {[regexp $sync_pattern [$inst getName]]} {
+    error "scan_stitch: chain $index ends on synchronizer stage [$inst getName]"
+  }
+  lappend partition_report [list $index $length [lindex [split $clock /] 0] $lines]
+  puts [format "scan_stitch: chain %2d  scan_in\[%d\] to scan_out\[%d\]  %s %s flops, then %s" \
+    $index $index $index [$partition getName] $length [$inst getName]]
+}
 set ratio [expr {$longest / $mean_length}]
 puts [format "scan_stitch: %d flops on %d chains, mean %.1f, longest %d (%.3f of mean), %d lockup latches" \
   $stitched $chain_count $mean_length $longest $ratio $lockup_total]
@@ -478,9 +636,19 @@ puts "scan_stitch: $icg_count clock gates, $icg_off_scan_en with SE off scan_en"
 set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
 set out [open $chain_file w]
 puts $out "# Generated by flow/dft/scan_stitch.tcl: scan chains of $design in shift order, scan_in first"
+set records {}
 foreach entry $report {
   lassign $entry index length lockups clocks lines
-  puts $out "chain $index scan_in\[$index\] scan_out\[$index\] length $length lockups $lockups clocks [join $clocks ,]"
+  lappend records [list $index "chain $index scan_in\[$index\] scan_out\[$index\] length $length lockups $lockups clocks [join $clocks ,]" $lines]
+}
+foreach entry $partition_report {
+  lassign $entry index length clock lines
+  set total [expr {[string is integer -strict $length] ? $length + 1 : "unknown"}]
+  lappend records [list $index "chain $index scan_in\[$index\] scan_out\[$index\] length $total lockups 0 clocks $clock" $lines]
+}
+foreach record [lsort -integer -index 0 $records] {
+  lassign $record index header lines
+  puts $out $header
   foreach line $lines {
     puts $out "  $line"
   }
