@@ -10,7 +10,10 @@ dft_results = $(DFT_FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 DFT_STAGE ?= scan_stitched
 DFT_MACROS_sbr_bank := $(foreach macro,fakeram7_128x64 fakeregfile_128x64 fakeram7_64x256,$(DFT_KIT_LIB)/$(macro).lib)
 DFT_MACROS_sbr_header := $(foreach macro,fakeram7_64x256 fakeram_256x128,$(DFT_KIT_LIB)/$(macro).lib)
-DFT_MACROS_sbr_router := $(foreach part,sbr_bank sbr_header,$(call dft_results,$(part))/$(part)_slow.lib)
+# The top reads each partition as a black box from its view. The shift
+# simulation gives it one shift register a chain, of the length that the
+# top's chain list takes from the partition's own.
+DFT_MACROS_sbr_router := $(foreach part,sbr_bank sbr_header,$(DFT_FLOW_BUILD)/$(part)/views/$(part)_slow.lib)
 
 .PHONY: scan-shift $(addprefix scan-shift-,$(DFT_LEVELS))
 

@@ -434,6 +434,9 @@ def check_layers(checker, block, plan, level, root, places):
         checker.report(not over, "grid layers", f"supply wires above {limit}: {over or 'none'}")
 
 
+SYNC_FIRST = re.compile(r"_sync\.meta([^A-Za-z0-9_]|_reg|$)")
+
+
 def flop_scan_pins(inst):
     si = inst.findITerm("SI")
     out = inst.findITerm("QN") or inst.findITerm("Q")
@@ -441,7 +444,7 @@ def flop_scan_pins(inst):
 
 
 def follow_scan(net, depth=0):
-    """Scan input pins and output ports reached from a net through buffers"""
+    """Scan inputs, partition scan inputs and output ports reached from a net through buffers"""
     reached = []
     if net is None or depth > 8:
         return reached
@@ -451,8 +454,11 @@ def follow_scan(net, depth=0):
         inst = iterm.getInst()
         master = inst.getMaster().getName()
         pin = iterm.getMTerm().getName()
+        segment = re.match(r"^scan_in\[(\d+)\]$", pin)
         if pin == "SI" and master.startswith("SDF"):
             reached.append(("flop", inst))
+        elif segment and inst.getMaster().isBlock():
+            reached.append(("segment", (inst, int(segment.group(1)))))
         elif re.match(r"^(BUF|INV|HB|DLL|DHL)", master):
             for out in inst.getITerms():
                 if out.isOutputSignal():
@@ -461,6 +467,34 @@ def follow_scan(net, depth=0):
         if bterm.getIoType() == "OUTPUT" and re.match(r"^scan_out\[\d+\]$", bterm.getName()):
             reached.append(("port", bterm))
     return reached
+
+
+def trace_chain(bterm, seen):
+    """Follow one chain from its scan_in port; a partition is passed as one segment"""
+    chain = {"start": bterm.getName(), "flops": [], "segment": None, "end": None, "after": 0}
+    net = bterm.getNet()
+    while True:
+        reached = follow_scan(net)
+        next_flops = [inst for kind, inst in reached if kind == "flop" and inst.getName() not in seen]
+        segments = [entry for kind, entry in reached if kind == "segment"]
+        ports = [b for kind, b in reached if kind == "port"]
+        if segments and not next_flops and chain["segment"] is None:
+            inst, index = segments[0]
+            chain["segment"] = (inst.getName(), index)
+            out = inst.findITerm(f"scan_out[{index}]")
+            net = out.getNet() if out else None
+            continue
+        if ports and not next_flops and not segments:
+            chain["end"] = ports[0]
+            return chain
+        if len(next_flops) != 1 or segments:
+            return chain
+        inst = next_flops[0]
+        seen.add(inst.getName())
+        chain["flops"].append(inst)
+        if chain["segment"]:
+            chain["after"] += 1
+        net = flop_scan_pins(inst)[1].getNet()
 
 
 def check_chains(checker, block, required):
@@ -483,40 +517,49 @@ def check_chains(checker, block, required):
             checker.skip("scan chains", message)
         return
 
-    lengths = []
     seen = set()
-    broken = []
     inputs = sorted((b for b in block.getBTerms() if re.match(r"^scan_in\[\d+\]$", b.getName())),
                     key=lambda b: base_name(b.getName())[1])
-    for bterm in inputs:
-        net = bterm.getNet()
-        length = 0
-        ended = False
-        while True:
-            reached = follow_scan(net)
-            next_flops = [inst for kind, inst in reached if kind == "flop" and inst.getName() not in seen]
-            ports = [b for kind, b in reached if kind == "port"]
-            if ports and not next_flops:
-                ended = True
-                break
-            if len(next_flops) != 1:
-                break
-            inst = next_flops[0]
-            seen.add(inst.getName())
-            length += 1
-            net = flop_scan_pins(inst)[1].getNet()
-        lengths.append(length)
-        if not ended:
-            broken.append(bterm.getName())
-    on_chain = len(seen)
-    checker.report(not broken, "scan chain ends", f"{len(inputs) - len(broken)} of {len(inputs)} "
-                   f"chains reach a scan_out port" + (f", broken: {broken[:5]}" if broken else ""))
-    checker.report(on_chain == len(flops), "scan coverage", f"{on_chain} of {len(flops)} scan flops on chains")
-    if lengths:
-        mean = sum(lengths) / len(lengths)
-        longest = max(lengths)
+    chains = [trace_chain(bterm, seen) for bterm in inputs]
+    broken = [c["start"] for c in chains
+              if c["end"] is None or base_name(c["end"].getName())[1] != base_name(c["start"])[1]]
+    checker.report(not broken, "scan chain ends", f"{len(chains) - len(broken)} of {len(chains)} "
+                   f"chains reach their own scan_out port" + (f", broken: {broken[:5]}" if broken else ""))
+    checker.report(len(seen) == len(flops), "scan coverage",
+                   f"{len(seen)} of {len(flops)} scan flops on chains")
+    sync_ends = [c["start"] for c in chains if c["flops"] and SYNC_FIRST.search(c["flops"][-1].getName())]
+    checker.report(not sync_ends, "scan synchronizer ends",
+                   f"{len(sync_ends)} chains end on a synchronizer first stage {sync_ends[:5]}")
+
+    # The level's own chains are balanced here, partition chains at their own level
+    own = [len(c["flops"]) for c in chains if c["segment"] is None]
+    if own:
+        mean = sum(own) / len(own)
+        longest = max(own)
         checker.report(mean > 0 and longest <= 1.1 * mean, "scan balance",
-                       f"longest {longest}, mean {mean:.1f}, limit {1.1 * mean:.1f}")
+                       f"{len(own)} own chains, longest {longest}, mean {mean:.1f}, limit {1.1 * mean:.1f}")
+    else:
+        checker.report(False, "scan balance", "no chain of this level's own flops")
+
+    # Each chain through a partition ends on one top flop near its port
+    through = [c for c in chains if c["segment"] is not None]
+    if through:
+        odd = [c["start"] for c in through if c["after"] != 1 or len(c["flops"]) != 1]
+        checker.report(not odd, "scan partition ends",
+                       f"{len(through) - len(odd)} of {len(through)} partition chains end on exactly one "
+                       f"top flop" + (f", not: {odd[:5]}" if odd else ""))
+        distances = []
+        for chain in through:
+            if chain["end"] is None or not chain["flops"]:
+                continue
+            box = bterm_box(block, chain["end"])[0]
+            flop = box_um(block, chain["flops"][-1].getBBox())
+            if box:
+                distances.append(abs((box[0] + box[2] - flop[0] - flop[2]) / 2)
+                                 + abs((box[1] + box[3] - flop[1] - flop[3]) / 2))
+        if distances:
+            print(f"INFO scan partition ends: last flop {min(distances):.1f} to {max(distances):.1f} um "
+                  f"from its scan_out port")
 
 
 def finish(code):

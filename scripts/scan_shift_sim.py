@@ -15,6 +15,7 @@ KIT_VTS = ("LVT", "RVT", "SLVT")
 FLOP_MASTER = re.compile(r"^(SDF[HL]|DFF)")
 SCAN_MASTER = re.compile(r"^SDF[HL]x\d_ASAP7_75t_")
 ICG_MASTER = re.compile(r"^ICGx\w*_ASAP7_75t_(R|L|SL)$")
+SYNC_FIRST = re.compile(r"_sync\.meta([^A-Za-z0-9_]|_reg|$)")
 
 
 def say(message):
@@ -49,7 +50,52 @@ def read_chains(path):
             })
         elif words[0] == "flop":
             chains[-1]["flops"].append(plain_name(words[1]))
+        elif words[0] == "partition":
+            chains[-1]["segment"] = {
+                "instance": plain_name(words[1]),
+                "module": words[2],
+                "index": int(re.search(r"\[(\d+)\]", words[3]).group(1)),
+                "length": words[6],
+            }
     return chains
+
+
+def segment_lengths(chains):
+    """Chain lengths of each partition module, as the top's chain list gives them"""
+    modules = {}
+    problems = []
+    for chain in chains:
+        segment = chain.get("segment")
+        if not segment:
+            continue
+        if not segment["length"].isdigit():
+            problems.append(f"chain {chain['index']}: length of {segment['instance']} "
+                            f"scan_out[{segment['index']}] is {segment['length']}")
+            continue
+        length = int(segment["length"])
+        known = modules.setdefault(segment["module"], {})
+        if known.setdefault(segment["index"], (length, chain["clocks"][0]))[0] != length:
+            problems.append(f"{segment['module']} chain {segment['index']} has two lengths")
+    return modules, problems
+
+
+def add_segment_models(text, modules):
+    """Give each partition's black box a shift register per chain"""
+    for module, segments in modules.items():
+        match = re.search(r"^module\s+" + re.escape(module) + r"\b.*?^endmodule", text, re.S | re.M)
+        if not match:
+            fail(f"no black box of {module} to model its scan segments")
+        body = []
+        for index, (length, clock) in sorted(segments.items()):
+            body.append(f"  reg [{length - 1}:0] segment_{index};")
+            body.append(f"  always @(posedge {clock}) if (scan_en) segment_{index} <= "
+                        + (f"{{segment_{index}[{length - 2}:0], scan_in[{index}]}};" if length > 1
+                           else f"scan_in[{index}];"))
+            body.append(f"  assign scan_out[{index}] = segment_{index}[{length - 1}] ^ 1'b{length % 2};")
+        box = match.group(0)
+        model = box[:-len("endmodule")] + "\n".join(body) + "\nendmodule"
+        text = text[:match.start()] + model + text[match.end():]
+    return text
 
 
 def read_netlist(path, top):
@@ -83,7 +129,7 @@ def kit_liberty(flow_home):
     return files
 
 
-def write_models(work, masters, flow_home, macro_libs):
+def write_models(work, masters, flow_home, macro_libs, segments):
     if not shutil.which("yosys"):
         fail("yosys is not on PATH")
     script = os.path.join(work, "models.ys")
@@ -99,7 +145,7 @@ def write_models(work, masters, flow_home, macro_libs):
     if result.returncode != 0:
         fail(f"yosys could not write the cell models:\n{result.stderr[-2000:]}")
     with open(models, "a") as out:
-        out.write(open(f"{models}.boxes").read())
+        out.write(add_segment_models(open(f"{models}.boxes").read(), segments))
     defined = set(re.findall(r"^module\s+(\S+?)\s*\(", open(models).read(), re.M))
 
     # Liberty describes the clock gates by a state table, which read_liberty
@@ -243,16 +289,33 @@ def main():
         problems.append(f"{len(unknown)} chain entries are not flops of the netlist, first {unknown[0]}")
     if repeated:
         problems.append(f"{repeated} flops stand on two chains")
+    segments, segment_problems = segment_lengths(chains)
+    if segment_problems:
+        for problem in segment_problems:
+            say(problem)
+        fail("a partition segment has no known length")
     for chain in chains:
-        if len(chain["flops"]) != chain["length"]:
-            problems.append(f"chain {chain['index']} lists {len(chain['flops'])} flops for length {chain['length']}")
+        segment = chain.get("segment")
+        listed = len(chain["flops"]) + (int(segment["length"]) if segment else 0)
+        if listed != chain["length"]:
+            problems.append(f"chain {chain['index']} lists {listed} flops for length {chain['length']}")
+        if chain["flops"] and SYNC_FIRST.search(chain["flops"][-1]):
+            problems.append(f"chain {chain['index']} ends on synchronizer stage {chain['flops'][-1]}")
+    for module, lengths_of in sorted(segments.items()):
+        say(f"{module} black box: {len(lengths_of)} chains of "
+            f"{min(l for l, _ in lengths_of.values())} to {max(l for l, _ in lengths_of.values())} flops")
 
-    # Check the balance
+    # Check the balance of this level's own chains
+    # A chain through a partition is balanced at the partition's own level.
+    own = [chain["length"] for chain in chains if "segment" not in chain]
     lengths = [chain["length"] for chain in chains]
-    mean = sum(lengths) / len(lengths)
-    say(f"chain lengths {min(lengths)} to {max(lengths)}, mean {mean:.1f}, longest {max(lengths) / mean:.3f} of mean")
-    if max(lengths) > 1.10 * mean:
-        problems.append("longest chain is over 110% of the mean")
+    if own:
+        mean = sum(own) / len(own)
+        say(f"own chain lengths {min(own)} to {max(own)}, mean {mean:.1f}, longest {max(own) / mean:.3f} of mean")
+        if max(own) > 1.10 * mean:
+            problems.append("longest chain is over 110% of the mean")
+    else:
+        problems.append("no chain of this level's own flops")
 
     # Build the simulation
     clocks = sorted({clock for chain in chains for clock in chain["clocks"] if clock in ports})
@@ -261,7 +324,7 @@ def main():
     cycles = max(lengths) + args.margin
     masters = set(instances.values())
     say(f"writing cell models for {len(masters)} masters")
-    models = write_models(work, masters, flow_home, args.macro_lib)
+    models = write_models(work, masters, flow_home, args.macro_lib, segments)
     width = write_bench(work, args.top, ports, clocks, cycles)
     generator = random.Random(args.seed)
     patterns = {chain["index"]: [generator.randint(0, 1) for _ in range(cycles)] for chain in chains}
@@ -329,7 +392,8 @@ def main():
     if problems:
         print("SCAN SHIFT FAIL", flush=True)
         sys.exit(1)
-    say(f"{len(chains)} chains, {sum(lengths)} flops shifted through")
+    say(f"{len(chains)} chains, {len(on_chains)} flops of {args.top} and "
+        f"{sum(lengths) - len(on_chains)} partition flops shifted through")
     print("SCAN SHIFT PASS", flush=True)
 
 
