@@ -9,6 +9,13 @@ to 39, and the top's own flops 40 to 47. Chain ``i`` of a level runs from
 ``scan_in[i]`` to ``scan_out[i]`` of that level. The RTL ties every
 ``scan_out`` low, and the flow replaces the tie with the chain.
 
+At the top, each of chains 0 to 39 leaves its partition into one of the
+top's own flops placed near the test ports, and that flop drives the
+``scan_out`` port. The wire from a bank in the north-west corner to the
+test ports is about 400 um long. It is then a full-cycle path between
+flops, and only a short path is held to the port's output delay (45% of the
+period in ``func`` and ``mbist``).
+
 In shift, ``test_mode`` and ``scan_en`` are high and the test controller
 drives ``clk`` and ``tck`` from its 200 MHz shift clock. Every clock gate
 passes the clock then, because its test enable is ``scan_en``, and the
@@ -23,7 +30,7 @@ each run. The stitch prints the table below for every run and fails when the
 longest chain is more than 110% of its level's mean. The figures here come
 from the runs named in the last section.
 
-``sbr_bank`` (6,287 flops, 768 of them memory bypass flops):
+``sbr_bank`` (5,953 flops, 768 of them memory bypass flops):
 
 .. list-table::
    :header-rows: 1
@@ -33,44 +40,18 @@ from the runs named in the last section.
      - length
      - clocks
      - lockup latches
-   * - 0 to 3, 5 to 7
+   * - 0 to 2, 4 to 7
      - ``scan_in[i]`` to ``scan_out[i]``
-     - 786
+     - 744
      - ``clk``
      - 0
-   * - 4
-     - ``scan_in[4]`` to ``scan_out[4]``
-     - 785
-     - ``clk``
-     - 0
-
-``sbr_router``, own flops (4,255 flops, 35 of them on ``tck``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - chains
-     - ports
-     - length
-     - clocks
-     - lockup latches
-   * - 40
-     - ``scan_in[40]`` to ``scan_out[40]``
-     - 532 (35 on ``tck``, then 497 on ``clk``)
-     - ``tck``, ``clk``
-     - 1
-   * - 41 to 43, 45 to 47
-     - ``scan_in[i]`` to ``scan_out[i]``
-     - 532
-     - ``clk``
-     - 0
-   * - 44
-     - ``scan_in[44]`` to ``scan_out[44]``
-     - 531
+   * - 3
+     - ``scan_in[3]`` to ``scan_out[3]``
+     - 745
      - ``clk``
      - 0
 
-``sbr_header`` (11,144 flops, 384 of them memory bypass flops):
+``sbr_header`` (11,136 flops, 384 of them memory bypass flops):
 
 .. list-table::
    :header-rows: 1
@@ -82,9 +63,50 @@ from the runs named in the last section.
      - lockup latches
    * - 0 to 7
      - ``scan_in[i]`` to ``scan_out[i]``
-     - 1,393 each
+     - 1,392 each
      - ``clk``
      - 0
+
+``sbr_router`` (4,299 flops of its own, 35 of them on ``tck``). Forty of them
+end the partition chains, and the other 4,259 form chains 40 to 47:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - length
+     - clocks
+     - lockup latches
+   * - 0 to 31
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - 745 or 746 (the bank chain, then one top flop)
+     - ``clk``
+     - 0
+   * - 32 to 39
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - 1,393 (the header chain, then one top flop)
+     - ``clk``
+     - 0
+   * - 40, 42, 44, 45
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - 532
+     - ``clk``
+     - 0
+   * - 41, 43, 46
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - 533
+     - ``clk``
+     - 0
+   * - 47
+     - ``scan_in[47]`` to ``scan_out[47]``
+     - 532 (497 on ``clk``, then 35 on ``tck``)
+     - ``clk``, ``tck``
+     - 1
+
+The balance limit applies to each level's own chains. At the top these are
+chains 40 to 47, whose mean is 532.4. Which of them takes the ``tck`` flops
+depends on placement.
 
 ``u_peer`` has 128 bypass flops and not 256. The header never reads the
 upper half of the peer word, so synthesis removes the bypass flops of that
@@ -121,7 +143,16 @@ rules:
 
 * A level's own chains are those whose ``scan_out`` still leads back through
   buffers to a tie cell. At the top the partition chains are wired in the
-  RTL, so only chains 40 to 47 are stitched there.
+  RTL, so only chains 40 to 47 are cut from placement there.
+* A chain whose ``scan_out`` port is driven by a partition's ``scan_out`` pin
+  runs through that partition. Its ``scan_in`` port must reach the
+  partition's ``scan_in`` pin of the same index. The stitch ends every such
+  chain on a top flop of the partition's clock, taken from the flops nearest
+  to the port (one each, by a greedy match on Manhattan distance), and those
+  flops leave the top's own chains. Synchronizer stages are never taken.
+  The segment length of each partition chain is read from the partition's
+  own ``scan_chains.txt`` in its results folder, which the stitch finds
+  beside the views folder named in ``ADDITIONAL_LEFS``.
 * Each flop's clock is traced back through buffers, inverters and clock gates
   to its port, so the flops behind a clock gate and the bypass registers
   count as ``clk`` flops.
@@ -162,6 +193,14 @@ results folder: ``scan_chains.txt``, the chain order, and
      - instance, master, clock and edge (``clk/H``), x and y in um
    * - ``lockup``
      - instance, master, clock before it, clock after it
+   * - ``partition``
+     - instance, module, its scan input and output pins, ``length`` and the
+       flop count of that partition chain (``unknown`` when the partition's
+       chain list was not found)
+
+On a chain through a partition the ``partition`` line comes first, then the
+``flop`` line of the top flop that ends it, and the chain's ``length`` counts
+both.
 
 Flow hooks
 ----------
@@ -192,7 +231,10 @@ Shift simulation
 Icarus. It builds the cell models from the kit's slow-corner Liberty with
 Yosys ``read_liberty``, adds its own model of the ICG cells (which
 ``read_liberty`` leaves out) and takes the memories and partitions as black
-boxes from their Liberty. It then holds ``scan_en`` and ``test_mode`` high,
+boxes from their Liberty. A partition read this way gets one shift register a chain, of
+the length that the ``partition`` lines give, so that a top netlist is
+simulated through every one of its 48 chains without the partitions'
+netlists. It then holds ``scan_en`` and ``test_mode`` high,
 every ``*_n`` input high, and every other input low, and shifts a random
 pattern into all chains at once for the longest chain's length plus 64
 cycles.
@@ -220,10 +262,30 @@ or directly:
 The script passes only when every chain's pattern emerges at its
 ``scan_out`` exactly its length later, with the inversion that its length
 gives. It also fails when a flop of the netlist is not a scan flop, is on no
-chain or on two chains, when the longest chain is over 110% of the mean, and
-when a tool, file or model is missing. For a chain that fails, it prints the
+chain or on two chains, when the longest of the level's own chains is over 110% of their mean,
+when a chain ends on a synchronizer first stage, when a partition segment
+has no known length, and when a tool, file or model is missing. For a chain that fails, it prints the
 delay at which the pattern does emerge, or that it never does. Its last line
 is ``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``.
+
+Floorplan check
+---------------
+
+``make check-floorplan-NAME`` (``scripts/check_floorplan.py``) also traces the
+chains in the database after global placement. It follows each chain from
+its ``scan_in`` port through buffers and lockup latches, and passes a
+partition from its ``scan_in[k]`` pin to its ``scan_out[k]`` pin as one
+segment. It fails when a chain does not reach the ``scan_out`` port of its
+own index, when a scan flop is on no chain, when a chain ends on a
+synchronizer first stage, when the longest of the level's own chains is over
+110% of their mean, or when a chain through a partition does not end on
+exactly one top flop. It prints the distance from each such flop to its port.
+
+To run the shift simulation of the top in a work folder of your own:
+
+.. code-block:: sh
+
+   make scan-shift-sbr_router DFT_BUILD=build/<yourname>
 
 Runs
 ----
@@ -277,6 +339,30 @@ stitch.
      - 27 s
      - fail, chain 40 emerges after 531 cycles with ``clk`` late
 
-The chain lengths depend on the flop count alone, not on the floorplan. The
-whole top has not been stitched, since that needs the partitions' abstracts,
-and no routed or final netlist has been simulated.
+The whole top was later stitched in the flow on its designed floorplan, with
+the partitions as macros from their placed views. Its stitched netlist was
+simulated with each partition as a black box of known chain lengths, and
+scratch copies were used to see both scan checks fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - check
+     - result
+   * - ``sbr_router`` stitched netlist, 48 chains, two skewed runs
+     - shift simulation (72 s)
+     - pass, 4,299 top flops and 34,948 partition flops
+   * - as above, SI of chain 1's end flop moved to chain 2's segment
+     - shift simulation
+     - fail, chain 1 never emerges at ``scan_out[1]``
+   * - ``sbr_router`` ``3_3_place_gp.odb``
+     - floorplan check
+     - pass, 48 of 48 chains, 40 of 40 partition ends
+   * - as above, chain 1's end flop taken out again
+     - floorplan check
+     - fail, 4,298 of 4,299 flops on chains, 39 of 40 partition ends
+
+The chain lengths depend on the flop count alone, not on the floorplan. No
+routed or final netlist has been simulated, and the partitions' own netlists
+have not been simulated under the top.
