@@ -263,3 +263,82 @@ netlists and placement-estimated SPEF of the placed levels, which it read
 and linked, but with unbuffered clocks its slacks mean nothing. The header
 raise was tried in a scratch copy of the floorplan script and is not
 committed.
+
+Partition scan outputs
+----------------------
+
+The committed floorplan now raises the header, and the top's placement
+repair ended at -63.6 ps with four scan outputs of ``u_bank0`` failing. Each
+partition chain went straight from the partition's ``scan_out`` pin, on the
+south edge of ``u_bank0`` in the far west, to the top's ``scan_out`` port
+in the test group at the east end of the south edge, about 400 um away. In
+``func`` and ``mbist`` that path is held to 450 ps of output delay::
+
+    Iter | ... |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+       0* | ... | -122.806 |       -1.1 |     -442.1 |      9 | scan_out[1]
+    final | ... |  -63.566 |        0.0 |     -136.7 |      4 | scan_out[1]
+
+The stitch now ends each of the 40 partition chains on a top flop of
+``clk`` placed near the chain's port, and that flop drives the port. The 40
+flops come out of the top's own chains, which stay at 532 to 533 flops. The
+long wire then runs from the partition into a scan input, as a full-cycle
+path between flops, and the port sees only the short path from that flop.
+The flops chosen are mostly ``u_mbist.fail_flags`` and feedback skid
+entries, 132 to 197 um from their ports. No flop in the east of the
+south band lies closer, because that area holds few cells. The same
+command, with the views kept as they were (below), gives::
+
+    final |       0 |       1 |        0 |      0 |     0 |    +0.0% |   25.553 |        0.0 |        0.0 |      0 | u_dispatch.pay_data\[101\]$_SDFFCE_PP0P_/D
+
+     273.29  273.29 ^ u_bank0/scan_out[1] (sbr_bank)
+      ...    683.38 ^ u_mbist.fail_flags[22]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+             246.73   slack (MET)
+      91.84   91.84 ^ u_mbist.fail_flags[22]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+      ...    195.59 ^ scan_out[1] (out)
+             324.41   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS placed (ps)
+     - WNS repaired (ps)
+     - TNS repaired (ps)
+     - failing endpoints
+     - worst path after repair
+   * - partition chains straight to their ports
+     - -122.8
+     - -63.6
+     - -136.7
+     - 4
+     - ``u_bank0/scan_out[1]`` to ``scan_out[1]``
+   * - partition chains ended on a top flop
+     - -2.7
+     - +25.6
+     - 0
+     - 0
+     - ``u_dispatch.pay_data[101]``
+
+Read again from ``3_6_place_repair_timing.odb`` with placement parasitics,
+the worst setup paths at the slow corner are ``u_dispatch.pay_data[101]``
+(+24.6 ps), ``scan_out[43]`` (+27.7 ps, the end of one of the top's own
+chains) and ``in_ready`` (+27.9 ps). The worst path out of a partition's
+scan output is the one above (+246.7 ps). The worst hold is +15.3 ps, read
+with ideal clocks. The repaired top has 22,429 cells, and global placement
+with the stitch took 4 min 2 s.
+
+``make check-floorplan-sbr_router`` now passes, with its scan checks at 48 of
+48 chains, 4,299 of 4,299 flops, 40 of 40 partition chain ends and the own
+chains at 533 against a limit of 585.6. ``make scan-shift-sbr_router``
+passes on the stitched netlist in both clock orders. Each partition stands
+in it as a black box with one shift register for each chain, at the lengths
+that the partitions' own chain lists give.
+
+The views were not written again for this run (``make -f mk/flow.mk
+place-repair-sbr_router -o views -o views-sbr_bank -o views-sbr_header``),
+because ``make views`` writes into each partition's build folder while
+that partition's own clock tree and routing are running there. The views in
+use are from each partition's ``3_place.odb``, which was still its newest
+database accepted by ``make views``. No clock tree, routing or sign-off
+timing was run at the top, and the partitions' netlists were not simulated
+under the top.
