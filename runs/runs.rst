@@ -90,6 +90,16 @@ corner. Area is the placed cell area without macros.
      - 
      - 
      - sbr_router_place.rst
+   * - top, partition chains ended on top flops
+     - ``sbr_router``
+     - placement and repair
+     - +25.6
+     - 0
+     - +15.3 (ideal clocks)
+     - 
+     - 
+     - 22,429 cells
+     - sbr_router_place.rst
    * - partition clock trees
      - ``sbr_bank``
      - global route
