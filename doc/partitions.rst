@@ -12,7 +12,9 @@ Port rules
 Every stream between partitions is a valid/ready stream. Both sides of every
 partition boundary register valid and ready. The receiving side of each port
 is a two-entry buffer (``sbr_skid``), whose ready is a flop output, so no ready
-ripples across a boundary. The sending side drives valid and data from flops.
+ripples across a boundary. This is the buffered handshake taken as a
+two-entry FIFO, as in the libre-riscv-dev mailing list thread "pipeline sync
+issues". The sending side drives valid and data from flops.
 
 Each partition registers ``rst_n`` twice on entry and holds every port's ready
 low while in reset. ``part_up`` is a flop output that is high when the
