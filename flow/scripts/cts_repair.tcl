@@ -118,8 +118,36 @@ dict for {inst_name pins} $macros {
   puts [format "cts_repair: %-20s on %s (%s) beside %s, %.1f um away" $inst_name \
     [$parent getName] [$master getName] [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
 }
-global_connect
 puts "cts_repair: $added macro clock buffers added"
+
+# Buffer the output ports that share a net with logic
+# The scan stitch joins each scan_out to its chain's last flop, whose output
+# often feeds logic too, which leaves the port without a buffer of its own.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set name port_buffer_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $port_buffer $name]
+  set port_net [odb::dbNet_create $block ${name}_out]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  lassign [cts_center [$bterm getBBox]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+global_connect
+puts "cts_repair: $buffered output ports buffered"
 
 # Read the constraints again with the tree built
 # The port delays then count from the mean clock arrival at the flops.
