@@ -73,6 +73,8 @@ view_odb = $(or $(VIEW_ODB_$(1)),$(firstword $(wildcard $(addprefix $(call flow_
 views: $(addprefix views-,$(FLOW_PARTITIONS))
 
 # Write each corner in a session of its own, and the LEF with the slow one
+# The partitions' own build folders are only read, so the runs' logs and
+# scratch folders go under the views folder.
 $(addprefix views-,$(FLOW_PARTITIONS)): views-%:
 	@test -f "$(call view_odb,$*)" || { echo "views-$*: no routed or placed database of $*"; exit 1; }
 	@echo "views-$*: LEF and Liberty of $* from $(call view_odb,$*) into $(call flow_views,$*)"
@@ -81,9 +83,10 @@ $(addprefix views-,$(FLOW_PARTITIONS)): views-%:
 	  echo "views-$*: $$corner corner"; \
 	  start=$$(date +%s); \
 	  $(call flow_orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	    WORK_HOME=$(CURDIR)/$(call flow_views,$*) \
 	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
 	    VIEW_ODB=$(abspath $(call view_odb,$*)) VIEW_DIR=$(CURDIR)/$(call flow_views,$*) \
-	    VIEW_LEF=$$lef > /dev/null || { tail -20 $(FLOW_BUILD)/$*/logs/asap7/$*/base/views_$$corner.log; exit 1; }; \
+	    VIEW_LEF=$$lef > /dev/null || { tail -20 $(call flow_views,$*)/logs/asap7/$*/base/views_$$corner.log; exit 1; }; \
 	  echo "views-$*: $$corner corner took $$(( $$(date +%s) - start )) s"; \
 	done
 
