@@ -36,6 +36,12 @@ endif
 export POST_FLOORPLAN_TCL = $(SBR_FLOW)/dft/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(SBR_FLOW)/dft/scan_stitch.tcl
 
+# Timing repair
+# Timing repair keeps 10 ps of setup, because sign-off's extraction
+# read the header's worst input path 2 ps worse than the flow's global-route
+# estimate, and the bank's only 3 ps better.
+export SETUP_SLACK_MARGIN = 10
+
 # Clock tree
 # The SRAM clock pins leave the tree before it is built and join the
 # register tree afterwards, ahead of the post-tree repair.

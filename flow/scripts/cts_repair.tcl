@@ -120,34 +120,64 @@ dict for {inst_name pins} $macros {
 }
 puts "cts_repair: $added macro clock buffers added"
 
-# Buffer the output ports that share a net with logic
-# The scan stitch joins each scan_out to its chain's last flop, whose output
-# often feeds logic too, which leaves the port without a buffer of its own.
+# Buffer the ports that meet logic directly
+# The scan stitch joins each scan_in and scan_out to the first or last flop
+# of its chain, whose net often carries logic too, which leaves the port
+# without a buffer of its own. An input is buffered when any of its loads is
+# not a buffer, an output when its driver is not one.
+proc cts_is_buffer {iterm} {
+  return [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]
+}
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set buffered 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
     continue
   }
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+  set direction [$bterm getIoType]
+  if {$direction eq "OUTPUT"} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [cts_is_buffer $driver]} {
+      continue
+    }
+  } elseif {$direction eq "INPUT"} {
+    set logic 0
+    foreach iterm [$net getITerms] {
+      if {![cts_is_buffer $iterm]} {
+        incr logic
+      }
+    }
+    if {$logic == 0} {
+      continue
+    }
+  } else {
     continue
   }
+
   set name port_buffer_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
   set buffer [odb::dbInst_create $block $port_buffer $name]
-  set port_net [odb::dbNet_create $block ${name}_out]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  set inner [odb::dbNet_create $block ${name}_net]
+  if {$direction eq "OUTPUT"} {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
   lassign [cts_center [$bterm getBBox]] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr buffered
 }
 global_connect
-puts "cts_repair: $buffered output ports buffered"
+puts "cts_repair: $buffered ports buffered"
 
 # Read the constraints again with the tree built
 # The port delays then count from the mean clock arrival at the flops.
