@@ -20,7 +20,7 @@ flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 FLOW_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: $(foreach level,$(FLOW_LEVELS),synth-$(level) floorplan-$(level) place-$(level) place-repair-$(level) early-$(level)) \
-	views $(addprefix views-,$(FLOW_PARTITIONS)) flat-timing
+	views $(addprefix views-,$(FLOW_PARTITIONS)) flat-timing cts-sbr_router grt-sbr_router final-sbr_router
 
 # Synthesis
 synth-sbr_bank synth-sbr_header: synth-%: $(FLOW_RTL)
@@ -57,6 +57,21 @@ $(addprefix place-,$(FLOW_LEVELS)): place-%: floorplan-%
 $(addprefix place-repair-,$(FLOW_LEVELS)): place-repair-%: place-%
 	@echo "place-repair-$*: timing repair after placement in $(FLOW_BUILD)/$*"
 	$(call flow_orfs,$*) place_repair_timing
+
+# Top clock tree, routing and layout
+# These stages start from the top's own placement and never write the views
+# again, since the feeds of the partitions' clk pins are set from them.
+cts-sbr_router:
+	@echo "cts-sbr_router: clock tree and partition clock feeds in $(FLOW_BUILD)/sbr_router"
+	$(call flow_orfs,sbr_router) cts
+
+grt-sbr_router: cts-sbr_router
+	@echo "grt-sbr_router: global route in $(FLOW_BUILD)/sbr_router"
+	$(call flow_orfs,sbr_router) grt
+
+final-sbr_router: grt-sbr_router
+	@echo "final-sbr_router: detailed route, fill and GDS in $(FLOW_BUILD)/sbr_router"
+	$(call flow_orfs,sbr_router) finish
 
 # Early sign-off on the synthesized netlist
 $(addprefix early-,$(FLOW_LEVELS)): early-%: synth-%

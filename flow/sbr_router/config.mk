@@ -44,3 +44,17 @@ endif
 # Scan
 export POST_FLOORPLAN_TCL = $(SBR_FLOW)/dft/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(SBR_FLOW)/dft/scan_stitch.tcl
+
+# Clock tree
+# The partitions' clk pins leave the tree before it is built. top_cts.tcl
+# then feeds each one along the spine, early by its own insertion delay, and
+# delays the register tree's root where a feed cannot be early enough.
+export PRE_CTS_TCL = $(SBR_FLOW)/scripts/cts_macro_clocks.tcl
+export POST_CTS_TCL = $(SBR_FLOW)/scripts/top_cts.tcl
+export CTS_BUF_DISTANCE = 60
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 25
+export SBR_PORT_LATENCY_DIR ?= $(SBR_ROOT)/build/port_skew
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(SBR_FLOW)/scripts/route_report.tcl
