@@ -120,6 +120,36 @@ corner. Area is the placed cell area without macros.
      - 
      - 
      - sbr_header_route.rst
+   * - top on views of the routed partitions
+     - ``sbr_router``
+     - placement and repair
+     - +4.9
+     - 0
+     - +11.7 (ideal clocks)
+     - 
+     - 
+     - 22,153 cells
+     - sbr_router_route.rst
+   * - top clock tree, feeds on the port registers
+     - ``sbr_router``
+     - clock tree
+     - -7.5
+     - -0.01
+     - +5.3
+     - 
+     - 
+     - 25,538 cells
+     - sbr_router_route.rst
+   * - top clock tree, feeds on the port registers
+     - ``sbr_router``
+     - global route
+     - -47.7
+     - -0.06
+     - +15.0
+     - 0
+     - 
+     - 26,246 cells
+     - sbr_router_route.rst
 
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.
