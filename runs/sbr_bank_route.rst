@@ -156,7 +156,10 @@ Sign-off
 --------
 
 The sign-off run on ``6_final.odb``, ``6_final.gds`` and ``1_2_yosys.v``
-took 17 minutes with four cores and ended ``SIGNOFF FAIL``. Timing, clocks,
+took 17 minutes with four cores and ended ``SIGNOFF FAIL``. Its ``record``
+check also failed, because ``runs/signoff.csv`` held no row for the bank, so
+it was run again with ``--record`` (19 minutes), which wrote the row and gave
+the same figures and the same two failures. Timing, clocks,
 routing, DRC, LVS, IR drop, equivalence and the gate-level simulations all
 passed.
 
@@ -200,8 +203,6 @@ These items failed, and each stands in ``signoff/pending``:
   was built before that change.
 * ``mutants``: 24 of 30 caught (80%, 85% needed). This is a matter for the
   testbench, not for the layout.
-* ``record``: ``runs/signoff.csv`` had no row for the bank. A second run with
-  ``--record`` writes one.
 
 The port register skew leaves only 3 ps. The send register behind
 ``u_rsp.u_send_gate`` is the latest port register, because its gate clock was
