@@ -14,11 +14,20 @@ You can repeat the runs with::
     make -f mk/flow.mk place-repair-sbr_router -o views -o views-sbr_bank -o views-sbr_header
     make -f mk/flow.mk grt-sbr_router SBR_PORT_LATENCY_DIR=$PWD/build/sbr_router_route/port_skew
 
-The last command builds the clock tree first. ``SBR_PORT_LATENCY_DIR`` names
+The last command builds the clock tree first, and
+``make -f mk/flow.mk final-sbr_router FLOW_THREADS=5`` goes on to detailed
+routing, fill and GDS. ``SBR_PORT_LATENCY_DIR`` names
 the folder that holds the partitions' port register tables
 (``sbr_bank_slow.tsv`` and so on), written by ``scripts/port_skew.tcl`` for
-each partition and corner on its ``6_final.odb``. Without the tables the
-clock feeds are set from the views' ``max_clock_tree_path``.
+each partition and corner on its ``6_final.odb``::
+
+    PORT_SKEW_LEVEL=sbr_bank PORT_SKEW_CORNER=slow \
+      PORT_SKEW_ODB=build/flow/sbr_bank/results/asap7/sbr_bank/base/6_final.odb \
+      PORT_SKEW_DIR=build/sbr_router_route/port_skew \
+      openroad -no_splash -threads 2 -exit scripts/port_skew.tcl
+
+Without the tables the clock feeds are set from the views'
+``max_clock_tree_path``.
 
 Views of the routed partitions
 ------------------------------
@@ -48,9 +57,8 @@ The port registers are clocked 60 to 90 ps ahead of the partition's
 the whole tree. The feeds below are therefore set from the mean port
 register latency, which is what the port skew check compares.
 
-The routed abstracts block M1 to M6 over the whole of each partition, where
-the placed ones left M3 and M4 free. The top can then cross a partition on
-M7 only.
+The routed abstracts block M1 to M6 over the whole of each partition, so
+the top can cross a partition on M7 only.
 
 Placement
 ---------

@@ -2,7 +2,6 @@
 
 set script_dir [file dirname [file normalize [info script]]]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set feed_master BUFx12f_ASAP7_75t_L
 set delay_master BUFx2_ASAP7_75t_L
 set feed_spacing 90.0
@@ -107,8 +106,9 @@ puts "top_cts: clk port drives [llength $root_loads] pins of the register tree"
 # Lay each feed along the spine
 # A feed leaves the port just west of the header, climbs to the middle of the
 # spine, runs along it under its partition and turns to the clk pin, with a
-# BUFx12f every 90 um at most. Stages of 50 um were measured at 28 ps each,
-# mostly the buffer's own delay, so longer stages give the faster feed.
+# BUFx12f every 90 um at most. The 410 um feed to u_bank3 took 312 ps with a
+# buffer every 50 um and 275 ps with one every 90 um (slow), so the longer
+# stages are kept.
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set trunk_x [expr {[top_um [$port_box xMin]] - 2.0}]
 set start_y [expr {[top_um [[$block getCoreArea] yMin]] + 1.0}]
@@ -210,8 +210,8 @@ proc top_report {label} {
 
 # Balance on the mean of the corners
 # The BUFx2 delays scale 1.8 times from fast to slow and the partitions'
-# trees 1.6 times, so no count of buffers matches both corners. The feeds are
-# set on the lateness averaged over the corners, which halves the worse one.
+# port register latencies 1.7 times, so no count of buffers matches both
+# corners. The feeds are set on the lateness averaged over the corners.
 proc top_balance {lateness inst_name} {
   set values [dict values [dict get $lateness $inst_name]]
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
