@@ -127,7 +127,10 @@ Sign-off
 --------
 
 The sign-off run on ``6_final.odb``, ``6_final.gds`` and ``1_2_yosys.v``
-took 24 minutes with four cores and ended ``SIGNOFF FAIL``. Routing, DRC,
+took 24 minutes with four cores and ended ``SIGNOFF FAIL``, with ``record``
+failed too because ``runs/signoff.csv`` held no row for the header. A second
+run with ``--record`` and the rows of ``signoff/pending`` (28 minutes) wrote
+the row, gave the same figures and ended ``SIGNOFF OPEN``. Routing, DRC,
 LVS, equivalence, clocks, mutants and the final netlist's simulations passed.
 
 .. list-table::
@@ -181,8 +184,6 @@ These items failed, and each stands in ``signoff/pending``:
   start seed 2 with an MN packet at cycle 1 (bearer 745). The same runs on
   the final netlist pass, so the cause lies in the synthesized netlist or
   its reset, not in the layout.
-* ``record``: ``runs/signoff.csv`` had no row for the header. A second run
-  with ``--record`` writes one.
 
 Hold at the fast corner came out at +0.5 ps, so the 15 ps margin of the flow
 was almost all used by the extraction. The worst hold paths are scan shifts
