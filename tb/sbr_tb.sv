@@ -542,11 +542,13 @@ module sbr_tb;
     end
   endtask
 
+  // Egress carries nothing defined while the core reset is low, because the
+  // reset reaches the egress flops only after its synchronizer and stages.
   always @(posedge clk) begin
-    monitor_beat(0, mn_valid && mn_ready, mn_data, mn_last, mn_empty, mn_bearer, mn_count,
-                 mn_offset);
-    monitor_beat(1, sn_valid && sn_ready, sn_data, sn_last, sn_empty, sn_bearer, sn_count,
-                 sn_offset);
+    monitor_beat(0, rst_n && mn_valid && mn_ready, mn_data, mn_last, mn_empty, mn_bearer,
+                 mn_count, mn_offset);
+    monitor_beat(1, rst_n && sn_valid && sn_ready, sn_data, sn_last, sn_empty, sn_bearer,
+                 sn_count, sn_offset);
   end
 
   // Drop cut packets and the expectations of packets lost in a reset or march.
