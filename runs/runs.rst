@@ -150,6 +150,16 @@ corner. Area is the placed cell area without macros.
      - 
      - 26,246 cells
      - sbr_router_route.rst
+   * - top clock tree, feeds on the port registers
+     - ``sbr_router``
+     - detailed route, stopped in its second pass
+     - 
+     - 
+     - 
+     - 0
+     - 9,328 after the first pass
+     - 
+     - sbr_router_route.rst
 
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.

@@ -244,6 +244,25 @@ suggest would bring ``u_bank0`` to about 27 ps and the header to about
 39 ps (not run), and narrow the
 top's tree at the boundary registers, which are 55 to 76 ps apart.
 
+Detailed route
+--------------
+
+Detailed routing was started from ``5_1_grt.odb`` on 5 threads and stopped
+after 27 min, because it could not reach fill and GDS in the time left. The
+first pass took 16 min 45 s and 10.6 GB, and ended with 9,328 violations and
+408,427 um of wire, nearly all on M2 to M4::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+    Short                0      2    965     39    193      4    138
+    eolKeepOut           0      0   2703      0    286      0    239
+    Recheck              8      0   1520      0   1004      0    330
+
+The second pass was at 40% with 5,477 violations when it was stopped. No
+``5_2_route.odb`` was written, so no DRC count, fill, GDS or final report
+(with the M8 and M9 resistance of ``layer_rc_top.tcl``) exists for the top.
+The grid's via cut pitches (0.078 um from M6 to M7, 0.114 um from M8 to M9)
+are set in ``pdn_top.tcl`` but are not checked until a GDS is written.
+
 Results
 -------
 
@@ -290,6 +309,8 @@ own reading of +15.0 ps.
 Not run
 -------
 
-No sign-off run, flat timing or extracted timing of the top was run. The
+Detailed routing was stopped in its second pass, so the top has no routed
+database, DRC count or GDS. No sign-off run, flat timing or extracted
+timing of the top was run. The
 port skew figures rest on placement parasitics at the top. The typical
 views are written but not read by the flow.
