@@ -1,7 +1,9 @@
 Runs
 ====
 
-Every run that decided something, in order. Slack is at the slow corner
+Every run that decided something, in order. Sign-off rows are the
+``signoff`` command's figures on the extracted layout (runs/signoff.csv).
+Other slack is at the slow corner
 (SS, 0.63 V, 100 C) in the flow's reading of the constraints, with the
 fakeram macros on their typical-only models, so every figure here is an
 estimate until sign-off has run on the routed level. Hold is at the fast
@@ -119,6 +121,26 @@ corner. Area is the placed cell area without macros.
      - 0
      - 
      - 
+     - sbr_header_route.rst
+   * - partition GDS and sign-off
+     - ``sbr_bank``
+     - GDS, ``signoff run``
+     - +3.6
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 38,314 cells, 55.8%
+     - sbr_bank_route.rst
+   * - partition GDS and sign-off
+     - ``sbr_header``
+     - GDS, ``signoff run``
+     - -2.1
+     - 
+     - +0.5
+     - 0
+     - 0
+     - 54,073 cells, 64.4%
      - sbr_header_route.rst
    * - top on views of the routed partitions
      - ``sbr_router``

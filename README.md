@@ -18,32 +18,43 @@ south edge over the MN and SN pins.
 
 ## State
 
-**Not signed off.** No level has a sign-off run yet. The trial netlist is
-complete: specification, reference model, Murphi models, full RTL, testbench,
-constraints, and every level placed on its designed floorplan. The
-partitions are through clock tree and global route; routing, GDS and
-sign-off are open.
+**Not signed off.** Figures here are from commit f1024fd and the runs named
+in runs/runs.rst. The trial netlist is complete: specification, reference
+model, Murphi models, full RTL, testbench, constraints, and every level
+placed on its designed floorplan. Both partitions are routed to GDS and have
+had a whole sign-off run; the top is through clock tree and global route.
 
 | item | state |
 | --- | --- |
 | specification, interface, review table (doc/) | written |
 | reference model and generated cases (model/, tests/cases/) | written, self-checks pass |
 | Murphi models of the messages and the bank pipeline | pass (`make model`, outside CI) |
-| RTL of every level at full size (rtl/) | written |
-| testbench (tb/), 9 runs | pass on RTL and on the partitions' synthesized and placed netlists (gate simulation) |
-| mutants, coverage | 26 of 30 and 17 of 20 caught; coverage passes (not yet in CI, which adds it at RTL freeze) |
-| four-state reset check (Icarus) | passes |
-| constraints for func, shift, mbist at every level | early sign-off passes at every level |
+| RTL of every level at full size (rtl/) | written; RTL freeze not declared |
+| testbench (tb/), 9 runs | pass on RTL, and in gate simulation on both partitions' synthesized and final netlists |
+| mutants at the top (draw over every module) | 26 of 30 and 17 of 20 caught, in CI |
+| coverage | passes (run by hand; joins CI at RTL freeze) |
+| four-state reset check (Icarus) | passes, in CI |
+| constraints for func, shift, mbist at every level | early sign-off passes at every level, in CI |
 | floorplans, pins, power grids, scan chains | designed, held by `scripts/check_floorplan.py` |
-| sbr_bank, sbr_header | clock tree and global route, no overflow |
-| sbr_router | placed and repaired, +25.6 ps setup (estimate) |
-| detailed routing, GDS, sign-off, flat timing, IR drop | open |
-| RTL freeze | not declared |
+| `sbr_bank` | GDS; sign-off OPEN on two listed items (below) |
+| `sbr_header` | GDS; sign-off OPEN on four listed items (below) |
+| `sbr_router` | global route, no overflow, -47.7 ps on two scan inputs of `u_bank0`; detailed route not finished, no GDS |
+| flat timing, port skew at the top, IR sum | scripts written, not run on final data |
+
+Open sign-off items, each in signoff/pending with its figure:
+
+| item | figure | cause |
+| --- | --- | --- |
+| `sbr_bank` electrical | 4 scan_out ports unbuffered | the scan stitch joins them to logic nets; the flow now buffers them, not rebuilt |
+| `sbr_bank` mutants (own draw) | 24 of 30 caught | the testbench needs tests for the bank-only draw |
+| `sbr_header` electrical | 3 scan ports unbuffered | as for the bank |
+| `sbr_header` setup, SS | -2.1 ps, one endpoint | the flow repaired to 0 ps; a 10 ps margin is now set, not rebuilt |
+| `sbr_header` IR drop, VDD | 3.16% (0.5% allowed) | one rail row under the peer table's halo has no M5 strap |
 
 ## Targets and results
 
 Figures from the testbench come from `signoff run signoff/sbr_router.toml
---only lock,design,bench` on the commit that carries this README. Placement
+--only lock,design,bench` on commit f1024fd. Placement
 figures are estimates from the runs named (typical-only SRAM models,
 placement parasitics), listed in runs/runs.rst.
 
@@ -60,8 +71,8 @@ placement parasitics), listed in runs/runs.rst.
 | plain channels | 12 um | 11.43 um | floorplan check |
 | scan chains within 110% of the mean | 110% | bank 745/744.1, header 1,393/1,393 | floorplan check, scan shift simulation |
 | setup, slow corner, placed | within 50 ps (trial) | bank +9.6, header -17.1, top +25.6 ps | runs/runs.rst |
-| setup and hold in all modes, SS and FF | 0 | not run | |
-| static IR drop | 3% per rail | not run | |
+| setup and hold, sign-off, SS and FF | 0 | bank +3.6 / +7.0 ps, header -2.1 / +0.5 ps; top not run | `signoff run`, runs/signoff.csv |
+| static IR drop | 3% per rail (0.5% per partition) | bank 0.46%, header 3.16%; top not run | `signoff run` ir |
 | planned size | 115,000 placed cells | about 201,000 synthesized | runs/synthesis.rst; the plan is corrected in the specification |
 
 Each partition's scan chain ends at the top on a top flop near its
