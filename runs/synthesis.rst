@@ -151,3 +151,44 @@ its worst setup slack is -109.5 ps (TNS -117.6 ns), again from a port ready
 partitions' abstracts. No level has been taken through the clock tree or
 routing, so the tree-based port budgets and the repair after the tree are
 untested.
+
+Synthesis after the RTL cuts
+----------------------------
+
+The same synthesis in a clean-clone run of ``make test`` (commit 65b7b39,
+``FB_QUEUE_DEPTH`` at 8, counts by ``flow/scripts/synth_cells.py``) gave the
+counts on which the specification's corrected plan rests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - copies
+     - cells
+     - flops
+     - cell area (um2)
+     - SLVT
+   * - ``sbr_bank``
+     - 4
+     - 29,470
+     - 5,953
+     - 3,900
+     - 12.3%
+   * - ``sbr_header``
+     - 1
+     - 32,036
+     - 11,136
+     - 5,310
+     - 7.8%
+   * - ``sbr_router`` (own logic)
+     - 1
+     - 21,151
+     - 4,298
+     - 2,722
+     - 13.7%
+   * - all synthesized cells
+     -
+     - 201,067
+     -
+     -
+     -
