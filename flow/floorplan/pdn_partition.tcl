@@ -25,8 +25,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # straps over each macro pick them up, and the core M6 straps cross above.
 # Only R0 and MY are used, since a turned macro would run its M4 pins
 # beside the M5 straps.
+# The core straps stop at this halo around each macro. It is half the rows'
+# halo, so the straps run on over the rail of the last row below a macro.
+# With the rows' full halo they stopped 20 nm short of that rail, whose
+# vias were then left out, and the header's row under u_peer was fed only
+# along its M2 rail from 33 um away (3.16% static drop in sign-off).
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -orient {R0 MY} \
-  -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)] -grid_over_boundary
+  -halo [lrepeat 4 [expr {$::env(MACRO_ROWS_HALO_X) / 2.0}]] -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing \
   -pitch 2.16 -offset $m5_offset
 add_pdn_connect -grid sram -layers {M4 M5}
