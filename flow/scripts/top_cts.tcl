@@ -182,9 +182,83 @@ foreach entry $::sbr_macro_clocks {
 global_connect
 top_update
 
+# Find the top registers on each boundary
+# These are the registers that meet the partition's port registers, found as
+# the port skew check finds them: the ends of the paths through the
+# partition's pins other than its clock. Each feed is balanced to the mean of
+# its own boundary's top registers, since the mean of all the top's flops lay
+# 16 to 27 ps before it on four boundaries.
+proc top_register_clock_pin {instance} {
+  foreach pin [get_pins -of_objects $instance] {
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  return ""
+}
+set boundary_pins [dict create]
+foreach entry $::sbr_macro_clocks {
+  set inst_name [lindex $entry 0]
+  set through {}
+  foreach pin [get_pins $inst_name/*] {
+    if {![get_property $pin is_clock]} {
+      lappend through $pin
+    }
+  }
+  set paths [find_timing_paths -through $through -path_delay max \
+    -group_path_count 200000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set clock_pins [dict create]
+  foreach path $paths {
+    foreach role {startpoint endpoint} {
+      set far [get_cells -quiet -of_objects [get_property $path $role]]
+      if {$far eq "" || [get_full_name $far] eq $inst_name} {
+        continue
+      }
+      set pin [top_register_clock_pin $far]
+      if {$pin ne ""} {
+        dict set clock_pins [get_full_name $pin] 1
+      }
+    }
+  }
+  if {[dict size $clock_pins] == 0} {
+    error "top_cts: no top register on a path through $inst_name"
+  }
+  dict set boundary_pins $inst_name [dict keys $clock_pins]
+  puts [format "top_cts: %-8s boundary has %d top registers" $inst_name [dict size $clock_pins]]
+}
+
+# Mean clock arrival at a boundary's top registers, in ps for each corner
+proc top_boundary_mean {pin_names} {
+  set sums [dict create]
+  set count 0
+  foreach pin_name $pin_names {
+    set arrival [top_arrival $pin_name]
+    if {[dict size $arrival] == 0} {
+      error "top_cts: no clk arrival at $pin_name"
+    }
+    dict for {corner value} $arrival {
+      if {[dict exists $sums $corner]} {
+        set value [expr {[dict get $sums $corner] + $value}]
+      }
+      dict set sums $corner $value
+    }
+    incr count
+  }
+  dict for {corner value} $sums {
+    dict set sums $corner [expr {$value / $count}]
+  }
+  return $sums
+}
+
 # Report the feeds against the register tree
+# The partition's port register latencies come from the port skew tables,
+# which read late arrivals with the constraints' 5% late derate, while these
+# arrivals have none. The pin arrival and the boundary mean are therefore
+# scaled by the same derate before they are compared, as the check compares
+# them.
+set clock_derate 1.05
 proc top_report {label} {
-  upvar insertion insertion corners corners
+  upvar 1 insertion insertion corners corners clock_derate derate boundary_pins boundary_pins
   foreach corner $corners {
     set mean($corner) [mean_clock_arrival clk $corner]
   }
@@ -192,11 +266,14 @@ proc top_report {label} {
   foreach entry $::sbr_macro_clocks {
     set inst_name [lindex $entry 0]
     set arrival [top_arrival $inst_name/[lindex $entry 1]]
+    set boundary [top_boundary_mean [dict get $boundary_pins $inst_name]]
     set line [format "top_cts: %-10s %-8s" $label $inst_name]
     foreach corner $corners {
-      set late [expr {[dict get $arrival $corner] + [dict get $insertion $inst_name $corner] - $mean($corner)}]
+      set late [expr {$derate * [dict get $arrival $corner] + [dict get $insertion $inst_name $corner] \
+        - $derate * [dict get $boundary $corner]}]
       dict set lateness $inst_name $corner $late
-      append line [format "  %s pin %6.1f flops %+6.1f ps" $corner [dict get $arrival $corner] $late]
+      append line [format "  %s pin %6.1f boundary %6.1f flops %+6.1f ps" $corner [dict get $arrival $corner] \
+        [dict get $boundary $corner] $late]
     }
     puts $line
   }
