@@ -3,7 +3,11 @@
 FLOW_LEVELS := sbr_bank sbr_header sbr_router
 FLOW_PARTITIONS := sbr_bank sbr_header
 FLOW_BUILD := build/flow
-FLOW_THREADS := 4
+# Threads are pinned, so that a rebuild repeats each run exactly: the
+# partitions run side by side at 6 threads, and the top alone at 8.
+FLOW_THREADS := 6
+FLOW_THREADS_sbr_router := 8
+flow_threads = $(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS))
 
 # The platform overwrites DONT_USE_CELLS, so the whole list is given here.
 # DFFHQx4 is barred because it has no scan twin.
@@ -12,7 +16,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) \
-	NUM_CORES=$(FLOW_THREADS) \
+	NUM_CORES=$(call flow_threads,$(1)) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 

@@ -57,7 +57,7 @@ step_ir-sum = python3 scripts/ir_sum.py --signoff-dir $(SIGNOFF_BUILD)
 PORT_SKEW_BUILD := build/port_skew
 PORT_SKEW_CORNERS := slow fast
 
-.PHONY: signoff signoff-verdict port-skew ir-sum \
+.PHONY: signoff signoff-verdict port-skew port-tables ir-sum \
 	$(foreach level,$(FLOW_LEVELS),flow-stamps-$(level) signoff-layout-$(level) eco-$(level) signoff-run-$(level)) \
 	$(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
@@ -114,6 +114,7 @@ signoff-layout-sbr_bank signoff-layout-sbr_header: signoff-layout-%:
 signoff-layout-sbr_router:
 	$(MAKE) --no-print-directory flow-stamps-sbr_router
 	$(MAKE) --no-print-directory place-sbr_router
+	$(MAKE) --no-print-directory port-tables
 	@echo "signoff-layout-sbr_router: clock tree, routing and GDS in $(FLOW_BUILD)/sbr_router"
 	$(call flow_orfs,sbr_router) finish
 	$(MAKE) --no-print-directory eco-sbr_router
@@ -200,6 +201,23 @@ port-skew:
 	  done; \
 	done; \
 	test $$failed -eq 0
+
+# Write the partitions' port register tables
+# The top's clock feeds are balanced on these latencies, so they are written
+# from the same databases as the views, before the top's tree is built.
+port-tables:
+	@mkdir -p $(PORT_SKEW_BUILD)
+	@for corner in $(PORT_SKEW_CORNERS); do \
+	  for entry in $(foreach part,$(FLOW_PARTITIONS),$(part)=$(call view_odb,$(part))); do \
+	    level=$${entry%%=*}; odb=$${entry#*=}; \
+	    log=$(PORT_SKEW_BUILD)/$${level}_$$corner.log; \
+	    echo "port-tables: $$level at the $$corner corner on $$odb, log in $$log"; \
+	    PORT_SKEW_LEVEL=$$level PORT_SKEW_CORNER=$$corner PORT_SKEW_ODB=$$odb PORT_SKEW_DIR=$(PORT_SKEW_BUILD) \
+	      openroad -no_splash -threads $(SIGNOFF_THREADS) -exit scripts/port_skew.tcl > $$log 2>&1 \
+	      || { tail -n 5 $$log; exit 1; }; \
+	    grep "^port_skew: port register latency" $$log; \
+	  done; \
+	done
 
 # Sum the static drop of the levels
 ir-sum:
