@@ -130,4 +130,10 @@ if {$mode eq "flow"} {
   set_multicycle_path 5 -setup -from [get_ports {test_mode scan_en}]
   # Hold of those paths stays on the launching edge.
   set_multicycle_path 4 -hold -from [get_ports {test_mode scan_en}]
+  # Give the test controls five core cycles into the tck registers as well.
+  # The clk to tck bound above ignores clock latency but not the input
+  # delay, which counts from the register tree's mean arrival, so scan_en
+  # missed it by 95 ps in this mode only. Both clocks run at the shift rate
+  # whenever scan_en toggles.
+  set_max_delay 5000 -from [get_ports {test_mode scan_en}] -to [get_clocks tck]
 }
