@@ -10,11 +10,13 @@ SIGNOFF_SUBMAKE = $(MAKE) --no-print-directory
 # stage of a level keeps a hash of the files that it reads, and a stage whose
 # hash changed (or that has no stamp) is cleaned, so ORFS rebuilds it and
 # every stage after it. A change of config.mk or the SDC rebuilds the level
-# from synthesis.
+# from synthesis. Synthesis reads only the design file's list of sources, so
+# its hash takes the sources by name and content, and a new bench run in the
+# design file rebuilds nothing.
 STAMP_STAGES := synth floorplan place cts route
 level_design = $(if $(filter sbr_router,$(1)),design.json,designs/$(1).json)
 level_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('$(call level_design,$(1))'))['files']))")
-stamp_files_synth = $(call level_design,$(1)) $(call level_rtl,$(1)) flow/common.mk flow/$(1)/config.mk \
+stamp_files_synth = $(call level_rtl,$(1)) flow/common.mk flow/$(1)/config.mk \
 	flow/sdc/$(1).sdc $(wildcard flow/synth/* flow/scripts/canonicalize.tcl flow/scripts/scan_flops.tcl \
 	flow/scripts/synth_cells.py)
 stamp_files_floorplan = $(wildcard flow/floorplan/common.tcl flow/floorplan/$(1).mk flow/floorplan/$(1).tcl \
