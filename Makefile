@@ -11,10 +11,10 @@ export TMPDIR ?= /tmp
 
 include $(wildcard mk/*.mk)
 
-.PHONY: help test ci-own ci-signoff ci-mutants ci-synth ci-early ci-place signoff
+.PHONY: help test ci-own ci-signoff ci-mutants ci-coverage ci-synth ci-early ci-place signoff
 
 help:
-	@echo "make test      checks that CI runs (own checks, sign-off lock/design/bench/mutants,"
+	@echo "make test      checks that CI runs (own checks, sign-off lock/design/bench/mutants/coverage,"
 	@echo "               synthesis and early sign-off of every level, sbr_bank to global placement)"
 	@echo "make bench     testbench runs in Verilator"
 	@echo "make model     Murphi models (outside CI)"
@@ -44,6 +44,11 @@ ci-mutants:
 	@echo "test: signoff sbr_router mutants"
 	signoff run signoff/sbr_router.toml -j $(JOBS) --only mutants --out $(BUILD)/ci/mutants
 
+# line and branch coverage of the top's bench over the RTL of every level
+ci-coverage:
+	@echo "test: signoff sbr_router coverage"
+	signoff run signoff/sbr_router.toml -j $(JOBS) --only coverage --out $(BUILD)/ci/coverage
+
 # synthesis of every level, then early sign-off of its constraints on the netlist
 ci-synth:
 	$(MAKE) --no-print-directory -j 3 synth-sbr_bank synth-sbr_header synth-sbr_router
@@ -65,5 +70,5 @@ ci-place: ci-synth
 	@echo "test: signoff sbr_bank --early on the placed database"
 	signoff run signoff/sbr_bank.toml -j $(JOBS) --early $(CI_BANK_GP) --out $(BUILD)/ci/early_sbr_bank
 
-test: ci-own ci-signoff ci-mutants ci-early ci-place
+test: ci-own ci-signoff ci-mutants ci-coverage ci-early ci-place
 	@echo "test: done"
