@@ -72,7 +72,9 @@
       "tests/cases/pressure.in",
       "tests/cases/pressure.exp",
       "tests/cases/probe.in",
-      "tests/cases/probe.exp"
+      "tests/cases/probe.exp",
+      "tests/cases/windows.in",
+      "tests/cases/windows.exp"
     ],
     "seconds": 6,
     "timescale": "1ns/1ps",
@@ -82,8 +84,8 @@
       "+test=mbist_fault +mem_fault=u_bank0.u_ctx_a,u_bank1.u_win_mn,u_bank2.u_bmp_1,u_header.u_pay_lo",
       "+test=mbist_fault +mem_fault_kind=coupling +mem_fault=u_bank3.u_ctx_b,u_bank2.u_win_sn,u_bank1.u_bmp_0,u_header.u_peer,u_header.u_pay_hi",
       "+test=cases +cases=basic,config_order,protocol",
-      "+test=cases +cases=reports,spacing,pressure,probe",
-      "+test=cases +cases=basic,config_order,reports,spacing,protocol,pressure,probe +ready=70",
+      "+test=cases +cases=reports,spacing,pressure,probe,windows",
+      "+test=cases +cases=basic,config_order,reports,spacing,protocol,pressure,probe,windows +ready=70",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
     ],

@@ -653,7 +653,116 @@ def probe():
     return case
 
 
-SCENARIOS = (basic, spacing, config_order, reports, protocol, pressure, probe)
+# Window edges, clears at every bitmap position and queued reports
+
+def windows():
+    case = Case("windows")
+    for index in (0, 1):
+        case.write_peer(index, peer(index))
+
+    # The other leg's base delay keeps the preferred leg ahead while it is eligible, and the
+    # COUNTs stay clear of low byte 255, so only the window decides.
+    case.note("split bearers fill the preferred leg to 128 SNs, delivered SN 0xFF, then 0")
+    preferred = {}
+    for bank in range(4):
+        for leg in (MN, SN):
+            bearer = 4 * (24 + leg) + bank
+            delays = [31, 31]
+            delays[leg] = 0
+            case.setup(bearer, 0x1000 * (bank + 1), Policy(MODE_SPLIT, [0, 1], delays),
+                       teid(bearer, MN), teid(bearer, SN))
+            preferred[bearer] = leg
+    edge = sorted(preferred)
+    for _ in range(129):
+        for bearer in edge:
+            case.packet(bearer, 1)
+    for bearer in edge:
+        case.read(TGT_WINDOW, bearer)
+    for bearer in edge:
+        case.report(bearer, preferred[bearer], 0, 64 * 1024)
+    for _ in range(2):
+        for bearer in edge:
+            case.packet(bearer, 1)
+    for bearer in edge:
+        case.read(TGT_WINDOW, bearer)
+        case.read(TGT_BITMAP, bearer | preferred[bearer] << 9)
+
+    case.note("a report of every SN of a full window clears the whole bitmap")
+    for bearer in edge:
+        window = case.router.bearer(bearer).windows[preferred[bearer]]
+        case.report(bearer, preferred[bearer], window.next_sn - 1, 64 * 1024)
+    for bearer in edge:
+        case.read(TGT_BITMAP, bearer | preferred[bearer] << 9)
+        case.read(TGT_BANK_CNT, bearer & 3)
+
+    # Sweep bearer n starts at position 8n and steps by 5, so 16 bearers over 8
+    # steps start and end a clear at every one of the 128 positions.
+    case.note("clears of 5 SNs at every bitmap position, both macros and both halves")
+    sweep = []
+    for number in range(16):
+        local = 40 + number // 4
+        bearer = 4 * local + number % 4
+        leg = MN if local in (40, 43) else SN
+        mode = MODE_MN_ONLY if leg == MN else MODE_SN_ONLY
+        case.setup(bearer, 0x20000 * number, Policy(mode, [0, 1]), teid(bearer, MN), teid(bearer, SN))
+        sweep.append((bearer, leg, 8 * number))
+
+    # deliver up to the start, then keep 40 SNs in flight
+    for bearer, leg, start in sweep:
+        for _ in range(start + 1):
+            case.packet(bearer, 1)
+    for bearer, leg, start in sweep:
+        case.report(bearer, leg, start, 64 * 1024)
+    for _ in range(40):
+        for bearer, leg, start in sweep:
+            case.packet(bearer, 1)
+
+    # clear 5, read, send 5
+    for step in range(1, 9):
+        for bearer, leg, start in sweep:
+            case.report(bearer, leg, start + 5 * step, 64 * 1024)
+        for bearer, leg, start in sweep:
+            case.read(TGT_BITMAP, bearer | leg << 9)
+        for _ in range(5):
+            for bearer, leg, start in sweep:
+                case.packet(bearer, 1)
+
+    # clear the rest
+    for bearer, leg, start in sweep:
+        case.report_outstanding(bearer, leg, 0, 64 * 1024)
+    for bearer, leg, start in sweep:
+        case.read(TGT_BITMAP, bearer | leg << 9)
+
+    # Reports alternate between SNs in range and future SNs, so a queued report
+    # that the next one overwrites changes a window or reports_ignored. The flood
+    # bearer's peer is never written, so it holds the bank busy with no egress.
+    case.note("queued reports that alternate between accepted and ignored")
+    for bank in range(4):
+        targets = [4 * (50 + number) + bank for number in range(8)]
+        for bearer in targets:
+            case.setup(bearer, bearer << 8, Policy(MODE_MN_ONLY, [0, 1]), teid(bearer, MN),
+                       teid(bearer, SN))
+        for _ in range(10):
+            for bearer in targets:
+                case.packet(bearer, 1)
+        flood = 4 * 20 + bank
+        case.quiet()
+        case.setup(flood, 0x9000 * (bank + 1), Policy(MODE_MN_ONLY, [40, 41]), teid(flood, MN),
+                   teid(flood, SN))
+        for _ in range(120):
+            case.packet(flood, 1)
+        for number in range(64):
+            bearer = targets[number % 8]
+            sn = number // 8 if number % 2 == 0 else 100 + number // 8
+            case.report(bearer, MN, sn, 4096 * (number + 1), alongside=True)
+        case.quiet(REPORT_SETTLE_CYCLES)
+        for bearer in targets:
+            case.read(TGT_WINDOW, bearer)
+        case.read(TGT_BANK_CNT, bank)
+    return case
+
+
+SCENARIOS = (basic, spacing, config_order, reports, protocol, pressure, probe, windows)
 
 
 def generate(folder):
