@@ -935,6 +935,38 @@ module sbr_tb;
     wait_drain(4000);
   endtask
 
+  // Reports of local indices 64 to 95, which no run configures, change no
+  // output. B0 takes the request port and the feedback queue in turn, so the
+  // packets must still enter at the sustained rate. The rate is taken at
+  // ingress, because a bank that serves only reports delays every packet alike
+  // and leaves the egress spacing as it was.
+  task automatic report_flood(input int leg, input int bearers[$], output real rate);
+    int     bank = bearers[0] % 4;
+    int     own[$];
+    bit     sent;
+    longint first;
+    foreach (bearers[i])
+      if (bearers[i] % 4 == bank) own.push_back(bearers[i]);
+    wait_drain(2000);
+    start_log[leg].delete();
+    first = 0;
+    fork
+      for (int i = 0; i < 400; i++)
+        send_report(report_word(9'(4 * (64 + i % 32) + bank), 1'(i), 24'(i), 30'd65536), 0, sent);
+      begin
+        repeat (20) tick();
+        for (int i = 0; i < 32; i++) begin
+          send_data(own[i % own.size()], 64, 80 + i, 0, sent);
+          if (i == 0) first = first_beat_cycle;
+        end
+      end
+    join
+    rate = real'(first_beat_cycle - first) / 31.0;
+    wait_drain(4000);
+    if (start_log[leg].size() != 32)
+      fail($sformatf("%0d of 32 packets seen under the report flood", start_log[leg].size()));
+  endtask
+
   // ingress beats taken
   longint ingress_beats = 0;
 
@@ -952,6 +984,7 @@ module sbr_tb;
     real figure_64;
     real figure_1500;
     real same_bearer;
+    real flooded;
     config_t ops[$];
     bit  sent;
 
@@ -991,6 +1024,12 @@ module sbr_tb;
       end
     end
     wait_drain(2000);
+
+    $display("workload: 64-byte packets of bank %0d under a report flood to that bank", bearers[0] % 4);
+    report_flood(1, bearers, flooded);
+    $display("  leg SN, 64-byte packets taken at ingress: %0.2f cycles per packet", flooded);
+    if (flooded > RATE_64_LIMIT)
+      fail($sformatf("64-byte rate under a report flood %0.2f is over %0.1f", flooded, RATE_64_LIMIT));
 
     $display("workload: one-beat packets of one bearer back to back");
     same_bearer_run(44, 16, same_bearer);
