@@ -239,9 +239,10 @@ global_connect
 estimate_parasitics -placement
 
 # Repair hold
-# Hold repair may add buffers up to 40% of the instances, against the
-# stock 20%, because every macro input needs several of its own.
-repair_timing_helper -hold -max_buffer_percent 40
+# Hold repair may add buffers up to 60% of the instances, against the
+# stock 20%, because every macro input needs several of its own and the
+# header's scan chains cross gated domains whose clocks spread 100 ps.
+repair_timing_helper -hold -max_buffer_percent 60
 
 # Legalize the repair
 detailed_placement

@@ -81,4 +81,15 @@ if {$mode eq "flow"} {
   set_multicycle_path 5 -setup -from [get_ports {test_mode scan_en}]
   # Hold of those paths stays on the launching edge.
   set_multicycle_path 4 -hold -from [get_ports {test_mode scan_en}]
+
+  # Give the scan data inputs the shift period too. A flop's SI pin is
+  # selected only while scan_en is high, which is only in shift at 200 MHz,
+  # and func holds scan_en low. Timed at 1 GHz here, the chains between the
+  # payload's gated domains, whose clocks spread over 100 ps, could take no
+  # hold buffer without failing setup, and hold repair stopped at its limit.
+  set scan_data [get_pins -quiet */SI]
+  if {[llength $scan_data] > 0} {
+    set_multicycle_path 5 -setup -to $scan_data
+    set_multicycle_path 4 -hold -to $scan_data
+  }
 }
