@@ -137,12 +137,11 @@ if {$mode eq "flow"} {
   # whenever scan_en toggles.
   set_max_delay 5000 -from [get_ports {test_mode scan_en}] -to [get_clocks tck]
 
-  # Give the scan data inputs, and the partitions' scan inputs, the shift
-  # period too. They are selected only while scan_en is high, which is only
-  # in shift at 200 MHz, and func holds scan_en low. At 1 GHz the wire into
-  # u_bank0's scan inputs, which may not cross the bank below M7, missed
-  # setup by 48 ps at global route.
-  set scan_data [get_pins -quiet {*/SI u_bank*/scan_in* u_header/scan_in*}]
+  # Give the scan data inputs the shift period too. An SI pin is selected
+  # only while scan_en is high, which is only in shift at 200 MHz, and func
+  # holds scan_en low. The partitions' scan inputs keep the core period,
+  # because their views time them in func as well.
+  set scan_data [get_pins -quiet */SI]
   if {[llength $scan_data] > 0} {
     set_multicycle_path 5 -setup -to $scan_data
     set_multicycle_path 4 -hold -to $scan_data
