@@ -25,7 +25,9 @@ Testbench runs
        then on the other, and a 20-cycle stall of each egress stream. Prints
        latency, cycles per packet of each size (worse leg) and the cycles per
        packet of a same-bearer burst. Payload, COUNT, SN and TEID are checked
-       from the configuration it wrote.
+       from the configuration it wrote. Last, one bank gets a report in every
+       cycle while its bearers send 64-byte packets, and ingress must still
+       take them at 4 cycles per packet or better.
    * - ``test=mbist``
      - a march over all 27 instances from ``mbist_start``, every fail flag 0,
        ports held low for the march, then a packet and a report in the first
@@ -75,6 +77,12 @@ Generated cases
    * - ``probe``
      - a split bearer with one leg full that takes that leg at COUNT low
        byte 255
+   * - ``windows``
+     - split bearers in every bank whose preferred leg passes 126, 127 and
+       128 SNs in flight with delivered SN 0xFF and then 0, a report of a whole
+       full window, clears of 5 SNs that start and end at each of the 128 bitmap
+       positions in both bitmap macros and both halves, and reports queued
+       behind back-pressure that are accepted and ignored in turn
 
 Other checks
 ------------
@@ -103,7 +111,69 @@ Other checks
      - ``make scan-shift-LEVEL``
      - a pattern through every chain of a level's stitched netlist (DFT page)
 
-Test-mode read data is not checked by the testbench. The Interface page
-states that it comes from a register that captures the memory's inputs, and
-the scan shift simulation covers that register, but no functional run can
-predict its value. Mutants in that logic therefore survive.
+Mutants
+-------
+
+``signoff run signoff/sbr_bank.toml --only mutants`` draws 30 mutants over
+the bank's own modules and 20 more in its control logic, and runs every
+testbench run on each. The first draw left six survivors. Five of them broke
+a rule of the Interface or Partitions page that no run exercised, and the
+runs below were added for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - rule it breaks
+     - caught by
+   * - bitmap clear mask keeps bit 73 for a clear that ends at 74 to 77
+     - a report clears the bits of its newly delivered SNs
+     - ``windows``, clears at every position
+   * - bitmap clear mask keeps bit 54 for a clear that starts at 51
+     - as above
+     - ``windows``, clears at every position
+   * - clock gate of feedback queue entry 4 always open
+     - reports of a bank are taken in arrival order
+     - ``windows``, queued reports
+   * - delivered SN bit 1 read as 0 in the MN window check
+     - a window is open while fewer than 128 SNs are in flight
+     - ``windows``, window edges
+   * - B0 keeps the feedback queue's turn after a report, so reports always
+       go first
+     - B0 serves the request port and the feedback queue round robin
+     - ``workload``, report flood
+
+The queued reports also catch a control mutant of the same draw that lets
+the bank's feedback port buffer overwrite a waiting report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before
+     - after
+   * - all modules (85% needed)
+     - 24 of 30
+     - 29 of 30
+   * - control logic (70% needed)
+     - 16 of 20
+     - 17 of 20
+
+The top's own draw covers every module and catches 26 of 30 and 17 of 20,
+with the same survivors before and after these runs.
+
+These survivors of the bank's draw remain:
+
+* ``u_bmp_0`` test-mode observation, bit 23 of the captured write data
+  inverted. In test mode the read data of a memory is the word that its
+  bypass register captured from the memory's inputs. The bitmap updater
+  drives its cached word on the write data during a read, and the Interface
+  page does not define that word, so no run can predict the value. The scan
+  shift simulation covers the register as a chain stage, but not its capture.
+* BIST engine element register, bit 2 inverted when a march is stopped, and
+  bit 2 set by reset. Both change only the engine's write enable and data
+  bit while its select is low, where every wrapper takes the functional
+  pins, and the next march clears the element before it starts.
+* ``win_mn`` read enable high in every cycle. The extra reads return data
+  that no operation uses. In test mode the captured read enable differs,
+  which no run can predict, as above.
