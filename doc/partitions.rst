@@ -67,8 +67,10 @@ partition is out of reset and not running its memory test.
      - 8, 8
      - scan chains
 
-The parameter ``FB_QUEUE_DEPTH`` (default 16, from 8 to 24) sets the depth of
-the feedback queue.
+The parameter ``FB_QUEUE_DEPTH`` (from 8 to 24) sets the depth of the
+feedback queue. The plan's 16 was set to 8 after the first synthesis, to
+bring the total nearest the planned size (see the specification, Levels), and
+8 is the RTL's default.
 
 Operation pipeline
 ~~~~~~~~~~~~~~~~~~
