@@ -67,8 +67,8 @@ from the runs named in the last section.
      - ``clk``
      - 0
 
-``sbr_router`` (4,299 flops of its own, 35 of them on ``tck``). Forty of them
-end the partition chains, and the other 4,259 form chains 40 to 47:
+``sbr_router`` (4,299 flops of its own, 35 of them on ``tck``). Eighty of them
+begin and end the partition chains, and the other 4,219 form chains 40 to 47:
 
 .. list-table::
    :header-rows: 1
@@ -80,12 +80,12 @@ end the partition chains, and the other 4,259 form chains 40 to 47:
      - lockup latches
    * - 0 to 31
      - ``scan_in[i]`` to ``scan_out[i]``
-     - 745 or 746 (the bank chain, then one top flop)
+     - 746 or 747 (one top flop, the bank chain, one top flop)
      - ``clk``
      - 0
    * - 32 to 39
      - ``scan_in[i]`` to ``scan_out[i]``
-     - 1,393 (the header chain, then one top flop)
+     - 1,394 (one top flop, the header chain, one top flop)
      - ``clk``
      - 0
    * - 40, 42, 44, 45
@@ -148,8 +148,13 @@ rules:
   runs through that partition. Its ``scan_in`` port must reach the
   partition's ``scan_in`` pin of the same index. The stitch ends every such
   chain on a top flop of the partition's clock, taken from the flops nearest
-  to the port (one each, by a greedy match on Manhattan distance), and those
-  flops leave the top's own chains. Synchronizer stages are never taken.
+  to the ``scan_out`` port (one each, by a greedy match on Manhattan
+  distance), and begins it on another, nearest to the ``scan_in`` port.
+  Those flops leave the top's own chains. Synchronizer stages are never
+  taken. The wire between the test pins and the partition is then a
+  full-cycle path from or to a top flop. A scan input's delay counts from
+  the top's register tree, which runs about 250 ps behind the partitions'
+  ``clk`` pins, so the direct wire to ``u_bank0`` missed setup at 1 GHz.
   The segment length of each partition chain is read from the partition's
   own ``scan_chains.txt`` in its results folder, which the stitch finds
   beside the views folder named in ``ADDITIONAL_LEFS``.
@@ -198,9 +203,9 @@ results folder: ``scan_chains.txt``, the chain order, and
        flop count of that partition chain (``unknown`` when the partition's
        chain list was not found)
 
-On a chain through a partition the ``partition`` line comes first, then the
-``flop`` line of the top flop that ends it, and the chain's ``length`` counts
-both.
+On a chain through a partition the ``flop`` line of the top flop that begins
+it comes first, then the ``partition`` line, then the ``flop`` line of the top
+flop that ends it, and the chain's ``length`` counts all three.
 
 Flow hooks
 ----------
@@ -278,8 +283,9 @@ partition from its ``scan_in[k]`` pin to its ``scan_out[k]`` pin as one
 segment. It fails when a chain does not reach the ``scan_out`` port of its
 own index, when a scan flop is on no chain, when a chain ends on a
 synchronizer first stage, when the longest of the level's own chains is over
-110% of their mean, or when a chain through a partition does not end on
-exactly one top flop. It prints the distance from each such flop to its port.
+110% of their mean, or when a chain through a partition does not begin and
+end on exactly one top flop. It prints the distance from each such flop to
+its port.
 
 To run the shift simulation of the top in a work folder of your own:
 

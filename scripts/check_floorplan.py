@@ -541,25 +541,29 @@ def check_chains(checker, block, required):
     else:
         checker.report(False, "scan balance", "no chain of this level's own flops")
 
-    # Each chain through a partition ends on one top flop near its port
+    # Each chain through a partition begins and ends on one top flop near its ports
     through = [c for c in chains if c["segment"] is not None]
     if through:
-        odd = [c["start"] for c in through if c["after"] != 1 or len(c["flops"]) != 1]
+        odd = [c["start"] for c in through if c["after"] != 1 or len(c["flops"]) != 2]
         checker.report(not odd, "scan partition ends",
-                       f"{len(through) - len(odd)} of {len(through)} partition chains end on exactly one "
-                       f"top flop" + (f", not: {odd[:5]}" if odd else ""))
-        distances = []
-        for chain in through:
-            if chain["end"] is None or not chain["flops"]:
-                continue
-            box = bterm_box(block, chain["end"])[0]
-            flop = box_um(block, chain["flops"][-1].getBBox())
-            if box:
-                distances.append(abs((box[0] + box[2] - flop[0] - flop[2]) / 2)
-                                 + abs((box[1] + box[3] - flop[1] - flop[3]) / 2))
-        if distances:
-            print(f"INFO scan partition ends: last flop {min(distances):.1f} to {max(distances):.1f} um "
-                  f"from its scan_out port")
+                       f"{len(through) - len(odd)} of {len(through)} partition chains begin and end on "
+                       f"exactly one top flop" + (f", not: {odd[:5]}" if odd else ""))
+        for label, port_key, flop_index in (("first", "start", 0), ("last", "end", -1)):
+            distances = []
+            for chain in through:
+                if chain["end"] is None or not chain["flops"]:
+                    continue
+                port = chain[port_key]
+                if isinstance(port, str):
+                    port = block.findBTerm(port)
+                box = bterm_box(block, port)[0]
+                flop = box_um(block, chain["flops"][flop_index].getBBox())
+                if box:
+                    distances.append(abs((box[0] + box[2] - flop[0] - flop[2]) / 2)
+                                     + abs((box[1] + box[3] - flop[1] - flop[3]) / 2))
+            if distances:
+                print(f"INFO scan partition ends: {label} flop {min(distances):.1f} to {max(distances):.1f} um "
+                      f"from its port")
 
 
 def finish(code):

@@ -325,6 +325,64 @@ if {[llength $end_distances] > 0} {
     [llength $end_distances] [tcl::mathfunc::min {*}$end_distances] [tcl::mathfunc::max {*}$end_distances]]
 }
 
+# Begin each partition chain on a top flop near its port
+# A scan input's delay counts from the top's register tree, which runs
+# about 250 ps behind the partitions' clk pins, so the wire from the test
+# pins to u_bank0 missed setup at 1 GHz. A flop beside the port takes that
+# wire as a full-cycle path, as at the chain's end.
+set pairs {}
+dict for {index entry} $partition_chains {
+  lassign $entry bterm partition segment
+  lassign [scan_clock_root [$partition findITerm clk]] root inverted
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set near {}
+  foreach inst $candidates {
+    if {[dict exists $taken $inst]} {
+      continue
+    }
+    lassign [dict get $flop_info $inst] x y clock
+    if {$clock eq "$root/H"} {
+      lappend near [list $inst [expr {abs($x - $port_x) + abs($y - $port_y)}]]
+    }
+  }
+  foreach candidate [lrange [lsort -real -index 1 $near] 0 [dict size $partition_chains]] {
+    lappend pairs [list $index {*}$candidate]
+  }
+}
+set head_flop [dict create]
+foreach pair [lsort -real -index 2 $pairs] {
+  lassign $pair index inst distance
+  if {![dict exists $head_flop $index] && ![dict exists $taken $inst]} {
+    dict set head_flop $index [list $inst $distance]
+    dict set taken $inst 1
+  }
+}
+set head_distances {}
+dict for {index entry} $partition_chains {
+  if {![dict exists $head_flop $index]} {
+    error "scan_stitch: no free flop on the partition's clock to begin chain $index"
+  }
+  lassign $entry bterm partition segment
+  lassign [dict get $head_flop $index] inst distance
+  set pin [$partition findITerm "scan_in\[$segment\]"]
+  set head [$pin getNet]
+  $pin disconnect
+  set si [$inst findITerm SI]
+  $si disconnect
+  $si connect $head
+  $pin connect [scan_output_net $inst]
+  lappend head_distances [expr {double($distance) / $dbu}]
+  dict set spliced_info $inst [dict get $flop_info $inst]
+  dict unset flop_info $inst
+}
+if {[llength $head_distances] > 0} {
+  puts [format "scan_stitch: %d partition chains begin on a top flop, %.1f to %.1f um from the port" \
+    [llength $head_distances] [tcl::mathfunc::min {*}$head_distances] [tcl::mathfunc::max {*}$head_distances]]
+}
+
 # Group by clock
 # A unit is one flop, or a synchronizer pair placed at its first stage.
 set groups [dict create]
@@ -582,22 +640,26 @@ foreach entry $report {
 set partition_report {}
 dict for {index entry} $partition_chains {
   lassign $entry bterm partition segment
+  lassign [dict get $head_flop $index] first
   lassign [dict get $end_flop $index] inst
   set master [[$partition getMaster] getName]
-  lassign [dict get $spliced_info $inst] x y clock
   set length unknown
   if {[dict exists $segment_length $master $segment]} {
     set length [dict get $segment_length $master $segment]
   }
-  set lines [list "partition [$partition getName] $master scan_in\[$segment\] scan_out\[$segment\] length $length" \
-    [format "flop %s %s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] $clock \
-      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  set lines {}
+  foreach flop [list $first $inst] {
+    lassign [dict get $spliced_info $flop] x y clock
+    lappend lines [format "flop %s %s %s %.2f %.2f" [$flop getName] [[$flop getMaster] getName] $clock \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set lines [linsert $lines 1 "partition [$partition getName] $master scan_in\[$segment\] scan_out\[$segment\] length $length"]
   if {[regexp $sync_pattern [$inst getName]]} {
     error "scan_stitch: chain $index ends on synchronizer stage [$inst getName]"
   }
   lappend partition_report [list $index $length [lindex [split $clock /] 0] $lines]
-  puts [format "scan_stitch: chain %2d  scan_in\[%d\] to scan_out\[%d\]  %s %s flops, then %s" \
-    $index $index $index [$partition getName] $length [$inst getName]]
+  puts [format "scan_stitch: chain %2d  scan_in\[%d\] to scan_out\[%d\]  %s, then %s %s flops, then %s" \
+    $index $index $index [$first getName] [$partition getName] $length [$inst getName]]
 }
 set ratio [expr {$longest / $mean_length}]
 puts [format "scan_stitch: %d flops on %d chains, mean %.1f, longest %d (%.3f of mean), %d lockup latches" \
@@ -643,7 +705,7 @@ foreach entry $report {
 }
 foreach entry $partition_report {
   lassign $entry index length clock lines
-  set total [expr {[string is integer -strict $length] ? $length + 1 : "unknown"}]
+  set total [expr {[string is integer -strict $length] ? $length + 2 : "unknown"}]
   lappend records [list $index "chain $index scan_in\[$index\] scan_out\[$index\] length $total lockups 0 clocks $clock" $lines]
 }
 foreach record [lsort -integer -index 0 $records] {
