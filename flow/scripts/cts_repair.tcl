@@ -242,7 +242,12 @@ estimate_parasitics -placement
 # Hold repair may add buffers up to 60% of the instances, against the
 # stock 20%, because every macro input needs several of its own and the
 # header's scan chains cross gated domains whose clocks spread 100 ps.
+# The platform bars the HB delay cells with every other xp cell. They are
+# freed here, since with BUFx2 alone the header took 17,890 hold buffers and
+# still missed hold by 13 ps, and with HB4xp67 it took 9,165 and met it.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing_helper -hold -max_buffer_percent 60
+set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
 # Legalize the repair
 detailed_placement
