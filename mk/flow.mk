@@ -84,10 +84,12 @@ $(addprefix early-,$(FLOW_LEVELS)): early-%: synth-%
 
 # Partition views
 # The views are written from the newest database of the partition's own
-# build (routed, else placed), or from VIEW_ODB_NAME when that is given.
+# build (after its ECO stage, else routed, else placed), or from
+# VIEW_ODB_NAME when that is given.
 VIEW_CORNERS := slow fast typ
 flow_views = $(FLOW_BUILD)/$(1)/views
-view_odb = $(or $(VIEW_ODB_$(1)),$(firstword $(wildcard $(addprefix $(call flow_results,$(1))/,6_final.odb 3_place.odb))))
+view_odb = $(or $(VIEW_ODB_$(1)),$(firstword $(wildcard $(call final_results,$(1))/6_final.odb \
+	$(addprefix $(call flow_results,$(1))/,6_final.odb 3_place.odb))))
 
 views: $(addprefix views-,$(FLOW_PARTITIONS))
 

@@ -3,6 +3,8 @@
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_RESULTS := $(SIGNOFF_BUILD)/results
 SIGNOFF_THREADS := 4
+# --record renews runs/signoff.csv from a run
+SIGNOFF_ARGS ?=
 SIGNOFF_SUBMAKE = $(MAKE) --no-print-directory
 
 # Stage stamps
@@ -34,11 +36,12 @@ orfs_clean = make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(
 # each in an openroad session of the flow with ECO_INPUT_ODB and
 # ECO_OUTPUT_ODB set. The first reads the routed 6_final.odb. The last result
 # becomes 6_1_fill.odb of the flow variant eco, whose final report and GDS are
-# then made by ORFS. An ECO is signed off with its own signoff/NAME_eco.toml.
+# then made by ORFS. A level with ECO scripts names the eco variant's files
+# in its signoff/NAME.toml.
 eco_scripts = $(sort $(wildcard eco/$(1)/*.tcl))
 eco_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/eco
 final_results = $(if $(call eco_scripts,$(1)),$(call eco_results,$(1)),$(call flow_results,$(1)))
-signoff_config = $(if $(call eco_scripts,$(1)),signoff/$(1)_eco.toml,signoff/$(1).toml)
+signoff_config = signoff/$(1).toml
 signoff_view_odbs = $(foreach part,$(FLOW_PARTITIONS),$(if $(call eco_scripts,$(part)),\
 	VIEW_ODB_$(part)=$(CURDIR)/$(call eco_results,$(part))/6_final.odb))
 
@@ -127,7 +130,6 @@ $(addprefix eco-,$(FLOW_LEVELS)): eco-%:
 	if [ -z "$$scripts" ]; then \
 	  echo "eco-$*: no ECO scripts in eco/$*, 6_final.odb is the final database"; exit 0; \
 	fi; \
-	test -f $(call signoff_config,$*) || { echo "eco-$*: the ECO has no $(call signoff_config,$*)"; exit 1; }; \
 	out=$(CURDIR)/$(call eco_results,$*); mkdir -p $$out; \
 	input=$(CURDIR)/$(call flow_results,$*)/6_final.odb; step=0; \
 	for script in $$scripts; do \
@@ -148,7 +150,7 @@ $(addprefix signoff-run-,$(FLOW_LEVELS)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_RESULTS)
 	@echo "signoff-run-$*: signoff run $(call signoff_config,$*), log in $(SIGNOFF_RESULTS)/$*.log"
 	@set -o pipefail; \
-	signoff run $(call signoff_config,$*) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_BUILD)/$* 2>&1 \
+	signoff run $(call signoff_config,$*) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_BUILD)/$* 2>&1 \
 	  | tee $(SIGNOFF_RESULTS)/$*.log; status=$$?; \
 	verdict=$$(grep "^SIGNOFF " $(SIGNOFF_RESULTS)/$*.log | tail -n 1 | cut -d" " -f2); \
 	echo "$* $${verdict:-ERROR} (signoff exit $$status)" > $(SIGNOFF_RESULTS)/$*.result; \

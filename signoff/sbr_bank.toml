@@ -4,8 +4,8 @@ design = "designs/sbr_bank.json"
 
 [files]
 synth = "build/flow/sbr_bank/results/asap7/sbr_bank/base/1_2_yosys.v"
-odb = "build/flow/sbr_bank/results/asap7/sbr_bank/base/6_final.odb"
-gds = "build/flow/sbr_bank/results/asap7/sbr_bank/base/6_final.gds"
+odb = "build/flow/sbr_bank/results/asap7/sbr_bank/eco/6_final.odb"
+gds = "build/flow/sbr_bank/results/asap7/sbr_bank/eco/6_final.gds"
 
 # partition port budgets: 650 ps outside, 350 ps inside for the port flop
 [[timing.port]]

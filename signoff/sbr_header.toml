@@ -4,8 +4,8 @@ design = "designs/sbr_header.json"
 
 [files]
 synth = "build/flow/sbr_header/results/asap7/sbr_header/base/1_2_yosys.v"
-odb = "build/flow/sbr_header/results/asap7/sbr_header/base/6_final.odb"
-gds = "build/flow/sbr_header/results/asap7/sbr_header/base/6_final.gds"
+odb = "build/flow/sbr_header/results/asap7/sbr_header/eco/6_final.odb"
+gds = "build/flow/sbr_header/results/asap7/sbr_header/eco/6_final.gds"
 
 # partition port budgets: 650 ps outside, 350 ps inside for the port flop
 [[timing.port]]

@@ -24,13 +24,13 @@ sdc = ["flow/sdc/sbr_router.sdc"]
 [[macro]]
 name = "sbr_bank"
 lef = "build/flow/sbr_bank/views/sbr_bank.lef"
-gds = "build/flow/sbr_bank/results/asap7/sbr_bank/base/6_final.gds"
+gds = "build/flow/sbr_bank/results/asap7/sbr_bank/eco/6_final.gds"
 lib = { slow = "build/flow/sbr_bank/views/sbr_bank_slow.lib", typical = "build/flow/sbr_bank/views/sbr_bank_typ.lib", fast = "build/flow/sbr_bank/views/sbr_bank_fast.lib" }
 
 [[macro]]
 name = "sbr_header"
 lef = "build/flow/sbr_header/views/sbr_header.lef"
-gds = "build/flow/sbr_header/results/asap7/sbr_header/base/6_final.gds"
+gds = "build/flow/sbr_header/results/asap7/sbr_header/eco/6_final.gds"
 lib = { slow = "build/flow/sbr_header/views/sbr_header_slow.lib", typical = "build/flow/sbr_header/views/sbr_header_typ.lib", fast = "build/flow/sbr_header/views/sbr_header_fast.lib" }
 
 # memories inside the partitions

@@ -26,7 +26,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call SBR_VIEWS,_fast.lib)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(call SBR_VIEWS,_typ.lib)
 
 # Partition layouts for the GDS merge
-export ADDITIONAL_GDS = $(foreach part,$(SBR_PARTITIONS),$(SBR_ROOT)/build/flow/$(part)/results/asap7/$(part)/base/6_final.gds)
+# Both partitions end with an ECO stage, whose results are the eco variant.
+export ADDITIONAL_GDS = $(foreach part,$(SBR_PARTITIONS),$(SBR_ROOT)/build/flow/$(part)/results/asap7/$(part)/eco/6_final.gds)
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
