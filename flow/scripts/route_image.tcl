@@ -8,9 +8,18 @@ foreach name {IMAGE_ODB IMAGE_FILE} {
 puts "route_image: reading $::env(IMAGE_ODB)"
 read_db $::env(IMAGE_ODB)
 
-# Write 400 pixels wide, without the grid
-# The display controls are not usable without a GUI, so the supply nets are
-# hidden through save_image itself.
-save_image -width 400 -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} $::env(IMAGE_FILE)
+# Draw the block without its supply nets
+# save_image draws only inside a running GUI, so the steps run in
+# gui::show, as the flow's own final report does.
+proc route_image_save {} {
+  gui::fit
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+  save_image -resolution [expr {$height / 800.0}] $::env(IMAGE_FILE)
+}
+gui::show route_image_save false
+if {![file exists $::env(IMAGE_FILE)]} {
+  error "route_image: no image written to $::env(IMAGE_FILE)"
+}
 puts "route_image: wrote $::env(IMAGE_FILE)"
