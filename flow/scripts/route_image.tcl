@@ -15,8 +15,9 @@ proc route_image_save {} {
   gui::fit
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
-  set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  save_image -resolution [expr {$height / 800.0}] $::env(IMAGE_FILE)
+  set box [[ord::get_db_block] getBBox]
+  set size [ord::dbu_to_microns [expr {max([$box getDX], [$box getDY])}]]
+  save_image -resolution [expr {$size / 600.0}] $::env(IMAGE_FILE)
 }
 gui::show route_image_save false
 if {![file exists $::env(IMAGE_FILE)]} {
