@@ -4,18 +4,18 @@ sbr_bank,bench_cycles_per_packet_64b,4
 sbr_bank,bench_latency_cycles,17
 sbr_bank,bench_mbist_cycles,2659
 sbr_bank,bench_same_bearer_cycles_per_packet,1
-sbr_bank,cell_area_um2,5217.58
+sbr_bank,cell_area_um2,5036.08
 sbr_bank,core_area_um2,17322
 sbr_bank,die_area_um2,17908.4
 sbr_bank,excepted_endpoints,0
 sbr_bank,exceptions,4
-sbr_bank,hold_slack_ns,0.007035
+sbr_bank,hold_slack_ns,0.005611
 sbr_bank,period_ns,1
-sbr_bank,power_mw,51.9419
-sbr_bank,setup_slack_ns,0.003587
+sbr_bank,power_mw,51.9377
+sbr_bank,setup_slack_ns,0.020045
 sbr_bank,synth_cells,29470
 sbr_bank,timed_endpoints,41158
-sbr_bank,wire_length_um,239159
+sbr_bank,wire_length_um,238230
 sbr_header,bench_cycles_per_packet_1500b,49
 sbr_header,bench_cycles_per_packet_64b,4
 sbr_header,bench_latency_cycles,17
