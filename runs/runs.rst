@@ -9,6 +9,10 @@ fakeram macros on their typical-only models, so every figure here is an
 estimate until sign-off has run on the routed level. Hold is at the fast
 corner. Area is the placed cell area without macros.
 
+RTL freeze is declared at commit c49306f, the last change to rtl/. Every
+layout from the partition rebuild on is of that RTL. From then on an RTL
+change needs a reason from a report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
 
@@ -182,6 +186,26 @@ corner. Area is the placed cell area without macros.
      - 9,328 after the first pass
      - 
      - sbr_router_route.rst
+   * - rebuild, HB hold cells, port buffers, grid fix
+     - ``sbr_bank``
+     - GDS after the port net ECO, ``signoff run``
+     - +20.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 34,316 cells, 54.8%
+     - partitions_rebuild.rst
+   * - rebuild, HB hold cells, port buffers, grid fix
+     - ``sbr_header``
+     - GDS after the port net ECO, ``signoff run``
+     - -0.5
+     - -0.001
+     - -7.8
+     - 0
+     - 0
+     - 43,942 cells, 62.0%
+     - partitions_rebuild.rst
 
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.
