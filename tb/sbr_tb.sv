@@ -696,6 +696,11 @@ module sbr_tb;
 
   task automatic power_up();
     longint waited;
+    // Hold the design's own assertions off until the ports open. From a
+    // random start the partitions' reset comes through the top's
+    // synchronizers, which may read high for the first edges, so an
+    // assertion qualified by that reset sees the random state.
+    $assertoff;
     rst_n  = 1'b0;
     trst_n = 1'b0;
     core_hold = 1'b1;
@@ -721,6 +726,7 @@ module sbr_tb;
     waited = cycle - waited;
     if (waited > 200) $display("  note: ports opened %0d cycles after the resets, after a march", waited);
     else $display("  ports opened at clk edge %0d after rst_n rose", opened_edge);
+    $asserton;
     tick();
     core_hold = 1'b0;
   endtask
