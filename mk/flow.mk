@@ -117,11 +117,15 @@ $(addprefix views-,$(FLOW_PARTITIONS)): views-%:
 FLAT_MODES := func mbist
 FLAT_BUILD := build/flat
 
+# Every mode and corner runs, and the target fails at the end if any missed.
 flat-timing:
 	@mkdir -p $(FLAT_BUILD)
-	@for mode in $(FLAT_MODES); do for corner in slow fast; do \
+	@failed=0; \
+	for mode in $(FLAT_MODES); do for corner in slow fast; do \
 	  echo "flat-timing: $$mode mode at the $$corner corner, log in $(FLAT_BUILD)/$${mode}_$$corner.log"; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_splash -threads $(FLOW_THREADS) -exit scripts/flat_timing.tcl \
-	    > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 || { grep "^flat_timing:" $(FLAT_BUILD)/$${mode}_$$corner.log; exit 1; }; \
+	    > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 || failed=$$((failed + 1)); \
 	  grep "^flat_timing:" $(FLAT_BUILD)/$${mode}_$$corner.log; \
-	done; done
+	done; done; \
+	echo "flat-timing: $$failed of 4 runs failed"; \
+	test $$failed -eq 0
