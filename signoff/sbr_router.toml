@@ -63,3 +63,55 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in placement"
+
+# lockup latch where chain 47 passes from the tck flops to the clk flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the scan stitch puts a DLLx1 lockup latch wherever a chain changes clock"
+
+# MBIST handshake: four-phase request into clk, acknowledge back into tck
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.acknowledge", "u_tck.request"]
+reason = "the start request and its acknowledge each cross through a two-flop synchronizer"
+
+# resets, released through their own two-flop synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.meta"]
+reason = "the core reset is asserted at any time and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_reset.u_test_sync.meta"]
+reason = "the test reset is asserted at any time and released through its synchronizer"
+
+# MBIST fail flags, read in tck with the synchronized acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail_flags"]
+to = ["u_tck.mbist_fail"]
+reason = "the flags are held before the acknowledge rises, and u_tck loads them only while the synchronized acknowledge is high"
+
+# constant outputs of the partitions, tied inside them
+[[crossing]]
+scheme = "static"
+from = ["u_bank*.rsp_data"]
+to = ["u_merge.g_bank[*].u_return.entry"]
+reason = "rsp_data[1] and rsp_data[2] of every bank are tied low inside the bank, since a bank sends only packet and read-data responses"
+
+[[crossing]]
+scheme = "static"
+from = ["u_header.mn_offset", "u_header.sn_offset"]
+to = ["mn_offset", "sn_offset"]
+reason = "bits 2, 3 and 6 of both ciphering offsets are tied low inside the header, since the offset is 51 on a packet and 0 on a read response"
+
+# tail of scan chain 47, which ends on the tck flops
+[[crossing]]
+scheme = "other"
+from = ["u_tck.mbist_fail[21]"]
+to = ["scan_out"]
+reason = "scan chain 47 ends on a tck flop; in shift both clocks come from the one shift clock, and in func and mbist scan_out carries nothing"
