@@ -273,6 +273,11 @@ joins those pins with M7 straps and feeds them from an M8 and M9 mesh.
      - 50
      - mesh under the bumps, top supply pins
 
+A partition's core straps stop at a 1 um halo around each macro, half the
+rows' halo, so they still cross the top rail of the last row below a macro.
+At the rows' full halo they stopped 20 nm short of that rail, and the
+header's row under ``u_peer`` was fed only along its M2 rail.
+
 VDD bumps stand at 25 + 50i um in x and y from the die origin, and VSS bumps
 25 um further in both. The M9 straps are centred on the bump columns (VDD at
 x = 25 + 50i um, VSS at x = 50 + 50i um), so that each bump can be modelled as
@@ -281,6 +286,11 @@ cut pitch of 0.078 um and those between M8 and M9 a cut pitch of 0.114 um,
 because pdngen's default arrays break the kit's via spacing there. The
 platform gives M8 and M9 no resistance, so ``layer_rc_top.tcl`` sets them to
 8.4e-3 and 8.9e-3 before the final report of the top.
+
+Note that the routed top does not yet follow this plan. Its M9 VDD straps
+lie at x = 49.2 + 50i um and its VSS straps at x = 24.2 + 50i um, and the
+sign-off configuration gives no bump sources, so the static drop is read
+from the nine M9 pin shapes of each supply (8.3% on VDD).
 
 Floorplan check
 ---------------
