@@ -206,6 +206,26 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 43,942 cells, 62.0%
      - partitions_rebuild.rst
+   * - top on the rebuilt partitions, head flops on partition chains
+     - ``sbr_router``
+     - global route
+     - +11.2
+     - 0
+     - +14.8
+     - 0
+     -
+     - 71%
+     - sbr_router_final.rst
+   * - top on the rebuilt partitions, head flops on partition chains
+     - ``sbr_router``
+     - GDS, ``signoff run``
+     - -57.3
+     - -2.48
+     - -348.0 (shift)
+     - 0
+     - 0
+     - 25,552 cells, 70.6%
+     - sbr_router_final.rst
 
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.
