@@ -142,3 +142,19 @@ remain are in signoff/pending with their figures:
   do not read them then.
 * IR: 8.3% on VDD and 4.8% on VSS (2.5% allowed), fed from the nine M9 pin
   shapes of each supply.
+
+A second run, ``signoff run signoff/sbr_router.toml -j 8 --only
+gatesim,structure,crossings,equiv,rtl,slack,clocks,electrical,ir,levels``,
+checked the fixes with the entries and pending rows in place. Structure
+(7 of 7), crossings (13 of 13), gate simulation (18 of 18) and clocks
+(24 of 24) passed. Equivalence, RTL, slack, electrical and IR were open on
+their pending rows, and levels was open because ``sbr_header`` is OPEN.
+Together with the first run's passing checks (lock, design, bench, coverage,
+mutants, size, placement, macros, grid, routing, power, corners,
+parasitics, sdc, constrained, exceptions, LVS and DRC), no check of the top
+fails outside signoff/pending.
+
+``make handoff`` then collected GDS, LEF, Liberty at three corners,
+netlist, SPEF at three corners and the SDC of each mode for every level
+into ``build/handoff`` (12 files each). The top's own views were written one
+corner to a session, from the SDC without ``set_driving_cell``.
