@@ -49,8 +49,9 @@ outside CI and takes hours, so start it in the background and read
 
 #. ``sbr_bank`` and then ``sbr_header`` through the flow to GDS, each
    followed by its ECO scripts, if any,
-#. ``make views`` on the final partitions, then ``sbr_router`` from its
-   floorplan to GDS and its ECO scripts,
+#. ``make views`` on the final partitions, ``make port-tables`` for their
+   port register latencies, then ``sbr_router`` from its floorplan to GDS
+   and its ECO scripts,
 #. ``signoff run`` on each level in the order ``sbr_bank``, ``sbr_header``,
    ``sbr_router``, each into ``build/signoff/NAME/``,
 #. the project's own checks: the scan shift simulation of every level's final
@@ -78,7 +79,8 @@ passed. Otherwise the run fails.
 
 The port register skew check takes the partition side as the arrival at the
 partition's ``clk`` pin in the top plus each port register's latency in the
-partition's own database. Its tables are written to ``build/port_skew/``.
+partition's own database. Its tables are written to ``build/port_skew/``,
+and the top's clock feeds are balanced on the same tables.
 
 A stage is rebuilt when the content of its inputs changes, not only their
 dates. Each stage keeps a hash of its input files in
@@ -87,13 +89,16 @@ the flow runs, so that ORFS rebuilds it and every later stage. The RTL, the
 design file, ``config.mk`` and the SDC belong to synthesis. The floorplan,
 power grid and scan swap scripts belong to the floorplan, the scan stitch to
 placement, and the clock tree hooks to the clock tree stage. A level without
-stamps is rebuilt from synthesis.
+stamps is rebuilt from synthesis. Synthesis hashes the design file's
+list of sources, not the whole file, so a new bench run rebuilds nothing.
 
 An ECO is a set of Tcl scripts in ``eco/NAME/``, which run in name order on
 the routed database. Each is read in an openroad session of the flow with
 ``ECO_INPUT_ODB`` and ``ECO_OUTPUT_ODB`` set. The last result is reported and
-streamed out as the flow variant ``eco``, and the level is then signed off
-with its own ``signoff/NAME_eco.toml``, which must exist.
+streamed out as the flow variant ``eco``. A level with ECO scripts names
+that variant's files in its ``signoff/NAME.toml``. Both partitions have one
+ECO script, which renames the inner nets that the port buffers leave with a
+port's name (``flow/scripts/eco_port_nets.tcl``).
 
 Placement and pins
 ------------------
