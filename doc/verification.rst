@@ -111,6 +111,13 @@ Other checks
      - ``make scan-shift-LEVEL``
      - a pattern through every chain of a level's stitched netlist (DFT page)
 
+The testbench holds the design's own assertions off (``$assertoff``) from
+the start of the power-up reset until the ports open. In gate simulation of
+the top from a random start, the banks' reset comes through the top's
+synchronizers, which can read high on the first edges, and the bank
+pipeline's context-write assertion then fired on random state at 1 ns.
+After the power-up reset every assertion is on, mid-traffic resets included.
+
 Mutants
 -------
 
