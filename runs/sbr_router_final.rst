@@ -158,3 +158,8 @@ fails outside signoff/pending.
 netlist, SPEF at three corners and the SDC of each mode for every level
 into ``build/handoff`` (12 files each). The top's own views were written one
 corner to a session, from the SDC without ``set_driving_cell``.
+
+A third, whole run with the same configuration (``make signoff-run-sbr_router
+SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record``, 47 min, 26 of it in DRC) ended
+``SIGNOFF OPEN sbr_router``: 23 checks passed, and equivalence, RTL, IR,
+slack, electrical and levels are open on their pending rows.

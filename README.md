@@ -18,8 +18,8 @@ edge over the MN and SN pins.
 
 ## State
 
-**Not signed off.** `sbr_bank` has SIGNOFF PASS; `sbr_header` is OPEN and
-`sbr_router` is OPEN on items listed in signoff/pending. Figures here come
+**Not signed off.** `sbr_bank` has SIGNOFF PASS; `sbr_header` and
+`sbr_router` end SIGNOFF OPEN, on the items listed in signoff/pending. Figures here come
 from commit 0469b66 and the runs named in runs/runs.rst. RTL freeze is
 declared at commit c49306f, the last change to rtl/; an RTL change now
 needs a reason from a report, a review or a failing test.
@@ -100,7 +100,7 @@ project's own checks, `signoff run --only lock,design,bench` at every level,
 mutants and coverage at the top (their draw and their count cover every
 module), synthesis and `signoff run --early` of every level, and `sbr_bank`
 through global placement with its floorplan check and early sign-off. A
-clean clone with an empty HOME passed it in 20 min 39 s on this machine.
+clean clone with an empty HOME passed it in 19 min 19 s on this machine.
 
 `make signoff` builds every level to GDS (partitions, their ECO stage,
 views and port tables, then the top), runs `signoff run` at every level
