@@ -27,3 +27,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at 52% starting utilization of the frozen netlist, with row and
+# track rounding
+[[goal]]
+figure = "die_area_um2"
+max = 18000

@@ -91,3 +91,14 @@ max = 49.0
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 20000
+
+# one bearer's packets assigned on consecutive cycles by its bank
+[[goal]]
+figure = "bench_same_bearer_cycles_per_packet"
+max = 1.0
+
+# outline: four banks and the header partition at their starting utilization,
+# channels of at most 12 um, the spine, and a die of about 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 140000
