@@ -129,3 +129,31 @@ flat-timing:
 	done; done; \
 	echo "flat-timing: $$failed of 4 runs failed"; \
 	test $$failed -eq 0
+
+# Wire estimates against extraction
+# Reads each level's routed layout and SPEF from its sign-off run, and
+# compares the flow's placement estimate with them: per um of the two-pin
+# nets' pin box, and at every clock pin of the top.
+WIRE_BUILD := build/wire_estimates
+
+.PHONY: wire-estimates
+wire-estimates:
+	@mkdir -p $(WIRE_BUILD)
+	@for level in $(FLOW_LEVELS); do \
+	  odb=build/signoff/$$level/layout/final.odb; spef=build/signoff/$$level/parasitics/SS.spef; \
+	  echo "wire-estimates: $$level from $$odb and $$spef"; \
+	  RC_ODB=$$odb RC_OUT=$(WIRE_BUILD)/$$level.nets.tsv openroad -no_splash -exit scripts/rc_nets.tcl \
+	    > $(WIRE_BUILD)/$$level.nets.log 2>&1 || { tail -n 3 $(WIRE_BUILD)/$$level.nets.log; exit 1; }; \
+	  python3 scripts/rc_compare.py --level $$level --nets $(WIRE_BUILD)/$$level.nets.tsv --spef $$spef \
+	    >> $(WIRE_BUILD)/table.tsv.new || exit 1; \
+	done; \
+	mv $(WIRE_BUILD)/table.tsv.new $(WIRE_BUILD)/table.tsv; \
+	echo "wire-estimates: level, class, two-pin nets, median pin box (um), ohm/um, fF/um"; \
+	cat $(WIRE_BUILD)/table.tsv
+	$(call flow_orfs,sbr_router) run RUN_SCRIPT=$(CURDIR)/scripts/rc_clock_compare.tcl \
+	  WORK_HOME=$(CURDIR)/$(WIRE_BUILD)/work RUN_LOG_NAME_STEM=clock_compare \
+	  CMP_ODB=$(CURDIR)/build/signoff/sbr_router/layout/final.odb \
+	  CMP_SPEF=$(CURDIR)/build/signoff/sbr_router/parasitics/SS.spef \
+	  CMP_OUT=$(CURDIR)/$(WIRE_BUILD)/sbr_router_clock.tsv > $(WIRE_BUILD)/clock_compare.log 2>&1 \
+	  || { tail -n 3 $(WIRE_BUILD)/clock_compare.log; exit 1; }
+	@grep "^rc_clock_compare" $(WIRE_BUILD)/clock_compare.log

@@ -92,9 +92,38 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # Give the cut layers the platform's via resistance
+  # The technology LEF gives vias none, so without it the extraction read
+  # the 410 um feed to u_bank3 at 103 ps where sign-off reads 289 ps.
+  set rc_file [open [file join $::env(FLOW_HOME) platforms asap7 setRC.tcl]]
+  set cuts 0
+  foreach line [split [read $rc_file] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms]} {
+      set layer [[ord::get_db_tech] findLayer $cut]
+      if {$layer eq "NULL"} {
+        stop "no cut layer $cut in the technology"
+      }
+      $layer setResistance [expr {$kilohms * 1000.0}]
+      incr cuts
+    }
+  }
+  close $rc_file
+  if {$cuts == 0} {
+    stop "no via resistance found in the platform's setRC.tcl"
+  }
+  say "via resistance set on $cuts cut layers"
   say "extracting parasitics with rcx_patterns.rules"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [file join $::env(FLOW_HOME) platforms asap7 rcx_patterns.rules]
+
+  # Annotate the timer from the written SPEF
+  # The timer does not see the extraction until it is read back, and until
+  # then it timed every wire as a bare pin load.
+  file mkdir $out_dir
+  set spef [file join $out_dir ${level}_${corner}.spef]
+  write_spef $spef
+  read_spef $spef
+  say "parasitics read from $spef"
 } else {
   say "database is not routed, parasitics estimated from placement"
   set ::env(PLATFORM_DIR) [file join $::env(FLOW_HOME) platforms asap7]
