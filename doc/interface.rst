@@ -456,7 +456,10 @@ Each read leaves on the MN stream as a one-beat packet with ``mn_bearer``
 The read data is 0 when the status bit is set. Counter reads see every
 operation ahead of them in ingress order. ``responses_sent`` does not yet count
 the response that carries it. ``packets_in`` counts data packets of bearers 0 to
-511 with a legal length.
+511 with a legal length. Reports are not ordered with ingress, so whether
+``reports_in`` or a bank's ``reports_ignored`` counts a report that arrives
+close to a counter read is free. Every counter is 32 bits wide and wraps to 0
+after 2^32 - 1.
 
 Leg choice
 ----------
@@ -528,6 +531,15 @@ Order
   configuration write takes effect before every later packet of its bearer.
 * A report and a packet of the same bearer that reach their bank close
   together are taken in either order. Either outcome is allowed.
+* A report and a configuration operation of the same bearer (setup, update,
+  window or bitmap read) that reach their bank close together are also taken
+  in either order. A report taken after a setup is judged against the window
+  that the setup left, and one taken before it against the old window, or it
+  is ignored when the bearer was not yet configured.
+* A peer write reaches the header partition in ingress order among the
+  packets. Every packet behind it in ingress order uses the new entry and
+  sees the peer as valid, and every packet ahead of it uses the old entry.
+  A peer read behind a peer write returns the written entry.
 * A bitmap read returns the bitmap with every change of the operations taken
   before it.
 * On each egress stream, packets and read responses leave in ingress order.
@@ -573,7 +585,14 @@ Memory test
 A rising ``mbist_start`` starts a March C- on all 27 memory instances at the
 core clock. ``mbist_done`` rises when every engine is done, with ``mbist_fail``
 valid, and stays high until ``mbist_start`` falls. Then ``mbist_done`` falls
-and a new march can start.
+and a new march can start. A start that rises while the core is in reset
+takes effect once every partition is out of reset.
+
+If ``mbist_start`` falls before ``mbist_done`` rises, the march still runs to
+its end, but ``mbist_done`` stays low and ``mbist_fail`` stays 0. A new rise
+of ``mbist_start`` is answered by the next march to finish. That is the march
+still running when the core side sees the new request, or else a new one, so
+``mbist_done`` always rises with the flags of a whole march.
 
 From the start until every engine is done, ``in_ready`` and ``fb_ready`` are
 low and the functional logic is held in reset, so packets in flight are lost
