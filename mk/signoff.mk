@@ -24,8 +24,8 @@ stamp_files_synth = $(call level_rtl,$(1)) flow/common.mk flow/$(1)/config.mk \
 stamp_files_floorplan = $(wildcard flow/floorplan/common.tcl flow/floorplan/$(1).mk flow/floorplan/$(1).tcl \
 	flow/floorplan/pdn_*.tcl flow/floorplan/layer_rc_top.tcl flow/dft/scan_replace.tcl \
 	flow/scripts/cut_channel_rows.tcl)
-stamp_files_place = $(wildcard flow/dft/scan_stitch.tcl flow/scripts/set_rc.tcl)
-stamp_files_cts = $(wildcard flow/scripts/cts_*.tcl flow/scripts/post_cts.tcl $(if $(filter sbr_router,$(1)),flow/scripts/top_cts.tcl))
+stamp_files_place = $(wildcard flow/dft/scan_stitch.tcl flow/dft/scan_domains.tcl flow/scripts/set_rc.tcl)
+stamp_files_cts = $(wildcard flow/scripts/cts_*.tcl flow/scripts/post_cts.tcl $(if $(filter sbr_router,$(1)),flow/scripts/top_cts.tcl flow/scripts/clock_feeds.tcl))
 stamp_files_route = $(wildcard flow/scripts/route_report.tcl)
 stamp_dir = $(FLOW_BUILD)/$(1)/stamps
 orfs_clean = make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \

@@ -92,24 +92,9 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  # Give the cut layers the platform's via resistance
-  # The technology LEF gives vias none, so without it the extraction read
-  # the 410 um feed to u_bank3 at 103 ps where sign-off reads 289 ps.
-  set rc_file [open [file join $::env(FLOW_HOME) platforms asap7 setRC.tcl]]
-  set cuts 0
-  foreach line [split [read $rc_file] "\n"] {
-    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms]} {
-      set layer [[ord::get_db_tech] findLayer $cut]
-      if {$layer eq "NULL"} {
-        stop "no cut layer $cut in the technology"
-      }
-      $layer setResistance [expr {$kilohms * 1000.0}]
-      incr cuts
-    }
-  }
-  close $rc_file
-  if {$cuts == 0} {
-    stop "no via resistance found in the platform's setRC.tcl"
+  source [file join $root flow scripts via_resistance.tcl]
+  if {[catch {sbr_set_via_resistance [file join $::env(FLOW_HOME) platforms asap7]} cuts]} {
+    stop $cuts
   }
   say "via resistance set on $cuts cut layers"
   say "extracting parasitics with rcx_patterns.rules"

@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/flow/sbr_router/results/asap7/sbr_router/base/1_2_yosys.v"
-odb = "build/flow/sbr_router/results/asap7/sbr_router/base/6_final.odb"
-gds = "build/flow/sbr_router/results/asap7/sbr_router/base/6_final.gds"
+odb = "build/flow/sbr_router/results/asap7/sbr_router/eco/6_final.odb"
+gds = "build/flow/sbr_router/results/asap7/sbr_router/eco/6_final.gds"
 
 [[mode]]
 name = "func"

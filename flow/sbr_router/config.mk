@@ -42,6 +42,14 @@ ifneq ($(wildcard $(SBR_FLOW)/floorplan/sbr_router.mk),)
 include $(SBR_FLOW)/floorplan/sbr_router.mk
 endif
 
+# Design repair
+# The spine's broadcast nets (req_data and fbq_data into all four banks, up
+# to 370 um) were estimated at 290 ps of slew and extracted at 412 ps, since
+# their routes detour round the partitions. Repair keeps 30% below the
+# 320 ps limit so that such nets are buffered.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+
 # Scan
 export POST_FLOORPLAN_TCL = $(SBR_FLOW)/dft/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(SBR_FLOW)/dft/scan_stitch.tcl

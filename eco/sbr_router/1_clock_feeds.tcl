@@ -1,0 +1,3 @@
+# Clock feeds on extracted parasitics
+
+source [file join [file dirname [file normalize [info script]]] .. .. flow scripts eco_clock_feeds.tcl]
