@@ -1224,6 +1224,108 @@ module sbr_tb;
     $display("  march took %0.0f cycles", cycles);
   endtask
 
+  // test-mode read data
+  // Read data in test mode is the word that the wrapper's bypass register
+  // took at the macro's read edge, which the macro models record.
+  task automatic test_mode_read(input logic [3:0] target, input int index, input string what);
+    config_t      ops[$];
+    egress_t      response;
+    logic [255:0] word;
+    logic [127:0] want;
+    logic [127:0] seen;
+    int           bank;
+    int           earlier;
+    int           waited;
+    bit           sent;
+    for (int k = 0; k < 27; k++) sbr_macro_trace::read_word[k] = 'x;
+    ops.push_back(read_op(target, index, '0, '0));
+
+    // expect the response header, and take its read data apart
+    response.bearer     = CONFIG_BEARER;
+    response.count      = '0;
+    response.offset     = '0;
+    response.total      = BEAT_BYTES;
+    response.head_bytes = BEAT_BYTES;
+    response.head       = {256'd0, response_beat(target, 10'(index), ops[0].beat[31:24], 1'b0, '0)};
+    response.head_mask  = {256'd0, 128'd0, {128{1'b1}}};
+    response.seed       = 0;
+    response.paylen     = 0;
+    response.taken      = cycle;
+    response.line       = 0;
+    expected[0].push_back(response);
+    earlier = rx_packets[0];
+    send_config(ops, 0, sent);
+    if (!sent) begin
+      fail($sformatf("%s: read not taken", what));
+      return;
+    end
+    waited = 0;
+    while (rx_packets[0] == earlier) begin
+      tick();
+      if (++waited > 200) begin
+        fail($sformatf("%s: no response after 200 cycles", what));
+        return;
+      end
+    end
+
+    // compare with the recorded captures
+    bank = index % 4;
+    case (target)
+      TGT_SETUP:  want = {sbr_macro_trace::read_word[6 * bank + 1][63:0],
+                          sbr_macro_trace::read_word[6 * bank][63:0]};
+      TGT_WINDOW: want = {sbr_macro_trace::read_word[6 * bank + 3][63:0],
+                          sbr_macro_trace::read_word[6 * bank + 2][63:0]};
+      TGT_BITMAP: begin
+        word = sbr_macro_trace::read_word[6 * bank + 4 + ((index >> 2) % 2)];
+        want = index[9] ? word[255:128] : word[127:0];
+      end
+      default:    want = sbr_macro_trace::read_word[24][127:0];
+    endcase
+    seen = rx_beats[0][0][255:128];
+    if (seen !== want) fail($sformatf("%s: read data %032h, the bypass captured %032h", what, seen, want));
+    else $display("  %s: read data %032h, as the bypass captured", what, seen);
+  endtask
+
+  task automatic run_test_mode();
+    int      bearers[$];
+    config_t ops[$];
+    bit      sent;
+    watchdog = 20000;
+    power_up();
+
+    // local indices 2 and 3 stay in the bitmap cache, so 0 and 1 are read from the macros
+    for (int b = 0; b < 16; b++) bearers.push_back(b);
+    configure(bearers, 1'b0);
+    wait_drain(2000);
+    wait_quiet(20, 1000);
+
+    $display("test_mode: test_mode high, scan_en low");
+    use_model = 1'b0;
+    test_mode = 1'b1;
+    repeat (4) tick();
+    for (int bank = 0; bank < 4; bank++) begin
+      test_mode_read(TGT_SETUP, bank, $sformatf("bank %0d context (u_ctx_a, u_ctx_b)", bank));
+      test_mode_read(TGT_WINDOW, 4 + bank, $sformatf("bank %0d window (u_win_mn, u_win_sn)", bank));
+      test_mode_read(TGT_BITMAP, bank, $sformatf("bank %0d MN bitmap, even index (u_bmp_0)", bank));
+      test_mode_read(TGT_BITMAP, 512 + bank, $sformatf("bank %0d SN bitmap, even index (u_bmp_0)", bank));
+      test_mode_read(TGT_BITMAP, 4 + bank, $sformatf("bank %0d MN bitmap, odd index (u_bmp_1)", bank));
+      test_mode_read(TGT_BITMAP, 512 + 4 + bank, $sformatf("bank %0d SN bitmap, odd index (u_bmp_1)", bank));
+    end
+    test_mode_read(TGT_PEER, 5, "peer 5 (u_peer)");
+    wait_quiet(10, 200);
+
+    // functional reads return the stored words again
+    $display("test_mode: test_mode low");
+    test_mode = 1'b0;
+    use_model = 1'b1;
+    repeat (4) tick();
+    for (int bank = 0; bank < 4; bank++) ops.push_back(read_op(TGT_SETUP, 8 + bank, '0, '0));
+    ops.push_back(read_op(TGT_PEER, 5, '0, '0));
+    send_config(ops, 0, sent);
+    if (!sent) fail("functional reads not taken");
+    wait_drain(1000);
+  endtask
+
   // case files
   typedef struct {
     byte          kind;
@@ -1663,6 +1765,7 @@ module sbr_tb;
       "mbist_fault": run_mbist_fault();
       "cases":       run_cases();
       "resets":      run_resets();
+      "test_mode":   run_test_mode();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

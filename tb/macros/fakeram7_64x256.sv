@@ -1,5 +1,41 @@
 // fakeram7_64x256 simulation model
 
+// Word that each memory wrapper's bypass register takes at its macro's last
+// read, indexed as the MBIST fail flags. The bench checks test-mode read
+// data against it. Icarus cannot assign a package variable, so its runs go
+// without the record.
+`ifndef __ICARUS__
+`ifndef SBR_MACRO_TRACE
+`define SBR_MACRO_TRACE
+package sbr_macro_trace;
+
+  logic [255:0] read_word [27];
+
+  function automatic string wrapper_name(input int index);
+    string name;
+    case (index % 6)
+      0:       name = "u_ctx_a";
+      1:       name = "u_ctx_b";
+      2:       name = "u_win_mn";
+      3:       name = "u_win_sn";
+      4:       name = "u_bmp_0";
+      default: name = "u_bmp_1";
+    endcase
+    if (index >= 24) begin
+      case (index)
+        24:      name = "u_peer";
+        25:      name = "u_pay_lo";
+        default: name = "u_pay_hi";
+      endcase
+      return {"u_header.", name};
+    end
+    return $sformatf("u_bank%0d.%s", index / 6, name);
+  endfunction
+
+endpackage
+`endif
+`endif
+
 module fakeram7_64x256 (
   input  logic           clk,
   input  logic           ce_in,
@@ -42,6 +78,26 @@ module fakeram7_64x256 (
       end
     end
   end
+
+  // record the bypass capture of every read
+`ifndef __ICARUS__
+  int trace_index;
+
+  initial begin
+    trace_index = -1;
+    for (int k = 0; k < 27; k++) begin
+      if (macro_path_has($sformatf("%m"), sbr_macro_trace::wrapper_name(k))) begin
+        trace_index = k;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (trace_index >= 0 && ce_in === 1'b1 && we_in === 1'b0) begin
+      sbr_macro_trace::read_word[trace_index] <= 256'(wd_in ^ 256'({we_in, ce_in, addr_in}));
+    end
+  end
+`endif
 
   // write or read one word
   always @(posedge clk) begin
