@@ -1,0 +1,260 @@
+#!/usr/bin/env python3
+"""Partition port budgets from flat timing"""
+
+import argparse
+import csv
+import datetime
+import math
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+MODES = ("func", "shift", "mbist")
+CORNERS = ("slow", "fast")
+MODULES = {"sbr_bank": ("u_bank0", "u_bank1", "u_bank2", "u_bank3"), "sbr_header": ("u_header",)}
+GROUPS = (
+    ("request", ("req_",)),
+    ("feedback queue", ("fbq_",)),
+    ("response", ("rsp_",)),
+    ("descriptor", ("desc_",)),
+    ("payload", ("pay_",)),
+    ("MN egress", ("mn_",)),
+    ("SN egress", ("sn_",)),
+    ("reset", ("rst_n",)),
+    ("memory test", ("bist_",)),
+    ("status", ("part_up",)),
+    ("test controls", ("test_mode", "scan_en")),
+    ("scan", ("scan_in", "scan_out")),
+)
+
+
+def say(message):
+    print(f"port_budgets: {message}", flush=True)
+
+
+def fail(message):
+    say(message)
+    print("PORT BUDGETS FAIL", flush=True)
+    sys.exit(2)
+
+
+def commit():
+    head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True)
+    if head.returncode != 0:
+        return "unknown"
+    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                             capture_output=True, text=True)
+    return head.stdout.strip() + (" with local changes" if changed.stdout.strip() else "")
+
+
+def group_of(port):
+    for name, prefixes in GROUPS:
+        if port.startswith(prefixes):
+            return name
+    return "other"
+
+
+def base_of(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+def partition_constraints(path):
+    """Port delays and clock uncertainty as the partition's own SDC sets them"""
+    text = Path(path).read_text()
+    found = {}
+    patterns = {
+        "input_max": r"^set_input_delay\s.*-max\s+([\d.]+)",
+        "input_min": r"^set_input_delay\s.*-min\s+([\d.]+)",
+        "output_max": r"^set_output_delay\s.*-max\s+([\d.]+)",
+        "output_min": r"^set_output_delay\s.*-min\s+([\d.]+)",
+        "setup_uncertainty": r"^set_clock_uncertainty\s+-setup\s+([\d.]+)",
+        "hold_uncertainty": r"^set_clock_uncertainty\s+-hold\s+([\d.]+)",
+    }
+    for key, pattern in patterns.items():
+        values = set(re.findall(pattern, text, re.M))
+        if len(values) != 1:
+            fail(f"{path}: expected one {key.replace('_', ' ')} value, found {sorted(values) or 'none'}")
+        found[key] = float(values.pop())
+    return found
+
+
+def read_table(path):
+    if not path.is_file():
+        fail(f"missing {path}; run make port-budgets")
+    rows = list(csv.DictReader(open(path), delimiter="\t"))
+    if not rows or rows[-1]["instance"] != "top":
+        fail(f"{path} is incomplete")
+    return rows
+
+
+def number(text):
+    return None if text == "-" else float(text)
+
+
+def measure(row, limits):
+    """Time used outside the partition, in ps from its mean clk arrival, and the flat slack
+
+    Each time is compared with the partition's own check: an input's latest
+    arrival with a late launch, its earliest with an early launch, and an
+    output's required times with an early capture for setup and a late one
+    for hold.
+    """
+    arrival_max, arrival_min = number(row["arrival_max"]), number(row["arrival_min"])
+    required_max, required_min = number(row["required_max"]), number(row["required_min"])
+    early, late, period = float(row["mean_early"]), float(row["mean_late"]), float(row["period"])
+    if arrival_max is None or required_max is None:
+        return None
+    setup_slack = required_max - arrival_max
+    hold_slack = arrival_min - required_min if None not in (arrival_min, required_min) else None
+    if row["direction"] == "input":
+        used_late = arrival_max - late
+        used_early = arrival_min - early if arrival_min is not None else None
+    else:
+        used_late = early + period - limits["setup_uncertainty"] - required_max
+        used_early = late + limits["hold_uncertainty"] - required_min if required_min is not None else None
+    return used_late, used_early, setup_slack, hold_slack
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--tables", default="build/budgets", help="folder of MODE_CORNER.tsv")
+    parser.add_argument("--out", default="build/budgets")
+    parser.add_argument("--sdc-dir", default="flow/sdc")
+    args = parser.parse_args()
+
+    tables = Path(args.tables)
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    limits = {module: partition_constraints(Path(args.sdc_dir) / f"{module}.sdc") for module in MODULES}
+    stamp = commit()
+
+    # Worst late time of each group at the slow corner, and worst early time at either corner
+    budgets = {}
+    means = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            rows = read_table(tables / f"{mode}_{corner}.tsv")
+            for row in rows:
+                means[(mode, corner, row["instance"])] = (float(row["mean_early"]), float(row["mean_late"]))
+            for module, instances in MODULES.items():
+                for row in rows:
+                    if row["instance"] not in instances:
+                        continue
+                    key = (module, group_of(row["port"]), row["direction"], mode)
+                    entry = budgets.setdefault(key, {"late": None, "early": None, "setup": None, "hold": None,
+                                                     "ports": set(), "buses": set(), "late_at": "",
+                                                     "early_at": ""})
+                    entry["ports"].add(base_of(row["port"]))
+                    if base_of(row["port"]) != row["port"]:
+                        entry["buses"].add(base_of(row["port"]))
+                    found = measure(row, limits[module])
+                    if found is None:
+                        continue
+                    late, early, setup, hold = found
+                    where = f"{row['instance']}/{row['port']}"
+                    if corner == "slow":
+                        if entry["late"] is None or late > entry["late"]:
+                            entry["late"], entry["late_at"] = late, where
+                        entry["setup"] = setup if entry["setup"] is None else min(entry["setup"], setup)
+                    if early is not None and (entry["early"] is None or early < entry["early"]):
+                        entry["early"], entry["early_at"] = early, f"{where} {corner}"
+                    if hold is not None:
+                        entry["hold"] = hold if entry["hold"] is None else min(entry["hold"], hold)
+
+    # Hold each budget against the partition's own constraint
+    lines = []
+    exceeded = 0
+    checked = 0
+    for (module, group, direction, mode), entry in sorted(budgets.items()):
+        limit = limits[module]
+        if entry["late"] is None:
+            lines.append((module, group, direction, mode, "-", "-", "-", "-", "-", "-", "no timed path", ""))
+            continue
+        side = "input" if direction == "input" else "output"
+        late_margin = limit[f"{side}_max"] - entry["late"]
+        early_margin = None if entry["early"] is None else entry["early"] - limit[f"{side}_min"]
+        problems = []
+        if late_margin < 0:
+            problems.append(f"late by {-late_margin:.1f}")
+        if early_margin is not None and early_margin < 0:
+            problems.append(f"early by {-early_margin:.1f}")
+        checked += 1
+        exceeded += bool(problems)
+        lines.append((module, group, direction, mode, f"{entry['late']:.1f}",
+                      "-" if entry["early"] is None else f"{entry['early']:.1f}",
+                      f"{late_margin:+.1f}", "-" if early_margin is None else f"{early_margin:+.1f}",
+                      f"{entry['setup']:+.1f}", "-" if entry["hold"] is None else f"{entry['hold']:+.1f}",
+                      "within" if not problems else " and ".join(problems),
+                      f"{entry['late_at']}; {entry['early_at']}"))
+
+    # Write one budget file per partition and mode
+    for module in MODULES:
+        for mode in MODES:
+            path = out / f"{module}_budget_{mode}.sdc"
+            with open(path, "w") as sdc:
+                sdc.write(f"# {module} port budgets, {mode} mode\n")
+                sdc.write(f"# commit {stamp}\n")
+                sdc.write("# Generated by scripts/port_budgets.py from the flat timing of sbr_router "
+                          "(make port-budgets); do not edit.\n")
+                sdc.write("# Each delay counts from the partition's mean clk arrival, as its own constraints do.\n")
+                sdc.write("# Maximum delays are the slow corner's, minimum delays the lower of the slow and fast "
+                          "corners', and\n# every copy of the partition is covered. Ports without a timed path in "
+                          "this mode keep their group's values.\n")
+                sdc.write("source /opt/signoff/sdc.tcl\n")
+                sdc.write("set budget_reference [at_mean_arrival clk]\n")
+                for (name, group, direction, entry_mode), entry in sorted(budgets.items()):
+                    if name != module or entry_mode != mode or entry["late"] is None:
+                        continue
+                    ports = " ".join(sorted(base + "*" if base in entry["buses"] else base
+                                            for base in entry["ports"]))
+                    command = "set_input_delay" if direction == "input" else "set_output_delay"
+                    sdc.write(f"\n# {group} {direction}s\n")
+                    sdc.write(f"{command} {{*}}$budget_reference -max {math.ceil(entry['late'])} "
+                              f"[get_ports {{{ports}}}]\n")
+                    early = entry["early"] if entry["early"] is not None else 0.0
+                    sdc.write(f"{command} {{*}}$budget_reference -min {math.floor(early)} "
+                              f"[get_ports {{{ports}}}]\n")
+            say(f"wrote {path}")
+
+    # Write the table
+    path = out / "port_budgets.txt"
+    with open(path, "w") as text:
+        text.write("Partition port budgets from the flat timing of sbr_router\n")
+        text.write(f"commit {stamp}\n")
+        text.write(f"written by scripts/port_budgets.py on "
+                   f"{datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC from {tables}\n")
+        text.write("Times in ps outside the partition, from its mean clk arrival. late: worst at the slow corner. "
+                   "early: worst at either corner.\n")
+        for module, limit in limits.items():
+            text.write(f"{module} constraints: input {limit['input_max']:.0f} max, {limit['input_min']:.0f} min; "
+                       f"output {limit['output_max']:.0f} max, {limit['output_min']:.0f} min\n")
+        text.write("mean clk arrival (ps), early and late, at the slow and the fast corner:")
+        for mode in MODES:
+            text.write(f"\n  {mode}:")
+            for instance in ("top",) + sum(MODULES.values(), ()):
+                text.write(f" {instance}")
+                for corner in CORNERS:
+                    text.write(" %.1f/%.1f" % means[(mode, corner, instance)])
+        text.write("\nflat setup slack is the slow corner's, flat hold slack the worse corner's, "
+                   "at the worst pin of the group\n\n")
+        header = ("module", "group", "direction", "mode", "late", "early", "late margin", "early margin",
+                  "flat setup", "flat hold", "verdict", "worst pins")
+        text.write("\t".join(header) + "\n")
+        for line in lines:
+            text.write("\t".join(line) + "\n")
+        verdict = "PORT BUDGETS PASS" if exceeded == 0 else \
+            f"PORT BUDGETS FAIL, {exceeded} of {checked} group budgets exceed the partitions' constraints"
+        text.write(f"\n{verdict}\n")
+    for line in lines:
+        if line[10] in ("within", "no timed path"):
+            continue
+        say(f"{line[0]:<10} {line[1]:<15} {line[2]:<6} {line[3]:<5} late {line[4]:>7} early {line[5]:>7} "
+            f"slack {line[8]:>7} {line[9]:>7}  {line[10]}")
+    say(f"table in {path}")
+    print(verdict, flush=True)
+    sys.exit(0 if exceeded == 0 else 1)
+
+
+if __name__ == "__main__":
+    main()
