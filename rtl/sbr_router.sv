@@ -298,6 +298,24 @@ module sbr_router
     .fail_flags      (fail_flags)
   );
 
+  // partition chain ends
+  // Every partition chain passes a plain register at each end, so the long
+  // wire between the test ports and the partition is cut into two register
+  // paths. The layout keeps these registers out of the scan swap and off the
+  // top's own chains.
+  localparam int PART_CHAINS = 8 * (NUM_BANKS + 1);
+
+  logic [PART_CHAINS-1:0] scan_head_q;
+  logic [PART_CHAINS-1:0] scan_tail_q;
+  logic [PART_CHAINS-1:0] partition_scan_out;
+
+  always_ff @(posedge clk) begin
+    scan_head_q <= scan_in[PART_CHAINS-1:0];
+    scan_tail_q <= partition_scan_out;
+  end
+
+  assign scan_out[PART_CHAINS-1:0] = scan_tail_q;
+
   // bank partitions
   sbr_bank u_bank0 (
     .clk        (clk),
@@ -317,8 +335,8 @@ module sbr_router
     .part_up    (part_up[0]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[7:0]),
-    .scan_out   (scan_out[7:0])
+    .scan_in    (scan_head_q[7:0]),
+    .scan_out   (partition_scan_out[7:0])
   );
 
   sbr_bank u_bank1 (
@@ -339,8 +357,8 @@ module sbr_router
     .part_up    (part_up[1]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[15:8]),
-    .scan_out   (scan_out[15:8])
+    .scan_in    (scan_head_q[15:8]),
+    .scan_out   (partition_scan_out[15:8])
   );
 
   sbr_bank u_bank2 (
@@ -361,8 +379,8 @@ module sbr_router
     .part_up    (part_up[2]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[23:16]),
-    .scan_out   (scan_out[23:16])
+    .scan_in    (scan_head_q[23:16]),
+    .scan_out   (partition_scan_out[23:16])
   );
 
   sbr_bank u_bank3 (
@@ -383,8 +401,8 @@ module sbr_router
     .part_up    (part_up[3]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[31:24]),
-    .scan_out   (scan_out[31:24])
+    .scan_in    (scan_head_q[31:24]),
+    .scan_out   (partition_scan_out[31:24])
   );
 
   // header partition, driving the egress ports directly
@@ -421,8 +439,8 @@ module sbr_router
     .part_up    (part_up[HEADER]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[39:32]),
-    .scan_out   (scan_out[39:32])
+    .scan_in    (scan_head_q[39:32]),
+    .scan_out   (partition_scan_out[39:32])
   );
 
   // top chains are stitched after synthesis

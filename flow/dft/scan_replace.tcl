@@ -14,7 +14,14 @@ set scan_en_net [$scan_en_port getNet]
 # Sort the sequential cells
 # DFFASRHQN has no scan twin, because no ASAP7 scan flop has an asynchronous
 # set or reset. Such flops are listed and left off the chains.
+# A level may keep named registers plain (DFT_PLAIN_FLOP_PATTERN), such as the
+# top's partition chain ends, which shift through their D pins.
+set plain_pattern {^$}
+if {[info exists ::env(DFT_PLAIN_FLOP_PATTERN)] && $::env(DFT_PLAIN_FLOP_PATTERN) ne ""} {
+  set plain_pattern $::env(DFT_PLAIN_FLOP_PATTERN)
+}
 set plain_flops {}
+set kept_flops {}
 set scan_flops {}
 set async_flops {}
 set latch_count 0
@@ -22,6 +29,8 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^SDF[HL]x[1-4]_ASAP7_75t_(R|L|SL)$} $master]} {
     lappend scan_flops $inst
+  } elseif {[regexp {^DFF[HL]QN?x[1-4]_ASAP7_75t_(R|L|SL)$} $master] && [regexp $plain_pattern [$inst getName]]} {
+    lappend kept_flops $inst
   } elseif {[regexp {^DFF[HL]QN?x[1-4]_ASAP7_75t_(R|L|SL)$} $master]} {
     lappend plain_flops $inst
   } elseif {[regexp {^DFFASR} $master]} {
@@ -30,9 +39,10 @@ foreach inst [$block getInsts] {
     incr latch_count
   }
 }
-set flops_before [expr {[llength $plain_flops] + [llength $scan_flops] + [llength $async_flops]}]
+set flops_before [expr {[llength $plain_flops] + [llength $kept_flops] + [llength $scan_flops] + [llength $async_flops]}]
 puts "scan_replace: $design has $flops_before flops: [llength $plain_flops] plain,\
-  [llength $scan_flops] scan, [llength $async_flops] with asynchronous set or reset"
+  [llength $scan_flops] scan, [llength $async_flops] with asynchronous set or reset,\
+  [llength $kept_flops] kept plain by name"
 puts "scan_replace: $latch_count latch cells outside the clock gates"
 
 # Swap each plain flop for its scan twin
@@ -149,6 +159,6 @@ foreach inst $async_flops {
 if {$flops_after != $flops_before} {
   error "scan_replace: flop count changed from $flops_before to $flops_after"
 }
-if {$flops_after - $scan_after != [llength $async_flops]} {
+if {$flops_after - $scan_after != [llength $async_flops] + [llength $kept_flops]} {
   error "scan_replace: [expr {$flops_after - $scan_after}] flops are not scan flops"
 }

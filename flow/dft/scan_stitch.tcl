@@ -123,18 +123,19 @@ if {$chain_count == 0} {
 puts "scan_stitch: $design has $chain_count chains of its own: [lindex $chain_indices 0] to [lindex $chain_indices end]"
 
 # Find the chains that run through partitions
-# Such a scan_out port is driven, through buffers, by a partition's own
-# scan_out pin. Its scan_in port must reach the partition's scan_in pin of the
-# same index.
-proc scan_port_driver {bterm} {
-  set net [$bterm getNet]
+# Such a chain passes a plain head register between its scan_in port and the
+# partition's scan_in pin, and a plain tail register between the partition's
+# scan_out pin and its scan_out port. The RTL holds both, and the level names
+# them in DFT_PLAIN_FLOP_PATTERN, so they stay off the level's own chains.
+proc scan_source {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 50} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       return {}
     }
     set inst [$driver getInst]
-    if {![scan_is_buffer [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {![scan_is_buffer $master] && ![scan_is_inverter $master]} {
       return $driver
     }
     set net [[$inst findITerm A] getNet]
@@ -142,28 +143,89 @@ proc scan_port_driver {bterm} {
   return {}
 }
 
+proc scan_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[scan_is_buffer $master] || [scan_is_inverter $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+set plain_pattern {^$}
+if {[info exists ::env(DFT_PLAIN_FLOP_PATTERN)] && $::env(DFT_PLAIN_FLOP_PATTERN) ne ""} {
+  set plain_pattern $::env(DFT_PLAIN_FLOP_PATTERN)
+}
 set partition_chains [dict create]
+set head_flop [dict create]
+set end_flop [dict create]
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index] || [dict exists $chain_ports $index]} {
     continue
   }
-  set driver [scan_port_driver $bterm]
-  if {$driver eq {} || ![[[$driver getInst] getMaster] isBlock]} {
+  set tail_pin [scan_source [$bterm getNet]]
+  if {$tail_pin eq {}} {
     continue
   }
-  set partition [$driver getInst]
-  if {![regexp {^scan_out\[([0-9]+)\]$} [[$driver getMTerm] getName] -> segment]} {
-    error "scan_stitch: scan_out\[$index\] is driven by [$partition getName]/[[$driver getMTerm] getName]"
+  set tail [$tail_pin getInst]
+  if {[[$tail getMaster] isBlock]} {
+    error "scan_stitch: scan_out\[$index\] comes from [$tail getName] without a tail register"
   }
+  if {![regexp $plain_pattern [$tail getName]]} {
+    continue
+  }
+
+  # Tail register, fed by the partition's scan_out pin
+  set exit_pin [scan_source [[$tail findITerm D] getNet]]
+  if {$exit_pin eq {} || ![[[$exit_pin getInst] getMaster] isBlock]
+      || ![regexp {^scan_out\[([0-9]+)\]$} [[$exit_pin getMTerm] getName] -> segment]} {
+    error "scan_stitch: tail register [$tail getName] of scan_out\[$index\] is not fed by a partition's scan_out pin"
+  }
+  set partition [$exit_pin getInst]
+
+  # Head register, alone on the scan_in port and alone on the partition's pin
   set scan_in_port [$block findBTerm "scan_in\[$index\]"]
-  set head [expr {$scan_in_port eq "NULL" ? "NULL" : [scan_head_net $scan_in_port]}]
-  set entry [$partition findITerm "scan_in\[$segment\]"]
-  if {$head eq "NULL" || $entry eq "NULL" || [$entry getNet] ne $head} {
-    error "scan_stitch: scan_in\[$index\] does not reach [$partition getName]/scan_in\[$segment\]"
+  if {$scan_in_port eq "NULL"} {
+    error "scan_stitch: $design has scan_out\[$index\] but no scan_in\[$index\]"
+  }
+  set loads [scan_sinks [$scan_in_port getNet]]
+  set head [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+  if {$head eq "NULL" || [[[lindex $loads 0] getMTerm] getName] ne "D" || ![regexp $plain_pattern [$head getName]]} {
+    error "scan_stitch: scan_in\[$index\] does not reach a head register alone"
+  }
+  set loads [scan_sinks [[$head findITerm QN] getNet]]
+  if {[llength $loads] != 1 || [[lindex $loads 0] getInst] ne $partition
+      || [[[lindex $loads 0] getMTerm] getName] ne "scan_in\[$segment\]"} {
+    error "scan_stitch: head register [$head getName] does not feed [$partition getName]/scan_in\[$segment\] alone"
+  }
+
+  # Both registers on the partition's clock
+  set root [lindex [scan_clock_root [$partition findITerm clk]] 0]
+  foreach flop [list $head $tail] {
+    if {[lindex [scan_clock_root [$flop findITerm CLK]] 0] ne $root} {
+      error "scan_stitch: [$flop getName] is not clocked like [$partition getName]"
+    }
   }
   dict set partition_chains $index [list $bterm $partition $segment]
+  dict set head_flop $index $head
+  dict set end_flop $index $tail
 }
-puts "scan_stitch: $design has [dict size $partition_chains] chains through partitions"
+puts "scan_stitch: $design has [dict size $partition_chains] chains through partitions, each between a head and a tail register"
 
 # Read the partitions' own chain lengths
 # Each partition's scan_chains.txt lies in its results folder beside the
@@ -257,130 +319,19 @@ dict for {first second} $second_of {
 }
 puts "scan_stitch: [dict size $second_of] synchronizers kept as pairs"
 
-# End each partition chain on a top flop near its port
-# The wire from the partition to the test ports is long, so a flop of the
-# same clock next to each port takes it as a full-cycle path. Synchronizer
-# stages are never used, and each flop leaves the top's own chains.
-set candidates {}
-dict for {inst info} $flop_info {
-  if {![dict exists $second_of $inst] && ![dict exists $is_second $inst]} {
-    lappend candidates $inst
-  }
+# Report how far the partition chain registers lie from their ports
+proc scan_port_distance {block inst port_name} {
+  set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set flop [$inst getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax] - [$flop xMin] - [$flop xMax]) / 2.0)
+                + abs(([$box yMin] + [$box yMax] - [$flop yMin] - [$flop yMax]) / 2.0)}]
 }
-set pairs {}
-dict for {index entry} $partition_chains {
-  lassign $entry bterm partition segment
-  lassign [scan_clock_root [$partition findITerm clk]] root inverted
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set near {}
-  foreach inst $candidates {
-    lassign [dict get $flop_info $inst] x y clock
-    if {$clock eq "$root/H"} {
-      lappend near [list $inst [expr {abs($x - $port_x) + abs($y - $port_y)}]]
-    }
-  }
-  foreach candidate [lrange [lsort -real -index 1 $near] 0 [dict size $partition_chains]] {
-    lappend pairs [list $index {*}$candidate]
-  }
-}
-set end_flop [dict create]
-set taken [dict create]
-foreach pair [lsort -real -index 2 $pairs] {
-  lassign $pair index inst distance
-  if {![dict exists $end_flop $index] && ![dict exists $taken $inst]} {
-    dict set end_flop $index [list $inst $distance]
-    dict set taken $inst 1
-  }
-}
-set end_distances {}
-set spliced_info [dict create]
-dict for {index entry} $partition_chains {
-  if {![dict exists $end_flop $index]} {
-    error "scan_stitch: no free flop on the partition's clock to end chain $index"
-  }
-  lassign $entry bterm partition segment
-  lassign [dict get $end_flop $index] inst distance
-  # Move the partition side to a net of its own, because a netlist written
-  # with the port's name on an inner net drives the port twice.
-  set port_net [$bterm getNet]
-  set segment_net [odb::dbNet_create $block "scan_segment_$index"]
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $segment_net
-  }
-  $bterm disconnect
-  odb::dbNet_destroy $port_net
-  set si [$inst findITerm SI]
-  $si disconnect
-  $si connect $segment_net
-  $bterm connect [scan_output_net $inst]
-  lappend end_distances [expr {double($distance) / $dbu}]
-  dict set spliced_info $inst [dict get $flop_info $inst]
-  dict unset flop_info $inst
-}
-if {[llength $end_distances] > 0} {
-  puts [format "scan_stitch: %d partition chains end on a top flop, %.1f to %.1f um from the port" \
-    [llength $end_distances] [tcl::mathfunc::min {*}$end_distances] [tcl::mathfunc::max {*}$end_distances]]
-}
-
-# Begin each partition chain on a top flop near its port
-# A scan input's delay counts from the top's register tree, which runs
-# about 250 ps behind the partitions' clk pins, so the wire from the test
-# pins to u_bank0 missed setup at 1 GHz. A flop beside the port takes that
-# wire as a full-cycle path, as at the chain's end.
-set pairs {}
-dict for {index entry} $partition_chains {
-  lassign $entry bterm partition segment
-  lassign [scan_clock_root [$partition findITerm clk]] root inverted
-  set port [$block findBTerm "scan_in\[$index\]"]
-  set box [[lindex [$port getBPins] 0] getBBox]
-  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set near {}
-  foreach inst $candidates {
-    if {[dict exists $taken $inst]} {
-      continue
-    }
-    lassign [dict get $flop_info $inst] x y clock
-    if {$clock eq "$root/H"} {
-      lappend near [list $inst [expr {abs($x - $port_x) + abs($y - $port_y)}]]
-    }
-  }
-  foreach candidate [lrange [lsort -real -index 1 $near] 0 [dict size $partition_chains]] {
-    lappend pairs [list $index {*}$candidate]
-  }
-}
-set head_flop [dict create]
-foreach pair [lsort -real -index 2 $pairs] {
-  lassign $pair index inst distance
-  if {![dict exists $head_flop $index] && ![dict exists $taken $inst]} {
-    dict set head_flop $index [list $inst $distance]
-    dict set taken $inst 1
-  }
-}
-set head_distances {}
-dict for {index entry} $partition_chains {
-  if {![dict exists $head_flop $index]} {
-    error "scan_stitch: no free flop on the partition's clock to begin chain $index"
-  }
-  lassign $entry bterm partition segment
-  lassign [dict get $head_flop $index] inst distance
-  set pin [$partition findITerm "scan_in\[$segment\]"]
-  set head [$pin getNet]
-  $pin disconnect
-  set si [$inst findITerm SI]
-  $si disconnect
-  $si connect $head
-  $pin connect [scan_output_net $inst]
-  lappend head_distances [expr {double($distance) / $dbu}]
-  dict set spliced_info $inst [dict get $flop_info $inst]
-  dict unset flop_info $inst
-}
-if {[llength $head_distances] > 0} {
-  puts [format "scan_stitch: %d partition chains begin on a top flop, %.1f to %.1f um from the port" \
-    [llength $head_distances] [tcl::mathfunc::min {*}$head_distances] [tcl::mathfunc::max {*}$head_distances]]
+if {[dict size $partition_chains] > 0} {
+  set head_distances [lmap {index head} $head_flop {scan_port_distance $block $head "scan_in\[$index\]"}]
+  set tail_distances [lmap {index tail} $end_flop {scan_port_distance $block $tail "scan_out\[$index\]"}]
+  puts [format "scan_stitch: head registers %.1f to %.1f um from scan_in, tail registers %.1f to %.1f um from scan_out" \
+    [expr {[tcl::mathfunc::min {*}$head_distances] / $dbu}] [expr {[tcl::mathfunc::max {*}$head_distances] / $dbu}] \
+    [expr {[tcl::mathfunc::min {*}$tail_distances] / $dbu}] [expr {[tcl::mathfunc::max {*}$tail_distances] / $dbu}]]
 }
 
 # Group by clock
@@ -474,11 +425,11 @@ proc scan_nearest_order {units start_x start_y} {
   return $order
 }
 
-# Join each other clock to the nearest chain end
-# Such a group takes the head or the tail of one chain, behind or ahead of a
-# lockup latch, and that chain takes fewer flops of the main clock.
+# Put each other clock at the head of the nearest chain
+# Such a group leads one chain, ahead of a lockup latch, and that chain takes
+# fewer flops of the main clock. Every chain then ends on a main-clock flop,
+# so each scan_out counts from the same clock tree.
 set heads [dict create]
-set tails [dict create]
 set main_count [llength $main_flat]
 foreach clock [lsort [dict keys $groups]] {
   if {$clock eq $main_clock} {
@@ -498,34 +449,23 @@ foreach clock [lsort [dict keys $groups]] {
   set best {}
   set best_distance Inf
   for {set c 0} {$c < $chain_count} {incr c} {
-    if {[dict exists $heads $c] || [dict exists $tails $c]} {
+    if {[dict exists $heads $c]} {
       continue
     }
-    set head [lindex $main_flat [expr {int(round($c * double($main_count) / $chain_count))}]]
-    set tail [lindex $main_flat [expr {int(round(($c + 1) * double($main_count) / $chain_count)) - 1}]]
-    foreach end {head tail} flop [list $head $tail] {
-      lassign [dict get $flop_info $flop] x y
-      set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
-      if {$distance < $best_distance} {
-        set best [list $c $end $x $y]
-        set best_distance $distance
-      }
+    set first [lindex $main_flat [expr {int(round($c * double($main_count) / $chain_count))}]]
+    lassign [dict get $flop_info $first] x y
+    set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+    if {$distance < $best_distance} {
+      set best [list $c $x $y]
+      set best_distance $distance
     }
   }
   if {$best eq {}} {
     error "scan_stitch: more clocks than chains"
   }
-  lassign $best c end x y
-  set order [scan_nearest_order [dict get $groups $clock] $x $y]
-  if {$end eq "head"} {
-    set order [lreverse $order]
-  }
-  set flops {}
-  foreach unit $order {
-    lappend flops {*}$unit
-  }
-  dict set ${end}s $c $flops
-  puts "scan_stitch: clock $clock joins the $end of chain [lindex $chain_indices $c]"
+  lassign $best c x y
+  dict set heads $c [lreverse [scan_nearest_order [dict get $groups $clock] $x $y]]
+  puts "scan_stitch: clock $clock leads chain [lindex $chain_indices $c]"
 }
 
 # Cut the main order at running boundaries
@@ -534,26 +474,32 @@ set cut_position 0
 set main_taken 0
 set boundary 0.0
 for {set c 0} {$c < $chain_count} {incr c} {
-  set head {}
-  set tail {}
+  set units {}
   if {[dict exists $heads $c]} {
-    set head [dict get $heads $c]
+    set units [dict get $heads $c]
   }
-  if {[dict exists $tails $c]} {
-    set tail [dict get $tails $c]
-  }
-  set boundary [expr {$boundary + $mean_length - [llength $head] - [llength $tail]}]
-  set segment {}
+  set head_length [llength [concat {*}$units]]
+  set boundary [expr {$boundary + $mean_length - $head_length}]
   while {$cut_position < [llength $main_order]} {
     set unit [lindex $main_order $cut_position]
     if {$c < $chain_count - 1 && $main_taken + [llength $unit] > round($boundary)} {
       break
     }
-    lappend segment {*}$unit
+    lappend units $unit
     incr main_taken [llength $unit]
     incr cut_position
   }
-  dict set chains $c [concat $head $segment $tail]
+
+  # Begin on a single flop, never on a synchronizer pair
+  if {[llength [lindex $units 0]] > 1} {
+    for {set u 1} {$u < [llength $units]} {incr u} {
+      if {[llength [lindex $units $u]] == 1} {
+        set units [linsert [lreplace $units $u $u] 0 [lindex $units $u]]
+        break
+      }
+    }
+  }
+  dict set chains $c [concat {*}$units]
 }
 
 # Connect each chain
@@ -630,7 +576,12 @@ foreach entry $report {
     }
   }
   incr bypass_on_chains $bypass
-  set last [lindex [split [lindex $lines end]] 1]
+  set flop_lines [lsearch -all -inline $lines "flop *"]
+  set first [lindex [split [lindex $flop_lines 0]] 1]
+  set last [lindex [split [lindex $flop_lines end]] 1]
+  if {[regexp $sync_pattern $first]} {
+    error "scan_stitch: chain $index begins on synchronizer stage $first"
+  }
   if {[regexp $sync_pattern $last]} {
     error "scan_stitch: chain $index ends on synchronizer stage $last"
   }
@@ -640,26 +591,24 @@ foreach entry $report {
 set partition_report {}
 dict for {index entry} $partition_chains {
   lassign $entry bterm partition segment
-  lassign [dict get $head_flop $index] first
-  lassign [dict get $end_flop $index] inst
   set master [[$partition getMaster] getName]
   set length unknown
   if {[dict exists $segment_length $master $segment]} {
     set length [dict get $segment_length $master $segment]
   }
   set lines {}
-  foreach flop [list $first $inst] {
-    lassign [dict get $spliced_info $flop] x y clock
-    lappend lines [format "flop %s %s %s %.2f %.2f" [$flop getName] [[$flop getMaster] getName] $clock \
-      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  foreach flop [list [dict get $head_flop $index] [dict get $end_flop $index]] {
+    lassign [scan_clock_root [$flop findITerm CLK]] clock inverted
+    set box [$flop getBBox]
+    lappend lines [format "flop %s %s %s/%s %.2f %.2f" [$flop getName] [[$flop getMaster] getName] $clock \
+      [expr {$inverted ? "L" : "H"}] \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   }
   set lines [linsert $lines 1 "partition [$partition getName] $master scan_in\[$segment\] scan_out\[$segment\] length $length"]
-  if {[regexp $sync_pattern [$inst getName]]} {
-    error "scan_stitch: chain $index ends on synchronizer stage [$inst getName]"
-  }
-  lappend partition_report [list $index $length [lindex [split $clock /] 0] $lines]
+  lappend partition_report [list $index $length $clock $lines]
   puts [format "scan_stitch: chain %2d  scan_in\[%d\] to scan_out\[%d\]  %s, then %s %s flops, then %s" \
-    $index $index $index [$first getName] [$partition getName] $length [$inst getName]]
+    $index $index $index [[dict get $head_flop $index] getName] [$partition getName] $length \
+    [[dict get $end_flop $index] getName]]
 }
 set ratio [expr {$longest / $mean_length}]
 puts [format "scan_stitch: %d flops on %d chains, mean %.1f, longest %d (%.3f of mean), %d lockup latches" \

@@ -51,6 +51,9 @@ export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 
 # Scan
+# The partition chains' head and tail registers shift through D and stay
+# plain flops, off the top's own chains.
+export DFT_PLAIN_FLOP_PATTERN = ^scan_(head|tail)_q
 export POST_FLOORPLAN_TCL = $(SBR_FLOW)/dft/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(SBR_FLOW)/dft/scan_stitch.tcl
 

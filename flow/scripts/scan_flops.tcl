@@ -12,14 +12,25 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Collect the plain flops
+# A level may name registers that stay plain (DFT_PLAIN_FLOP_PATTERN), such as
+# the top's partition chain ends, which shift through their D pins.
+set plain_pattern {^$}
+if {[info exists ::env(DFT_PLAIN_FLOP_PATTERN)] && $::env(DFT_PLAIN_FLOP_PATTERN) ne ""} {
+  set plain_pattern $::env(DFT_PLAIN_FLOP_PATTERN)
+}
 set flops {}
+set kept 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(R|L|SL)$} $master -> edge size vt]} {
+    if {[regexp $plain_pattern [$inst getName]]} {
+      incr kept
+      continue
+    }
     lappend flops [list $inst SDF${edge}x${size}_ASAP7_75t_$vt]
   }
 }
-puts "scan_flops: [llength $flops] flops to replace"
+puts "scan_flops: [llength $flops] flops to replace, $kept kept plain"
 
 # Replace each flop by its scan twin
 set remaining 0
@@ -52,7 +63,7 @@ foreach entry $flops {
 
 # Check that no plain flop is left
 foreach inst [$block getInsts] {
-  if {[regexp {^DFF[HL]Q} [[$inst getMaster] getName]]} {
+  if {[regexp {^DFF[HL]Q} [[$inst getMaster] getName]] && ![regexp $plain_pattern [$inst getName]]} {
     incr remaining
   }
 }
