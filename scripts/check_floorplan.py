@@ -435,6 +435,16 @@ def check_layers(checker, block, plan, level, root, places):
 
 
 SYNC_FIRST = re.compile(r"_sync\.meta([^A-Za-z0-9_]|_reg|$)")
+# Plain registers at each end of a partition chain, named by the chain's index
+CHAIN_END = re.compile(r"^scan_(head|tail)_q\[(\d+)\]")
+
+
+def chain_end(inst):
+    """('head' or 'tail', chain index) of a partition chain register, else None"""
+    if not re.match(r"^DFF", inst.getMaster().getName()):
+        return None
+    match = CHAIN_END.match(inst.getName().replace("\\", ""))
+    return (match.group(1), int(match.group(2))) if match else None
 
 
 def flop_scan_pins(inst):
@@ -456,6 +466,8 @@ def follow_scan(net, depth=0):
         pin = iterm.getMTerm().getName()
         segment = re.match(r"^scan_in\[(\d+)\]$", pin)
         if pin == "SI" and master.startswith("SDF"):
+            reached.append(("flop", inst))
+        elif pin == "D" and chain_end(inst):
             reached.append(("flop", inst))
         elif segment and inst.getMaster().isBlock():
             reached.append(("segment", (inst, int(segment.group(1)))))
@@ -499,8 +511,10 @@ def trace_chain(bterm, seen):
 
 def check_chains(checker, block, required):
     flops = [i for i in block.getInsts() if i.getMaster().getName().startswith("SDF")]
-    plain = sum(1 for i in block.getInsts() if re.match(r"^(DFF|ASYNC_DFF)", i.getMaster().getName()))
-    checker.report(plain == 0, "scan flops", f"{len(flops)} scan flops, {plain} plain flops")
+    ends = [i for i in block.getInsts() if chain_end(i)]
+    plain = sum(1 for i in block.getInsts() if re.match(r"^(DFF|ASYNC_DFF)", i.getMaster().getName())) - len(ends)
+    checker.report(plain == 0, "scan flops", f"{len(flops)} scan flops, {plain} plain flops, "
+                   f"{len(ends)} partition chain registers")
     if not flops:
         return
     unstitched = 0
@@ -525,11 +539,13 @@ def check_chains(checker, block, required):
               if c["end"] is None or base_name(c["end"].getName())[1] != base_name(c["start"])[1]]
     checker.report(not broken, "scan chain ends", f"{len(chains) - len(broken)} of {len(chains)} "
                    f"chains reach their own scan_out port" + (f", broken: {broken[:5]}" if broken else ""))
-    checker.report(len(seen) == len(flops), "scan coverage",
-                   f"{len(seen)} of {len(flops)} scan flops on chains")
-    sync_ends = [c["start"] for c in chains if c["flops"] and SYNC_FIRST.search(c["flops"][-1].getName())]
+    on_chains = sum(1 for inst in flops if inst.getName() in seen)
+    checker.report(on_chains == len(flops), "scan coverage",
+                   f"{on_chains} of {len(flops)} scan flops on chains")
+    sync_ends = [c["start"] for c in chains if c["flops"] and (SYNC_FIRST.search(c["flops"][-1].getName())
+                                                                or SYNC_FIRST.search(c["flops"][0].getName()))]
     checker.report(not sync_ends, "scan synchronizer ends",
-                   f"{len(sync_ends)} chains end on a synchronizer first stage {sync_ends[:5]}")
+                   f"{len(sync_ends)} chains begin or end on a synchronizer first stage {sync_ends[:5]}")
 
     # The level's own chains are balanced here, partition chains at their own level
     own = [len(c["flops"]) for c in chains if c["segment"] is None]
@@ -541,13 +557,20 @@ def check_chains(checker, block, required):
     else:
         checker.report(False, "scan balance", "no chain of this level's own flops")
 
-    # Each chain through a partition begins and ends on one top flop near its ports
+    # Each chain through a partition passes its own head register, the partition and its own tail register
     through = [c for c in chains if c["segment"] is not None]
-    if through:
-        odd = [c["start"] for c in through if c["after"] != 1 or len(c["flops"]) != 2]
-        checker.report(not odd, "scan partition ends",
-                       f"{len(through) - len(odd)} of {len(through)} partition chains begin and end on "
-                       f"exactly one top flop" + (f", not: {odd[:5]}" if odd else ""))
+    if through or ends:
+        odd = []
+        for chain in through:
+            index = base_name(chain["start"])[1]
+            found = [chain_end(inst) for inst in chain["flops"]]
+            if chain["after"] != 1 or found != [("head", index), ("tail", index)]:
+                odd.append(chain["start"])
+        passed = {inst.getName() for chain in through for inst in chain["flops"]}
+        stray = sum(1 for inst in ends if inst.getName() not in passed)
+        checker.report(not odd and stray == 0, "scan partition ends",
+                       f"{len(through) - len(odd)} of {len(through)} partition chains pass exactly their own "
+                       f"head and tail register, {stray} such registers on none" + (f", not: {odd[:5]}" if odd else ""))
         for label, port_key, flop_index in (("first", "start", 0), ("last", "end", -1)):
             distances = []
             for chain in through:

@@ -16,6 +16,7 @@ FLOP_MASTER = re.compile(r"^(SDF[HL]|DFF)")
 SCAN_MASTER = re.compile(r"^SDF[HL]x\d_ASAP7_75t_")
 ICG_MASTER = re.compile(r"^ICGx\w*_ASAP7_75t_(R|L|SL)$")
 SYNC_FIRST = re.compile(r"_sync\.meta([^A-Za-z0-9_]|_reg|$)")
+CHAIN_END = re.compile(r"^scan_(head|tail)_q\[(\d+)\]")
 
 
 def say(message):
@@ -47,11 +48,14 @@ def read_chains(path):
                 "lockups": int(words[7]),
                 "clocks": words[9].split(","),
                 "flops": [],
+                "masters": [],
             })
         elif words[0] == "flop":
             chains[-1]["flops"].append(plain_name(words[1]))
+            chains[-1]["masters"].append(words[2])
         elif words[0] == "partition":
             chains[-1]["segment"] = {
+                "position": len(chains[-1]["flops"]),
                 "instance": plain_name(words[1]),
                 "module": words[2],
                 "index": int(re.search(r"\[(\d+)\]", words[3]).group(1)),
@@ -273,14 +277,28 @@ def main():
     say(f"{args.top}: {len(instances)} cells, {len(chains)} chains in {args.chains}")
 
     # Check that every flop is a scan flop on a chain
+    problems = []
     flops = {name for name, master in instances.items() if FLOP_MASTER.match(master)}
-    plain = sorted(name for name in flops if not SCAN_MASTER.match(instances[name]))
+    # A plain flop may only be the head or tail register of a partition chain
+    chain_ends = {}
+    for chain in chains:
+        segment = chain.get("segment")
+        if segment:
+            index = chain["index"]
+            before = chain["flops"][:segment["position"]]
+            after = chain["flops"][segment["position"]:]
+            ends = [CHAIN_END.match(name) for name in before + after]
+            if len(before) != 1 or len(after) != 1 or not all(ends) \
+                    or [(m.group(1), int(m.group(2))) for m in ends] != [("head", index), ("tail", index)]:
+                problems.append(f"chain {index} does not pass scan_head_q[{index}], "
+                                f"{segment['instance']} and scan_tail_q[{index}] in that order")
+            chain_ends.update((name, index) for name in before + after)
+    plain = sorted(name for name in flops if not SCAN_MASTER.match(instances[name]) and name not in chain_ends)
     on_chains = [name for chain in chains for name in chain["flops"]]
     missing = sorted(flops - set(on_chains))
     unknown = sorted(set(on_chains) - flops)
     repeated = len(on_chains) - len(set(on_chains))
     say(f"{len(flops)} flops in the netlist, {len(on_chains)} on chains")
-    problems = []
     if plain:
         problems.append(f"{len(plain)} flops are not scan flops, first {plain[0]}")
     if missing:
@@ -301,6 +319,8 @@ def main():
             problems.append(f"chain {chain['index']} lists {listed} flops for length {chain['length']}")
         if chain["flops"] and SYNC_FIRST.search(chain["flops"][-1]):
             problems.append(f"chain {chain['index']} ends on synchronizer stage {chain['flops'][-1]}")
+        if chain["flops"] and SYNC_FIRST.search(chain["flops"][0]):
+            problems.append(f"chain {chain['index']} begins on synchronizer stage {chain['flops'][0]}")
     for module, lengths_of in sorted(segments.items()):
         say(f"{module} black box: {len(lengths_of)} chains of "
             f"{min(l for l, _ in lengths_of.values())} to {max(l for l, _ in lengths_of.values())} flops")
@@ -370,7 +390,11 @@ def main():
         for chain in chains:
             index, length = chain["index"], chain["length"]
             pattern, values = patterns[index], observed[index]
-            polarity = length % 2
+            # Scan flops and partition segments invert, plain registers do not
+            segment = chain.get("segment")
+            inverting = sum(1 for master in chain["masters"] if SCAN_MASTER.match(master)) \
+                + (int(segment["length"]) if segment else 0)
+            polarity = inverting % 2
             expected = [str(pattern[t - length] ^ polarity) for t in range(length, cycles)]
             if values[length:] == expected:
                 say(f"chain {index}: {length} flops, {chain['lockups']} lockups, pattern emerges after "
