@@ -6,21 +6,53 @@ level stitches its own flops into chains of its own. A partition has 8
 chains on its ``scan_in[7:0]`` and ``scan_out[7:0]``. The top has 48 scan
 ports: bank ``k`` uses top chains ``8k`` to ``8k+7``, the header partition 32
 to 39, and the top's own flops 40 to 47. Chain ``i`` of a level runs from
-``scan_in[i]`` to ``scan_out[i]`` of that level. The RTL ties every
-``scan_out`` low, and the flow replaces the tie with the chain.
+``scan_in[i]`` to ``scan_out[i]`` of that level. The RTL ties the
+``scan_out`` ports of a level's own chains low, and the flow replaces the tie
+with the chain.
 
-At the top, each of chains 0 to 39 leaves its partition into one of the
-top's own flops placed near the test ports, and that flop drives the
-``scan_out`` port. The wire from a bank in the north-west corner to the
-test ports is about 400 um long. It is then a full-cycle path between
-flops, and only a short path is held to the port's output delay (45% of the
-period in ``func`` and ``mbist``).
+At the top, each of chains 0 to 39 passes two plain registers of the top's
+RTL on ``clk``. ``scan_head_q[k]`` takes ``scan_in[k]`` and drives the
+partition's scan input, and ``scan_tail_q[k]`` takes the partition's scan
+output and drives ``scan_out[k]``. The wire from a bank in the north-west
+corner to the test ports is about 400 um long, and the registers cut it into
+register paths, so no path runs from a scan port straight to a partition pin.
+These registers stay plain flops in the layout and are on no other chain.
 
-In shift, ``test_mode`` and ``scan_en`` are high and the test controller
-drives ``clk`` and ``tck`` from its 200 MHz shift clock. Every clock gate
-passes the clock then, because its test enable is ``scan_en``, and the
-memory wrappers' bypass registers are clocked because their gate is enabled
-by ``test_mode``.
+The head and tail registers were added to the RTL after the RTL freeze.
+Until then the layout's stitch took a functional top flop into each end of
+every partition chain, so with ``scan_en`` low a partition's scan input saw
+that flop's output and not the ``scan_in`` port. Sign-off's equivalence and
+RTL checks of the top failed on those 40 partition scan inputs (items
+``equiv:macros`` and ``rtl:macros`` in the run record "Top to GDS", section
+Sign-off). With the registers in the RTL, the netlist and the RTL drive
+these pins alike.
+
+In shift, ``test_mode`` and ``scan_en`` are high. Every clock gate passes
+the clock then, because its test enable is ``scan_en``, and the memory
+wrappers' bypass registers are clocked because their gate is enabled by
+``test_mode``.
+
+Test clocks
+-----------
+
+In shift and in capture the tester drives ``clk`` and ``tck`` from one
+clock of its own, 200 MHz at most, and pulses both pins together. A capture
+cycle is one such pulse with ``scan_en`` low, so the MBIST handshake
+between ``clk`` and ``tck`` is captured like any other path. The ``tck`` tree
+is built to the insertion delay of the ``clk`` register tree, so a path
+between the two clocks is an ordinary same-edge path with small skew, and
+the shift constraints time it as one, with both clocks at 5,000 ps and no
+exception between them. In ``func`` and ``mbist``, ``tck`` is the
+asynchronous 50 MHz test clock again.
+
+One of chains 40 to 47 holds the 35 ``tck`` flops. They stand at the head of
+the chain, followed by a ``DLLx1`` lockup latch and then by ``clk`` flops, so
+the chain ends on a ``clk`` flop and its ``scan_out`` is timed from the ``clk``
+tree like every other scan output. The latch is clocked by ``tck`` and is open
+while ``tck`` is low. The bit that the last ``tck`` flop launches on a rising
+edge passes the latch only at the falling edge, so the first ``clk`` flop
+takes it one edge later whatever the skew between the trees, up to half a
+shift period.
 
 Chains
 ------
@@ -67,8 +99,10 @@ from the runs named in the last section.
      - ``clk``
      - 0
 
-``sbr_router`` (4,299 flops of its own, 35 of them on ``tck``). Eighty of them
-begin and end the partition chains, and the other 4,219 form chains 40 to 47:
+``sbr_router`` (4,299 scan flops of its own, 35 of them on ``tck``, and the 80
+plain head and tail registers of the partition chains). The scan flops form
+chains 40 to 47, and the ``tck`` flops lead whichever of them begins nearest
+to their center (chain 42 in the run named below):
 
 .. list-table::
    :header-rows: 1
@@ -80,33 +114,32 @@ begin and end the partition chains, and the other 4,219 form chains 40 to 47:
      - lockup latches
    * - 0 to 31
      - ``scan_in[i]`` to ``scan_out[i]``
-     - 746 or 747 (one top flop, the bank chain, one top flop)
+     - 746 or 747 (head register, the bank chain, tail register)
      - ``clk``
      - 0
    * - 32 to 39
      - ``scan_in[i]`` to ``scan_out[i]``
-     - 1,394 (one top flop, the header chain, one top flop)
+     - 1,394 (head register, the header chain, tail register)
      - ``clk``
      - 0
-   * - 40, 42, 44, 45
+   * - 40, 44, 45, 47
      - ``scan_in[i]`` to ``scan_out[i]``
-     - 532
+     - 537
      - ``clk``
      - 0
    * - 41, 43, 46
      - ``scan_in[i]`` to ``scan_out[i]``
-     - 533
+     - 538
      - ``clk``
      - 0
-   * - 47
-     - ``scan_in[47]`` to ``scan_out[47]``
-     - 532 (497 on ``clk``, then 35 on ``tck``)
-     - ``clk``, ``tck``
+   * - 42
+     - ``scan_in[42]`` to ``scan_out[42]``
+     - 537 (35 on ``tck``, then 502 on ``clk``)
+     - ``tck``, ``clk``
      - 1
 
 The balance limit applies to each level's own chains. At the top these are
-chains 40 to 47, whose mean is 532.4. Which of them takes the ``tck`` flops
-depends on placement.
+chains 40 to 47, whose mean is 537.4.
 
 ``u_peer`` has 128 bypass flops and not 256. The header never reads the
 upper half of the peer word, so synthesis removes the bypass flops of that
@@ -130,6 +163,11 @@ carries the old Q. The scan flops have no asynchronous set or reset, so a
 ``DFFASRHQN`` cannot be swapped. The script lists any such flop as not
 scannable, and the RTL has none.
 
+A level can keep registers plain by name with ``DFT_PLAIN_FLOP_PATTERN``,
+a regular expression set in its ``config.mk``. Only the top sets it, to
+``^scan_(head|tail)_q``, because those registers shift through D and are on
+no chain of their own.
+
 The swap counts the flops before and after and stops the flow if the count
 changes or a plain flop is left. The flow's synthesis hook already swaps the
 flops of ``1_synth.odb``, so on the normal flow this pass finds every flop
@@ -144,20 +182,16 @@ rules:
 * A level's own chains are those whose ``scan_out`` still leads back through
   buffers to a tie cell. At the top the partition chains are wired in the
   RTL, so only chains 40 to 47 are cut from placement there.
-* A chain whose ``scan_out`` port is driven by a partition's ``scan_out`` pin
-  runs through that partition. Its ``scan_in`` port must reach the
-  partition's ``scan_in`` pin of the same index. The stitch ends every such
-  chain on a top flop of the partition's clock, taken from the flops nearest
-  to the ``scan_out`` port (one each, by a greedy match on Manhattan
-  distance), and begins it on another, nearest to the ``scan_in`` port.
-  Those flops leave the top's own chains. Synchronizer stages are never
-  taken. The wire between the test pins and the partition is then a
-  full-cycle path from or to a top flop. A scan input's delay counts from
-  the top's register tree, which runs about 250 ps behind the partitions'
-  ``clk`` pins, so the direct wire to ``u_bank0`` missed setup at 1 GHz.
-  The segment length of each partition chain is read from the partition's
-  own ``scan_chains.txt`` in its results folder, which the stitch finds
-  beside the views folder named in ``ADDITIONAL_LEFS``.
+* A chain whose ``scan_out`` port is driven by a tail register runs through
+  a partition. The stitch follows it through buffers and inverters from
+  ``scan_in[k]`` to the head register, on to the partition's ``scan_in`` pin,
+  from the partition's ``scan_out`` pin to the tail register and on to
+  ``scan_out[k]``. It fails when a register is missing or shared, when a
+  port reaches the partition directly, or when a register is not on the
+  partition's clock. These chains are left as the RTL wires them. The
+  segment length of each partition chain is read from the partition's own
+  ``scan_chains.txt`` in its results folder, which the stitch finds beside
+  the views folder named in ``ADDITIONAL_LEFS``.
 * Each flop's clock is traced back through buffers, inverters and clock gates
   to its port, so the flops behind a clock gate and the bypass registers
   count as ``clk`` flops.
@@ -165,16 +199,18 @@ rules:
   horizontal bands, two bands for every chain, sorted by x and alternating in
   direction. The order is cut at multiples of the mean length, so the
   chains differ by at most two flops.
-* The flops of any other clock (``tck`` at the top) join the chain end
-  (a head or a tail of the equal cut) that lies nearest to their center,
-  through a ``DLLx1`` lockup latch, and that chain takes fewer ``clk`` flops.
-  They are ordered from the joining flop to the nearest flop each time. The
-  latch is clocked with the flop ahead of it and is open while that clock is
-  low, so the bit is held through the high phase and the next clock takes it
-  one edge later whatever their skew. A latch adds no shift cycle.
+* The flops of any other clock (``tck`` at the top) lead the chain whose
+  first ``clk`` flop of the equal cut lies nearest to their center, ahead of
+  a ``DLLx1`` lockup latch, and that chain takes fewer ``clk`` flops. They are
+  ordered back from that flop to the nearest flop each time. Every chain
+  then ends on a flop of the main clock. The latch is clocked with the flop
+  ahead of it and is open while that clock is low, so the bit is held
+  through the high phase and the next clock takes it one edge later
+  whatever their skew. A latch adds no shift cycle.
 * A synchronizer first stage (``sbr_sync2``'s ``meta``) stands directly ahead
-  of its own second stage. It then feeds only that flop, and no chain ends on
-  it.
+  of its own second stage. It then feeds only that flop. No chain begins or
+  ends on it, and a chain whose cut would begin on such a pair begins on the
+  next single flop instead.
 * Falling-edge flops stop the stitch, because none are expected and their
   chain order would need its own rule.
 
@@ -203,9 +239,11 @@ results folder: ``scan_chains.txt``, the chain order, and
        flop count of that partition chain (``unknown`` when the partition's
        chain list was not found)
 
-On a chain through a partition the ``flop`` line of the top flop that begins
-it comes first, then the ``partition`` line, then the ``flop`` line of the top
-flop that ends it, and the chain's ``length`` counts all three.
+On a chain through a partition the ``flop`` line of the head register comes
+first, then the ``partition`` line, then the ``flop`` line of the tail
+register, and the chain's ``length`` counts all three. The head and tail
+registers are plain ``DFFHQNx*`` flops that do not invert, so the bit at
+``scan_out[k]`` is inverted when the partition's own chain length is odd.
 
 Flow hooks
 ----------
@@ -268,8 +306,10 @@ The script passes only when every chain's pattern emerges at its
 ``scan_out`` exactly its length later, with the inversion that its length
 gives. It also fails when a flop of the netlist is not a scan flop, is on no
 chain or on two chains, when the longest of the level's own chains is over 110% of their mean,
-when a chain ends on a synchronizer first stage, when a partition segment
-has no known length, and when a tool, file or model is missing. For a chain that fails, it prints the
+when a chain begins or ends on a synchronizer first stage, when a partition segment
+has no known length, when a chain through a partition does not pass exactly
+its own head and tail register, and when a tool, file or model is missing.
+A plain flop is accepted only as such a register. For a chain that fails, it prints the
 delay at which the pattern does emerge, or that it never does. Its last line
 is ``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``.
 
@@ -281,11 +321,11 @@ chains in the database after global placement. It follows each chain from
 its ``scan_in`` port through buffers and lockup latches, and passes a
 partition from its ``scan_in[k]`` pin to its ``scan_out[k]`` pin as one
 segment. It fails when a chain does not reach the ``scan_out`` port of its
-own index, when a scan flop is on no chain, when a chain ends on a
+own index, when a scan flop is on no chain, when a chain begins or ends on a
 synchronizer first stage, when the longest of the level's own chains is over
-110% of their mean, or when a chain through a partition does not begin and
-end on exactly one top flop. It prints the distance from each such flop to
-its port.
+110% of their mean, or when a chain through a partition does not pass
+exactly its own head and tail register and nothing else. It prints the
+distance from each of those registers to its port.
 
 To run the shift simulation of the top in a work folder of your own:
 
@@ -368,6 +408,41 @@ scratch copies were used to see both scan checks fail:
    * - as above, chain 1's end flop taken out again
      - floorplan check
      - fail, 4,298 of 4,299 flops on chains, 39 of 40 partition ends
+
+With the head and tail registers in the RTL, the top was synthesized,
+floorplanned and placed again by ORFS in a work folder of its own, on the
+same partition views. The stitched netlist and the globally placed database
+were checked, and scratch copies in which the head register of chain 3 is
+bypassed (``u_bank0/scan_in[3]`` fed straight from the port) were used to see
+each check fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - check
+     - result
+   * - ``sbr_router`` stitched netlist, 48 chains, two skewed runs
+     - shift simulation
+     - pass, 4,379 top flops (80 of them head and tail registers) and 34,948
+       partition flops, ``tck`` flops at the head of chain 42
+   * - as above, head register of chain 3 bypassed in the netlist
+     - shift simulation
+     - fail, chain 3 emerges after 746 cycles, 747 expected
+   * - as above, head register of chain 3 left out of the chain list
+     - shift simulation
+     - fail, chain 3 does not pass its own head register, one flop on no chain
+   * - ``sbr_router`` ``3_3_place_gp.odb``
+     - floorplan check
+     - pass, 48 of 48 chains, 40 of 40 partition chains through their own
+       registers, head registers 8.3 to 382.4 um and tail registers 10.3 to
+       301.6 um from their ports
+   * - as above, head register of chain 3 bypassed and its D left open
+     - floorplan check
+     - fail, 39 of 40 partition chains, one register on no chain
+   * - ``3_2_place_iop.odb``, bypassed as above before the stitch
+     - stitch
+     - stops, ``scan_in[3]`` does not reach a head register alone
 
 The chain lengths depend on the flop count alone, not on the floorplan. No
 routed or final netlist has been simulated, and the partitions' own netlists

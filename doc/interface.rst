@@ -616,7 +616,7 @@ Scan
 mode the read data of every memory comes from a scan register that captures
 the memory's inputs. ``scan_en`` shifts every chain by one bit per clock
 edge. During shift both ``clk`` and ``tck`` must be pulsed from the one shift
-clock, because one of the top's chains 40 to 47 holds the test-clock flops
-behind a lockup latch. Scan chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
+clock, because one of the top's chains 40 to 47 begins with the test-clock
+flops, ahead of a lockup latch. Scan chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
 39 run through the partitions (bank ``k`` has chains ``8k`` to ``8k + 7`` and the
 header partition 32 to 39), and chains 40 to 47 hold the top's own flops.

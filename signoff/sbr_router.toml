@@ -64,7 +64,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in placement"
 
-# lockup latch where chain 47 passes from the tck flops to the clk flops
+# lockup latch where the chain led by the tck flops passes on to the clk flops
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
@@ -108,10 +108,3 @@ scheme = "static"
 from = ["u_header.mn_offset", "u_header.sn_offset"]
 to = ["mn_offset", "sn_offset"]
 reason = "bits 2, 3 and 6 of both ciphering offsets are tied low inside the header, since the offset is 51 on a packet and 0 on a read response"
-
-# tail of scan chain 47, which ends on the tck flops
-[[crossing]]
-scheme = "other"
-from = ["u_tck.mbist_fail[21]"]
-to = ["scan_out"]
-reason = "scan chain 47 ends on a tck flop; in shift both clocks come from the one shift clock, and in func and mbist scan_out carries nothing"
