@@ -18,20 +18,27 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
   -pitch $m6_pitch -offset $m6_offset
 
 # M7 straps over everything, landing on the partitions' M6 pins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# Sign-off's solver puts a partition's current into the middle of each of its
+# M6 supply pins, so the M7 straps of each rail stand 2.7 um apart to keep
+# that point near a strap. The top routes almost no signals on M7.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
 
 # M8 and M9 mesh under the bumps
 # VDD bumps stand at 25 + 50i um in x and y from the die origin and VSS bumps
-# 25 um further, so the M9 straps are centred on those columns.
+# 25 um further. An offset places a strap's centre line, and a stripe starts
+# with ground unless told otherwise. The M9 straps are centred on the bump
+# columns, VDD at x = 25 + 50i um. The M8 straps alternate every 3.125 um with
+# VDD at y = 21.875 + 6.25j um, so every 16 um pad also covers M8 straps of
+# its own rail.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core_x [expr {[[$block getCoreArea] xMin] / $dbu}]
 set core_y [expr {[[$block getCoreArea] yMin] / $dbu}]
 set mesh_width 1.6
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {12.5 - $mesh_width}] \
-  -pitch 25 -offset [expr {25 - $core_y - $mesh_width / 2}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {3.125 - $mesh_width}] \
+  -pitch 6.25 -offset [expr {21.875 - $core_y}] -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {25 - $mesh_width}] \
-  -pitch 50 -offset [expr {25 - $core_x - $mesh_width / 2}]
+  -pitch 50 -offset [expr {25 - $core_x}] -starts_with POWER
 
 # Vias
 # The kit's deck wants 45 nm between V6 cuts and wider spacing of V8 cuts
@@ -44,6 +51,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partition grid with only the M6 to M7 connection
+# The top's core straps stop at this halo around each partition. It is half
+# the rows' halo, so the M5 straps still reach the rail of the last row below
+# a partition. At the full halo that rail was fed only from the channels.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -51,6 +61,6 @@ foreach inst [$block getInsts] {
   }
 }
 define_pdn_grid -name partition -voltage_domains CORE -macro \
-  -cells [lsort -unique $partitions] -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)] \
+  -cells [lsort -unique $partitions] -halo [lrepeat 4 [expr {$::env(MACRO_ROWS_HALO_X) / 2.0}]] \
   -grid_over_boundary
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
