@@ -232,7 +232,8 @@ Power grid
 
 Partitions route signals on M2 to M6 and the top on M2 to M7. Both partitions
 use the same grid, whose M6 straps are the partition's supply pins. The top
-joins those pins with M7 straps and feeds them from an M8 and M9 mesh.
+joins those pins with M7 straps and feeds them from an M8 and M9 mesh under
+the chip's bumps.
 
 .. list-table::
    :header-rows: 1
@@ -260,37 +261,162 @@ joins those pins with M7 straps and feeds them from an M8 and M9 mesh.
    * - M7
      - top
      - 0.544
-     - 10.8
-     - straps over the whole die, joined to the partitions' M6 pins
+     - 2.7
+     - straps over the whole die, VDD and VSS 1.35 um apart, joined to the
+       partitions' M6 pins
    * - M8
      - top
      - 1.6
-     - 25
-     - mesh, VDD and VSS 12.5 um apart
+     - 6.25
+     - mesh, VDD and VSS 3.125 um apart, VDD at y = 21.875 + 6.25j um
    * - M9
      - top
      - 1.6
      - 50
-     - mesh under the bumps, top supply pins
+     - mesh under the bump columns, VDD at x = 25 + 50i um and VSS 25 um
+       further, top supply pins
 
 A partition's core straps stop at a 1 um halo around each macro, half the
 rows' halo, so they still cross the top rail of the last row below a macro.
 At the rows' full halo they stopped 20 nm short of that rail, and the
-header's row under ``u_peer`` was fed only along its M2 rail.
+header's row under ``u_peer`` was fed only along its M2 rail. The top's own
+straps stop at the same 1 um halo around each partition for the same reason.
+At 2 um the top rail of the spine's last row under each bank was fed only
+from the channels, and a clock buffer on that row under ``u_bank2``
+(``clkbuf_4_12__f_clk``) dropped 58 mV.
 
-VDD bumps stand at 25 + 50i um in x and y from the die origin, and VSS bumps
-25 um further in both. The M9 straps are centred on the bump columns (VDD at
-x = 25 + 50i um, VSS at x = 50 + 50i um), so that each bump can be modelled as
-points along a strap under its 16 um pad. The vias between M6 and M7 use a
-cut pitch of 0.078 um and those between M8 and M9 a cut pitch of 0.114 um,
-because pdngen's default arrays break the kit's via spacing there. The
-platform gives M8 and M9 no resistance, so ``layer_rc_top.tcl`` sets them to
-8.4e-3 and 8.9e-3 before the final report of the top.
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 a cut pitch of 0.114 um, because pdngen's default arrays break the
+kit's via spacing there. The platform gives M8 and M9 no resistance, so
+``layer_rc_top.tcl`` sets them to 8.4e-3 and 8.9e-3 before the final report
+of the top. Note that pdngen places a strap's centre line at its offset and
+starts every stripe with VSS unless ``-starts_with POWER`` is given.
 
-Note that the routed top does not yet follow this plan. Its M9 VDD straps
-lie at x = 49.2 + 50i um and its VSS straps at x = 24.2 + 50i um, and the
-sign-off configuration gives no bump sources, so the static drop is read
-from the nine M9 pin shapes of each supply (8.3% on VDD).
+Bumps and straps
+~~~~~~~~~~~~~~~~
+
+VDD bumps stand at (25 + 50i, 25 + 50j) um from the die origin and VSS bumps
+25 um further in x and y, as the specification's Power section gives them.
+A bump's 16 um pad lands on the M9 straps, so every M9 strap is centred on a
+bump column of its own rail, and the pad covers 16 um of it. Each rail's M8
+straps lie 6.25 um apart, so every pad also covers two or three M8 straps of
+its own rail, and its current turns onto M8 under the pad. The bump columns
+of one rail are 50 um apart, and M8 is the only layer of the top's mesh that
+runs in x between them, so the drop depends on M8 far more than on M9.
+
+Only bumps whose whole pad lies inside the core are counted, 9 columns by 6
+rows of VDD and 9 by 5 of VSS. The sign-off configuration feeds each bump at
+five points 4 um apart along the M9 strap under its pad, as written by
+``scripts/bump_sources.py``. Run it again and replace the ``[power]``
+sources if the die or the bump plan changes.
+
+The current per bump and the drop that it may cause follow from the top's
+sign-off run in the run record "Top to GDS" (262.8 mW at the workload, at
+the typical corner and 0.7 V, of which 249.0 mW is in the partitions).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - VDD
+     - VSS
+   * - bumps inside the core
+     - 54
+     - 45
+   * - current per rail
+     - 375 mA
+     - 375 mA
+   * - mean current per bump
+     - 6.95 mA
+     - 8.34 mA
+   * - current of a bump over a bank (50 x 50 um at 2.9 W/mm2)
+     - 10.4 mA
+     - 10.4 mA
+   * - top share of the drop (2.5% of 0.7 V)
+     - 17.5 mV
+     - 17.5 mV
+   * - resistance allowed from a pad to the farthest load over a bank
+     - 1.7 ohm
+     - 1.7 ohm
+
+A bank draws 51.9 mW on 108.4 x 165.2 um, half again the die's mean of
+1.9 W/mm2. A single 1.6 um strap at sign-off's 0.401 ohm per square has
+12.5 ohm over 50 um, so the path from a pad must spread over many straps
+within a few microns, which is why M8 and M7 are dense while M9 keeps one
+strap a column.
+
+The table gives the static drop of the top for each step to this grid. Each
+figure was made with sign-off's own IR script of the "Top to GDS" run (same
+instance powers and layer resistances), on a copy of that routed top whose
+grid was rebuilt with pdngen, fed at the bump points of the configuration.
+The first row is that run's sign-off figure, which fed each rail along the
+whole length of its nine M9 pin shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - sources
+     - VDD
+     - VSS
+   * - as routed in "Top to GDS"
+     - nine M9 pin shapes
+     - 8.28%
+     - 4.83%
+   * - as routed in "Top to GDS"
+     - bump rows, moved onto its straps
+     - 9.33%
+     - 6.01%
+   * - M9 on the bump columns
+     - bumps
+     - 8.45%
+     - 8.60%
+   * - and the top's straps at a 1 um halo
+     - bumps
+     - 4.13%
+     - 8.60%
+   * - and M7 every 5.4 um, M8 every 12.5 um
+     - bumps
+     - 3.01%
+     - 2.90%
+   * - and M7 every 2.7 um
+     - bumps
+     - 2.49%
+     - 2.64%
+   * - and M8 every 6.25 um (this grid)
+     - bumps
+     - 1.77%
+     - 1.85%
+   * - this grid
+     - one point at each bump centre
+     - 2.89%
+     - 2.23%
+
+With this grid the worst point of both rails is ``u_header``. Added to the
+worst partition of each rail (the header's 0.60% on VDD, the bank's 0.46% on
+VSS), the sum is 2.37% on VDD and 2.31% on VSS, within the specification's
+3%. Fed at one point a bump, the same grid reads 1.1 points more on VDD,
+because that point lies between two M8 straps that the pad covers. On the
+grid with M7 every 2.7 um and M8 every 12.5 um, halving the resistance of M8
+in the analysis took VDD from 2.49% to 1.90%, and halving that of M9 only to
+2.43%.
+
+Sign-off's solver puts each partition's current into the middle of each of
+its M6 supply pins, not along them, so that current runs along M6 to the
+nearest M7 strap of its rail. With M7 straps 10.8 um apart this was about
+half of the drop at ``u_bank2``, and it is the reason for the dense M7.
+
+The sign-off ``ir`` check, run alone on the same copy with this
+configuration's bump sources (``signoff run --only ir`` on a configuration
+that names the copy), read 1.77% (12.4 mV) on VDD and 1.85% (13.0 mV) on
+VSS, both at ``u_header``. These figures are estimates for the rebuilt top.
+The copy keeps the old signal wiring, which pdngen does not see, so the
+longer M5 straps and the added M7 straps may overlap wires there, and a
+rebuild places and routes around the new grid. The drop of the rebuilt top
+is the sign-off ``ir`` check on its own layout. The routed top of "Top to
+GDS" was built on the old grid, whose M9 VDD straps lie at x = 49.2 + 50i um
+and VSS straps at x = 24.2 + 50i um, so the bump points lie on none of its
+straps and the ``ir`` check cannot run on that layout.
 
 Floorplan check
 ---------------
