@@ -26,7 +26,7 @@ stamp_files_floorplan = $(wildcard flow/floorplan/common.tcl flow/floorplan/$(1)
 	flow/scripts/cut_channel_rows.tcl)
 stamp_files_place = $(wildcard flow/dft/scan_stitch.tcl flow/dft/scan_domains.tcl flow/scripts/set_rc.tcl)
 stamp_files_cts = $(wildcard flow/scripts/cts_*.tcl flow/scripts/post_cts.tcl $(if $(filter sbr_router,$(1)),flow/scripts/top_cts.tcl flow/scripts/clock_feeds.tcl))
-stamp_files_route = $(wildcard flow/scripts/route_report.tcl)
+stamp_files_route = $(wildcard flow/scripts/route_report.tcl $(if $(filter sbr_router,$(1)),flow/scripts/grt_clock_feeds.tcl flow/scripts/clock_feeds.tcl))
 stamp_dir = $(FLOW_BUILD)/$(1)/stamps
 orfs_clean = make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) clean_$(2) > /dev/null

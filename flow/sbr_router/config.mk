@@ -69,4 +69,8 @@ export CTS_CLUSTER_DIAMETER = 25
 export SBR_PORT_LATENCY_DIR ?= $(SBR_ROOT)/build/port_skew
 
 # Routing
-export POST_GLOBAL_ROUTE_TCL = $(SBR_FLOW)/scripts/route_report.tcl
+# The feeds are trimmed again on the global route's parasitics, by threshold
+# swaps that change no footprint, and the hook then repairs as the flow
+# would have.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(SBR_FLOW)/scripts/grt_clock_feeds.tcl

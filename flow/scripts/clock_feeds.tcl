@@ -138,16 +138,17 @@ proc top_boundary_mean {pin_names} {
 # arrivals have none. The pin arrival and the boundary mean are therefore
 # scaled by the same derate before they are compared, as the check compares
 # them.
-proc top_report {label} {
+proc top_report {label {boundaries {}}} {
   upvar 1 insertion insertion corners corners clock_derate derate boundary_pins boundary_pins
-  foreach corner $corners {
-    set mean($corner) [mean_clock_arrival clk $corner]
-  }
   set lateness [dict create]
   foreach entry $::sbr_macro_clocks {
     set inst_name [lindex $entry 0]
     set arrival [top_arrival $inst_name/[lindex $entry 1]]
-    set boundary [top_boundary_mean [dict get $boundary_pins $inst_name]]
+    if {[dict exists $boundaries $inst_name]} {
+      set boundary [dict get $boundaries $inst_name]
+    } else {
+      set boundary [top_boundary_mean [dict get $boundary_pins $inst_name]]
+    }
     set line [format "top_cts: %-10s %-8s" $label $inst_name]
     foreach corner $corners {
       set late [expr {$derate * [dict get $arrival $corner] + [dict get $insertion $inst_name $corner] \
@@ -158,11 +159,13 @@ proc top_report {label} {
     }
     puts $line
   }
-  set line [format "top_cts: %-10s top flops" $label]
-  foreach corner $corners {
-    append line [format "  %s mean %6.1f ps" $corner $mean($corner)]
+  if {[dict size $boundaries] == 0} {
+    set line [format "top_cts: %-10s top flops" $label]
+    foreach corner $corners {
+      append line [format "  %s mean %6.1f ps" $corner [mean_clock_arrival clk $corner]]
+    }
+    puts $line
   }
-  puts $line
   return $lateness
 }
 
@@ -173,4 +176,177 @@ proc top_report {label} {
 proc top_balance {lateness inst_name} {
   set values [dict values [dict get $lateness $inst_name]]
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Cells that each swap may move
+# Threshold flavors share a footprint and pin shapes, so a swap needs no new
+# wire. Slowest first.
+proc feed_cells {pattern} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]] && [regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc feed_swap {inst_name step} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set master [[$inst getMaster] getName]
+  regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base flavor
+  set index [expr {[lsearch {R L SL} $flavor] + $step}]
+  if {$index < 0 || $index > 2} {
+    return ""
+  }
+  replace_cell $inst_name ${base}_ASAP7_75t_[lindex {R L SL} $index]
+  return $master
+}
+
+# Score the balance
+# Each feed counts by its lateness at every corner. The feeds' wires scale
+# less from fast to slow than the partitions' trees, and the flavors scale
+# differently, so a mix of flavors can bring both corners closer.
+proc feed_cost {lateness {names {}}} {
+  if {$names eq ""} {
+    set names [dict keys $lateness]
+  }
+  set cost 0.0
+  foreach inst_name $names {
+    foreach value [dict values [dict get $lateness $inst_name]] {
+      set cost [expr {$cost + $value * $value}]
+    }
+  }
+  return $cost
+}
+
+proc feed_clock_gap {} {
+  set gaps {}
+  foreach corner [sta::scenes] {
+    lappend gaps [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival tck $corner]}]
+  }
+  return [expr {[tcl::mathop::+ {*}$gaps] / [llength $gaps]}]
+}
+
+# Trim the feeds by threshold swaps
+# The root delays move every boundary's top registers and go first, then
+# each feed's own cells, then the tck delays against the clk registers. A
+# swap is kept while it lowers the cost, and top_update must retime the
+# design with the parasitics of the stage.
+proc feed_trim {label} {
+  upvar 1 insertion insertion corners corners clock_derate clock_derate boundary_pins boundary_pins
+  set lateness [top_report "$label start"]
+  set start_cost [feed_cost $lateness]
+  set swaps 0
+
+  # Move the register tree as a whole
+  set improved 1
+  while {$improved} {
+    set improved 0
+    set mean [expr {[tcl::mathop::+ {*}[lmap name [dict keys $lateness] {top_balance $lateness $name}]] / [dict size $lateness]}]
+    set step [expr {$mean > 0 ? -1 : 1}]
+    foreach name [feed_cells clk_root_delay*] {
+      set before [feed_cost $lateness]
+      set old [feed_swap $name $step]
+      if {$old eq ""} {
+        continue
+      }
+      top_update
+      set trial [top_report "$label $name"]
+      if {[feed_cost $trial] < $before - 1.0} {
+        set lateness $trial
+        incr swaps
+        set improved 1
+        break
+      }
+      replace_cell $name $old
+      top_update
+    }
+  }
+
+  # Trim each feed
+  # A feed's own cells move only its partition's pin, so the boundary means
+  # stay as they are and are read once.
+  set boundaries [dict create]
+  foreach inst_name [dict keys $lateness] {
+    dict set boundaries $inst_name [top_boundary_mean [dict get $boundary_pins $inst_name]]
+  }
+  foreach inst_name [dict keys $lateness] {
+    set prefix [string map {. _} $inst_name]_clkfeed
+    set improved 1
+    while {$improved} {
+      set improved 0
+      set before [feed_cost $lateness $inst_name]
+      foreach {name step} [concat {*}[lmap cell [feed_cells ${prefix}_*] {list $cell 1 $cell -1}]] {
+        set old [feed_swap $name $step]
+        if {$old eq ""} {
+          continue
+        }
+        top_update
+        set trial [top_report "$label $name" $boundaries]
+        if {[feed_cost $trial $inst_name] < $before - 1.0} {
+          set lateness $trial
+          incr swaps
+          set improved 1
+          break
+        }
+        replace_cell $name $old
+        top_update
+      }
+    }
+  }
+
+  # Keep the tck tree on the clk registers
+  set gap [feed_clock_gap]
+  set improved 1
+  while {$improved} {
+    set improved 0
+    set step [expr {$gap > 0 ? -1 : 1}]
+    foreach name [feed_cells tck_root_delay*] {
+      set old [feed_swap $name $step]
+      if {$old eq ""} {
+        continue
+      }
+      top_update
+      set trial [feed_clock_gap]
+      if {abs($trial) < abs($gap)} {
+        set gap $trial
+        incr swaps
+        set improved 1
+        break
+      }
+      replace_cell $name $old
+      top_update
+    }
+  }
+  puts [format "top_cts: %s tck registers %+.1f ps ahead of the clk registers" $label $gap]
+
+  set lateness [top_report "$label end"]
+  puts [format "top_cts: %s %d swaps, balance cost %.0f ps2 before and %.0f ps2 after" \
+    $label $swaps $start_cost [feed_cost $lateness]]
+  return $swaps
+}
+
+# Read the feeds of a built top
+# Sets the caller's corners, insertion, boundary_pins and clock_derate, and
+# the partition clock pins, as the tree step left them.
+proc feed_setup {} {
+  upvar 1 insertion insertion corners corners clock_derate clock_derate boundary_pins boundary_pins
+  set block [ord::get_db_block]
+  set corners [sta::scenes]
+  set ::sbr_macro_clocks {}
+  set insertion [dict create]
+  set boundary_pins [dict create]
+  foreach inst_name {u_bank0 u_bank1 u_bank2 u_bank3 u_header} {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "top_cts: no partition $inst_name"
+    }
+    lappend ::sbr_macro_clocks [list $inst_name clk]
+    foreach corner $corners {
+      dict set insertion $inst_name $corner [lindex [top_insertion [[$inst getMaster] getName] $corner] 0]
+    }
+    dict set boundary_pins $inst_name [top_boundary_registers $inst_name]
+  }
+  set clock_derate 1.05
 }
