@@ -1,17 +1,30 @@
 Integration notes
 =================
 
-The router is delivered as one hardened block, ``sbr_router``, with its two
-partition types already placed inside it. You connect it as a macro of the
-user-plane pipeline. The Interface page gives the ports and their behaviour.
+The router is delivered as one hardened block, ``sbr_router``, with its
+four bank partitions (``u_bank0`` to ``u_bank3``, module ``sbr_bank``) and
+its header partition (``u_header``, module ``sbr_header``) already placed
+inside it. You place it as a macro of the user-plane pipeline, once for each
+of the chip's eight routers. The Interface page gives the ports and their
+behaviour.
+
+The block is not signed off. ``sbr_bank`` has SIGNOFF PASS, and
+``sbr_header`` and ``sbr_router`` are SIGNOFF OPEN on the items of the last
+section. The top's layout is being rebuilt, so every figure here names the
+run that it comes from. Figures from "the current layout" come
+from the top's layout in the run record "Top to GDS" and the partitions'
+layouts in the run record "Partition rebuild". Run ``make handoff`` again on
+a new build to renew the views, the budgets and the memory test log.
 
 Views
 -----
 
-Every level is handed off as the set of views below, which ``make handoff``
-collects into ``build/handoff/NAME/`` once ``make signoff`` has built and
-signed off the level. The target fails when a view is missing or older than
-the level's final database.
+``make handoff`` collects the views of every level into
+``build/handoff/NAME/`` once ``make signoff`` has built and signed off the
+levels. It fails when a view is missing, empty or older than the level's
+final database, and when a budget file or the memory test log is older than
+the netlists and parasitics that it was made from. Copies keep the date of
+their source.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +32,8 @@ the level's final database.
    * - file
      - contents
    * - ``NAME.gds``
-     - layout, the flow's ``6_final.gds``
+     - layout, the flow's ``6_final.gds`` (of the ``eco`` variant for a level
+       with ECO scripts)
    * - ``NAME.lef``
      - abstract for placement and routing at the next level up
    * - ``NAME_slow.lib``, ``NAME_fast.lib``, ``NAME_typ.lib``
@@ -29,16 +43,32 @@ the level's final database.
      - final netlist with the scan chains stitched
    * - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
      - parasitics of each corner, extracted by sign-off from the final
-       database
+       database. ASAP7 has one set of extraction rules, so the three files
+       are the same
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_mbist.sdc``
      - constraints of each mode as sign-off read them at the slow corner, in
        ns
+   * - ``NAME_budget_func.sdc``, ``NAME_budget_shift.sdc``,
+       ``NAME_budget_mbist.sdc`` (partitions)
+     - port budgets of each mode from the top's flat timing (below)
+   * - ``port_budgets.txt`` (top)
+     - the budget table of every partition port group, mode and corner
+   * - ``mbist_gatesim.log`` (top)
+     - the memory test simulated on the final netlists of every level
+   * - ``manifest.txt``
+     - size, sha256 and commit of every file above
 
 The netlist and the SPEF files come from the same sign-off extraction, so
 their net and instance names agree. Use them together for flat timing. The
 partitions' LEF and Liberty are the ones that ``make views`` writes for the
 top's own flow. ``make views-sbr_router`` writes those of the top in the same
-way.
+way, and keeps them while they are newer than the top's final database.
+
+The manifest names, for each view, the commit of the layout that it comes
+from. That is the newest commit, no later than the final database, whose
+flow inputs give the level's stage stamps (below). A generated file names
+its own commit in its first lines. A commit marked ``+`` had local changes
+when the file was written.
 
 Rebuilding and signing off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -62,7 +92,11 @@ A failed build step stops the run. The sign-off runs and the checks go on
 after a failure, so that one run lists every miss. Each step leaves its log
 and its result in ``build/signoff/results/``, and the last line says
 ``SIGNOFF PASS`` only when every level has that verdict and every check
-passed. Otherwise the run fails.
+passed. Otherwise the run fails. Then run ``make handoff``. It times the
+block flat again for the budgets (``make port-budgets``, six sessions of a
+few minutes each) and simulates the memory test (``make mbist-gatesim``,
+about 4 minutes to build), each only when its inputs are newer than its
+results.
 
 .. list-table::
    :header-rows: 1
@@ -100,60 +134,735 @@ that variant's files in its ``signoff/NAME.toml``. Both partitions have one
 ECO script, which renames the inner nets that the port buffers leave with a
 port's name (``flow/scripts/eco_port_nets.tcl``).
 
-Placement and pins
+Pins and placement
 ------------------
 
-Every pin is on the south edge, west to east: ingress, ``clk`` and ``rst_n``,
-MN egress, SN egress, feedback, test, each bus in ascending bit order. Put the
-SDAP/QoS neighbor, the cipher-and-transport neighbor and the transport
-neighbor's feedback output south of the block in that order. Signals use M4
-to M7. Do not route the chip's signals over the block on M1 to M7.
+The block is 472.392 x 293.49 um. All 1,113 signal pins lie on the south
+edge, on M5, 0.024 um wide and 0.24 um deep, in the order below from west to
+east, each bus in ascending bit order. Put the SDAP/QoS neighbor, the
+cipher-and-transport neighbor and the transport neighbor's feedback output
+south of the block in that order, and the test controller south of its
+east end.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block carries its own M8 and M9 mesh and expects the chip's bumps above
-it, VDD and VSS each on a 50 um square grid, the VSS grid offset by 25 um in
-x and y. The block's share of the static drop limit of 3% is its own
-measured drop, which is reported by sign-off at each level. Add the chip's
-own drop to it.
+   * - group
+     - ports
+     - pins
+     - x from the block origin (um)
+   * - ingress
+     - ``in_valid``, ``in_ready``, ``in_data``, ``in_last``, ``in_empty``,
+       ``in_bearer``, ``in_length``
+     - 290
+     - 4.332 to 125.580
+   * - clock and reset
+     - ``clk``, ``rst_n``
+     - 2
+     - 125.916, 126.300
+   * - MN egress
+     - ``mn_valid``, ``mn_ready``, ``mn_data``, ``mn_last``, ``mn_empty``,
+       ``mn_bearer``, ``mn_count``, ``mn_offset``
+     - 313
+     - 132.060 to 236.076
+   * - SN egress
+     - ``sn_*``, as MN
+     - 313
+     - 236.412 to 340.428
+   * - feedback
+     - ``fb_valid``, ``fb_ready``, ``fb_data``
+     - 66
+     - 345.948 to 387.036
+   * - test
+     - ``tck``, ``trst_n``, ``mbist_start``, ``mbist_done``, ``mbist_fail``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 129
+     - 387.564 to 467.964
+
+The positions are those of the current layout's LEF. The pin order is fixed
+by the floorplan script and checked by ``scripts/check_floorplan.py``, and a
+new layout keeps it. Each ``mn_*`` and ``sn_*`` pin stands at the x position
+of the header partition's own pin of the same name, so the egress wires run
+straight down to the edge.
+
+The block routes its signals on M1 to M7 and carries power on M8 and M9.
+Route no chip signal over the block below M8.
+
+Partition placement
+~~~~~~~~~~~~~~~~~~~
+
+The partitions are placed in R0 with their origins on a 0.192 um grid, so
+that their M5 and M6 pins fall on the top's tracks. Every partition pin is on
+M5, except the header's payload port on M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - outline (um)
+     - origin in the block (um)
+     - pins
+   * - ``u_bank0`` to ``u_bank3``
+     - 108.378 x 165.24
+     - (2.304, 125.952), (122.112, 125.952), (241.92, 125.952),
+       (361.728, 125.952)
+     - 448, all on the south edge
+   * - ``u_header``
+     - 214.866 x 93.96
+     - (128.832, 5.376)
+     - 209 north, 264 west, 626 south
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - edge
+     - ports, west to east or south to north
+     - span from the partition origin (um)
+   * - ``sbr_bank``
+     - south
+     - ``req_*``, ``rsp_*`` (with ``clk`` and ``rst_n`` at 53.7 and 53.9),
+       ``fbq_*``, ``bist_*``, ``part_up``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 3.180 to 105.180
+   * - ``sbr_header``
+     - north
+     - ``desc_*``
+     - 20.028 to 101.196
+   * -
+     - north
+     - ``clk``, ``rst_n``, ``part_up``, ``bist_*``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - 143.580 to 194.172
+   * -
+     - west
+     - ``pay_*`` on M6
+     - 3.216 to 90.704
+   * -
+     - south
+     - ``mn_*``, then ``sn_*``
+     - 3.228 to 211.596
 
 Clocks
 ------
 
-``clk`` must reach the block's clock pin with the insertion delay that its
-Liberty gives. ``tck`` is asynchronous to ``clk`` and reaches only the test-clock
-interface. In shift mode the chip's test controller drives both ``clk`` and
-``tck`` from its 200 MHz shift clock, and the same edge reaches both pins.
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``tck``
+     - ``test_mode``
+     - ``scan_en``
+   * - func
+     - 1.0 GHz
+     - 50 MHz, asynchronous to ``clk``
+     - 0
+     - 0
+   * - shift
+     - 200 MHz at most
+     - the same clock as ``clk``
+     - 1
+     - 1 while shifting, 0 for a capture pulse
+   * - mbist
+     - 1.0 GHz
+     - 50 MHz, asynchronous to ``clk``
+     - 0
+     - 0
+
+In func and mbist, ``tck`` clocks only the test-clock interface of the top,
+which captures ``mbist_start`` and drives ``mbist_done`` and
+``mbist_fail``. In shift and capture the tester drives ``clk`` and ``tck``
+from one clock of its own and pulses both pins together. How the tester does
+that and how the two trees meet is in the Scan page, section Test clocks.
+
+Every port budget of the block counts from the mean clock arrival at the
+block's registers, not from the ``clk`` pin. At the slow corner that mean
+is 448 ps (early) to 521 ps (late) after the ``clk`` pin in the current
+layout, from the flat timing of ``make port-budgets``. The block's Liberty
+carries it in its arcs, so time the block with its Liberty or flat, and
+balance your tree to the neighbors with that latency in mind.
+
+Resets
+------
+
+Both resets are active low. They are asserted at any time and released
+through a two-flop synchronizer inside the block, so you need no timing on
+them at the chip beyond a clean level. The block bounds the path from each
+reset pin to its synchronizer at one core period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - every pipeline, queue and counter, the configured bearers and valid
+       peers, and the core side of the memory test
+   * - ``trst_n``
+     - 4 ``tck`` cycles
+     - the ``tck`` side of the memory test, and ``mbist_done`` and
+       ``mbist_fail``
+
+``in_ready`` and ``fb_ready`` are low from the second ``clk`` edge after
+``rst_n`` falls until every partition is out of reset, so a transfer offered
+in the first two cycles may be lost. When you assert both resets together,
+release ``rst_n`` no earlier than ``trst_n``. The Interface page, section
+Resets, gives what each reset alone does.
+
+Power
+-----
+
+The block carries its own M8 and M9 mesh and takes its supply from the
+chip's bumps above it. VDD bumps stand on a 50 um square grid at
+(25 + 50i, 25 + 50j) um from the block origin, and VSS bumps 25 um further
+in x and in y. Each bump is modelled as points spread over a 16 um pad on
+the M9 strap under it. The block's supply pins are its M9 straps, which
+run the height of the block, from y = 2.151 to 291.339 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - current layout: pitch, position (um)
+     - next top layout: pitch, position (um)
+   * - M9, supply pins
+     - 1.6
+     - 50, VDD at x = 49.2 + 50i and VSS at x = 24.2 + 50i
+     - 50, VDD at x = 25 + 50i and VSS at x = 50 + 50i, under the bump
+       columns
+   * - M8
+     - 1.6
+     - 25, VDD and VSS 12.5 apart
+     - 6.25, so that every pad covers its own M8 straps
+   * - M7
+     - 0.544
+     - 10.8
+     - 2.7
+
+The current layout's M9 straps lie 24 um off the bump columns. The next top
+layout puts them on the columns (Floorplan and power grid page, section
+Power grid). Take the strap positions from the handed-off LEF of the build
+that you integrate, and place each router's bumps on them.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - measured, VDD and VSS
+     - run
+   * - ``sbr_router`` (top)
+     - 2.5%
+     - 8.3%, 4.8%
+     - "Top to GDS", sign-off ``ir`` fed from the nine M9 pin shapes of
+       each supply, since that layout gives no bump sources
+   * - ``sbr_bank``
+     - 0.5%
+     - 0.43%, 0.46%
+     - "Partition rebuild"
+   * - ``sbr_header``
+     - 0.5%
+     - 0.60%, 0.43%
+     - "Partition rebuild"
+   * - sum (``make ir-sum``)
+     - 3%
+     - 8.9%, 5.3%
+     - the runs above
+
+The top's figure depends on the strap move, and is measured again on the
+rebuilt top, whose sign-off takes its supply at the bumps. The SRAMs are
+counted at 3 mW (128x64 and the register file), 5 mW (64x256) and 6 mW
+(256x128), which are estimates, so every drop figure is an estimate too. Your chip's own drop
+from the bumps outward comes on top of the block's 3%.
 
 Port timing
 -----------
+
+Every interface is registered inside the block, so no combinational path
+runs from an input to an output. Each delay below is the time outside the
+block, counted from the block's mean register clock arrival. Minimum delays
+are 0, so data must not change before that arrival.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - budget outside the block
+     - clock
+     - budget outside the block (func, mbist)
+     - shift
    * - ``in_*`` inputs
-     - 400 ps of input delay
+     - ``clk``
+     - 400 ps input delay
+     - 40% of the period
+   * - ``in_ready``
+     - ``clk``
+     - 450 ps output delay
+     - 45% of the period
    * - ``mn_*``, ``sn_*`` outputs
-     - 450 ps of output delay
-   * - ``fb_*`` inputs
-     - 500 ps of input delay
-   * - ``in_ready``, ``fb_ready`` outputs and ``mn_ready``, ``sn_ready`` inputs
-     - as the stream they belong to
-   * - test ports
-     - 40% of the clock period in, 45% out
+     - ``clk``
+     - 450 ps output delay
+     - 45% of the period
+   * - ``mn_ready``, ``sn_ready``
+     - ``clk``
+     - 400 ps input delay
+     - 40% of the period
+   * - ``fb_valid``, ``fb_data``
+     - ``clk``
+     - 500 ps input delay
+     - 40% of the period
+   * - ``fb_ready``
+     - ``clk``
+     - 450 ps output delay
+     - 45% of the period
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - ``clk``
+     - 40% of the period
+     - 40% of the period
+   * - ``scan_out``
+     - ``clk``
+     - 45% of the period
+     - 45% of the period
+   * - ``mbist_start``
+     - ``tck``
+     - 40% of the ``tck`` period (8 ns)
+     - 40% of the period
+   * - ``mbist_done``, ``mbist_fail``
+     - ``tck``
+     - 45% of the ``tck`` period (9 ns)
+     - 45% of the period
 
-Every interface is registered inside the block, so no combinational path
-runs from an input to an output.
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Each partition is timed alone with 650 ps of input and output delay at every
+port and 0 ps minimum, counted from its own mean register clock arrival.
+``make port-budgets`` measures what each partition port really gets in the
+block. It times the block flat from every level's sign-off netlist and
+parasitics (``scripts/port_budgets.tcl``, read as ``scripts/flat_timing.tcl``
+reads them) in each mode at the slow and the fast corner, and takes for each
+pin the time used outside the partition, as the partition's own check counts
+it. For an input that is the latest arrival at the partition's first cell
+after the partition's late mean clock arrival, and the earliest arrival
+after its early mean. For an output it is what the required time at the
+partition's driving cell leaves of the cycle, counted from the early mean
+for setup and from the late mean for hold, with the clock uncertainty taken
+off as the partition's check takes it. The wire between the pin and that
+cell counts as outside. ``scripts/port_budgets.py`` takes the worst pin of each group over
+every copy of the partition, writes the budget files and holds them against
+the partition's own constraints, which it reads from its SDC.
+
+The figures below come from ``make port-budgets`` on the sign-off netlists
+and parasitics of the current layouts. Times are in ps outside the
+partition, counted from its mean clock arrival, late at the slow corner and
+early at the worse of the slow and fast corners. Each is the worst pin of
+its group over every copy of the partition, and the flat slacks are those
+of the same group. The func and mbist modes give the same figures.
+``test_mode`` and ``scan_en`` have no timed path in either mode, since case
+analysis holds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - group
+     - direction
+     - late, SS (650 allowed)
+     - early (0 allowed)
+     - flat setup slack, SS
+     - flat hold slack
+   * - ``sbr_bank``
+     - request
+     - input
+     - 482.0
+     - -5.4
+     - -78.3
+     - +1.4
+   * -
+     - request
+     - output
+     - 807.9
+     - 139.8
+     - -77.8
+     - +158.2
+   * -
+     - feedback queue
+     - input
+     - 479.7
+     - -17.8
+     - +11.2
+     - -14.2
+   * -
+     - feedback queue
+     - output
+     - 742.9
+     - 135.0
+     - -12.2
+     - +145.8
+   * -
+     - response
+     - input
+     - 228.2
+     - 13.2
+     - +429.5
+     - -1.0
+   * -
+     - response
+     - output
+     - 516.7
+     - -12.1
+     - +165.7
+     - +4.9
+   * -
+     - reset
+     - input
+     - 293.3
+     - 8.4
+     - +230.0
+     - +34.5
+   * -
+     - memory test
+     - input
+     - 285.5
+     - 38.2
+     - +406.8
+     - +51.6
+   * -
+     - memory test
+     - output
+     - 401.3
+     - 105.7
+     - +356.6
+     - +121.7
+   * -
+     - status
+     - output
+     - 406.8
+     - 132.6
+     - +360.6
+     - +129.5
+   * -
+     - scan
+     - input
+     - 305.4
+     - 9.3
+     - +332.2
+     - +5.0
+   * -
+     - scan
+     - output
+     - 625.0
+     - 56.7
+     - +132.8
+     - +63.9
+   * - ``sbr_header``
+     - descriptor
+     - input
+     - 183.5
+     - -22.3
+     - +527.7
+     - -10.7
+   * -
+     - descriptor
+     - output
+     - 776.9
+     - 174.2
+     - -60.6
+     - +186.8
+   * -
+     - payload
+     - input
+     - 196.3
+     - -25.0
+     - +522.6
+     - -17.5
+   * -
+     - payload
+     - output
+     - 730.8
+     - 224.2
+     - -8.0
+     - +233.2
+   * -
+     - MN egress
+     - input
+     - 537.4
+     - 47.6
+     - +151.0
+     - +32.6
+   * -
+     - MN egress
+     - output
+     - 468.3
+     - 94.3
+     - +158.0
+     - +92.8
+   * -
+     - SN egress
+     - input
+     - 621.4
+     - 65.0
+     - +7.8
+     - +64.7
+   * -
+     - SN egress
+     - output
+     - 445.1
+     - 94.3
+     - +165.3
+     - +90.3
+   * -
+     - reset
+     - input
+     - 112.0
+     - 17.8
+     - +497.8
+     - +48.8
+   * -
+     - memory test
+     - input
+     - 46.8
+     - -3.9
+     - +688.6
+     - +12.3
+   * -
+     - memory test
+     - output
+     - 191.4
+     - 152.4
+     - +552.3
+     - +152.9
+   * -
+     - status
+     - output
+     - 182.0
+     - 143.3
+     - +563.9
+     - +147.6
+   * -
+     - scan
+     - input
+     - 108.9
+     - 12.3
+     - +537.4
+     - +21.0
+   * -
+     - scan
+     - output
+     - 476.1
+     - 222.5
+     - +225.3
+     - +244.2
+
+The partitions' own constraints hold these budgets for the status, reset
+and scan groups, the bank's memory test group and response inputs, and the
+header's egress groups. They miss in two ways, which are the open flat
+timing items of the last section:
+
+* The ready outputs (``req_ready``, ``fbq_ready``, ``desc_ready``,
+  ``pay_ready``) use 731 to 808 ps outside, against 650. The top uses each
+  as the load enable of a wide register, and the partitions' clock feeds
+  arrive late against the top's tree, so flat setup misses by up to 77.8 ps
+  there.
+* Request, report, descriptor and payload data and the header's
+  ``bist_start`` reach the partitions up to 25 ps before their early mean
+  clock arrival, where their constraints allow none, and the bank's
+  responses may change 12 ps earlier than its constraints allow. Flat hold
+  misses by up to 17.5 ps at the fast corner on these inputs, and by 1.0 ps
+  on the bank's ``rsp_ready``.
+
+A group can be within its time and still miss flat, because the budgets
+give no transition. ``req_data[28]`` of ``u_bank3`` arrives 482 ps after the
+bank's mean clock, inside its 650 ps, and misses setup by 78.3 ps. The
+request bus runs from one top buffer to all four banks, and its 299 ps wire
+reaches ``u_bank3`` with a transition of 898 ps. The bank's hold cell behind
+the pin (``HB4xp67``) then takes 409 ps, against 131 ps in the bank's own
+timing, where its BUFx2 driver gives it 23 ps. These figures are from
+``report_checks`` in the flat session and in a session of the bank alone,
+both at the slow corner in func. The bank's Liberty gives each input a
+single setup and hold time whatever its transition, so the top's own
+sign-off, which times the bank by that view, reads +214.9 ps at the same
+pin. Only flat timing shows such a miss.
+
+In shift, the same paths give the same times in ps, with 4,000 ps more setup
+slack from the longer period, and hold is as in func. The header's egress
+groups and both partitions' test controls run to or from top ports, whose
+shift budgets are 40% and 45% of the 5,000 ps period. They use 2,137 to
+2,527 ps outside, far over the partitions' 650 ps, with at least 1,487 ps of
+flat setup slack. ``port_budgets.txt`` in the hand-off has every group,
+mode and worst pin, and the budget files carry these times as port delays,
+so that you can time a partition alone in the block's context.
 
 Reset and test
 --------------
 
-Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``trst_n`` for at least 4
-``tck`` cycles. The block accepts no transfer until every partition is out of
-reset, which ``in_ready`` shows. A memory test clears the configuration, so run
-it before the bearers are set up. Case analysis for each test mode is in the
-SDC of that mode. Scan chain ``i`` runs from ``scan_in[i]`` to
-``scan_out[i]``.
+Case analysis for each test mode is in the SDC of that mode.
+
+Scan
+~~~~
+
+The block has 48 scan chains, chain ``i`` from ``scan_in[i]`` to
+``scan_out[i]``. Bank ``k`` holds chains ``8k`` to ``8k + 7`` and the header
+partition 32 to 39, each with one top register at either end. Chains 40 to
+47 hold the top's own flops, and the one that takes the 35 ``tck`` flops has
+a lockup latch between them and its ``clk`` flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - length in the current layout
+   * - 0 to 31
+     - 746 or 747
+   * - 32 to 39
+     - 1,394
+   * - 40 to 47
+     - 527 or 528, chain 47 with the ``tck`` flops at its end
+
+In the next top layout the register at either end of a partition chain is a
+plain register of the top's RTL, the ``tck`` flops lead their chain, so every
+chain ends on a ``clk`` flop, and the top's own chains grow to 537 or 538
+flops. The Scan page gives that structure and the test clocks.
+
+To shift, hold ``test_mode`` and ``scan_en`` high and pulse ``clk`` and
+``tck`` together at 200 MHz at most for the longest chain's length. Every
+scan flop inverts, so the bit at ``scan_out[i]`` is the bit shifted in L
+cycles earlier, inverted when the chain's length L is odd. ``make
+scan-shift-sbr_router`` flushes every chain of the final netlist, and passed
+on the current layout (39,247 flops).
+
+Memory test
+~~~~~~~~~~~
+
+Hold ``rst_n`` and ``trst_n`` high, set ``test_mode`` and ``scan_en`` low and
+run ``clk`` at 1 GHz and ``tck`` at 50 MHz. Raise ``mbist_start`` on ``tck``
+and hold it until ``mbist_done`` rises. The march then runs on all 27
+instances at the core clock, and ``mbist_done`` rises with ``mbist_fail``
+valid. Read the flags, then lower ``mbist_start``, and ``mbist_done`` falls.
+During the march ``in_ready`` and ``fb_ready`` are low and the functional
+logic is held in reset, and afterwards no bearer is configured and no peer is
+valid. Run the test before you configure the block. Bit ``6k + m`` of
+``mbist_fail`` is memory ``m`` of bank ``k`` (``ctx_a``, ``ctx_b``,
+``win_mn``, ``win_sn``, ``bmp_0``, ``bmp_1``) and bits 24 to 26 are the
+header's ``peer``, ``pay_lo`` and ``pay_hi``. The Interface page, section
+Memory test, gives the cases in which the start falls early.
+
+``make mbist-gatesim`` runs the testbench's memory test runs on the final
+netlists of all three levels together (``scripts/mbist_gatesim.py``), with
+the kit cells taken from Liberty without delays and the memories as the
+testbench's models. It prints every instance's flag when ``mbist_done``
+rises. On the current layouts it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``clk`` cycles from the start to done
+     - ``mbist_fail``
+     - result
+   * - clean march
+     - 2,659
+     - 0000000
+     - pass
+   * - stuck-at faults in ``u_bank0.u_ctx_a``, ``u_bank1.u_win_mn``,
+       ``u_bank2.u_bmp_1``, ``u_header.u_pay_lo``
+     - 2,659
+     - 2020101, exactly those four
+     - pass
+   * - coupling faults in ``u_bank3.u_ctx_b``, ``u_bank2.u_win_sn``,
+       ``u_bank1.u_bmp_0``, ``u_header.u_peer``, ``u_header.u_pay_hi``
+     - 2,659
+     - 5088400, exactly those five
+     - pass
+
+The limit is 20,000 cycles. Both fault runs plant a fault in every memory
+type. The simulation has no delays, so it shows the function of the
+netlists and not their timing, which sign-off checks in the mbist mode.
+
+What you must time at the chip
+------------------------------
+
+* Every block port against the neighbor's pin, at the slow corner for setup
+  and at the slow and fast corners for hold, with the delays of the Port
+  timing section. Use the block's Liberty of each corner, or its netlist and
+  SPEF flat with those of the partitions.
+* The transition at every block input. Like the partitions' views, the
+  block's Liberty gives each input one setup and hold time whatever its
+  transition, and was written for a BUFx2 driving the pin, so a slow edge
+  at the pin is not seen by it (Partition budgets above). Drive each input
+  as sharply as that, or time the block flat.
+* ``clk`` to the block with the insertion delay that its Liberty gives, and
+  the skew between the router and each neighbor that those budgets allow.
+* ``tck`` as a clock asynchronous to ``clk`` in func and mbist. The block
+  synchronizes its own crossings, and no chip path may run between the two
+  clocks through the block's pins. In shift, ``clk`` and ``tck`` are one
+  clock.
+* ``mbist_start``, ``mbist_done`` and ``mbist_fail`` on ``tck``, and the scan
+  ports, ``test_mode`` and ``scan_en`` on the shift clock.
+* ``rst_n`` and ``trst_n`` need only a clean level. ``test_mode`` is static
+  in every mode.
+
+Known weak points
+-----------------
+
+Every item below is open in the current layouts. The sign-off items stand
+in signoff/pending with their figures. The last two rows are the project's
+own checks, as the run record "Top to GDS" gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - ``sbr_header`` setup, SS
+     - -0.5 ps on one port path
+     - the flow read +6.6 ps at global route
+   * - ``sbr_header`` hold
+     - -7.8 ps at FF, one scan input
+     - its gated payload domain is clocked about 100 ps after the mean
+   * - ``sbr_header`` slew, SS
+     - one pin at 325 ps (320 allowed)
+     -
+   * - ``sbr_header`` static drop
+     - 0.60% (0.5% allowed)
+     - rows east of the peer table lie 4.6 um from a strap
+   * - ``sbr_router`` setup, and hold in func
+     - -57.3 ps at SS on 165 endpoints, -9.2 ps hold on scan inputs
+     - the partition clock feeds were balanced on placement parasitics, and
+       the extracted clocks are about 130 ps faster
+   * - ``sbr_router`` hold in shift
+     - -348 ps into the MBIST request synchronizer, -193 ps at
+       ``scan_out[47]``
+     - the ``tck`` tree (about 75 ps) meets the ``clk`` tree (about 355 ps)
+   * - ``sbr_router`` slew
+     - 118 pins over 320 ps at SS
+     - not repaired after routing
+   * - ``sbr_router`` equivalence and RTL
+     - 40 partition scan inputs differ with ``scan_en`` at 0, and 11
+       registers of ``u_dispatch`` are undecided
+     - each partition chain begins on a functional top flop
+   * - ``sbr_router`` static drop
+     - 8.3% VDD, 4.8% VSS (2.5% allowed)
+     - fed from the nine M9 pin shapes, with the straps off the bump columns
+   * - flat timing across the partition boundaries
+     - -83.9 ps setup at SS, -17.5 ps hold at FF
+     - the same clock feeds, and slow edges at the banks' request inputs
+       (898 ps at ``u_bank3/req_data[28]``), which no sign-off check of the
+       top sees
+   * - port register skew
+     - 4 of 5 boundaries over 30 ps at SS
+     - the same clock feeds
+
+Until these close, the block's Liberty is optimistic on the top's own paths
+by the setup figure above, and the partition budgets are exceeded where the
+Partition budgets table says so. The next top layout retimes the partition
+clock feeds and the ``tck`` tree, gives each partition chain its own head and
+tail registers and moves the M9 straps onto the bump columns. None of that is
+measured yet.
