@@ -105,8 +105,8 @@ def measure(row, limits):
     early, late, period = float(row["mean_early"]), float(row["mean_late"]), float(row["period"])
     if arrival_max is None or required_max is None:
         return None
-    setup_slack = required_max - arrival_max
-    hold_slack = arrival_min - required_min if None not in (arrival_min, required_min) else None
+    setup_slack = number(row["slack_max"])
+    hold_slack = number(row["slack_min"])
     if row["direction"] == "input":
         used_late = arrival_max - late
         used_early = arrival_min - early if arrival_min is not None else None
@@ -156,7 +156,8 @@ def main():
                     if corner == "slow":
                         if entry["late"] is None or late > entry["late"]:
                             entry["late"], entry["late_at"] = late, where
-                        entry["setup"] = setup if entry["setup"] is None else min(entry["setup"], setup)
+                        if setup is not None:
+                            entry["setup"] = setup if entry["setup"] is None else min(entry["setup"], setup)
                     if early is not None and (entry["early"] is None or early < entry["early"]):
                         entry["early"], entry["early_at"] = early, f"{where} {corner}"
                     if hold is not None:

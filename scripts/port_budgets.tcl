@@ -159,12 +159,22 @@ proc path_required {pin path side} {
   return [format %.1f [expr {$arrival - $slack}]]
 }
 
+# Report the worst slack through a pin in ps
+proc pin_slack {pin side} {
+  set slack [get_property $pin slack_$side]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    return -
+  }
+  return [format %.1f $slack]
+}
+
 # Measure every partition pin
 # An input is taken at the partition's first cells on its inner net, and an
 # output at the cell that drives its inner net, so the wire between the pin
 # and that cell counts as outside.
 set out [open $table w]
-puts $out [join {instance port direction cell arrival_max arrival_min required_max required_min mean_early mean_late period} "\t"]
+puts $out [join {instance port direction cell arrival_max arrival_min required_max required_min slack_max slack_min
+  mean_early mean_late period} "\t"]
 set rows 0
 set untimed 0
 foreach instance $partitions {
@@ -199,6 +209,7 @@ foreach instance $partitions {
       set row [list $instance $port $direction [get_full_name $cell] \
         [path_time $late arrival] [path_time $early arrival] \
         [path_required $cell $setup max] [path_required $cell $hold min] \
+        [pin_slack $cell max] [pin_slack $cell min] \
         [format %.1f $mean($instance,min)] [format %.1f $mean($instance,max)] [format %.1f $period]]
       if {[lindex $row 4] eq "-"} {
         incr untimed
@@ -208,7 +219,7 @@ foreach instance $partitions {
     }
   }
 }
-puts $out [join [list top - - - - - - - [format %.1f $mean(top,min)] [format %.1f $mean(top,max)] \
+puts $out [join [list top - - - - - - - - - [format %.1f $mean(top,min)] [format %.1f $mean(top,max)] \
   [format %.1f $period]] "\t"]
 foreach instance $partitions {
   if {[llength $unread($instance)]} {
