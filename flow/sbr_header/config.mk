@@ -30,8 +30,16 @@ export CORE_MARGIN = 2
 export PLACE_DENSITY = 0.64
 endif
 
+# Synthesis
+# u_peer's upper write-data pins are tied, so its upper bypass flops would
+# be merged and dropped, leaving those macro inputs unobserved.
+# The floorplan's dead logic removal would take them too, so they are
+# untouchable from before it until its scan flop step.
+export SYNTH_KEEP_BYPASS = u_peer
+export PRE_FLOORPLAN_TCL = $(SBR_FLOW)/scripts/floorplan_keep_bypass.tcl
+
 # Scan
-export POST_FLOORPLAN_TCL = $(SBR_FLOW)/dft/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(SBR_FLOW)/scripts/floorplan_release_bypass.tcl
 export POST_GLOBAL_PLACE_TCL = $(SBR_FLOW)/dft/scan_stitch.tcl
 
 # Timing repair
