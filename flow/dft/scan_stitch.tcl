@@ -397,6 +397,11 @@ set total_flops [dict size $flop_info]
 set spliced_count [dict size $end_flop]
 set mean_length [expr {double($total_flops) / $chain_count}]
 set main_order [scan_serpentine [dict get $groups $main_clock] $core_y0 $band_height $band_count]
+
+# A level with many gated domains orders them region by region instead
+if {[info exists ::env(SCAN_ORDER_DOMAINS)] && $::env(SCAN_ORDER_DOMAINS)} {
+  source [file join [file dirname [info script]] scan_domains.tcl]
+}
 set main_flat {}
 foreach unit $main_order {
   lappend main_flat {*}$unit

@@ -41,6 +41,11 @@ export PRE_FLOORPLAN_TCL = $(SBR_FLOW)/scripts/floorplan_keep_bypass.tcl
 # Scan
 export POST_FLOORPLAN_TCL = $(SBR_FLOW)/scripts/floorplan_release_bypass.tcl
 export POST_GLOBAL_PLACE_TCL = $(SBR_FLOW)/dft/scan_stitch.tcl
+# The payload entries and build jobs put 34 clock gates over the whole
+# partition. The chains take them one region and one gate at a time, on the
+# same grid of regions over which each gate is split before the tree.
+export SCAN_ORDER_DOMAINS = 1
+export SBR_GATE_REGIONS = 8 2
 
 # Timing repair
 # Timing repair keeps 10 ps of setup, because sign-off's extraction
