@@ -66,9 +66,12 @@ way, and keeps them while they are newer than the top's final database.
 
 The manifest names, for each view, the commit of the layout that it comes
 from. That is the newest commit, no later than the final database, whose
-flow inputs give the level's stage stamps (below). A generated file names
-its own commit in its first lines. A commit marked ``+`` had local changes
-when the file was written.
+flow inputs give the level's stage stamps (below), with the stage lists of
+either this checkout or that commit's own makefiles. When a level's stamps
+were written after its layout, as they are while the level is being
+rebuilt, its commit is given as unknown with that reason. A generated file
+names its own commit in its first lines. A commit marked ``+`` had local
+changes when the file was written.
 
 Rebuilding and signing off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -697,7 +700,11 @@ shift budgets are 40% and 45% of the 5,000 ps period. They use 2,137 to
 2,527 ps outside, far over the partitions' 650 ps, with at least 1,487 ps of
 flat setup slack. ``port_budgets.txt`` in the hand-off has every group,
 mode and worst pin, and the budget files carry these times as port delays,
-so that you can time a partition alone in the block's context.
+so that you can time a partition alone in the block's context. Read a
+budget file in place of the port delays of the partition's SDC. The bank's
+func file read so in a session of the bank alone at the slow corner gives
+-26.9 ps at ``req_ready`` and +221.7 ps at ``req_data[28]``, which shows the
+ready budget and, again, that a time budget alone misses the slow edge.
 
 Reset and test
 --------------

@@ -8,6 +8,7 @@ import os
 import re
 import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 STAGES = ("synth", "floorplan", "place", "cts", "route")
@@ -83,23 +84,55 @@ class Blobs:
         return hashlib.sha256("".join(lines).encode()).hexdigest()
 
 
-def build_commit(blobs, level, layout, stamp_dir, commits):
-    """The newest commit, no later than the layout, whose flow inputs give the level's stage stamps"""
+def stage_lists(commit, cache):
+    """The stage input lists of every level as that commit's makefiles give them"""
+    if commit not in cache:
+        lists = {}
+        with tempfile.TemporaryDirectory() as tree:
+            archive = subprocess.run(f"git archive {commit} | tar -x -C {tree}", shell=True,
+                                     capture_output=True, text=True)
+            if archive.returncode == 0:
+                rule = ("handoff-stage-lists: ; @$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(STAMP_STAGES),"
+                        "echo '$(level) $(stage) $(call stamp_files_$(stage),$(level))';))")
+                result = subprocess.run(["make", "-s", "--no-print-directory", "-C", tree, "--eval", rule,
+                                         "handoff-stage-lists"], capture_output=True, text=True)
+                for line in result.stdout.splitlines():
+                    words = line.split()
+                    if len(words) >= 2:
+                        lists[(words[0], words[1])] = words[2:]
+        cache[commit] = lists
+    return cache[commit]
+
+
+def build_commit(blobs, level, layout, stamp_dir, commits, cache):
+    """The newest commit, no later than the layout, whose flow inputs give the level's stage stamps
+
+    The stage lists of this checkout are tried on every commit first. When
+    none matches, each commit's own makefiles give the lists, since the
+    lists themselves change over time.
+    """
     stamps = {}
     for stage in STAGES:
         path = Path(stamp_dir) / f"{stage}.sha256"
         if not path.is_file():
             return None, f"no stage stamp {path}"
         stamps[stage] = path.read_text().strip()
+    built = Path(layout).stat().st_mtime
+    rewritten = [stage for stage in STAGES if (Path(stamp_dir) / f"{stage}.sha256").stat().st_mtime > built]
+    if rewritten:
+        return None, f"the stage stamps of {', '.join(rewritten)} were written after the layout"
     files = {stage: os.environ.get(f"HANDOFF_STAMP_{level}_{stage}", "").split() for stage in STAGES}
     if not all(files.values()):
         return None, "stage input lists not given"
-    built = Path(layout).stat().st_mtime
-    for commit, when in commits:
-        if when > built:
-            continue
+    candidates = [commit for commit, when in commits if when <= built]
+    for commit in candidates:
         if all(blobs.stage_hash(commit, files[stage]) == stamps[stage] for stage in STAGES):
             return commit, "flow inputs of every stage equal that commit's"
+    for commit in candidates:
+        lists = stage_lists(commit, cache)
+        if all((level, stage) in lists for stage in STAGES) and \
+                all(blobs.stage_hash(commit, lists[(level, stage)]) == stamps[stage] for stage in STAGES):
+            return commit, "flow inputs of every stage, as that commit lists them, equal that commit's"
     return None, "no commit has the flow inputs that the stage stamps record"
 
 
@@ -127,12 +160,13 @@ def main():
     local = bool(git("status", "--porcelain", "--untracked-files=no").strip())
     commits = [(line.split()[0], int(line.split()[1])) for line in git("log", "--format=%H %ct").splitlines()]
     blobs = Blobs()
+    cache = {}
 
     # Date every level's layout
     levels = {}
     for entry in args.level:
         name, layout, stamps = entry.split("=")
-        commit, reason = build_commit(blobs, name, layout, stamps, commits)
+        commit, reason = build_commit(blobs, name, layout, stamps, commits, cache)
         levels[name] = (layout, commit, reason)
         say(f"{name}: layout {layout} built at {commit or 'an unknown commit'} ({reason})")
 
