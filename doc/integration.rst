@@ -347,8 +347,8 @@ run the height of the block, from y = 2.151 to 291.339 um.
      - 2.7
 
 The current layout's M9 straps lie 24 um off the bump columns. The next top
-layout puts them on the columns (Floorplan and power grid page, section
-Power grid). Take the strap positions from the handed-off LEF of the build
+layout puts them on the columns (Floorplan and power grid page, sections
+Power grid and Bumps and straps). Take the strap positions from the handed-off LEF of the build
 that you integrate, and place each router's bumps on them.
 
 The static drop limit of 3% per rail is shared between the levels, because
@@ -366,6 +366,11 @@ their drops add.
      - 8.3%, 4.8%
      - "Top to GDS", sign-off ``ir`` fed from the nine M9 pin shapes of
        each supply, since that layout gives no bump sources
+   * - ``sbr_router``, next grid
+     - 2.5%
+     - 1.77%, 1.85% (estimate)
+     - sign-off ``ir`` fed at the bumps on a copy of the routed top with the
+       next grid (Floorplan and power grid page, section Bumps and straps)
    * - ``sbr_bank``
      - 0.5%
      - 0.43%, 0.46%
@@ -377,10 +382,11 @@ their drops add.
    * - sum (``make ir-sum``)
      - 3%
      - 8.9%, 5.3%
-     - the runs above
+     - the current layouts
 
-The top's figure depends on the strap move, and is measured again on the
-rebuilt top, whose sign-off takes its supply at the bumps. The SRAMs are
+With the next grid the top's estimate and the worst partition's drop add
+to 2.37% on VDD and 2.31% on VSS, within 3%. The top is measured again once
+it is rebuilt on that grid. The SRAMs are
 counted at 3 mW (128x64 and the register file), 5 mW (64x256) and 6 mW
 (256x128), which are estimates, so every drop figure is an estimate too. Your chip's own drop
 from the bumps outward comes on top of the block's 3%.
