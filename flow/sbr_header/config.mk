@@ -55,9 +55,14 @@ export SETUP_SLACK_MARGIN = 10
 
 # Clock tree
 # The SRAM clock pins leave the tree before it is built and join the
-# register tree afterwards, ahead of the post-tree repair.
-export PRE_CTS_TCL = $(SBR_FLOW)/scripts/cts_macro_clocks.tcl
-export POST_CTS_TCL = $(SBR_FLOW)/scripts/cts_repair.tcl
+# register tree afterwards, ahead of the post-tree repair. Each clock gate
+# is first split over the scan regions, down to 8 flops a region.
+export PRE_CTS_TCL = $(SBR_FLOW)/scripts/cts_gate_regions.tcl
+export SBR_GATE_MIN_SINKS = 8
+# After the tree is built, gates whose flops run early against the ungated
+# flops get delay buffers on their clock pins, before the shared repair.
+export POST_CTS_TCL = $(SBR_FLOW)/scripts/cts_gate_balance.tcl
+export SBR_GATE_BALANCE_PS = 8
 export CTS_BUF_DISTANCE = 60
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 25
