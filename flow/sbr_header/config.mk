@@ -47,11 +47,22 @@ export POST_GLOBAL_PLACE_TCL = $(SBR_FLOW)/dft/scan_stitch.tcl
 export SCAN_ORDER_DOMAINS = 1
 export SBR_GATE_REGIONS = 8 2
 
+# Placement
+# Input port buffers return to their pins before legalization when global
+# placement has pulled them more than 10 um away.
+export PRE_DETAIL_PLACE_TCL = $(SBR_FLOW)/scripts/place_port_buffers.tcl
+export SBR_PORT_BUFFER_REACH = 10
+
 # Timing repair
 # Timing repair keeps 10 ps of setup, because sign-off's extraction
 # read the header's worst input path 2 ps worse than the flow's global-route
 # estimate, and the bank's only 3 ps better.
 export SETUP_SLACK_MARGIN = 10
+# Repair fixes slew to 15% under the limit. The shared egress beat runs from
+# one gate to both legs' skid buffers, 100 um apart on the south edge, and
+# with no margin repair left 85 um of wire ahead of its buffer, which
+# extraction read 5 ps over the 320 ps limit (place6015/A).
+export SLEW_MARGIN = 15
 
 # Clock tree
 # The SRAM clock pins leave the tree before it is built and join the
