@@ -712,10 +712,11 @@ func file read so in a session of the bank alone at the slow corner gives
 -26.9 ps at ``req_ready`` and +221.7 ps at ``req_data[28]``, which shows the
 ready budget and, again, that a time budget alone misses the slow edge.
 
-Reset and test
---------------
+Test
+----
 
-Case analysis for each test mode is in the SDC of that mode.
+The SDC of each mode holds its case analysis on ``test_mode`` and
+``scan_en``.
 
 Scan
 ~~~~
@@ -767,10 +768,13 @@ header's ``peer``, ``pay_lo`` and ``pay_hi``. The Interface page, section
 Memory test, gives the cases in which the start falls early.
 
 ``make mbist-gatesim`` runs the testbench's memory test runs on the final
-netlists of all three levels together (``scripts/mbist_gatesim.py``), with
-the kit cells taken from Liberty without delays and the memories as the
-testbench's models. It prints every instance's flag when ``mbist_done``
-rises. On the current layouts it gave:
+netlists of all three levels together (``scripts/mbist_gatesim.py``). It
+takes each netlist as sign-off's gate simulation flattened it, with the kit
+cells from Liberty and no delays, and the memories as the testbench's
+models. It prints every instance's flag when ``mbist_done`` rises, and
+counts ``clk`` cycles from the rise of ``mbist_start`` to that of
+``mbist_done``, so the count includes both synchronizers and the ``tck``
+edges. On the current layouts it gave:
 
 .. list-table::
    :header-rows: 1
