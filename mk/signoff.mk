@@ -46,17 +46,36 @@ signoff_view_odbs = $(foreach part,$(FLOW_PARTITIONS),$(if $(call eco_scripts,$(
 	VIEW_ODB_$(part)=$(CURDIR)/$(call eco_results,$(part))/6_final.odb))
 
 # Project checks after sign-off
-SIGNOFF_STEPS := $(addprefix scan-shift-,$(FLOW_LEVELS)) fourstate flat-timing port-skew ir-sum
+SIGNOFF_STEPS := $(addprefix scan-shift-,$(FLOW_LEVELS)) $(addprefix scan-capture-,$(FLOW_LEVELS)) \
+	fourstate flat-timing port-skew ir-sum
 final_stage = $(if $(call eco_scripts,$(1)),../eco/6_final,6_final)
 partition_slow_libs = $(foreach part,$(FLOW_PARTITIONS),$(call flow_views,$(part))/$(part)_slow.lib)
 step_scan-shift-sbr_bank = $(SIGNOFF_SUBMAKE) scan-shift-sbr_bank DFT_STAGE=$(call final_stage,sbr_bank)
 step_scan-shift-sbr_header = $(SIGNOFF_SUBMAKE) scan-shift-sbr_header DFT_STAGE=$(call final_stage,sbr_header)
 step_scan-shift-sbr_router = $(SIGNOFF_SUBMAKE) scan-shift-sbr_router DFT_STAGE=$(call final_stage,sbr_router) \
 	DFT_MACROS_sbr_router="$(partition_slow_libs)"
+step_scan-capture-sbr_bank = $(SIGNOFF_SUBMAKE) scan-capture-sbr_bank DFT_STAGE=$(call final_stage,sbr_bank)
+step_scan-capture-sbr_header = $(SIGNOFF_SUBMAKE) scan-capture-sbr_header DFT_STAGE=$(call final_stage,sbr_header)
+step_scan-capture-sbr_router = $(SIGNOFF_SUBMAKE) scan-capture-sbr_router DFT_STAGE=$(call final_stage,sbr_router) \
+	DFT_MACROS_sbr_router="$(partition_slow_libs)"
 step_fourstate = scripts/fourstate.sh
 step_flat-timing = $(SIGNOFF_SUBMAKE) flat-timing
 step_port-skew = $(SIGNOFF_SUBMAKE) port-skew
 step_ir-sum = python3 scripts/ir_sum.py --signoff-dir $(SIGNOFF_BUILD)
+
+# Scan capture simulation
+# The memories' bypass registers take their macro inputs in one capture and
+# are shifted out. The top holds no memory of its own, so its run checks only
+# that every partition sees the capture with test_mode high and scan_en low.
+.PHONY: $(addprefix scan-capture-,$(DFT_LEVELS))
+
+$(addprefix scan-capture-,$(DFT_LEVELS)): scan-capture-%:
+	@echo "scan-capture-$*: capture the memory inputs of $(call dft_results,$*)/$(DFT_STAGE).v"
+	python3 scripts/scan_capture_sim.py --top $* \
+	  --netlist $(call dft_results,$*)/$(DFT_STAGE).v \
+	  --chains $(call dft_results,$*)/scan_chains.txt \
+	  --work $(DFT_BUILD)/capture/$* \
+	  $(addprefix --macro-lib ,$(DFT_MACROS_$*))
 
 # Port register skew
 PORT_SKEW_BUILD := build/port_skew
@@ -82,6 +101,9 @@ signoff:
 	-$(MAKE) --no-print-directory signoff-step-scan-shift-sbr_bank
 	-$(MAKE) --no-print-directory signoff-step-scan-shift-sbr_header
 	-$(MAKE) --no-print-directory signoff-step-scan-shift-sbr_router
+	-$(MAKE) --no-print-directory signoff-step-scan-capture-sbr_bank
+	-$(MAKE) --no-print-directory signoff-step-scan-capture-sbr_header
+	-$(MAKE) --no-print-directory signoff-step-scan-capture-sbr_router
 	-$(MAKE) --no-print-directory signoff-step-fourstate
 	-$(MAKE) --no-print-directory signoff-step-flat-timing
 	-$(MAKE) --no-print-directory signoff-step-port-skew
