@@ -333,6 +333,180 @@ To run the shift simulation of the top in a work folder of your own:
 
    make scan-shift-sbr_router DFT_BUILD=build/<yourname>
 
+Test-mode read data
+-------------------
+
+Each memory wrapper holds a bypass register of one flop for every data bit
+of its macro. The register's clock gate is enabled by ``test_mode`` and
+test-enabled by ``scan_en``, so the register is clocked by ``clk`` while
+either is high and stands still in functional operation.
+
+With ``test_mode`` high and ``scan_en`` low, the register takes at every
+``clk`` edge the word on the macro's input pins: the write data, with the
+address and the enables folded onto its low bits by XOR. It does this in
+every cycle, whether or not the macro is enabled. The pins are taken behind
+the BIST multiplexers, so while the BIST select is high the register sees
+the engine's address, enables and repeated data bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - macro
+     - word
+     - address bits
+     - enable bits
+   * - ``sbr_mem_128x64``
+     - ``fakeram7_128x64``
+     - 64
+     - ``addr_in`` on 6:0
+     - ``ce_in`` on 7, ``we_in`` on 8
+   * - ``sbr_mem_rf_128x64``
+     - ``fakeregfile_128x64``
+     - 64
+     - ``raddr_in`` on 6:0, ``waddr_in`` on 13:7
+     - ``ren_in`` on 14, ``wen_in`` on 15
+   * - ``sbr_mem_64x256``
+     - ``fakeram7_64x256``
+     - 256
+     - ``addr_in`` on 5:0
+     - ``ce_in`` on 6, ``we_in`` on 7
+   * - ``sbr_mem_256x128``
+     - ``fakeram_256x128``
+     - 128
+     - ``addr_in`` on 7:0
+     - ``ce_in`` on 8, ``we_in`` on 9
+
+Bit ``i`` of the captured word is ``wd_in[i]`` (``wdata_in[i]`` on the
+register file) XOR the address or enable bit that the table places on
+``i``, and ``wd_in[i]`` alone above those bits. The register file's write
+mask is tied high inside the wrapper and is not observed.
+
+While ``test_mode`` is high, the wrapper returns the bypass register as its
+read data in place of the macro's. The select is combinational, so the word
+captured at one edge is the read data in the next cycle, which is the
+latency of a macro read. A read in test mode therefore returns the inputs
+that the macro saw at that read. The macro's own read data then reaches
+only the wrapper's BIST compare registers. The functional enables still
+reach the macro, so a write in test mode or in a capture cycle changes the
+memory, and its contents are not defined after a scan test, as after a
+march. In shift the bypass flops are chain stages, and the read data carries
+whatever is being shifted through them.
+
+At the ports, a configuration read in test mode returns, in place of the
+stored words, the words that the bypass registers captured at its own read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read target
+     - read data
+   * - bearer setup or update
+     - the ``ctx_b`` word in 127:64 and the ``ctx_a`` word in 63:0
+   * - window
+     - the ``win_sn`` word in 127:64 and the ``win_mn`` word in 63:0
+   * - bitmap
+     - bits 127:0 (MN leg) or 255:128 (SN leg) of the ``bmp_0`` word for an
+       even local index, or of the ``bmp_1`` word for an odd one
+   * - peer
+     - bits 127:0 of the ``peer`` word
+
+This holds while no write of that bearer is still in the bank's pipeline or
+write registers, and for a bitmap read only when the word is not in the
+bitmap updater's cache. Otherwise the bank forwards the newer word, or the
+updater returns its cached one, and no bypass register is read. The status
+bit and the other response fields are as in functional operation.
+
+The payload store is read while it holds beats, in every cycle in which the
+register FIFO has room. A beat read from it in test mode leaves egress, in
+the place of the stored beat, as the words captured at that read: the
+``pay_lo`` word in its low 16 bytes and the ``pay_hi`` word in its high 16
+bytes. The store's write data is the payload beat held at its input, so the
+captured words carry that beat with the address and enables folded in.
+
+Capture simulation
+------------------
+
+``scripts/scan_capture_sim.py`` checks the bypass registers of a stitched or
+final netlist in Icarus. It reads the netlist and builds the cell models
+with the shift simulation's own code, and gives each memory black box a
+body that drives its read data all zeros or all ones and prints its input
+pins at the capture edge.
+
+Each load shifts a random pattern into every chain with ``test_mode`` and
+``scan_en`` high, pulses one capture with ``scan_en`` low, and shifts the
+chains out while the next load goes in. Every flop is read back from the
+unload, with the inversion of each stage after it, and every bypass flop
+must hold its bit of the word in the table above. There are two loads, with
+the macros reading all zeros in the first capture and all ones in the
+second.
+
+The script then checks that the logic reads the bypass registers and not
+the macros. For each of 32 random states it sets every flop directly and
+pulses one capture as it is, once with every macro reading all ones instead
+of all zeros, and once for each memory with its bypass register inverted.
+Changing the macros' read data must change no captured flop other than the
+wrappers' BIST compare registers (``all_ones_q`` and ``all_zeros_q``).
+Inverting a bypass register must change some flop outside it in at least
+one state. The probes set the flops directly because shifting each state in
+would take a whole load.
+
+The script fails when a bypass flop holds anything other than its macro's
+inputs, when a data bit of a memory has no bypass flop, when a bypass flop
+is on no chain, when the macros' read data reaches a flop in test mode, when
+no probe shows the logic reading a bypass register, and when a tool, file or
+model is missing or the simulation stops early. Its last line is
+``SCAN CAPTURE PASS`` or ``SCAN CAPTURE FAIL``.
+
+The top holds no memory of its own, so its run covers the top's own
+memories only, which are none. The partitions are black boxes there, as in
+the shift simulation, and their 27 memories are checked on the partitions'
+own netlists. The top's run checks that every partition instance sees each
+capture edge with ``test_mode`` high and ``scan_en`` low.
+
+``make signoff`` runs it on the final netlist of every level
+(``signoff-step-scan-capture-NAME``). To run it yourself:
+
+.. code-block:: sh
+
+   make scan-capture-sbr_bank DFT_STAGE=../eco/6_final DFT_BUILD=build/<yourname>
+
+These runs used the final netlists of the last full build, the partitions'
+``eco`` variant and the top's ``base`` variant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - bypass flops
+     - simulation time
+     - result
+   * - ``sbr_bank`` final
+     - 768 in 6 memories
+     - 2 min 33 s
+     - pass. Every bypass bit matched in both captures, the macros' read
+       data reached no flop, and inverting each bypass register changed
+       flops in 1 (``u_win_sn``) to 10 (``u_ctx_a``) of 32 probes
+   * - ``sbr_bank`` final, D of ``u_bmp_0.bypass_q[23]`` cut in a copy
+     - 768
+     - 2 min 52 s
+     - fail, ``u_bmp_0.bypass_q[23]`` holds x in both captures
+   * - ``sbr_header`` final
+     - 384 in 3 memories
+     - 9 min 0 s
+     - fail, ``u_peer`` has no bypass flop for bits 255:128. All 384 bypass
+       flops matched, and the read checks passed
+   * - ``sbr_router`` final, partitions as black boxes
+     - none
+     - 2 min 54 s
+     - pass, all 5 partitions saw ``test_mode`` high and ``scan_en`` low at
+       both captures
+
+The header fails because synthesis removes the bypass flops of ``u_peer``'s
+upper half, which the header never reads (section Chains). Those 128 macro
+inputs carry only the BIST data bit, but they are still not observed, so the
+run stays a failure until the header keeps the flops.
+
 Runs
 ----
 
