@@ -22,6 +22,10 @@ module sbr_tb;
   // ports means that the functional logic came back during the march.
   localparam int  MARCH_MIN_CYCLES  = 2000;
 
+  // A packet of this length overflows the 24-beat payload FIFO into the store
+  // while its egress is stalled.
+  localparam int  STORE_PACKET_BYTES = 2000;
+
   string  test_name = "workload";
   int     seed      = 1;
   real    period_ns = 1.0;
@@ -462,6 +466,23 @@ module sbr_tb;
   longint       start_log  [2][$];
   int           latency    [2];
 
+  // Payload beats that the store returns in test mode are the words that its
+  // bypass registers took at each read (u_pay_lo low half, u_pay_hi high half).
+  bit store_test_mode  = 1'b0;
+  int store_first_beat = -1;
+  int store_read_base  = 0;
+
+  function automatic logic [7:0] store_read_byte(input int index, input logic [7:0] want);
+    int beat;
+    int lane;
+    beat = store_read_base + index / 32 - store_first_beat;
+    lane = index % 32;
+    if (store_first_beat < 0 || beat < store_read_base || beat >= sbr_macro_trace::store_reads[25].size())
+      return want;
+    if (lane < 16) return sbr_macro_trace::store_reads[25][beat][8 * lane +: 8];
+    return sbr_macro_trace::store_reads[26][beat][8 * (lane - 16) +: 8];
+  endfunction
+
   task automatic check_packet(input int leg, input logic [4:0] empty);
     egress_t    packet;
     string      stream;
@@ -506,6 +527,7 @@ module sbr_tb;
       end else begin
         want = payload_byte(packet.seed, i - packet.head_bytes);
         mask = 8'hFF;
+        if (store_test_mode) want = store_read_byte(i - packet.head_bytes, want);
       end
       if (((seen ^ want) & mask) != 8'h00) begin
         fail($sformatf("%s bearer %0d COUNT %08h byte %0d (%s) is %02h, expected %02h%s",
@@ -1286,6 +1308,53 @@ module sbr_tb;
     else $display("  %s: read data %032h, as the bypass captured", what, seen);
   endtask
 
+  // Fill the store behind a stalled MN egress, then read it in test mode.
+  task automatic store_phase(input int seed_value);
+    bit sent;
+    int writes;
+    int first_write;
+    $display("test_mode: payload store filled in functional operation, payload seed %0d", seed_value);
+
+    // The logs are only appended, because Verilator does not empty a queue
+    // of the package's array from here.
+    first_write = sbr_macro_trace::store_writes[25].size();
+    sbr_macro_trace::store_log_on = 1'b1;
+    stall[0] = 1'b1;
+    send_data(0, STORE_PACKET_BYTES, seed_value, 0, sent);
+    if (!sent) fail("payload store packet not taken");
+    repeat (20) tick();
+    store_first_beat = -1;
+    writes = sbr_macro_trace::store_writes[25].size() - first_write;
+    if (writes == 0) begin
+      fail("the payload store was not written");
+    end else begin
+      for (int k = 0; k < (STORE_PACKET_BYTES + 31) / 32; k++)
+        if (payload_beat(seed_value, k, STORE_PACKET_BYTES)
+            == {sbr_macro_trace::store_writes[26][first_write][127:0],
+                sbr_macro_trace::store_writes[25][first_write][127:0]})
+          store_first_beat = k;
+      if (store_first_beat < 0) fail("the first beat written to the store is no beat of the packet");
+    end
+
+    // read it back in test mode
+    $display("test_mode: payload store read with test_mode high");
+    store_read_base = sbr_macro_trace::store_reads[25].size();
+    test_mode = 1'b1;
+    store_test_mode = 1'b1;
+    repeat (2) tick();
+    stall[0] = 1'b0;
+    wait_drain(2000);
+    if (sbr_macro_trace::store_reads[25].size() - store_read_base != writes)
+      fail($sformatf("%0d beats written to the store, %0d read in test mode", writes,
+                     sbr_macro_trace::store_reads[25].size() - store_read_base));
+    else
+      $display("  beats %0d to %0d came from the store as the bypass captured them", store_first_beat,
+               store_first_beat + writes - 1);
+    test_mode = 1'b0;
+    store_test_mode = 1'b0;
+    sbr_macro_trace::store_log_on = 1'b0;
+  endtask
+
   task automatic run_test_mode();
     int      bearers[$];
     config_t ops[$];
@@ -1324,6 +1393,11 @@ module sbr_tb;
     send_config(ops, 0, sent);
     if (!sent) fail("functional reads not taken");
     wait_drain(1000);
+
+    // Fill the payload store twice, with payloads whose last beats differ,
+    // since that beat stays on the store's write data while it is read.
+    store_phase(77);
+    store_phase(78);
   endtask
 
   // case files

@@ -11,6 +11,11 @@ package sbr_macro_trace;
 
   logic [255:0] read_word [27];
 
+  // every read and write of the payload store, while the bench asks for them
+  bit           store_log_on;
+  logic [255:0] store_reads [27][$];
+  logic [255:0] store_writes [27][$];
+
   function automatic string wrapper_name(input int index);
     string name;
     case (index % 6)
@@ -95,6 +100,12 @@ module fakeram_256x128 (
   always @(posedge clk) begin
     if (trace_index >= 0 && ce_in === 1'b1 && we_in === 1'b0) begin
       sbr_macro_trace::read_word[trace_index] <= 256'(wd_in ^ 128'({we_in, ce_in, addr_in}));
+      if (sbr_macro_trace::store_log_on) begin
+        sbr_macro_trace::store_reads[trace_index].push_back(256'(wd_in ^ 128'({we_in, ce_in, addr_in})));
+      end
+    end
+    if (trace_index >= 0 && ce_in === 1'b1 && we_in === 1'b1 && sbr_macro_trace::store_log_on) begin
+      sbr_macro_trace::store_writes[trace_index].push_back(256'(wd_in));
     end
   end
 `endif

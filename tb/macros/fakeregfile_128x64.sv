@@ -11,6 +11,11 @@ package sbr_macro_trace;
 
   logic [255:0] read_word [27];
 
+  // every read and write of the payload store, while the bench asks for them
+  bit           store_log_on;
+  logic [255:0] store_reads [27][$];
+  logic [255:0] store_writes [27][$];
+
   function automatic string wrapper_name(input int index);
     string name;
     case (index % 6)
