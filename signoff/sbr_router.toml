@@ -168,9 +168,10 @@ model = ["tb/macros/fakeram_256x128.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in[40]", "scan_in[41]", "scan_in[42]", "scan_in[43]", "scan_in[44]", "scan_in[45]", "scan_in[46]", "scan_in[47]",
+         "scan_out[40]", "scan_out[41]", "scan_out[42]", "scan_out[43]", "scan_out[44]", "scan_out[45]", "scan_out[46]", "scan_out[47]"]
 stage = "layout"
-reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in placement"
+reason = "scan flops replace the plain flops after synthesis, and the top's own chains 40 to 47 are stitched in placement; the partition chains run through the RTL's head and tail registers"
 
 # lockup latch where the chain led by the tck flops passes on to the clk flops
 [[allow]]

@@ -240,6 +240,14 @@ proc feed_trim {label} {
   set swaps 0
 
   # Move the register tree as a whole
+  # A root delay moves every top register by the same amount, so a trial
+  # shifts the boundary means by the change at one register.
+  set boundaries [dict create]
+  foreach inst_name [dict keys $lateness] {
+    dict set boundaries $inst_name [top_boundary_mean [dict get $boundary_pins $inst_name]]
+  }
+  set reference [lindex [dict get $boundary_pins [lindex [dict keys $lateness] 0]] 0]
+  set reference_arrival [top_arrival $reference]
   set improved 1
   while {$improved} {
     set improved 0
@@ -252,9 +260,19 @@ proc feed_trim {label} {
         continue
       }
       top_update
-      set trial [top_report "$label $name"]
+      set arrival [top_arrival $reference]
+      set shifted [dict create]
+      dict for {inst_name means} $boundaries {
+        foreach corner $corners {
+          dict set shifted $inst_name $corner [expr {[dict get $means $corner] \
+            + [dict get $arrival $corner] - [dict get $reference_arrival $corner]}]
+        }
+      }
+      set trial [top_report "$label $name" $shifted]
       if {[feed_cost $trial] < $before - 1.0} {
         set lateness $trial
+        set boundaries $shifted
+        set reference_arrival $arrival
         incr swaps
         set improved 1
         break
@@ -266,11 +284,7 @@ proc feed_trim {label} {
 
   # Trim each feed
   # A feed's own cells move only its partition's pin, so the boundary means
-  # stay as they are and are read once.
-  set boundaries [dict create]
-  foreach inst_name [dict keys $lateness] {
-    dict set boundaries $inst_name [top_boundary_mean [dict get $boundary_pins $inst_name]]
-  }
+  # stay as they are.
   foreach inst_name [dict keys $lateness] {
     set prefix [string map {. _} $inst_name]_clkfeed
     set improved 1

@@ -31,6 +31,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk tck}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
+# Transition limit on every pin
+# The partitions' views time each input with one setup and hold, whatever
+# its edge, so repair must also keep the edges at partition pins within the
+# cells' own 320 ps limit. A 370 um spine net reached u_bank3 at 898 ps.
+set_max_transition 320 [current_design]
+
 # Derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
