@@ -45,6 +45,15 @@ Testbench runs
        lengths, from a random start state, at every cycle offset of the
        memory test handshake, and an access in the first cycle after each
        reset
+   * - ``test=test_mode``
+     - with ``test_mode`` high and ``scan_en`` low, reads of the context, the
+       window and both halves of both bitmap words in every bank, and of a
+       peer, each checked against the word that the memory models saw at
+       that read, as the DFT page specifies. Context and peer reads with
+       ``test_mode`` low then return the stored words. Last, the payload
+       store is filled behind a stalled MN egress and read back in test
+       mode, twice, and the beats that came from it must leave as the
+       captured words
 
 Generated cases
 ---------------
@@ -110,6 +119,11 @@ Other checks
    * - scan shift
      - ``make scan-shift-LEVEL``
      - a pattern through every chain of a level's stitched netlist (DFT page)
+   * - scan capture
+     - ``make scan-capture-LEVEL``
+     - every memory's bypass register captures its macro's inputs, and the
+       logic reads the bypass register and not the macro in test mode
+       (DFT page)
 
 The testbench holds the design's own assertions off (``$assertoff``) from
 the start of the power-up reset until the ports open. In gate simulation of
@@ -166,21 +180,79 @@ the bank's feedback port buffer overwrite a waiting report.
      - 16 of 20
      - 17 of 20
 
-The top's own draw covers every module and catches 26 of 30 and 17 of 20,
-with the same survivors before and after these runs.
-
-These survivors of the bank's draw remain:
+These survivors of the bank's draw remain. The bank's draw has not been run
+again since ``test=test_mode`` was added.
 
 * ``u_bmp_0`` test-mode observation, bit 23 of the captured write data
-  inverted. In test mode the read data of a memory is the word that its
-  bypass register captured from the memory's inputs. The bitmap updater
-  drives its cached word on the write data during a read, and the Interface
-  page does not define that word, so no run can predict the value. The scan
-  shift simulation covers the register as a chain stage, but not its capture.
+  inverted. ``test=test_mode`` now checks test-mode read data of both
+  bitmap macros in every bank against the word that the memory model saw,
+  so it is expected to catch this mutant when the bank's draw is run again.
+  The scan capture simulation checks the same capture on the bank's netlist.
 * BIST engine element register, bit 2 inverted when a march is stopped, and
   bit 2 set by reset. Both change only the engine's write enable and data
   bit while its select is low, where every wrapper takes the functional
   pins, and the next march clears the element before it starts.
 * ``win_mn`` read enable high in every cycle. The extra reads return data
-  that no operation uses. In test mode the captured read enable differs,
-  which no run can predict, as above.
+  that no operation uses. In test mode the bypass register then captures
+  the read enable high in idle cycles, but the logic uses ``win_mn``'s read
+  data only in the cycle after a real read, so the ports show no
+  difference. A scan capture in an idle cycle would see it.
+
+The top's own draw covers every module. It caught 26 of 30 and 17 of 20
+before ``test=test_mode``. Three of its four survivors in the first group
+changed only test-mode read data, and that run now catches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+   * - ``u_peer`` read data bit 96 inverted where the wrapper selects the
+       bypass register
+     - ``test=test_mode``, peer read
+   * - ``u_pay_lo`` captured bit 33 stuck at 1
+     - ``test=test_mode``, payload store read with the second payload
+   * - clock of ``u_bank0.u_bmp_1``'s bypass register stuck low
+     - ``test=test_mode``, bitmap reads of an odd local index
+
+.. list-table::
+   :header-rows: 1
+
+   * - top's draw
+     - before
+     - after
+   * - all modules (85% needed)
+     - 26 of 30
+     - 29 of 30
+   * - control logic (70% needed)
+     - 17 of 20
+     - 17 of 20
+
+The "after" figures come from ``signoff run signoff/sbr_router.toml --only
+mutants`` on the RTL with the partition chains' head and tail registers
+(15 min with two threads). These survivors of the top's draw remain. The
+three in control logic were judged by reading the RTL, not proved, since
+the proofs of the draw did not decide them:
+
+* ``u_bank1`` event counter, bit 31 stuck at 0. A bank counts at most one
+  event a cycle, so the bit first rises after 2^31 events, which no run can
+  reach.
+* ``u_bank2`` request port buffer, reset of ``in_ready`` lost, so the buffer
+  shows ready while the bank is in reset. The top never offers the bank a
+  request then. A core reset puts the top's dispatch in reset no later than
+  the bank, the partitions leave reset last, and ``in_ready`` and
+  ``fb_ready`` stay low until every partition reports that it is up, so the
+  bank's ready is never sampled with a request valid during its reset.
+  Equivalent at the ports.
+* ``u_bank3`` issue, the rule that keeps a context reader of another bearer
+  out of B1 behind a reader in B1 removed. ``hold_context`` still stops any
+  issue that would lose a buffered ``ctx_a`` write, so the same operations
+  are issued in the same order, at most a cycle earlier. Equivalent in
+  every port outcome, though not cycle for cycle.
+* ``u_bank0`` BIST engine, the last march element (one read of each word)
+  taken as an element of two operations. The second operation is then a
+  read of the same value, so every compare and fail flag is unchanged, and
+  the bank's march takes 128 cycles longer, about 1,420 cycles in all. The
+  header's march over 256 words takes about 2,600, and the top raises
+  ``mbist_done`` only when every engine is done, so the top's ports see the
+  same edges. Equivalent at the top's ports.
