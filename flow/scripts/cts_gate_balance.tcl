@@ -4,6 +4,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tolerance $::env(SBR_GATE_BALANCE_PS)
 
+# Put each chain run in leaf order before the tree is timed
+source [file join [file dirname [info script]] cts_scan_leaves.tcl]
+
 # Time the built tree
 set ::clock_tree_built 1
 source $::env(SBR_SDC)
