@@ -230,7 +230,7 @@ def main():
     parser.add_argument("--work", default=None)
     parser.add_argument("--macro-lib", action="append", default=[])
     parser.add_argument("--loads", type=int, default=2)
-    parser.add_argument("--probes", type=int, default=32)
+    parser.add_argument("--probes", type=int, default=128)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
@@ -263,6 +263,10 @@ def main():
         for place, name in enumerate(chain["stages"]):
             if name is not None:
                 position[name] = (index, place)
+    strangers = sorted(name for name in position if name not in instances)
+    if strangers:
+        fail(f"{len(strangers)} chain entries are not cells of {args.netlist}, first {strangers[0]}; "
+             f"the chain list belongs to another netlist")
     say(f"{args.top}: {len(instances)} cells, {len(chains)} chains, {len(position)} flops on chains")
 
     # Find the memories and their bypass flops
