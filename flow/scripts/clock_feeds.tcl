@@ -12,13 +12,13 @@ proc top_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Rise arrival of clk at a pin, in ps for each corner
-proc top_arrival {pin_name} {
+# Rise arrival of a clock at a pin, in ps for each corner
+proc top_arrival {pin_name {clock clk}} {
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
   set times [::clock_arrival::at_vertex $vertex rise]
   set result [dict create]
-  if {[dict exists $times clk]} {
-    dict for {corner seconds} [dict get $times clk] {
+  if {[dict exists $times $clock]} {
+    dict for {corner seconds} [dict get $times $clock] {
       dict set result $corner [sta::time_sta_ui $seconds]
     }
   }
@@ -220,19 +220,101 @@ proc feed_cost {lateness {names {}}} {
   return $cost
 }
 
-proc feed_clock_gap {} {
-  set gaps {}
-  foreach corner [sta::scenes] {
-    lappend gaps [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival tck $corner]}]
+# Trim the feeds by threshold swaps
+# The timer drops a net's parasitics when a cell on it is replaced, so
+# top_update must annotate the whole design again. Each candidate swap is
+# therefore tried alone and undone, its effect at every corner noted, and the
+# set of swaps that best cancels the lateness is then applied at once. The
+# root delays move every boundary's top registers and go first, then each
+# feed's own cells, then the tck delays against the clk registers.
+proc feed_measure {cells steps pins {clock clk}} {
+  set before [dict create]
+  foreach pin $pins {
+    dict set before $pin [top_arrival $pin $clock]
+    if {[dict size [dict get $before $pin]] == 0} {
+      error "top_cts: no $clock arrival at $pin"
+    }
   }
-  return [expr {[tcl::mathop::+ {*}$gaps] / [llength $gaps]}]
+  set effects {}
+  foreach name $cells {
+    foreach step $steps {
+      set old [feed_swap $name $step]
+      if {$old eq ""} {
+        continue
+      }
+      top_update
+      set change [dict create]
+      foreach pin $pins {
+        set arrival [top_arrival $pin $clock]
+        dict for {corner value} [dict get $before $pin] {
+          dict set change $pin $corner [expr {[dict get $arrival $corner] - $value}]
+        }
+      }
+      replace_cell $name $old
+      lappend effects [list $name $step $change]
+    }
+  }
+  top_update
+  return $effects
 }
 
-# Trim the feeds by threshold swaps
-# The root delays move every boundary's top registers and go first, then
-# each feed's own cells, then the tck delays against the clk registers. A
-# swap is kept while it lowers the cost, and top_update must retime the
-# design with the parasitics of the stage.
+# Pick swaps while they lower the summed squares of the targets' errors
+# error is a dict of target -> corner -> value, and an effect adds
+# weight * change at its pin to each target that the pin moves.
+proc feed_select {error effects targets} {
+  set chosen {}
+  set used [dict create]
+  while {1} {
+    set best ""
+    set best_cost 0.0
+    foreach {target pin weight} $targets {
+      dict for {corner value} [dict get $error $target] {
+        set best_cost [expr {$best_cost + $value * $value}]
+      }
+    }
+    set start_cost $best_cost
+    foreach effect $effects {
+      lassign $effect name step change
+      if {[dict exists $used $name]} {
+        continue
+      }
+      set cost 0.0
+      foreach {target pin weight} $targets {
+        dict for {corner value} [dict get $error $target] {
+          set value [expr {$value + $weight * [dict get $change $pin $corner]}]
+          set cost [expr {$cost + $value * $value}]
+        }
+      }
+      if {$cost < $best_cost - 1.0} {
+        set best $effect
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best name step change
+    dict set used $name 1
+    lappend chosen [list $name $step]
+    foreach {target pin weight} $targets {
+      dict for {corner value} [dict get $error $target] {
+        dict set error $target $corner [expr {$value + $weight * [dict get $change $pin $corner]}]
+      }
+    }
+  }
+  return $chosen
+}
+
+proc feed_apply {chosen} {
+  foreach swap $chosen {
+    feed_swap {*}$swap
+  }
+  if {[llength $chosen] > 0} {
+    top_update
+  }
+  return [llength $chosen]
+}
+
 proc feed_trim {label} {
   upvar 1 insertion insertion corners corners clock_derate clock_derate boundary_pins boundary_pins
   set lateness [top_report "$label start"]
@@ -240,100 +322,45 @@ proc feed_trim {label} {
   set swaps 0
 
   # Move the register tree as a whole
-  # A root delay moves every top register by the same amount, so a trial
-  # shifts the boundary means by the change at one register.
-  set boundaries [dict create]
-  foreach inst_name [dict keys $lateness] {
-    dict set boundaries $inst_name [top_boundary_mean [dict get $boundary_pins $inst_name]]
-  }
+  # A root delay moves every top register by the same amount, read here at
+  # one register on the first boundary.
   set reference [lindex [dict get $boundary_pins [lindex [dict keys $lateness] 0]] 0]
-  set reference_arrival [top_arrival $reference]
-  set improved 1
-  while {$improved} {
-    set improved 0
-    set mean [expr {[tcl::mathop::+ {*}[lmap name [dict keys $lateness] {top_balance $lateness $name}]] / [dict size $lateness]}]
-    set step [expr {$mean > 0 ? -1 : 1}]
-    foreach name [feed_cells clk_root_delay*] {
-      set before [feed_cost $lateness]
-      set old [feed_swap $name $step]
-      if {$old eq ""} {
-        continue
-      }
-      top_update
-      set arrival [top_arrival $reference]
-      set shifted [dict create]
-      dict for {inst_name means} $boundaries {
-        foreach corner $corners {
-          dict set shifted $inst_name $corner [expr {[dict get $means $corner] \
-            + [dict get $arrival $corner] - [dict get $reference_arrival $corner]}]
-        }
-      }
-      set trial [top_report "$label $name" $shifted]
-      if {[feed_cost $trial] < $before - 1.0} {
-        set lateness $trial
-        set boundaries $shifted
-        set reference_arrival $arrival
-        incr swaps
-        set improved 1
-        break
-      }
-      replace_cell $name $old
-      top_update
-    }
+  set effects [feed_measure [feed_cells clk_root_delay*] {-1 1} [list $reference]]
+  set targets {}
+  foreach inst_name [dict keys $lateness] {
+    lappend targets $inst_name $reference [expr {-$clock_derate}]
   }
+  incr swaps [feed_apply [feed_select $lateness $effects $targets]]
+  set lateness [top_report "$label root"]
 
   # Trim each feed
-  # A feed's own cells move only its partition's pin, so the boundary means
-  # stay as they are.
   foreach inst_name [dict keys $lateness] {
     set prefix [string map {. _} $inst_name]_clkfeed
-    set improved 1
-    while {$improved} {
-      set improved 0
-      set before [feed_cost $lateness $inst_name]
-      foreach {name step} [concat {*}[lmap cell [feed_cells ${prefix}_*] {list $cell 1 $cell -1}]] {
-        set old [feed_swap $name $step]
-        if {$old eq ""} {
-          continue
-        }
-        top_update
-        set trial [top_report "$label $name" $boundaries]
-        if {[feed_cost $trial $inst_name] < $before - 1.0} {
-          set lateness $trial
-          incr swaps
-          set improved 1
-          break
-        }
-        replace_cell $name $old
-        top_update
-      }
-    }
+    set pin $inst_name/clk
+    set effects [feed_measure [feed_cells ${prefix}_*] {-1 1} [list $pin]]
+    set error [dict create $inst_name [dict get $lateness $inst_name]]
+    incr swaps [feed_apply [feed_select $error $effects [list $inst_name $pin $clock_derate]]]
   }
+  set lateness [top_report "$label feeds"]
 
   # Keep the tck tree on the clk registers
-  set gap [feed_clock_gap]
-  set improved 1
-  while {$improved} {
-    set improved 0
-    set step [expr {$gap > 0 ? -1 : 1}]
-    foreach name [feed_cells tck_root_delay*] {
-      set old [feed_swap $name $step]
-      if {$old eq ""} {
-        continue
-      }
-      top_update
-      set trial [feed_clock_gap]
-      if {abs($trial) < abs($gap)} {
-        set gap $trial
-        incr swaps
-        set improved 1
-        break
-      }
-      replace_cell $name $old
-      top_update
+  # The gap is the clk registers' mean less the tck registers' mean, and a
+  # tck delay moves every tck register alike.
+  set tck_cells [feed_cells tck_root_delay*]
+  if {[llength $tck_cells] > 0} {
+    set tck_reference [get_full_name [top_register_clock_pin [lindex [all_registers -clock tck] 0]]]
+    set gap [dict create]
+    foreach corner $corners {
+      dict set gap $corner [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival tck $corner]}]
     }
+    set effects [feed_measure $tck_cells {-1 1} [list $tck_reference] tck]
+    incr swaps [feed_apply [feed_select [dict create tck $gap] $effects [list tck $tck_reference -1.0]]]
   }
-  puts [format "top_cts: %s tck registers %+.1f ps ahead of the clk registers" $label $gap]
+  set gaps {}
+  foreach corner $corners {
+    lappend gaps [format "%s %+.1f ps" $corner [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival tck $corner]}]]
+  }
+  puts "top_cts: $label tck registers ahead of the clk registers: [join $gaps {, }]"
 
   set lateness [top_report "$label end"]
   puts [format "top_cts: %s %d swaps, balance cost %.0f ps2 before and %.0f ps2 after" \

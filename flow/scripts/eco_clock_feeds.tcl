@@ -23,14 +23,16 @@ set block [ord::get_db_block]
 puts "eco_clock_feeds: via resistance on [sbr_set_via_resistance $::env(PLATFORM_DIR)] cut layers"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-set spef [file rootname $::env(ECO_OUTPUT_ODB)].spef
-write_spef $spef
-read_spef $spef
+set ::eco_spef [file rootname $::env(ECO_OUTPUT_ODB)].spef
+write_spef $::eco_spef
+read_spef $::eco_spef
 set ::clock_tree_built 1
 source $::env(SBR_SDC)
 
 # Time on the extraction alone
+# A replaced cell loses its nets' parasitics, so the file is read again.
 proc top_update {} {
+  read_spef $::eco_spef
   sta::worst_slack_cmd max
 }
 top_update

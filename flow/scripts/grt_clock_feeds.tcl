@@ -4,14 +4,12 @@ set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir clock_feeds.tcl]
 
 # Time on the global route
-# A swap keeps every wire, so the trials retime without a new estimate,
-# which read the feed 2 ps off in 0.2 s against 7 s for a new estimate.
 proc top_update {} {
+  estimate_parasitics -global_routing
   sta::worst_slack_cmd max
 }
 set ::clock_tree_built 1
 source $::env(SBR_SDC)
-estimate_parasitics -global_routing
 top_update
 
 # Trim the feeds on the routes' parasitics
