@@ -143,15 +143,19 @@ Fixes
   back, with the platform's via resistance on the cut layers as sign-off
   sets it. The port tables are written again before the top's tree.
 * ``eco/sbr_router/1_clock_feeds.tcl`` trims the feeds on the extracted
-  routed top: it swaps the threshold flavor of the feed buffers, the
-  register tree's root delays and the ``tck`` delays (one footprint, no
-  new wire) while each partition's lateness against its boundary falls at
-  both corners. On the last routed top it took the summed squares of the
-  lateness from 23,895 to 687 ps2, but the corners stay apart (``u_bank3``
-  -21.7 ps at SS and +43.6 ps at FF), because the feeds' wires scale less
-  from fast to slow than the partitions' trees.
+  routed top. It swaps the threshold flavor of the feed buffers, the
+  register tree's root delays and the ``tck`` delays, which share one
+  footprint and need no new wire. Each swap is tried alone and undone, and
+  the set of swaps that best cancels the lateness at both corners is then
+  applied at once. The timer drops the parasitics of a replaced cell's nets,
+  so every trial annotates the whole design again. A first version that
+  kept swapping without annotating again read the feeds up to 115 ps early
+  and was dropped; its figures are not used.
 * The same trim runs on the global route's parasitics, ahead of the flow's
-  repair after global route.
+  repair after global route. On a copy of the last top's global route it
+  took the five boundaries from -11 to -50 ps (top registers late) to within
+  +16 and -24 ps by the root delays, and to within +7 and -15 ps at both
+  corners by the feeds.
 
 What was not checked
 --------------------
