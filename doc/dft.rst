@@ -442,7 +442,7 @@ the macros reading all zeros in the first capture and all ones in the
 second.
 
 The script then checks that the logic reads the bypass registers and not
-the macros. For each of 32 random states it sets every flop directly and
+the macros. For each of 128 random states it sets every flop directly and
 pulses one capture as it is, once with every macro reading all ones instead
 of all zeros, and once for each memory with its bypass register inverted.
 Changing the macros' read data must change no captured flop other than the
@@ -454,8 +454,9 @@ would take a whole load.
 The script fails when a bypass flop holds anything other than its macro's
 inputs, when a data bit of a memory has no bypass flop, when a bypass flop
 is on no chain, when the macros' read data reaches a flop in test mode, when
-no probe shows the logic reading a bypass register, and when a tool, file or
-model is missing or the simulation stops early. Its last line is
+no probe shows the logic reading a bypass register, when the chain list
+names a cell that the netlist lacks, and when a tool, file or model is
+missing or the simulation stops early. Its last line is
 ``SCAN CAPTURE PASS`` or ``SCAN CAPTURE FAIL``.
 
 The top holds no memory of its own, so its run covers the top's own
@@ -483,24 +484,31 @@ These runs used the final netlists of the last full build, the partitions'
      - result
    * - ``sbr_bank`` final
      - 768 in 6 memories
-     - 2 min 33 s
+     - 2 min 56 s
      - pass. Every bypass bit matched in both captures, the macros' read
        data reached no flop, and inverting each bypass register changed
-       flops in 1 (``u_win_sn``) to 10 (``u_ctx_a``) of 32 probes
+       flops in 17 (``u_win_sn``) to 26 (``u_bmp_1``) of 128 probes
    * - ``sbr_bank`` final, D of ``u_bmp_0.bypass_q[23]`` cut in a copy
      - 768
-     - 2 min 52 s
-     - fail, ``u_bmp_0.bypass_q[23]`` holds x in both captures
+     - 2 min 58 s
+     - fail, ``u_bmp_0.bypass_q[23]`` holds x in both captures and in every
+       probe
    * - ``sbr_header`` final
      - 384 in 3 memories
-     - 9 min 0 s
+     - 5 min 37 s
      - fail, ``u_peer`` has no bypass flop for bits 255:128. All 384 bypass
        flops matched, and the read checks passed
-   * - ``sbr_router`` final, partitions as black boxes
+   * - ``sbr_router`` final, partitions as black boxes, with the chain list
+       of the same build
      - none
      - 2 min 54 s
      - pass, all 5 partitions saw ``test_mode`` high and ``scan_en`` low at
        both captures
+   * - ``sbr_router`` final, with the chain list of a later stitch
+     - none
+     - none
+     - fail at once, 91 chain entries (the head and tail registers among
+       them) are not cells of the netlist
 
 The header fails because synthesis removes the bypass flops of ``u_peer``'s
 upper half, which the header never reads (section Chains). Those 128 macro
