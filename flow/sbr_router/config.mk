@@ -70,7 +70,5 @@ export SBR_PORT_LATENCY_DIR ?= $(SBR_ROOT)/build/port_skew
 
 # Routing
 # The feeds are trimmed again on the global route's parasitics, by threshold
-# swaps that change no footprint, and the hook then repairs as the flow
-# would have.
-export SKIP_INCREMENTAL_REPAIR = 1
+# swaps that change no footprint.
 export POST_GLOBAL_ROUTE_TCL = $(SBR_FLOW)/scripts/grt_clock_feeds.tcl

@@ -199,8 +199,20 @@ proc feed_swap {inst_name step} {
   if {$index < 0 || $index > 2} {
     return ""
   }
-  replace_cell $inst_name ${base}_ASAP7_75t_[lindex {R L SL} $index]
+  feed_master $inst_name ${base}_ASAP7_75t_[lindex {R L SL} $index]
   return $master
+}
+
+# Swap through the database, whose callbacks keep the parasitics estimator
+# in step with the timer
+proc feed_master {inst_name master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "top_cts: no master $master_name"
+  }
+  if {![[[ord::get_db_block] findInst $inst_name] swapMaster $master]} {
+    error "top_cts: cannot swap $inst_name to $master_name"
+  }
 }
 
 # Score the balance
@@ -250,7 +262,7 @@ proc feed_measure {cells steps pins {clock clk}} {
           dict set change $pin $corner [expr {[dict get $arrival $corner] - $value}]
         }
       }
-      replace_cell $name $old
+      feed_master $name $old
       lappend effects [list $name $step $change]
     }
   }

@@ -13,22 +13,10 @@ source $::env(SBR_SDC)
 top_update
 
 # Trim the feeds on the routes' parasitics
-# The top's config skips the flow's repair after global route, so that
-# repair sees the trimmed feeds. The trim swaps flavors only and needs no
-# new route.
+# The trim comes after the flow's repair, because the parasitics estimator
+# stops any later repair (EST-0104) once a master has been swapped outside
+# the resizer. The routed top is trimmed again on its extraction.
 feed_setup
 feed_trim grt
-
-# Repair as the flow does after global route
-repair_design_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
-estimate_parasitics -global_routing
-repair_timing_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-estimate_parasitics -global_routing
 
 source [file join $script_dir route_report.tcl]
