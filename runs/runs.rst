@@ -226,6 +226,26 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 25,552 cells, 70.6%
      - sbr_router_final.rst
+   * - header rebuild: gate copies, chains by domain and leaf, strap east of the peer table
+     - ``sbr_header``
+     - global route
+     - +10.2
+     - 0
+     - +15.0
+     - 0
+     -
+     - 60%
+     - sbr_header_rebuild.rst
+   * - header rebuild: gate copies, chains by domain and leaf, strap east of the peer table
+     - ``sbr_header``
+     - GDS after the port net ECO, ``signoff run``
+     - +9.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 37,141 cells, 59.7%
+     - sbr_header_rebuild.rst
 
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.
