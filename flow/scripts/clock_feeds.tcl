@@ -403,3 +403,17 @@ proc feed_setup {} {
   }
   set clock_derate 1.05
 }
+
+# Extract a database into a SPEF in a session of its own
+# The routing's patches would be lost from any database extracted in the
+# calling session.
+proc feed_extract {odb spef} {
+  file delete -force $spef
+  set ::env(EXTRACT_ODB) $odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec [info nameofexecutable] -no_splash -exit $::sbr_eco_extract_script >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    error "top_cts: no SPEF written for $odb"
+  }
+}
+set ::sbr_eco_extract_script [file join [file dirname [file normalize [info script]]] eco_extract.tcl]

@@ -7,7 +7,6 @@ foreach name {ECO_INPUT_ODB ECO_OUTPUT_ODB SBR_SDC SLOW_LIB_FILES FAST_LIB_FILES
 }
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir clock_feeds.tcl]
-source [file join $script_dir via_resistance.tcl]
 
 # Read both corners and the routed top
 define_corners slow fast
@@ -19,11 +18,8 @@ foreach corner {slow fast} {
 read_db $::env(ECO_INPUT_ODB)
 
 # Extract as sign-off does
-puts "eco_vt_swaps: via resistance on [sbr_set_via_resistance $::env(PLATFORM_DIR)] cut layers"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 set ::eco_spef [file rootname $::env(ECO_OUTPUT_ODB)].spef
-write_spef $::eco_spef
+feed_extract $::env(ECO_INPUT_ODB) $::eco_spef
 read_spef $::eco_spef
 
 # Read the sign-off mode's constraints
