@@ -330,26 +330,20 @@ run the height of the block, from y = 2.151 to 291.339 um.
 
    * - layer
      - width (um)
-     - current layout: pitch, position (um)
-     - next top layout: pitch, position (um)
+     - pitch, position (um)
    * - M9, supply pins
      - 1.6
-     - 50, VDD at x = 49.2 + 50i and VSS at x = 24.2 + 50i
      - 50, VDD at x = 25 + 50i and VSS at x = 50 + 50i, under the bump
        columns
    * - M8
      - 1.6
-     - 25, VDD and VSS 12.5 apart
      - 6.25, so that every pad covers its own M8 straps
    * - M7
      - 0.544
-     - 10.8
      - 2.7
 
-The current layout's M9 straps lie 24 um off the bump columns. The next top
-layout puts them on the columns (Floorplan and power grid page, sections
-Power grid and Bumps and straps). Take the strap positions from the handed-off LEF of the build
-that you integrate, and place each router's bumps on them.
+Take the strap positions from the handed-off LEF of the build that you
+integrate, and place each router's bumps on them.
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add.
@@ -363,14 +357,9 @@ their drops add.
      - run
    * - ``sbr_router`` (top)
      - 2.5%
-     - 8.3%, 4.8%
-     - "Top to GDS", sign-off ``ir`` fed from the nine M9 pin shapes of
-       each supply, since that layout gives no bump sources
-   * - ``sbr_router``, next grid
-     - 2.5%
-     - 1.77%, 1.85% (estimate)
-     - sign-off ``ir`` fed at the bumps on a copy of the routed top with the
-       next grid (Floorplan and power grid page, section Bumps and straps)
+     - 1.77%, 1.85%
+     - "Top closure run", sign-off ``ir`` fed at the 54 VDD and 45 VSS
+       bumps inside the core
    * - ``sbr_bank``
      - 0.5%
      - 0.43%, 0.46%
@@ -381,15 +370,13 @@ their drops add.
      - "Partition rebuild"
    * - sum (``make ir-sum``)
      - 3%
-     - 8.9%, 5.3%
-     - the current layouts
+     - IRSUM_FIGURES
+     - the layouts above
 
-With the next grid the top's estimate and the worst partition's drop add
-to 2.37% on VDD and 2.31% on VSS, within 3%. The top is measured again once
-it is rebuilt on that grid. The SRAMs are
-counted at 3 mW (128x64 and the register file), 5 mW (64x256) and 6 mW
-(256x128), which are estimates, so every drop figure is an estimate too. Your chip's own drop
-from the bumps outward comes on top of the block's 3%.
+The SRAMs are counted at 3 mW (128x64 and the register file), 5 mW
+(64x256) and 6 mW (256x128), which are estimates, so every drop figure is
+an estimate too. Your chip's own drop from the bumps outward comes on top of
+the block's 3%.
 
 Port timing
 -----------
@@ -829,8 +816,8 @@ Known weak points
 -----------------
 
 Every item below is open in the current layouts. The sign-off items stand
-in signoff/pending with their figures. The last two rows are the project's
-own checks, as the run record "Top to GDS" gives them.
+in signoff/pending with their figures. The last row is the project's own
+check.
 
 .. list-table::
    :header-rows: 1
@@ -850,36 +837,31 @@ own checks, as the run record "Top to GDS" gives them.
    * - ``sbr_header`` static drop
      - 0.60% (0.5% allowed)
      - rows east of the peer table lie 4.6 um from a strap
-   * - ``sbr_router`` setup, and hold in func
-     - -57.3 ps at SS on 165 endpoints, -9.2 ps hold on scan inputs
-     - the partition clock feeds were balanced on placement parasitics, and
-       the extracted clocks are about 130 ps faster
-   * - ``sbr_router`` hold in shift
-     - -348 ps into the MBIST request synchronizer, -193 ps at
-       ``scan_out[47]``
-     - the ``tck`` tree (about 75 ps) meets the ``clk`` tree (about 355 ps)
-   * - ``sbr_router`` slew
-     - 118 pins over 320 ps at SS
-     - not repaired after routing
-   * - ``sbr_router`` equivalence and RTL
-     - 40 partition scan inputs differ with ``scan_en`` at 0, and 11
-       registers of ``u_dispatch`` are undecided
-     - each partition chain begins on a functional top flop
-   * - ``sbr_router`` static drop
-     - 8.3% VDD, 4.8% VSS (2.5% allowed)
-     - fed from the nine M9 pin shapes, with the straps off the bump columns
-   * - flat timing across the partition boundaries
-     - -83.9 ps setup at SS, -17.5 ps hold at FF
-     - the same clock feeds, and slow edges at the banks' request inputs
-       (898 ps at ``u_bank3/req_data[28]``), which no sign-off check of the
-       top sees
-   * - port register skew
-     - 4 of 5 boundaries over 30 ps at SS
-     - the same clock feeds
+   * - ``sbr_router`` setup, SS
+     - -37.1 ps on one endpoint, ``scan_in[42]`` into the SI pin of
+       ``u_tck.armed``; every register-to-register path meets setup
+     - the ``tck`` registers lead chain 42 straight from its port, and the
+       ``clk`` to ``tck`` bound counts the port delay from the ``clk``
+       registers' mean
+   * - ``sbr_router`` hold
+     - -10.2 ps at FF on 56 input endpoints (``in_data`` into
+       ``u_ingress.u_skid``), -78.7 ps in shift at SS on ``scan_in[42]``
+     - hold repair ran before the feed trim moved the register tree; the
+       ``tck`` chain head has no port buffer and no hold check in the
+       flow's own mode
+   * - ``sbr_router`` port buffer
+     - ``scan_in[42]`` meets a flop directly
+     - as above
+   * - ``sbr_router`` port register skew (sign-off)
+     - 81.5 ps at SS (50 allowed), 2 of 807 port registers
+     - the partition chains' head registers are clocked about 80 ps after
+       the mean
+   * - port register skew (own check)
+     - 4 of 5 boundaries over 30 ps at SS, worst 84 ps
+     - the same head registers
 
-Until these close, the block's Liberty is optimistic on the top's own paths
-by the setup figure above, and the partition budgets are exceeded where the
-Partition budgets table says so. The next top layout retimes the partition
-clock feeds and the ``tck`` tree, gives each partition chain its own head and
-tail registers and moves the M9 straps onto the bump columns. None of that is
-measured yet.
+These figures are from the run record "Top closure run". Flat timing meets
+setup at SS and hold at FF on every boundary, and the top's static drop is
+1.77% on VDD and 1.85% on VSS. The header that the top is built on is the
+one of "Partition rebuild"; the rebuilt header of "Header partition
+rebuild" closes its four items in its own run but is not yet in the top.
