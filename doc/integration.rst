@@ -357,7 +357,7 @@ their drops add.
      - run
    * - ``sbr_router`` (top)
      - 2.5%
-     - 1.77%, 1.85%
+     - 1.34%, 1.46%
      - "Top closure run", sign-off ``ir`` fed at the 54 VDD and 45 VSS
        bumps inside the core
    * - ``sbr_bank``
@@ -370,7 +370,7 @@ their drops add.
      - "Partition rebuild"
    * - sum (``make ir-sum``)
      - 3%
-     - IRSUM_FIGURES
+     - 1.94%, 1.93%
      - the layouts above
 
 The SRAMs are counted at 3 mW (128x64 and the register file), 5 mW
@@ -862,6 +862,6 @@ check.
 
 These figures are from the run record "Top closure run". Flat timing meets
 setup at SS and hold at FF on every boundary, and the top's static drop is
-1.77% on VDD and 1.85% on VSS. The header that the top is built on is the
+1.34% on VDD and 1.46% on VSS. The header that the top is built on is the
 one of "Partition rebuild"; the rebuilt header of "Header partition
 rebuild" closes its four items in its own run but is not yet in the top.

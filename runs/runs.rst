@@ -246,6 +246,26 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 37,141 cells, 59.7%
      - sbr_header_rebuild.rst
+   * - port tables read with parasitics, RTL chain registers, grid on the bumps, feed trims
+     - ``sbr_router``
+     - global route, after the feed trim
+     - -45.0 (``scan_in[42]``)
+     - -0.05
+     - +4.9
+     - 0
+     -
+     - 71%
+     - sbr_router_closure.rst
+   * - port tables read with parasitics, RTL chain registers, grid on the bumps, feed trims
+     - ``sbr_router``
+     - GDS after the feed and threshold swap ECO, ``signoff run``
+     - -37.1 (``scan_in[42]``)
+     - -0.04
+     - -78.7 (shift, ``scan_in[42]``)
+     - 0
+     - 0
+     - 26,922 cells, 71%
+     - sbr_router_closure.rst
 
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.
