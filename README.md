@@ -60,6 +60,11 @@ Open sign-off items, each in signoff/pending with its figure:
 | `sbr_router` port buffer | `scan_in[42]` | as above |
 | `sbr_router` port register skew | 81.5 ps at SS (50 allowed), 2 of 807 registers | the partition chains' head registers are clocked about 80 ps after the mean |
 
+The next top build takes the rebuilt header's views, gives the `tck`-led
+chain's scan input a port buffer and a hold check in the flow's own mode,
+clocks the chain head registers near the boundary mean, and repairs hold
+after the global-route feed trim.
+
 ## Targets and results
 
 Figures from the testbench come from `signoff run signoff/sbr_router.toml`
