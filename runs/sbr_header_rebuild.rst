@@ -213,3 +213,35 @@ Not checked
 * The top was not rebuilt on the new views, so flat timing, port budgets
   and the sum of IR drops across the levels were not run.
 * The scan capture simulation was not run.
+
+In use
+------
+
+The rebuilt layout became the header's own build (``build/flow/sbr_header``).
+Its stage stamps were set to the hashes of the committed inputs, after the
+files that the layout was built from had been compared with main: the only
+differences are the top's ``DFT_PLAIN_FLOP_PATTERN`` handling in the scan
+flop, replacement and stitch scripts, which the header does not set, and a
+bench run in the design file. ``make eco-sbr_header`` ran the current ECO
+scripts again on its routed database: the port net renames, then the
+threshold swap step, which found nothing to swap (setup +8.4 ps at SS, hold
++7.0 ps at FF in its own reading). The four header rows were taken out of
+``signoff/pending`` and ``make signoff-run-sbr_header SIGNOFF_ARGS=--record``
+ran on the committed ``signoff/sbr_header.toml`` (4 threads, 20 min)::
+
+    PASS  slack        54 of 54 items passed, 545 s
+    PASS  ir           2 of 2 items passed, 561 s
+    PASS  electrical   19 of 19 items passed, 544 s
+    PASS  clocks       15 of 15 items passed, 1060 s
+    SIGNOFF PASS sbr_header: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures: setup +9.4 ps, hold +6.6 ps, 32,367 synthesized cells, cell area
+7,236 um2, 43.3 mW. ``runs/signoff.csv`` holds this run's figures. The scan
+shift simulation (8 chains of 1,408 flops) and the scan capture simulation
+(3 memories, every bypass bit, ``u_peer``'s upper write data included) pass
+on its final netlist (``make signoff-step-scan-shift-sbr_header``,
+``signoff-step-scan-capture-sbr_header``).
+
+The clock tree and global route of this layout ran at 2 threads, so a
+rebuild from a clean checkout at the pinned 6 threads may not give the same
+layout; it has not been rebuilt so.

@@ -21,18 +21,18 @@ sbr_header,bench_cycles_per_packet_64b,4
 sbr_header,bench_latency_cycles,17
 sbr_header,bench_mbist_cycles,2659
 sbr_header,bench_same_bearer_cycles_per_packet,1
-sbr_header,cell_area_um2,7681.91
+sbr_header,cell_area_um2,7236.33
 sbr_header,core_area_um2,19526.4
 sbr_header,die_area_um2,20188.8
 sbr_header,excepted_endpoints,0
 sbr_header,exceptions,4
-sbr_header,hold_slack_ns,-0.007837
+sbr_header,hold_slack_ns,0.006629
 sbr_header,period_ns,1
-sbr_header,power_mw,41.2893
-sbr_header,setup_slack_ns,-0.000512
-sbr_header,synth_cells,32036
-sbr_header,timed_endpoints,79675
-sbr_header,wire_length_um,334601
+sbr_header,power_mw,43.336
+sbr_header,setup_slack_ns,0.009386
+sbr_header,synth_cells,32367
+sbr_header,timed_endpoints,81254
+sbr_header,wire_length_um,360398
 sbr_router,bench_cycles_per_packet_1500b,49
 sbr_router,bench_cycles_per_packet_64b,4
 sbr_router,bench_latency_cycles,17
