@@ -171,6 +171,40 @@ set plain_pattern {^$}
 if {[info exists ::env(DFT_PLAIN_FLOP_PATTERN)] && $::env(DFT_PLAIN_FLOP_PATTERN) ne ""} {
   set plain_pattern $::env(DFT_PLAIN_FLOP_PATTERN)
 }
+# Place a chain's head register just outside its partition pin
+# Global placement leaves a register between a die-edge scan port and a
+# partition pin anywhere in their box, and put most head registers in the
+# strip under the header, 100 um from any other top register, where the tree
+# gave two of them a leaf of their own about 80 ps after the boundary mean.
+# Beside the partition pin they sit among the boundary's other port
+# registers. The long wire from the die-edge port has the input's 600 ps in
+# func and the shift period in shift, and the flow's repair buffers it.
+# Tail registers stay where global placement puts them, near their scan_out
+# ports: beside the partition pin, the wire to the port missed the output's
+# 450 ps budget by 56 ps in a trial. Detailed placement legalizes the heads.
+proc scan_place_beside {inst pin partition} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set macro [$partition getBBox]
+  set gap [expr {round(1.5 * $dbu)}]
+  set sides [list \
+    [list [expr {abs($x - [$macro xMin])}] [expr {[$macro xMin] - $gap}] $y] \
+    [list [expr {abs([$macro xMax] - $x)}] [expr {[$macro xMax] + $gap}] $y] \
+    [list [expr {abs($y - [$macro yMin])}] $x [expr {[$macro yMin] - $gap}]] \
+    [list [expr {abs([$macro yMax] - $y)}] $x [expr {[$macro yMax] + $gap}]]]
+  lassign [lindex [lsort -real -index 0 $sides] 0] distance x y
+  set master [$inst getMaster]
+  set x [expr {$x - [$master getWidth] / 2}]
+  set y [expr {$y - [$master getHeight] / 2}]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 set partition_chains [dict create]
 set head_flop [dict create]
 set end_flop [dict create]
@@ -224,6 +258,7 @@ foreach bterm [$block getBTerms] {
   dict set partition_chains $index [list $bterm $partition $segment]
   dict set head_flop $index $head
   dict set end_flop $index $tail
+  scan_place_beside $head [$partition findITerm "scan_in\[$segment\]"] $partition
 }
 puts "scan_stitch: $design has [dict size $partition_chains] chains through partitions, each between a head and a tail register"
 
@@ -518,6 +553,24 @@ foreach c [lsort -integer [dict keys $chains]] {
   lassign [dict get $chain_ports $index] scan_in_port sink tie
   set members [dict get $chains $c]
   set previous_net [scan_head_net $scan_in_port]
+  # A scan input that reaches no buffer gets one at its pin, since a chain
+  # whose first flop lies near the port would otherwise take the port
+  # straight to an SI pin.
+  if {$previous_net eq [$scan_in_port getNet]} {
+    set buffer_name "scan_in_buffer_$index"
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $buffer_name]
+    set buffer_net [odb::dbNet_create $block "${buffer_name}_y"]
+    [$buffer findITerm A] connect $previous_net
+    [$buffer findITerm Y] connect $buffer_net
+    set box [[lindex [$scan_in_port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - [[$buffer getMaster] getWidth]))}]
+    set y [expr {max([$core yMin], min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - [[$buffer getMaster] getHeight]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "scan_stitch: chain $index takes scan_in\[$index\] through $buffer_name"
+    set previous_net $buffer_net
+  }
   set previous_clock ""
   set previous_inst ""
   set lockups 0

@@ -115,7 +115,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n trst_n}]
 
 # Test clock crossings
-if {$mode ne "shift"} {
+# In func and mbist tck is asynchronous to clk. In shift the tester drives
+# both clocks at one period and pulses them together, and the flow's own
+# mode times them the same way, as related clocks at the functional rates
+# (a clk to tck setup of one core period and a hold check on every
+# crossing), so that repair sees the shift mode's hold between the trees.
+if {$mode in {func mbist}} {
   # tck is asynchronous to clk, and the MBIST handshake enters clk only
   # through two-flop synchronizers. Bound it to one core period.
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
@@ -127,29 +132,90 @@ if {$mode ne "shift"} {
   set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
   # The fail flags are stable when the synchronized done reads them.
   set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+  # Scan data reach the tck registers only at their SI pins, which scan_en
+  # deselects; these modes hold scan_en at 0 by case analysis, so the path
+  # carries no data here. Shift times it in full, setup and hold, at the
+  # shift period of both clocks. The stitch joins the scan input of the chain
+  # that the tck registers lead, so the bound names the scan inputs found
+  # in the fan-in of those SI pins, and none before the stitch.
+  set tck_scan_data {}
+  foreach cell [all_registers -clock tck] {
+    lappend tck_scan_data {*}[get_pins -quiet [get_full_name $cell]/SI]
+  }
+  set tck_scan_inputs {}
+  foreach pin $tck_scan_data {
+    # Follow the SI pin back through one-input cells (buffers) to a port.
+    for {set depth 0} {$depth < 20} {incr depth} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] != 1} {
+        break
+      }
+      set ports [get_ports -quiet -of_objects $net]
+      if {[llength $ports] > 0} {
+        foreach port $ports {
+          if {[string match scan_in* [get_full_name $port]]} {
+            lappend tck_scan_inputs $port
+          }
+        }
+        break
+      }
+      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $drivers] != 1} {
+        break
+      }
+      set inputs [get_pins -quiet -of_objects [get_cells -of_objects $drivers] -filter "direction == input"]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set pin $inputs
+    }
+  }
+  if {[llength $tck_scan_inputs] > 0} {
+    # Bound it to the shift period.
+    set_max_delay 5000 -ignore_clock_latency -from $tck_scan_inputs -to [get_clocks tck]
+  }
 }
 
 # Test controls in the flow
 if {$mode eq "flow"} {
   # test_mode is static and scan_en changes only at the shift rate, so the
-  # flow gives their paths five core cycles, as in shift.
-  set_multicycle_path 5 -setup -from [get_ports {test_mode scan_en}]
+  # flow gives their paths into clk registers five core cycles, as in shift.
+  # A multicycle into a tck register would count tck periods for setup and
+  # clk periods for hold, and ask for a hold of 76 ns, so those paths keep
+  # their own bound below.
+  set_multicycle_path 5 -setup -from [get_ports {test_mode scan_en}] -to [get_clocks clk]
   # Hold of those paths stays on the launching edge.
-  set_multicycle_path 4 -hold -from [get_ports {test_mode scan_en}]
-  # Give the test controls five core cycles into the tck registers as well.
-  # The clk to tck bound above ignores clock latency but not the input
-  # delay, which counts from the register tree's mean arrival, so scan_en
-  # missed it by 95 ps in this mode only. Both clocks run at the shift rate
+  set_multicycle_path 4 -hold -from [get_ports {test_mode scan_en}] -to [get_clocks clk]
+  # Into the tck registers a multicycle counts tck periods, so bound those
+  # paths to five core cycles instead: both clocks run at the shift rate
   # whenever scan_en toggles.
   set_max_delay 5000 -from [get_ports {test_mode scan_en}] -to [get_clocks tck]
+
+  # Hold margin at the data inputs. The clock feeds and the register tree's
+  # root are trimmed by threshold swaps after the flow's hold repair (at
+  # global route and in the route ECO), which moved the input registers by
+  # up to 25 ps against the mean that the input delays count from; the last
+  # build missed hold by 10.2 ps at FF on 56 inputs. The flow repairs these
+  # ports with 25 ps more than its own margin. Sign-off modes keep 0.
+  set_input_delay {*}$core -min -25 [concat $ingress_inputs $feedback_inputs $egress_inputs [get_ports scan_in*]]
 
   # Give the scan data inputs the shift period too. An SI pin is selected
   # only while scan_en is high, which is only in shift at 200 MHz, and func
   # holds scan_en low. The partitions' scan inputs keep the core period,
   # because their views time them in func as well.
-  set scan_data [get_pins -quiet */SI]
+  # Only data launched by clk into the SI pins of clk registers take it: the
+  # tck registers' SI pins, and the clk registers behind a lockup
+  # latch, keep the related clocks' setup of one core period and their hold
+  # check, for the reason above.
+  set tck_registers [lmap cell [all_registers -clock tck] {get_full_name $cell}]
+  set scan_data {}
+  foreach pin [get_pins -quiet */SI] {
+    if {[get_full_name [get_cells -of_objects $pin]] ni $tck_registers} {
+      lappend scan_data $pin
+    }
+  }
   if {[llength $scan_data] > 0} {
-    set_multicycle_path 5 -setup -to $scan_data
-    set_multicycle_path 4 -hold -to $scan_data
+    set_multicycle_path 5 -setup -from [get_clocks clk] -to $scan_data
+    set_multicycle_path 4 -hold -from [get_clocks clk] -to $scan_data
   }
 }
