@@ -45,6 +45,18 @@ the shift constraints time it as one, with both clocks at 5,000 ps and no
 exception between them. In ``func`` and ``mbist``, ``tck`` is the
 asynchronous 50 MHz test clock again.
 
+The flow's own reading of the top's constraints (no sign-off mode) times
+the two clocks the same way, as related clocks at the functional rates:
+one core period of setup between them and a hold check on every crossing,
+so that hold repair sees the shift mode's crossings. Its multicycles for
+the test controls and the scan data stay off the ``tck`` registers, where a
+multicycle counts ``tck`` periods for setup and ``clk`` periods for hold: one
+earlier build asked for a 76 ns hold on ``scan_in[42]`` there and strung 60
+delay cells on it. In ``func`` and ``mbist`` the scan input of the chain that
+the ``tck`` flops lead has the shift period of 5,000 ps as its bound into
+them: it reaches them only at SI pins, which ``scan_en`` (0 by case analysis
+in those modes) deselects, and shift times that path in full.
+
 One of chains 40 to 47 holds the 35 ``tck`` flops. They stand at the head of
 the chain, followed by a ``DLLx1`` lockup latch and then by ``clk`` flops, so
 the chain ends on a ``clk`` flop and its ``scan_out`` is timed from the ``clk``
@@ -192,6 +204,19 @@ rules:
   segment length of each partition chain is read from the partition's own
   ``scan_chains.txt`` in its results folder, which the stitch finds beside
   the views folder named in ``ADDITIONAL_LEFS``.
+* The head register of each partition chain is placed 1.5 um outside its
+  partition's ``scan_in`` pin, and detailed placement legalizes it there.
+  Global placement had left these registers anywhere in the box between the
+  die-edge port and the pin, most of them in the strip under the header,
+  where the tree gave two of them a leaf of their own about 80 ps after the
+  mean of the port registers. The tail registers stay where global placement
+  puts them, near their ``scan_out`` ports, since a trial with them beside
+  the partition pins missed the 450 ps output budget of ``scan_out`` by
+  56 ps.
+* A scan input of the level's own chains that reaches no buffer gets a
+  ``BUFx2`` at its pin (``scan_in_buffer_k``): the chain that the ``tck``
+  flops lead begins near its port, and had joined the port straight to an SI
+  pin.
 * Each flop's clock is traced back through buffers, inverters and clock gates
   to its port, so the flops behind a clock gate and the bypass registers
   count as ``clk`` flops.

@@ -203,19 +203,25 @@ if {$mode eq "flow"} {
   # only while scan_en is high, which is only in shift at 200 MHz, and func
   # holds scan_en low. The partitions' scan inputs keep the core period,
   # because their views time them in func as well.
-  # Only data launched by clk into the SI pins of clk registers take it: the
-  # tck registers' SI pins, and the clk registers behind a lockup
-  # latch, keep the related clocks' setup of one core period and their hold
-  # check, for the reason above.
+  # Only the SI pins of clk registers that follow a clk flop take it: the
+  # tck registers' SI pins, and the clk registers behind a lockup latch,
+  # whose data come from tck, keep the related clocks' setup of one core
+  # period and their hold check, for the reason above. (A -from clock on
+  # these exceptions made every clock arrival query about 100 times slower.)
   set tck_registers [lmap cell [all_registers -clock tck] {get_full_name $cell}]
   set scan_data {}
   foreach pin [get_pins -quiet */SI] {
-    if {[get_full_name [get_cells -of_objects $pin]] ni $tck_registers} {
-      lappend scan_data $pin
+    if {[get_full_name [get_cells -of_objects $pin]] in $tck_registers} {
+      continue
     }
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] == 1 && [string match scan_lockup_* [get_full_name [get_cells -of_objects $drivers]]]} {
+      continue
+    }
+    lappend scan_data $pin
   }
   if {[llength $scan_data] > 0} {
-    set_multicycle_path 5 -setup -from [get_clocks clk] -to $scan_data
-    set_multicycle_path 4 -hold -from [get_clocks clk] -to $scan_data
+    set_multicycle_path 5 -setup -to $scan_data
+    set_multicycle_path 4 -hold -to $scan_data
   }
 }
