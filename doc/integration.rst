@@ -357,8 +357,8 @@ their drops add.
      - run
    * - ``sbr_router`` (top)
      - 2.5%
-     - 1.34%, 1.46%
-     - "Top closure run", sign-off ``ir`` fed at the 54 VDD and 45 VSS
+     - 1.86%, 1.94%
+     - "Top closure run 2", sign-off ``ir`` fed at the 54 VDD and 45 VSS
        bumps inside the core
    * - ``sbr_bank``
      - 0.5%
@@ -366,11 +366,11 @@ their drops add.
      - "Partition rebuild"
    * - ``sbr_header``
      - 0.5%
-     - 0.60%, 0.43%
-     - "Partition rebuild"
+     - 0.41%, 0.48%
+     - "Header partition rebuild", "In use"
    * - sum (``make ir-sum``)
      - 3%
-     - 1.94%, 1.93%
+     - 2.29%, 2.43%
      - the layouts above
 
 The SRAMs are counted at 3 mW (128x64 and the register file), 5 mW
@@ -815,9 +815,10 @@ What you must time at the chip
 Known weak points
 -----------------
 
-Every item below is open in the current layouts. The sign-off items stand
-in signoff/pending with their figures. The last row is the project's own
-check.
+The sign-off items of every level pass in the layouts of the run record
+"Top closure run 2" and the header's "In use" run; signoff/pending is empty.
+What remains open is the project's own port register check and the points
+below.
 
 .. list-table::
    :header-rows: 1
@@ -825,43 +826,30 @@ check.
    * - item
      - figure
      - cause
-   * - ``sbr_header`` setup, SS
-     - -0.5 ps on one port path
-     - the flow read +6.6 ps at global route
-   * - ``sbr_header`` hold
-     - -7.8 ps at FF, one scan input
-     - its gated payload domain is clocked about 100 ps after the mean
-   * - ``sbr_header`` slew, SS
-     - one pin at 325 ps (320 allowed)
-     -
-   * - ``sbr_header`` static drop
-     - 0.60% (0.5% allowed)
-     - rows east of the peer table lie 4.6 um from a strap
-   * - ``sbr_router`` setup, SS
-     - -37.1 ps on one endpoint, ``scan_in[42]`` into the SI pin of
-       ``u_tck.armed``; every register-to-register path meets setup
-     - the ``tck`` registers lead chain 42 straight from its port, and the
-       ``clk`` to ``tck`` bound counts the port delay from the ``clk``
-       registers' mean
-   * - ``sbr_router`` hold
-     - -10.2 ps at FF on 56 input endpoints (``in_data`` into
-       ``u_ingress.u_skid``), -78.7 ps in shift at SS on ``scan_in[42]``
-     - hold repair ran before the feed trim moved the register tree; the
-       ``tck`` chain head has no port buffer and no hold check in the
-       flow's own mode
-   * - ``sbr_router`` port buffer
-     - ``scan_in[42]`` meets a flop directly
-     - as above
-   * - ``sbr_router`` port register skew (sign-off)
-     - 81.5 ps at SS (50 allowed), 2 of 807 port registers
-     - the partition chains' head registers are clocked about 80 ps after
-       the mean
-   * - port register skew (own check)
-     - 4 of 5 boundaries over 30 ps at SS, worst 84 ps
-     - the same head registers
+   * - port register skew (own check, 30 ps per boundary, partition and top
+       registers together)
+     - 5 of 5 boundaries over 30 ps at both corners: worst 51.4 to 63.4 ps
+       at SS and 49.1 to 62.4 ps at FF
+     - the top's register tree spreads about 100 ps along the spine: the
+       ``u_dispatch`` request registers, which drive all four banks, are
+       clocked about 60 ps after the boundary means, and the ``u_merge``
+       return and wait registers lie from 50 ps before to 55 ps after them;
+       the partitions' own port registers lie within about 32 ps. Sign-off's
+       port skew check (50 ps over all port registers) passes
+   * - partition clock feeds across corners
+     - after the route ECO the feeds lie within -2.3 to +5.0 ps of their
+       boundaries at SS and -14.2 to +1.5 ps at FF
+     - the feeds' wires scale less from FF to SS than the partitions' trees,
+       so one trim cannot close both corners
+   * - ``tck`` against ``clk``
+     - ``tck`` registers 14.2 ps after the ``clk`` registers at SS and
+       41.6 ps ahead at FF (route ECO's reading)
+     - the 28 delay buffers of the ``tck`` root scale differently from the
+       ``clk`` tree; shift hold is met at every corner in sign-off
+   * - rebuild from a clean checkout
+     - not run
+     - the header's clock tree and global route ran at 2 threads, and the
+       top's clock tree and routing were run again from its placement after a
+       flow-mode constraint fix; a rebuild at the pinned threads may give
+       other layouts and figures
 
-These figures are from the run record "Top closure run". Flat timing meets
-setup at SS and hold at FF on every boundary, and the top's static drop is
-1.34% on VDD and 1.46% on VSS. The header that the top is built on is the
-one of "Partition rebuild"; the rebuilt header of "Header partition
-rebuild" closes its four items in its own run but is not yet in the top.

@@ -266,6 +266,36 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 26,922 cells, 71%
      - sbr_router_closure.rst
+   * - rebuilt header in use, ECO scripts again, ``signoff run --record``
+     - ``sbr_header``
+     - GDS, ``signoff run``: SIGNOFF PASS
+     - +9.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 37,141 cells
+     - sbr_header_rebuild.rst
+   * - flow-mode clock relation, scan input buffers, head registers at the partition pins, input hold margin
+     - ``sbr_router``
+     - clock tree, flow's estimate
+     - +2.7
+     - 0
+     - +15.0
+     -
+     -
+     -
+     - sbr_router_closure_2.rst
+   * - as above, and the slew ECO
+     - ``sbr_router``
+     - GDS after four ECO steps, ``signoff run``: SIGNOFF PASS
+     - +4.0
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 27,676 cells
+     - sbr_router_closure_2.rst
 
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.

@@ -18,15 +18,16 @@ edge over the MN and SN pins.
 
 ## State
 
-**Not signed off.** `sbr_bank` has SIGNOFF PASS. The header that the top
-is built on ends SIGNOFF OPEN on its four rows in signoff/pending. The top's
-last whole run ends SIGNOFF FAIL on one check, levels, because it read the
-header's report while the header's own run was rewriting it. Every other
-top check passes or is open on its row in signoff/pending, and levels run
-alone afterwards is open. The rebuilt header (runs/sbr_header_rebuild.rst) passes all four
-of the old header's misses in a run of its own, but the top has not yet been
-built on it. Figures here come from the layouts and sign-off runs of commit eadcd99
-(runs/sbr_router_closure.rst) and the runs named in runs/runs.rst. RTL freeze is declared at commit c49306f. The one
+**Signed off at every level, with one project check open.** In the layouts
+built on commit 4c9d8ea (its last flow change) every level ends `signoff run` with SIGNOFF PASS:
+`sbr_bank` (runs/partitions_rebuild.rst), `sbr_header` (the rebuilt header,
+runs/sbr_header_rebuild.rst, "In use") and `sbr_router` (runs/sbr_router_closure_2.rst),
+each recorded in runs/signoff.csv, and signoff/pending is empty. The
+project's own checks pass on these layouts except the port register skew
+check, whose 30 ps budget per boundary five of five boundaries miss (see
+below). These are runs of the separate levels on this machine, not the
+release run: no `make signoff` from a clean checkout has been run, and
+release 1.0 is not made. RTL freeze is declared at commit c49306f. The one
 RTL change since then, the head and tail registers of the partition chains
 at the top (9bfd94d), has its reason in doc/dft.rst.
 
@@ -39,31 +40,25 @@ at the top (9bfd94d), has its reason in doc/dft.rst.
 | testbench (tb/), 10 runs | pass on RTL, and in gate simulation at every level |
 | mutants | top draw 29 of 30 and 17 of 20, in CI |
 | coverage | over 98% of lines and branches, in CI |
-| four-state reset check (Icarus) | passes, in CI |
+| four-state reset check (Icarus) | passes, in CI and on the final layouts |
 | constraints for func, shift, mbist at every level | early sign-off passes at every level, in CI |
-| scan shift and capture simulations, final netlists | shift passes at every level; capture passes at the bank and the top, and fails at the header the top is built on (u_peer's upper write data has no bypass flops there; the rebuilt header keeps them) |
+| scan shift and capture simulations, final netlists | pass at every level |
 | `sbr_bank` | GDS, SIGNOFF PASS |
-| `sbr_header` (as in the top) | GDS, SIGNOFF OPEN on four listed items |
-| `sbr_header`, rebuilt | GDS; setup, hold, slew and IR pass in its own run; not yet in the top |
-| `sbr_router` | GDS; last whole run FAIL on levels only (see above), every other check pass or open on the items below |
-| flat timing across the levels | every boundary meets setup at SS and hold at FF in func and mbist |
-| port register skew (own check, 30 ps) | fails on 4 of 5 boundaries at SS and 3 of 5 at FF, worst 84 ps, from the partition chains' head registers |
-| IR sum of the levels | passes: VDD 1.94%, VSS 1.93% (3% allowed) |
+| `sbr_header` | GDS, SIGNOFF PASS |
+| `sbr_router` | GDS, SIGNOFF PASS |
+| flat timing across the levels | every boundary meets setup at SS and hold at FF in func and mbist; the whole flat design reads hold -1.3 ps at FF on a path that crosses no partition pin (see below) |
+| port register skew (own check, 30 ps) | fails on 5 of 5 boundaries at both corners, worst 63.4 ps at SS |
+| IR sum of the levels | passes: VDD 2.29%, VSS 2.43% (3% allowed) |
+| release 1.0 (`make signoff` from a clean clone) | not run |
 
-Open sign-off items, each in signoff/pending with its figure:
+Open items:
 
 | item | figure | cause |
 | --- | --- | --- |
-| `sbr_header` setup, hold, slew, IR | -0.5 ps, -7.8 ps, 325 ps, 0.60% | the header before its rebuild; the rebuilt header reads +9.4 ps, +6.6 ps, 278 ps and 0.41% |
-| `sbr_router` setup, SS | -37.1 ps, one endpoint | `scan_in[42]` reaches the SI pin of a `tck` register with no buffer, and the clk-to-tck bound counts the port's input delay from the clk registers' mean |
-| `sbr_router` hold | -10.2 ps at FF (56 input endpoints), -78.7 ps in shift at SS (`scan_in[42]`) | input registers clocked after the mean once the feed trims moved the tree after hold repair; the `tck` chain head has no buffer |
-| `sbr_router` port buffer | `scan_in[42]` | as above |
-| `sbr_router` port register skew | 81.5 ps at SS (50 allowed), 2 of 807 registers | the partition chains' head registers are clocked about 80 ps after the mean |
-
-The next top build takes the rebuilt header's views, gives the `tck`-led
-chain's scan input a port buffer and a hold check in the flow's own mode,
-clocks the chain head registers near the boundary mean, and repairs hold
-after the global-route feed trim.
+| port register skew, own check | 5 of 5 boundaries over 30 ps; worst 51.4 to 63.4 ps at SS and 49.1 to 62.4 ps at FF | the top's register tree spreads about 100 ps along the spine (`u_dispatch` request registers about 60 ps after the boundary means, `u_merge` registers from 50 ps before to 55 ps after); sign-off's own port skew check (50 ps) passes |
+| flat hold off the boundaries | -1.3 ps at FF in func and mbist, on a path that crosses no partition pin | not traced; each level alone meets hold in sign-off (bank +5.6, header +6.6, top +5.3 ps), and flat timing can read a block's inner hold some ps worse than its own run (`signoff help closing`, "asap7, at 20,000 cells and more") |
+| rebuild from a clean checkout | not run | the header's clock tree and global route ran at 2 threads, and the top's clock tree and routing ran again from its placement after a flow-mode constraint fix, so a clean rebuild at the pinned threads may give other layouts |
+| release 1.0 | not made | needs `signoff run --release` at every level and a `make signoff` from a clean clone |
 
 ## Targets and results
 
@@ -83,11 +78,11 @@ and the run records named in runs/runs.rst.
 | SLVT share | 35% of cells | bank 12.3%, header 7.8%, top 13.7% | synthesis in CI |
 | die area | bank 18,000, header 20,400, top 140,000 um2 | 17,908, 20,189, 138,642 um2 | `signoff run` goals |
 | starting utilization | bank 52%, header 54% | 50.7%, 54.0% | floorplan check |
-| scan chains within 110% of the mean | 110% | bank 745/744.1, header 1,392/1,392, top own chains 538/537.4 | floorplan check, scan shift simulation |
-| setup, sign-off, SS | 0 | bank +20.0, header -0.5 (rebuilt +9.4), top -37.1 ps (one scan input; every register path meets setup) | runs/sbr_router_closure.rst, runs/sbr_header_rebuild.rst |
-| hold, sign-off, every corner | 0 | bank +5.6, header -7.8 (rebuilt +6.6), top -78.7 ps (shift, `scan_in[42]`) and -10.2 ps (FF, input ports) | as above |
-| static IR drop | 3% in all (0.5% per partition, 2.5% top) | bank 0.46%, header 0.60% (rebuilt 0.48%), top 1.34% VDD, 1.46% VSS | `signoff run` ir |
-| placed cells | 115,000 planned | 208,128: bank 34,316 (four copies), header 43,942, top 26,922 (171,178 synthesized) | sign-off placement |
+| scan chains within 110% of the mean | 110% | bank 745/744.1, header 1,408/1,408, top own chains 538/537.4 | floorplan check, scan shift simulation |
+| setup, sign-off, SS | 0 | bank +20.0, header +9.4, top +4.0 ps | runs/partitions_rebuild.rst, runs/sbr_header_rebuild.rst, runs/sbr_router_closure_2.rst |
+| hold, sign-off, every corner | 0 | bank +5.6, header +6.6, top +5.3 ps | as above |
+| static IR drop | 3% in all (0.5% per partition, 2.5% top) | bank 0.46%, header 0.48%, top 1.86% VDD, 1.94% VSS (fed at the bumps) | `signoff run` ir |
+| placed cells | 115,000 planned | 202,081: bank 34,316 (four copies), header 37,141, top 27,676 (171,509 synthesized: 29,470 a bank, 32,367 the header, 21,262 the top) | sign-off size and placement |
 
 ## Use
 
@@ -107,7 +102,7 @@ mutants and coverage at the top (their draw and their count cover every
 module), synthesis and `signoff run --early` of every level, and `sbr_bank`
 through global placement with its floorplan check and early sign-off. A
 clean clone of commit 0728961 with an empty HOME passed it in 22 min 32 s on
-this machine, while two layouts were being routed beside it.
+this machine, while two layouts were being routed beside it. A clean clone of commit 23df400 passed it in 16 min 16 s, with the top being placed and routed beside it.
 
 `make signoff` builds every level to GDS (partitions, their ECO stage,
 views and port tables, then the top), runs `signoff run` at every level
