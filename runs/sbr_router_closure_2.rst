@@ -184,9 +184,14 @@ folders of all three levels:
      - pass in func and mbist at both corners, 0 of 4 runs failed: the
        boundaries' worst setup at SS is +8.5 ps (``u_header``) and worst hold
        at FF +12.9 ps (``u_bank0``, ``u_bank1``). The whole flat design reads
-       setup +8.5 ps at SS and hold -1.3 ps at FF; that hold path crosses no
-       partition pin, so it lies inside a partition or inside the top, and
-       it was not traced further
+       setup +8.5 ps at SS and hold -1.3 ps at FF. That hold path is
+       ``scan_in[23]`` through its input buffer into the head register
+       ``scan_head_q[23]``, a top port path that the boundary checks do not
+       cover: in the flat run the port's input delay counts from the mean
+       clock arrival of all registers of both levels (323.2 ps at FF), not
+       the top's own (about 348 ps), and the register is clocked at
+       368.5 ps. Traced with a copy of ``scripts/flat_timing.tcl`` that adds
+       one ``report_checks -path_delay min``
    * - IR sum
      - pass: VDD 1.86% + 0.43% (bank) = 2.29%, VSS 1.94% + 0.48% (header) = 2.43%
    * - port register skew (own, 30 ps)
@@ -207,7 +212,8 @@ Not checked
 * No ``make signoff`` from a clean checkout was run, and the layout was not
   rebuilt at the pinned threads from synthesis after the constraint fix.
 * ``make handoff`` was not run on these layouts.
-* The flat design's -1.3 ps hold at FF, on a path that crosses no
-  partition pin, was not traced to its path.
+* The head register of chain 23 is clocked about 45 ps after the flat mean
+  at FF; whether the head registers' clocking should move closer to the
+  mean was not looked at.
 * The own port skew check fails; no fix of the top's register tree was tried
   in this run.

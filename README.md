@@ -46,7 +46,7 @@ at the top (9bfd94d), has its reason in doc/dft.rst.
 | `sbr_bank` | GDS, SIGNOFF PASS |
 | `sbr_header` | GDS, SIGNOFF PASS |
 | `sbr_router` | GDS, SIGNOFF PASS |
-| flat timing across the levels | every boundary meets setup at SS and hold at FF in func and mbist; the whole flat design reads hold -1.3 ps at FF on a path that crosses no partition pin (see below) |
+| flat timing across the levels | every boundary meets setup at SS and hold at FF in func and mbist; the whole flat design reads hold -1.3 ps at FF on one top input path (see below) |
 | port register skew (own check, 30 ps) | fails on 5 of 5 boundaries at both corners, worst 63.4 ps at SS |
 | IR sum of the levels | passes: VDD 2.29%, VSS 2.43% (3% allowed) |
 | release 1.0 (`make signoff` from a clean clone) | not run |
@@ -56,7 +56,7 @@ Open items:
 | item | figure | cause |
 | --- | --- | --- |
 | port register skew, own check | 5 of 5 boundaries over 30 ps; worst 51.4 to 63.4 ps at SS and 49.1 to 62.4 ps at FF | the top's register tree spreads about 100 ps along the spine (`u_dispatch` request registers about 60 ps after the boundary means, `u_merge` registers from 50 ps before to 55 ps after); sign-off's own port skew check (50 ps) passes |
-| flat hold off the boundaries | -1.3 ps at FF in func and mbist, on a path that crosses no partition pin | not traced; each level alone meets hold in sign-off (bank +5.6, header +6.6, top +5.3 ps), and flat timing can read a block's inner hold some ps worse than its own run (`signoff help closing`, "asap7, at 20,000 cells and more") |
+| flat hold at a top input (flat check reads only boundaries) | -1.3 ps at FF in func and mbist, `scan_in[23]` into its chain's head register `scan_head_q[23]` | a top port path, not a boundary: in the flat run the port's input delay counts from the mean clock arrival of the registers of both levels (323.2 ps at FF) instead of the top's own (about 348 ps), and this head register is clocked at 368.5 ps; the top's own sign-off meets it |
 | rebuild from a clean checkout | not run | the header's clock tree and global route ran at 2 threads, and the top's clock tree and routing ran again from its placement after a flow-mode constraint fix, so a clean rebuild at the pinned threads may give other layouts |
 | release 1.0 | not made | needs `signoff run --release` at every level and a `make signoff` from a clean clone |
 
