@@ -454,8 +454,60 @@ cell counts as outside. ``scripts/port_budgets.py`` takes the worst pin of each 
 every copy of the partition, writes the budget files and holds them against
 the partition's own constraints, which it reads from its SDC.
 
+On the layouts of the run record "Top closure run 2", ``make port-budgets``
+(run by ``make handoff``) ends ``PORT BUDGETS FAIL, 24 of 80 group budgets
+exceed the partitions' constraints``, while every flat slack of those
+groups is positive. In func and mbist (shift adds the top-port groups of the
+last paragraph of this section):
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - group
+     - used outside, late / early (ps)
+     - flat slack, setup / hold (ps)
+     - against the partition's 650 ps and 0 ps
+   * - ``sbr_bank``
+     - request outputs
+     - 651.0 / 58.7
+     - +72.1 / +78.7
+     - late by 1.0
+   * - ``sbr_bank``
+     - response outputs
+     - 357.5 / -3.9
+     - +341.2 / +12.9
+     - early by 3.9
+   * - ``sbr_bank``
+     - scan inputs
+     - 699.3 / 45.9
+     - +32.8 / +34.4
+     - late by 49.3
+   * - ``sbr_bank``
+     - scan outputs
+     - 447.7 / -4.1
+     - +318.9 / +28.7
+     - early by 4.1
+   * - ``sbr_header``
+     - descriptor outputs
+     - 722.0 / 25.9
+     - +8.5 / +38.6
+     - late by 72.0
+   * - ``sbr_header``
+     - payload outputs
+     - 683.7 / 120.6
+     - +15.4 / +140.7
+     - late by 33.7
+
+The partitions' own constraints therefore do not hold these six groups'
+budgets; the budget files in the hand-off carry the times above, and a
+partition timed alone with them is the check to make. The table and the
+paragraphs below it come from the earlier layouts of "Top closure run" and
+are kept for their causes; their figures are not those of the current
+layouts.
+
 The figures below come from ``make port-budgets`` on the sign-off netlists
-and parasitics of the current layouts. Times are in ps outside the
+and parasitics of the layouts of that earlier run. Times are in ps outside the
 partition, counted from its mean clock arrival, late at the slow corner and
 early at the worse of the slow and fast corners. Each is the worst pin of
 its group over every copy of the partition, and the flat slacks are those

@@ -211,7 +211,12 @@ Not checked
 
 * No ``make signoff`` from a clean checkout was run, and the layout was not
   rebuilt at the pinned threads from synthesis after the constraint fix.
-* ``make handoff`` was not run on these layouts.
+* ``make handoff`` ran on these layouts afterwards (15 min, manifest of
+  44 files, MBIST on the final netlists 3 of 3 runs passed). Its port
+  budget step reports 24 of 80 group budgets over the partitions' own
+  constraints (doc/integration.rst, "Partition budgets"), with every flat
+  slack of those groups positive; the partitions were not rebuilt to
+  those budgets.
 * The head register of chain 23 is clocked about 45 ps after the flat mean
   at FF; whether the head registers' clocking should move closer to the
   mean was not looked at.

@@ -50,6 +50,7 @@ at the top (9bfd94d), has its reason in doc/dft.rst.
 | port register skew (own check, 30 ps) | fails on 5 of 5 boundaries at both corners, worst 63.4 ps at SS |
 | IR sum of the levels | passes: VDD 2.29%, VSS 2.43% (3% allowed) |
 | release 1.0 (`make signoff` from a clean clone) | not run |
+| `make handoff` on these layouts | runs: 44 files in its manifest, MBIST on the final netlists passes; its port budget step reports 24 of 80 group budgets over the partitions' own constraints, every flat slack of those groups positive (doc/integration.rst) |
 
 Open items:
 
@@ -58,6 +59,7 @@ Open items:
 | port register skew, own check | 5 of 5 boundaries over 30 ps; worst 51.4 to 63.4 ps at SS and 49.1 to 62.4 ps at FF | the top's register tree spreads about 100 ps along the spine (`u_dispatch` request registers about 60 ps after the boundary means, `u_merge` registers from 50 ps before to 55 ps after); sign-off's own port skew check (50 ps) passes |
 | flat hold at a top input (flat check reads only boundaries) | -1.3 ps at FF in func and mbist, `scan_in[23]` into its chain's head register `scan_head_q[23]` | a top port path, not a boundary: in the flat run the port's input delay counts from the mean clock arrival of the registers of both levels (323.2 ps at FF) instead of the top's own (about 348 ps), and this head register is clocked at 368.5 ps; the top's own sign-off meets it |
 | rebuild from a clean checkout | not run | the header's clock tree and global route ran at 2 threads, and the top's clock tree and routing ran again from its placement after a flow-mode constraint fix, so a clean rebuild at the pinned threads may give other layouts |
+| partition port budgets | 24 of 80 groups over the partitions' 650 ps / 0 ps constraints (worst: header descriptor outputs late by 72.0 ps) | the partitions were built to 650 ps; flat timing passes on every boundary, so the budgets and the partitions' own constraints disagree; the partitions were not rebuilt to the budgets |
 | release 1.0 | not made | needs `signoff run --release` at every level and a `make signoff` from a clean clone |
 
 ## Targets and results
@@ -102,7 +104,7 @@ mutants and coverage at the top (their draw and their count cover every
 module), synthesis and `signoff run --early` of every level, and `sbr_bank`
 through global placement with its floorplan check and early sign-off. A
 clean clone of commit 0728961 with an empty HOME passed it in 22 min 32 s on
-this machine, while two layouts were being routed beside it. A clean clone of commit 23df400 passed it in 16 min 16 s, with the top being placed and routed beside it.
+this machine, while two layouts were being routed beside it. A clean clone of commit 23df400 passed it in 16 min 16 s, with the top being placed and routed beside it, and a clean clone of commit 32f860c in 16 min 55 s.
 
 `make signoff` builds every level to GDS (partitions, their ECO stage,
 views and port tables, then the top), runs `signoff run` at every level
