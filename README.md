@@ -18,14 +18,15 @@ edge over the MN and SN pins.
 
 ## State
 
-**Signed off at every level, with one project check open.** In the layouts
+**Every level has SIGNOFF PASS; one project check is open and no release run was made.** In the layouts
 built on commit 4c9d8ea (its last flow change) every level ends `signoff run` with SIGNOFF PASS:
 `sbr_bank` (runs/partitions_rebuild.rst), `sbr_header` (the rebuilt header,
 runs/sbr_header_rebuild.rst, "In use") and `sbr_router` (runs/sbr_router_closure_2.rst),
 each recorded in runs/signoff.csv, and signoff/pending is empty. The
 project's own checks pass on these layouts except the port register skew
-check, whose 30 ps budget per boundary five of five boundaries miss (see
-below). These are runs of the separate levels on this machine, not the
+check, whose 30 ps budget per boundary five of five boundaries miss, and
+the hand-off's port budgets disagree with the partitions' own port
+constraints on six groups (see below). These are runs of the separate levels on this machine, not the
 release run: no `make signoff` from a clean checkout has been run, and
 release 1.0 is not made. RTL freeze is declared at commit c49306f. The one
 RTL change since then, the head and tail registers of the partition chains
