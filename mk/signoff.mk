@@ -90,9 +90,18 @@ PORT_SKEW_CORNERS := slow fast
 # Sign-off runs and checks go on after a failure, so that one run lists every
 # miss. The verdict at the end fails unless all of them passed.
 signoff:
-	@echo "signoff: partitions to GDS"
-	$(MAKE) --no-print-directory signoff-layout-sbr_bank
-	$(MAKE) --no-print-directory signoff-layout-sbr_header
+	@echo "signoff: partitions to GDS side by side, logs in $(SIGNOFF_BUILD)/layout_NAME.log"
+	@mkdir -p $(SIGNOFF_BUILD)
+	@pids=; for part in $(FLOW_PARTITIONS); do \
+	  $(MAKE) --no-print-directory signoff-layout-$$part > $(SIGNOFF_BUILD)/layout_$$part.log 2>&1 & \
+	  pids="$$pids $$part=$$!"; \
+	done; \
+	failed=0; for entry in $$pids; do \
+	  part=$${entry%%=*}; \
+	  if wait $${entry#*=}; then echo "signoff: $$part layout done"; \
+	  else echo "signoff: $$part layout failed, see $(SIGNOFF_BUILD)/layout_$$part.log"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
 	@echo "signoff: partition views, then the top to GDS"
 	$(MAKE) --no-print-directory signoff-layout-sbr_router $(signoff_view_odbs)
 	rm -rf $(SIGNOFF_RESULTS)
@@ -148,12 +157,24 @@ signoff-layout-sbr_router:
 	$(MAKE) --no-print-directory eco-sbr_router
 
 # Run the ECO scripts of a level
+# The stage is skipped when the routed database, the ECO scripts and the
+# flow scripts that they source are unchanged in content since its last
+# complete run, which left its GDS.
+eco_stamp_files = $(call eco_scripts,$(1)) flow/sdc/$(1).sdc $(wildcard flow/scripts/eco_*.tcl flow/scripts/via_resistance.tcl \
+	flow/scripts/clock_feeds.tcl) \
+	$(call flow_results,$(1))/6_final.odb
 $(addprefix eco-,$(FLOW_LEVELS)): eco-%:
-	@set -e; scripts="$(call eco_scripts,$*)"; \
+	@set -e -o pipefail; scripts="$(call eco_scripts,$*)"; \
 	if [ -z "$$scripts" ]; then \
 	  echo "eco-$*: no ECO scripts in eco/$*, 6_final.odb is the final database"; exit 0; \
 	fi; \
 	out=$(CURDIR)/$(call eco_results,$*); mkdir -p $$out; \
+	hash=$$(sha256sum $(call eco_stamp_files,$*) | sha256sum | cut -c1-64); \
+	stamp=$(call stamp_dir,$*)/eco.sha256; \
+	if [ "$$(cat $$stamp 2>/dev/null)" = "$$hash" ] && [ -s $$out/6_final.gds ]; then \
+	  echo "eco-$*: inputs unchanged since the last complete ECO run, $$out/6_final.odb stands"; exit 0; \
+	fi; \
+	rm -f $$stamp; \
 	input=$(CURDIR)/$(call flow_results,$*)/6_final.odb; step=0; \
 	for script in $$scripts; do \
 	  step=$$((step + 1)); output=$$out/eco_$$step.odb; \
@@ -165,7 +186,8 @@ $(addprefix eco-,$(FLOW_LEVELS)): eco-%:
 	done; \
 	cp $$input $$out/6_1_fill.odb; \
 	cp $(call flow_results,$*)/6_final.sdc $$out/6_1_fill.sdc; \
-	$(call flow_orfs,$*) FLOW_VARIANT=eco do-6_report do-gds
+	$(call flow_orfs,$*) FLOW_VARIANT=eco do-6_report do-gds; \
+	mkdir -p $(call stamp_dir,$*); echo $$hash > $$stamp
 
 # Sign off one level
 # signoff exits 0 on an open verdict, so the verdict line itself is read.

@@ -4,6 +4,7 @@
 import argparse
 import csv
 import datetime
+import fnmatch
 import math
 import re
 import subprocess
@@ -60,23 +61,51 @@ def base_of(port):
 
 
 def partition_constraints(path):
-    """Port delays and clock uncertainty as the partition's own SDC sets them"""
+    """Port delay table and clock uncertainty as the partition's own SDC sets them
+
+    The SDC lists its port delays as a table, set port_delays { {group
+    direction max min pattern} ... }, whose later entries override earlier
+    ones on the ports that they name. Maximum delays are for the 1,000 ps
+    period and grow with a longer one.
+    """
     text = Path(path).read_text()
     found = {}
-    patterns = {
-        "input_max": r"^set_input_delay\s.*-max\s+([\d.]+)",
-        "input_min": r"^set_input_delay\s.*-min\s+([\d.]+)",
-        "output_max": r"^set_output_delay\s.*-max\s+([\d.]+)",
-        "output_min": r"^set_output_delay\s.*-min\s+([\d.]+)",
+    for key, pattern in {
         "setup_uncertainty": r"^set_clock_uncertainty\s+-setup\s+([\d.]+)",
         "hold_uncertainty": r"^set_clock_uncertainty\s+-hold\s+([\d.]+)",
-    }
-    for key, pattern in patterns.items():
+    }.items():
         values = set(re.findall(pattern, text, re.M))
         if len(values) != 1:
             fail(f"{path}: expected one {key.replace('_', ' ')} value, found {sorted(values) or 'none'}")
         found[key] = float(values.pop())
+    block = re.search(r"^set port_delays \{\n(.*?)^\}", text, re.M | re.S)
+    if block is None:
+        fail(f"{path}: no port_delays table")
+    entries = []
+    for line in block.group(1).splitlines():
+        if not line.strip():
+            continue
+        match = re.fullmatch(r"\s*\{(\S+) (input|output) (-?[\d.]+) (-?[\d.]+) (\S+)\}\s*", line)
+        if match is None:
+            fail(f"{path}: unparsed port_delays line: {line.strip()}")
+        group, direction, late, early, pattern = match.groups()
+        entries.append((group, direction, float(late), float(early), pattern))
+    if not any(entry[0] == "default" and entry[4] == "*" for entry in entries if entry[1] == "input") or \
+            not any(entry[0] == "default" and entry[4] == "*" for entry in entries if entry[1] == "output"):
+        fail(f"{path}: port_delays has no default entry for every input and output")
+    found["port_delays"] = entries
     return found
+
+
+def port_limits(limits, port, direction, period):
+    """Maximum and minimum delay that the partition's SDC gives one port"""
+    late = early = None
+    for group, entry_direction, entry_late, entry_early, pattern in limits["port_delays"]:
+        if entry_direction == direction and fnmatch.fnmatchcase(port, pattern):
+            late, early = entry_late, entry_early
+    if late is None:
+        fail(f"no port_delays entry covers {direction} {port}")
+    return late + period - 1000.0, early
 
 
 def read_table(path):
@@ -144,7 +173,9 @@ def main():
                     key = (module, group_of(row["port"]), row["direction"], mode)
                     entry = budgets.setdefault(key, {"late": None, "early": None, "setup": None, "hold": None,
                                                      "ports": set(), "buses": set(), "late_at": "",
-                                                     "early_at": ""})
+                                                     "early_at": "", "late_margin": None,
+                                                     "early_margin": None, "late_limits": set(),
+                                                     "early_limits": set()})
                     entry["ports"].add(base_of(row["port"]))
                     if base_of(row["port"]) != row["port"]:
                         entry["buses"].add(base_of(row["port"]))
@@ -152,12 +183,23 @@ def main():
                     if found is None:
                         continue
                     late, early, setup, hold = found
+                    late_limit, early_limit = port_limits(limits[module], row["port"], row["direction"],
+                                                          float(row["period"]))
                     where = f"{row['instance']}/{row['port']}"
                     if corner == "slow":
+                        entry["late_limits"].add(late_limit)
+                        margin = late_limit - late
+                        if entry["late_margin"] is None or margin < entry["late_margin"]:
+                            entry["late_margin"] = margin
                         if entry["late"] is None or late > entry["late"]:
                             entry["late"], entry["late_at"] = late, where
                         if setup is not None:
                             entry["setup"] = setup if entry["setup"] is None else min(entry["setup"], setup)
+                    if early is not None:
+                        entry["early_limits"].add(early_limit)
+                        margin = early - early_limit
+                        if entry["early_margin"] is None or margin < entry["early_margin"]:
+                            entry["early_margin"] = margin
                     if early is not None and (entry["early"] is None or early < entry["early"]):
                         entry["early"], entry["early_at"] = early, f"{where} {corner}"
                     if hold is not None:
@@ -168,13 +210,14 @@ def main():
     exceeded = 0
     checked = 0
     for (module, group, direction, mode), entry in sorted(budgets.items()):
-        limit = limits[module]
         if entry["late"] is None:
-            lines.append((module, group, direction, mode, "-", "-", "-", "-", "-", "-", "no timed path", ""))
+            lines.append((module, group, direction, mode, "-", "-", "-", "-", "-", "-", "-", "no timed path", ""))
             continue
-        side = "input" if direction == "input" else "output"
-        late_margin = limit[f"{side}_max"] - entry["late"]
-        early_margin = None if entry["early"] is None else entry["early"] - limit[f"{side}_min"]
+        # Each pin is held against the delays that the partition's SDC gives it
+        late_margin = entry["late_margin"]
+        early_margin = entry["early_margin"]
+        constraint = "/".join(f"{value:.0f}" for value in sorted(entry["late_limits"])) + " " + \
+            ("/".join(f"{value:.0f}" for value in sorted(entry["early_limits"])) or "-")
         problems = []
         if late_margin < 0:
             problems.append(f"late by {-late_margin:.1f}")
@@ -182,7 +225,7 @@ def main():
             problems.append(f"early by {-early_margin:.1f}")
         checked += 1
         exceeded += bool(problems)
-        lines.append((module, group, direction, mode, f"{entry['late']:.1f}",
+        lines.append((module, group, direction, mode, constraint, f"{entry['late']:.1f}",
                       "-" if entry["early"] is None else f"{entry['early']:.1f}",
                       f"{late_margin:+.1f}", "-" if early_margin is None else f"{early_margin:+.1f}",
                       f"{entry['setup']:+.1f}", "-" if entry["hold"] is None else f"{entry['hold']:+.1f}",
@@ -227,9 +270,11 @@ def main():
                    f"{datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC from {tables}\n")
         text.write("Times in ps outside the partition, from its mean clk arrival. late: worst at the slow corner. "
                    "early: worst at either corner.\n")
+        text.write("The partitions' own port delays, max and min (ps, maxima for the 1,000 ps period; "
+                   "a later entry overrides an earlier one):\n")
         for module, limit in limits.items():
-            text.write(f"{module} constraints: input {limit['input_max']:.0f} max, {limit['input_min']:.0f} min; "
-                       f"output {limit['output_max']:.0f} max, {limit['output_min']:.0f} min\n")
+            for group, direction, late, early, pattern in limit["port_delays"]:
+                text.write(f"  {module} {group} {direction} {pattern}: {late:.0f} max, {early:.0f} min\n")
         text.write("mean clk arrival (ps), early and late, at the slow and the fast corner:")
         for mode in MODES:
             text.write(f"\n  {mode}:")
@@ -239,7 +284,8 @@ def main():
                     text.write(" %.1f/%.1f" % means[(mode, corner, instance)])
         text.write("\nflat setup slack is the slow corner's, flat hold slack the worse corner's, "
                    "at the worst pin of the group\n\n")
-        header = ("module", "group", "direction", "mode", "late", "early", "late margin", "early margin",
+        header = ("module", "group", "direction", "mode", "constraint max min", "late", "early", "late margin",
+                  "early margin",
                   "flat setup", "flat hold", "verdict", "worst pins")
         text.write("\t".join(header) + "\n")
         for line in lines:
@@ -248,10 +294,10 @@ def main():
             f"PORT BUDGETS FAIL, {exceeded} of {checked} group budgets exceed the partitions' constraints"
         text.write(f"\n{verdict}\n")
     for line in lines:
-        if line[10] in ("within", "no timed path"):
+        if line[11] in ("within", "no timed path"):
             continue
-        say(f"{line[0]:<10} {line[1]:<15} {line[2]:<6} {line[3]:<5} late {line[4]:>7} early {line[5]:>7} "
-            f"slack {line[8]:>7} {line[9]:>7}  {line[10]}")
+        say(f"{line[0]:<10} {line[1]:<15} {line[2]:<6} {line[3]:<5} constraint {line[4]} late {line[5]:>7} "
+            f"early {line[6]:>7} slack {line[9]:>7} {line[10]:>7}  {line[11]}")
     say(f"table in {path}")
     print(verdict, flush=True)
     sys.exit(0 if exceeded == 0 else 1)

@@ -65,14 +65,48 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Partition ports
-# Every port is registered on both sides of the boundary. 650 ps of the
-# period is left outside, which leaves 350 ps inside for the port flop and its
-# buffer.
-set inputs [all_inputs -no_clocks]
-set_input_delay {*}$core -max 650 $inputs
-set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -max 650 [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+# Every port is registered on both sides of the boundary. By default 650 ps
+# of the functional period is left outside, which leaves 350 ps inside for
+# the port flop and its buffer, and the minimum delay is 0 ps. The groups
+# listed after the defaults take the budgets that the block's flat timing
+# gave them (the integration notes, "Partition budgets"), widened by at
+# least 10 ps and rounded out to 5 ps: they leave less time inside, or ask
+# for more hold time inside. In shift every maximum grows with the period,
+# so that the time inside stays the same. A later entry overrides an
+# earlier one on the ports that it names. scripts/port_budgets.py reads
+# this table to hold the budgets against it.
+# group, direction, maximum (ps), minimum (ps), port name pattern
+set port_delays {
+  {default input 650 0 *}
+  {default output 650 0 *}
+  {descriptor output 735 0 desc_*}
+  {payload output 695 0 pay_*}
+}
+set outside_extra [expr {$clk_period - 1000.0}]
+foreach entry $port_delays {
+  lassign $entry group direction max min pattern
+  if {$direction eq "input"} {
+    set candidates [all_inputs -no_clocks]
+  } else {
+    set candidates [all_outputs]
+  }
+  set ports {}
+  foreach port $candidates {
+    if {[string match $pattern [get_name $port]]} {
+      lappend ports $port
+    }
+  }
+  if {[llength $ports] == 0} {
+    error "port_delays: no $direction port matches $pattern ($group)"
+  }
+  if {$direction eq "input"} {
+    set_input_delay {*}$core -max [expr {$max + $outside_extra}] $ports
+    set_input_delay {*}$core -min $min $ports
+  } else {
+    set_output_delay {*}$core -max [expr {$max + $outside_extra}] $ports
+    set_output_delay {*}$core -min $min $ports
+  }
+}
 
 # Test controls in the flow
 if {$mode eq "flow"} {
