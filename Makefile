@@ -30,6 +30,9 @@ ci-own:
 	python3 model/gen_cases.py --check
 	@echo "test: four-state reset check"
 	scripts/fourstate.sh
+	@echo "test: the Vt share check fails on a netlist three quarters SLVT"
+	@mkdir -p $(BUILD); python3 scripts/vt_share.py over=tests/cases/vt_share_over.v | tee $(BUILD)/vt_share_over.log; \
+	  test $${PIPESTATUS[0]} -eq 1 && grep -q "^VT SHARE FAIL" $(BUILD)/vt_share_over.log
 
 # sign-off checks on the sources of every level
 CI_CHECKS ?= lock,design,bench

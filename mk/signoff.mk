@@ -48,7 +48,7 @@ signoff_view_odbs = $(foreach part,$(FLOW_PARTITIONS),$(if $(call eco_scripts,$(
 
 # Project checks after sign-off
 SIGNOFF_STEPS := $(addprefix scan-shift-,$(FLOW_LEVELS)) $(addprefix scan-capture-,$(FLOW_LEVELS)) \
-	fourstate flat-timing port-skew ir-sum
+	fourstate flat-timing port-skew ir-sum vt-share $(addprefix floorplan-,$(FLOW_LEVELS))
 final_stage = $(if $(call eco_scripts,$(1)),../eco/6_final,6_final)
 partition_slow_libs = $(foreach part,$(FLOW_PARTITIONS),$(call flow_views,$(part))/$(part)_slow.lib)
 step_scan-shift-sbr_bank = $(SIGNOFF_SUBMAKE) scan-shift-sbr_bank DFT_STAGE=$(call final_stage,sbr_bank)
@@ -63,6 +63,11 @@ step_fourstate = scripts/fourstate.sh
 step_flat-timing = $(SIGNOFF_SUBMAKE) flat-timing
 step_port-skew = $(SIGNOFF_SUBMAKE) port-skew
 step_ir-sum = python3 scripts/ir_sum.py --signoff-dir $(SIGNOFF_BUILD)
+step_vt-share = python3 scripts/vt_share.py $(foreach level,$(FLOW_LEVELS),$(level)=$(call final_results,$(level))/6_final.v) \
+	--copies sbr_bank=4
+step_floorplan-sbr_bank = $(SIGNOFF_SUBMAKE) check-floorplan-sbr_bank
+step_floorplan-sbr_header = $(SIGNOFF_SUBMAKE) check-floorplan-sbr_header
+step_floorplan-sbr_router = $(SIGNOFF_SUBMAKE) check-floorplan-sbr_router
 
 # Scan capture simulation
 # The memories' bypass registers take their macro inputs in one capture and
@@ -102,22 +107,26 @@ signoff:
 	  else echo "signoff: $$part layout failed, see $(SIGNOFF_BUILD)/layout_$$part.log"; failed=1; fi; \
 	done; \
 	test $$failed -eq 0
-	@echo "signoff: partition views, then the top to GDS"
-	$(MAKE) --no-print-directory signoff-layout-sbr_router $(signoff_view_odbs)
 	rm -rf $(SIGNOFF_RESULTS)
-	-$(MAKE) --no-print-directory signoff-run-sbr_bank
-	-$(MAKE) --no-print-directory signoff-run-sbr_header
+	@echo "signoff: partition views, then the top to GDS, log in $(SIGNOFF_BUILD)/layout_sbr_router.log;" \
+	  "meanwhile the partitions are signed off one after the other and their scan simulations run"
+	@$(MAKE) --no-print-directory signoff-layout-sbr_router $(signoff_view_odbs) \
+	  > $(SIGNOFF_BUILD)/layout_sbr_router.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory signoff-run-sbr_bank; \
+	$(MAKE) --no-print-directory signoff-run-sbr_header; \
+	$(foreach part,$(FLOW_PARTITIONS),$(foreach step,scan-shift scan-capture floorplan,\
+	  $(MAKE) --no-print-directory signoff-step-$(step)-$(part);)) \
+	if wait $$top; then echo "signoff: sbr_router layout done"; \
+	else echo "signoff: sbr_router layout failed, see $(SIGNOFF_BUILD)/layout_sbr_router.log"; exit 1; fi
 	-$(MAKE) --no-print-directory signoff-run-sbr_router
-	-$(MAKE) --no-print-directory signoff-step-scan-shift-sbr_bank
-	-$(MAKE) --no-print-directory signoff-step-scan-shift-sbr_header
+	-$(MAKE) --no-print-directory signoff-step-floorplan-sbr_router
 	-$(MAKE) --no-print-directory signoff-step-scan-shift-sbr_router
-	-$(MAKE) --no-print-directory signoff-step-scan-capture-sbr_bank
-	-$(MAKE) --no-print-directory signoff-step-scan-capture-sbr_header
 	-$(MAKE) --no-print-directory signoff-step-scan-capture-sbr_router
 	-$(MAKE) --no-print-directory signoff-step-fourstate
 	-$(MAKE) --no-print-directory signoff-step-flat-timing
 	-$(MAKE) --no-print-directory signoff-step-port-skew
 	-$(MAKE) --no-print-directory signoff-step-ir-sum
+	-$(MAKE) --no-print-directory signoff-step-vt-share
 	$(MAKE) --no-print-directory signoff-verdict
 
 # Clean every stage whose inputs changed

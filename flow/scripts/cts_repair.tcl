@@ -238,6 +238,19 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
 global_connect
 estimate_parasitics -placement
 
+# Balance the port registers
+# The early ones get one buffer at their leaf buffers (cts_leaf_balance.tcl),
+# which brought the bank's port registers from 46 to 23 ps of spread at the
+# slow corner on the flow's estimate. One round only: a full balance moved
+# them 35 ps, and hold at the input registers, whose input delay counts from
+# the mean of all registers, then missed by 21 ps with no repair. Setup is
+# repaired again for the paths that the move shortened.
+source [file join [file dirname [info script]] cts_leaf_balance.tcl]
+if {[leaf_balance [lb_port_register_pins] 1 0.97 1] > 0} {
+  repair_timing_helper -setup
+}
+estimate_parasitics -placement
+
 # Repair hold
 # Hold repair may add buffers up to 60% of the instances, against the
 # stock 20%, because every macro input needs several of its own and the

@@ -29,6 +29,12 @@ set ::clock_tree_built 1
 source $::env(SBR_SDC)
 top_update
 
+# Balance the register tree itself
+# Every register of clk, at any node of the tree (cts_leaf_balance.tcl).
+source [file join $script_dir cts_leaf_balance.tcl]
+leaf_balance [lb_register_pins] 0 0.97
+top_update
+
 # Save the loads of the register tree root
 set port_net [[$block findBTerm clk] getNet]
 set root_loads {}
