@@ -279,6 +279,19 @@ which captures ``mbist_start`` and drives ``mbist_done`` and
 from one clock of its own and pulses both pins together. How the tester does
 that and how the two trees meet is in the Scan page, section Test clocks.
 
+The ``clk`` trees are built so that the registers on both sides of each
+partition boundary see one edge (the port register check, 30 ps from each
+boundary's mean at SS and FF). The tree builder's tree at the top is
+followed by a balance of its branches: early branches get ``BUFx2`` delays
+until every top register lies within about one buffer of the 97th percentile
+of their arrivals. Each partition gives its early port registers one such
+buffer at their leaf buffers. The top then feeds each partition's ``clk`` pin
+through a buffered trunk of its own, delays its whole register tree behind
+the latest-fed partition, and trims each trunk to its boundary's mean, at
+the tree stage, after global routing and in the route ECO. The ``tck`` tree
+is delayed to the ``clk`` registers for shift. How these trials went is in
+runs/clock_balance.rst.
+
 Every port budget of the block counts from the mean clock arrival at the
 block's registers, not from the ``clk`` pin. At the slow corner that mean
 is 448 ps (early) to 521 ps (late) after the ``clk`` pin in the current

@@ -344,6 +344,21 @@ the top's flops by that partition's own insertion delay, so that port
 registers on both sides of a boundary see one edge. Flat timing across the
 levels is the check.
 
+Where the block's flat timing uses more of the cycle outside a partition
+than 650 ps, or gives an output less than 0 ps of hold outside, the
+partition's own constraints take that group's measured budget, widened by at
+least 10 ps and rounded out to 5 ps. This only tightens a partition's
+constraints. The groups and their figures are in the integration notes,
+section Partition budgets; each partition's SDC holds them as a table that
+``make port-budgets`` reads.
+
+The port registers on both sides of a boundary are held to 30 ps of their
+mean clock arrival at the slow and the fast corner (``make port-skew``). The
+clock trees are built for it: the top's register tree has its early branches
+delayed to its late ones, each partition's early port registers get one
+buffer at their leaf buffers, and each partition's clock feed at the top is
+trimmed to the boundary's mean.
+
 Verification
 ------------
 

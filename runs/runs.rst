@@ -296,6 +296,36 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 27,676 cells
      - sbr_router_closure_2.rst
+   * - register tree branch balance (trial on the closure 2 placement)
+     - ``sbr_router``
+     - clock tree, flow's estimate
+     - +1.2
+     - 0
+     - +15.0
+     -
+     -
+     - 228 balance buffers; top registers 90.0 to 23.9 ps of spread at SS
+     - clock_balance.rst
+   * - port register balance, one round (trial on the closure 2 placement)
+     - ``sbr_bank``
+     - clock tree, flow's estimate
+     - +11.6
+     - 0
+     - -1.7
+     -
+     -
+     - 50 balance buffers; port registers 46.0 to 23.4 ps at SS
+     - clock_balance.rst
+   * - port register balance (trial on the rebuilt header's placement)
+     - ``sbr_header``
+     - clock tree, flow's estimate
+     - +10.3
+     - 0
+     - -1.6
+     -
+     -
+     - 11 balance buffers; port registers 33.6 to 22.7 ps at SS
+     - clock_balance.rst
 
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.
