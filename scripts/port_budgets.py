@@ -66,7 +66,7 @@ def partition_constraints(path):
     The SDC lists its port delays as a table, set port_delays { {group
     direction max min pattern} ... }, whose later entries override earlier
     ones on the ports that they name. Maximum delays are for the 1,000 ps
-    period and grow with a longer one.
+    period; in shift every port has the SDC's shift_outside instead.
     """
     text = Path(path).read_text()
     found = {}
@@ -94,6 +94,10 @@ def partition_constraints(path):
             not any(entry[0] == "default" and entry[4] == "*" for entry in entries if entry[1] == "output"):
         fail(f"{path}: port_delays has no default entry for every input and output")
     found["port_delays"] = entries
+    shift = re.findall(r"^set shift_outside\s+([\d.]+)\s*$", text, re.M)
+    if len(shift) != 1:
+        fail(f"{path}: expected one shift_outside value, found {shift or 'none'}")
+    found["shift_outside"] = float(shift[0])
     return found
 
 
@@ -105,7 +109,11 @@ def port_limits(limits, port, direction, period):
             late, early = entry_late, entry_early
     if late is None:
         fail(f"no port_delays entry covers {direction} {port}")
-    return late + period - 1000.0, early
+    # The table's maxima are for the 1,000 ps period; the 5,000 ps shift
+    # period gives every port shift_outside.
+    if period > 1000.0:
+        late = limits["shift_outside"]
+    return late, early
 
 
 def read_table(path):
@@ -275,6 +283,7 @@ def main():
         for module, limit in limits.items():
             for group, direction, late, early, pattern in limit["port_delays"]:
                 text.write(f"  {module} {group} {direction} {pattern}: {late:.0f} max, {early:.0f} min\n")
+            text.write(f"  {module} every port in shift: {limit['shift_outside']:.0f} max\n")
         text.write("mean clk arrival (ps), early and late, at the slow and the fast corner:")
         for mode in MODES:
             text.write(f"\n  {mode}:")

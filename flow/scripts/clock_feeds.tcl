@@ -417,3 +417,13 @@ proc feed_extract {odb spef} {
   }
 }
 set ::sbr_eco_extract_script [file join [file dirname [file normalize [info script]]] eco_extract.tcl]
+
+# Annotate every corner from the extraction
+# A SPEF read without -corner annotated the slow corner only in a session
+# with both: the fast corner's hold then read 5 ps better than sign-off's
+# (bank, func: +2.6 ps against sign-off's -2.6 ps on the same database).
+proc feed_read_spef {spef} {
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+}

@@ -23,11 +23,13 @@
 # no target for the rest. The buffers scale with the tree's own buffers to
 # the fast corner.
 #
-# At the top every register of clk is balanced, at any node of the tree,
-# for as many rounds as it takes. In a partition only the port registers
-# are balanced, only at leaf buffers and in one round (cts_repair.tcl says
-# why), so that the rest of the partition's tree and its memories keep
-# their clocks.
+# The top (top_cts.tcl) balances every register of clk, at any node of the
+# tree, for as many rounds as it takes. The partitions used it on their
+# port registers, at leaf buffers and in one round, until the bank's
+# sign-off from commit 60986ed: the head register of its scan chain 7, whose
+# leaf it had delayed, missed hold by 2.6 ps from its scan input, and it
+# moves port registers away from the mean of all registers, to which
+# sign-off holds them within 50 ps. No level uses leaves_only now.
 
 # Clock input of a tree node or register
 proc lb_clock_input {inst} {
@@ -92,47 +94,6 @@ proc lb_register_pins {} {
     lappend pins $pin_name
   }
   return $pins
-}
-
-# Ends of the paths from inputs and to outputs, as the port register check
-# finds them in func mode. The flow leaves the test controls free, so
-# test_mode and scan_en reach every register here; they are held in func,
-# which also cuts the scan inputs' paths, so all three are left out.
-proc lb_port_register_pins {} {
-  set found [dict create]
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    set name [get_name $port]
-    if {$name ni {test_mode scan_en} && ![string match scan_in* $name]} {
-      lappend inputs $port
-    }
-  }
-  foreach {ports role} [list $inputs endpoint [all_outputs] startpoint] {
-    if {$role eq "endpoint"} {
-      set paths [find_timing_paths -from $ports -path_delay max \
-        -group_path_count 200000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-    } else {
-      set paths [find_timing_paths -to $ports -path_delay max \
-        -group_path_count 200000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-    }
-    foreach path $paths {
-      set instance [get_cells -quiet -of_objects [get_property $path $role]]
-      if {$instance eq ""} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst $instance]
-      set iterm [lb_clock_input $inst]
-      if {$iterm eq ""} {
-        continue
-      }
-      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
-      set pin [get_pins -quiet $pin_name]
-      if {$pin ne "" && [get_property $pin is_register_clock] && [dict size [lb_arrival $pin_name]] > 0} {
-        dict set found $pin_name 1
-      }
-    }
-  }
-  return [dict keys $found]
 }
 
 # Each pin's chain of tree nodes, from the root side down to its leaf

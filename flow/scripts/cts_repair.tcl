@@ -215,7 +215,11 @@ repair_timing_helper -setup
 # delay, about 130 ps at the slow corner, so an enable from a port gets that
 # much less time and repair cannot win it back. Each BUFx2 ahead of the
 # gate's clock pin moves the gate and its flops about 20 ps later, which
-# their output ports can afford.
+# their output ports can afford. Buffers are added only until the enable
+# meets setup, not the flow's setup margin: sign-off holds port registers to
+# 50 ps of the mean of all registers, and the bank's response registers,
+# behind such a gate, were 59 ps after it with a third buffer that the
+# margin had asked for (enable slack +4.2 ps after two).
 foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
   set clock [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
@@ -225,7 +229,7 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   set location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
   for {set count 0} {$count < 3} {incr count} {
     set slack [get_property $enable slack_max]
-    if {$slack >= $::env(SETUP_SLACK_MARGIN)} {
+    if {$slack >= 0} {
       break
     }
     set name [string map {. _ [ _ ] _} $gate_name]_delay$count
@@ -236,19 +240,6 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   }
 }
 global_connect
-estimate_parasitics -placement
-
-# Balance the port registers
-# The early ones get one buffer at their leaf buffers (cts_leaf_balance.tcl),
-# which brought the bank's port registers from 46 to 23 ps of spread at the
-# slow corner on the flow's estimate. One round only: a full balance moved
-# them 35 ps, and hold at the input registers, whose input delay counts from
-# the mean of all registers, then missed by 21 ps with no repair. Setup is
-# repaired again for the paths that the move shortened.
-source [file join [file dirname [info script]] cts_leaf_balance.tcl]
-if {[leaf_balance [lb_port_register_pins] 1 0.97 1] > 0} {
-  repair_timing_helper -setup
-}
 estimate_parasitics -placement
 
 # Repair hold

@@ -21,14 +21,14 @@ set block [ord::get_db_block]
 # Extract as sign-off does
 set ::eco_spef [file rootname $::env(ECO_OUTPUT_ODB)].spef
 feed_extract $::env(ECO_INPUT_ODB) $::eco_spef
-read_spef $::eco_spef
+feed_read_spef $::eco_spef
 set ::clock_tree_built 1
 source $::env(SBR_SDC)
 
 # Time on the extraction alone
 # A replaced cell loses its nets' parasitics, so the file is read again.
 proc top_update {} {
-  read_spef $::eco_spef
+  feed_read_spef $::eco_spef
   sta::worst_slack_cmd max
 }
 top_update

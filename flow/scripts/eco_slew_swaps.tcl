@@ -23,14 +23,14 @@ read_db $::env(ECO_INPUT_ODB)
 # Extract as sign-off does
 set ::eco_spef [file rootname $::env(ECO_OUTPUT_ODB)].spef
 feed_extract $::env(ECO_INPUT_ODB) $::eco_spef
-read_spef $::eco_spef
+feed_read_spef $::eco_spef
 
 set ::env(SIGNOFF_MODE) $::env(ECO_MODE)
 set ::clock_tree_built 1
 source $::env(SBR_SDC)
 
 proc eco_refresh {} {
-  read_spef $::eco_spef
+  feed_read_spef $::eco_spef
   sta::worst_slack_cmd max
 }
 proc eco_hold {} {

@@ -20,7 +20,7 @@ read_db $::env(ECO_INPUT_ODB)
 # Extract as sign-off does
 set ::eco_spef [file rootname $::env(ECO_OUTPUT_ODB)].spef
 feed_extract $::env(ECO_INPUT_ODB) $::eco_spef
-read_spef $::eco_spef
+feed_read_spef $::eco_spef
 
 # Read the sign-off mode's constraints
 set ::env(SIGNOFF_MODE) $::env(ECO_MODE)
@@ -29,7 +29,7 @@ source $::env(SBR_SDC)
 
 # A replaced cell loses its nets' parasitics, so the file is read again
 proc eco_refresh {} {
-  read_spef $::eco_spef
+  feed_read_spef $::eco_spef
   sta::worst_slack_cmd max
 }
 proc eco_slack {min_max corner} {

@@ -71,10 +71,10 @@ set core [at_mean_arrival clk]
 # listed after the defaults take the budgets that the block's flat timing
 # gave them (the integration notes, "Partition budgets"), widened by at
 # least 10 ps and rounded out to 5 ps: they leave less time inside, or ask
-# for more hold time inside. In shift every maximum grows with the period,
-# so that the time inside stays the same. A later entry overrides an
-# earlier one on the ports that it names. scripts/port_budgets.py reads
-# this table to hold the budgets against it.
+# for more hold time inside. A later entry overrides an earlier one on the
+# ports that it names. In shift every port's maximum is shift_outside
+# instead. scripts/port_budgets.py reads this table and shift_outside to
+# hold the budgets against them.
 # group, direction, maximum (ps), minimum (ps), port name pattern
 set port_delays {
   {default input 650 0 *}
@@ -82,7 +82,12 @@ set port_delays {
   {descriptor output 735 0 desc_*}
   {payload output 695 0 pay_*}
 }
-set outside_extra [expr {$clk_period - 1000.0}]
+# In shift every port has half the 5,000 ps period outside. scan_en needs
+# most of the rest inside: its buffer tree to every scan flop took 900 ps at
+# SS, and the 350 ps that a port has inside at speed failed it by 705 ps in
+# the bank's sign-off. The block's flat timing used at most 2,452 ps outside
+# any partition port in shift (the integration notes, "Partition budgets").
+set shift_outside 2500
 foreach entry $port_delays {
   lassign $entry group direction max min pattern
   if {$direction eq "input"} {
@@ -99,11 +104,14 @@ foreach entry $port_delays {
   if {[llength $ports] == 0} {
     error "port_delays: no $direction port matches $pattern ($group)"
   }
+  if {$mode eq "shift"} {
+    set max $shift_outside
+  }
   if {$direction eq "input"} {
-    set_input_delay {*}$core -max [expr {$max + $outside_extra}] $ports
+    set_input_delay {*}$core -max $max $ports
     set_input_delay {*}$core -min $min $ports
   } else {
-    set_output_delay {*}$core -max [expr {$max + $outside_extra}] $ports
+    set_output_delay {*}$core -max $max $ports
     set_output_delay {*}$core -min $min $ports
   }
 }
