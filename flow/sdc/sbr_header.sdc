@@ -118,6 +118,15 @@ foreach entry $port_delays {
 
 # Test controls in the flow
 if {$mode eq "flow"} {
+  # Hold margin at the scan inputs. Each runs from its port buffer over a
+  # long wire to its chain's head register, whose clock may come late from a
+  # gated domain. In the clean run of commit 60986ed the header's sign-off
+  # read hold -9.6 ps at SS from scan_in[7] (the register clocked 74 ps
+  # after the mean, behind 16 fF of wire), which the flow's repair had left.
+  # The flow repairs these ports with 20 ps more than its own margin.
+  # Sign-off modes keep 0.
+  set_input_delay {*}$core -min -20 [get_ports scan_in*]
+
   # test_mode is static and scan_en changes only at the shift rate, so the
   # flow gives their paths five core cycles, as in shift.
   set_multicycle_path 5 -setup -from [get_ports {test_mode scan_en}]
