@@ -450,8 +450,71 @@ are 0, so data must not change before that arrival.
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-Each partition is timed alone with 650 ps of input and output delay at every
-port and 0 ps minimum, counted from its own mean register clock arrival.
+Each partition is timed alone with 650 ps of input and output delay at
+every port and 0 ps minimum, counted from its own mean register clock
+arrival, except where the block uses more: the groups in the table below
+take their measured budget widened by at least 10 ps, which only tightens
+the partition. In shift every partition port has 2,500 ps outside, half the
+5,000 ps period, since ``scan_en`` needs about 900 ps inside to reach every
+scan flop. Each partition's SDC holds these as a table (``port_delays`` and
+``shift_outside``), which ``scripts/port_budgets.py`` reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - ports
+     - maximum outside (ps)
+     - minimum outside (ps)
+     - budget used, closure 2 (ps)
+   * - ``sbr_bank``
+     - feedback-queue outputs (``fbq_ready``)
+     - 655
+     - -5
+     - 642.8 / 7.9
+   * - ``sbr_bank``
+     - request outputs (``req_ready``)
+     - 665
+     - 0
+     - 651.0 / 58.7
+   * - ``sbr_bank``
+     - response outputs (``rsp_valid``, ``rsp_data``)
+     - 650
+     - -15
+     - 357.5 / -3.9
+   * - ``sbr_bank``
+     - scan inputs
+     - 710
+     - 0
+     - 699.3 / 45.9
+   * - ``sbr_bank``
+     - scan outputs
+     - 650
+     - -15
+     - 447.7 / -4.1
+   * - ``sbr_header``
+     - descriptor outputs (``desc_ready``)
+     - 735
+     - 0
+     - 722.0 / 25.9
+   * - ``sbr_header``
+     - payload outputs (``pay_ready``)
+     - 695
+     - 0
+     - 683.7 / 120.6
+
+On the closure 2 partition layouts, timed alone with these constraints in
+func at SS on their sign-off parasitics (a scratch STA session; the fast
+corner and the other modes were not timed), the tightened outputs kept
+55 ps or more of setup slack and 98 ps of hold slack, and the scan inputs
+13 ps of setup slack. ``scripts/port_budgets.py`` passes on that run's flat
+tables against them. It was seen to fail on copies of the SDC with the
+descriptor maximum at 700 ps (late by 22.0 ps), with ``shift_outside`` at
+2,000 ps (five shift groups late), with an unparsed table line and without a
+default entry. No partition built to these constraints has passed sign-off
+yet: the clean run of runs/release_1_0.rst built both partitions to them,
+with the earlier shift rule, and failed.
+
 ``make port-budgets`` measures what each partition port really gets in the
 block. It times the block flat from every level's sign-off netlist and
 parasitics (``scripts/port_budgets.tcl``, read as ``scripts/flat_timing.tcl``
@@ -464,8 +527,8 @@ partition's driving cell leaves of the cycle, counted from the early mean
 for setup and from the late mean for hold, with the clock uncertainty taken
 off as the partition's check takes it. The wire between the pin and that
 cell counts as outside. ``scripts/port_budgets.py`` takes the worst pin of each group over
-every copy of the partition, writes the budget files and holds them against
-the partition's own constraints, which it reads from its SDC.
+every copy of the partition, writes the budget files and holds each pin
+against the delays that the partition's own SDC gives it.
 
 On the layouts of the run record "Top closure run 2", ``make port-budgets``
 (run by ``make handoff``) ends ``PORT BUDGETS FAIL, 24 of 80 group budgets
@@ -512,9 +575,9 @@ last paragraph of this section):
      - +15.4 / +140.7
      - late by 33.7
 
-The partitions' own constraints therefore do not hold these six groups'
-budgets; the budget files in the hand-off carry the times above, and a
-partition timed alone with them is the check to make. The table and the
+Those six groups are the ones that the partitions' constraints now take
+(the first table of this section), and the shift groups are covered by
+``shift_outside``. The table and the
 paragraphs below it come from the earlier layouts of "Top closure run" and
 are kept for their causes; their figures are not those of the current
 layouts.

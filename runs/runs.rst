@@ -326,6 +326,26 @@ change needs a reason from a report, a review or a failing test.
      -
      - 11 balance buffers; port registers 33.6 to 22.7 ps at SS
      - clock_balance.rst
+   * - clean run of 60986ed (partitions from 0f9601b, stamps equal), ``signoff run --record``
+     - ``sbr_bank``
+     - GDS, ``signoff run``: SIGNOFF FAIL
+     - +3.0 (func); -704.8 (shift)
+     -
+     - -2.6
+     - 0
+     - 0
+     - 34,531 cells
+     - release_1_0.rst
+   * - as above
+     - ``sbr_header``
+     - GDS, ``signoff run``: SIGNOFF FAIL
+     - +1.0 (func); -905.7 (shift)
+     -
+     - -9.6 (SS)
+     - 0
+     - 0
+     - 37,489 cells
+     - release_1_0.rst
 
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.

@@ -1,0 +1,147 @@
+Release 1.0: clean run (not released)
+=====================================
+
+Release 1.0 is not made. This is the record of the ``make signoff`` run from
+a clean clone that was to make it. It ended with SIGNOFF FAIL at both
+partitions, so nothing was released; the causes are below, with the fixes
+that commit da00872 makes for the next clean run. The layouts that do pass
+sign-off at every level are still those of "Top closure run 2".
+
+Run
+---
+
+* Clone: ``git clone`` of main into ``/var/cache/crestview-sbr/release``,
+  with ``build/`` a link to an empty folder beside it, at commit 0f9601b,
+  started 2026-12-26 04:25 UTC with ``make signoff SIGNOFF_ARGS="--release
+  --record"``. Threads as pinned in the makefiles: 6 for each partition, side
+  by side, 8 for the top, 4 for each sign-off run.
+* Both partitions were built to GDS. Their sign-off runs then stopped at
+  once: ``signoff`` refuses ``--release`` and ``--record`` together
+  ("CI and releases compare figures with the record; write it in a run of
+  your own").
+* A scratch extraction of the bank, as the ECO scripts extract it, read
+  setup -0.1 ps at SS in func. Commit 60986ed adds the bank's ECO step 2
+  (functional-mode threshold swaps, as the header has), which took it to
+  +2.5 ps there. The run was stopped at 06:40, while the top was being
+  synthesized, and the clone was fast-forwarded to 60986ed.
+* ``make signoff SIGNOFF_ARGS=--record`` started again at 06:41 UTC in the
+  same clone. The stage stamps showed every partition stage's inputs
+  unchanged, so both partitions kept their layouts. The bank's ECO stage ran
+  again with its new step, and the header's was skipped as unchanged. The
+  top's build folder was removed by hand, so the top started from
+  synthesis.
+
+So the partitions are those of a clean build of 0f9601b, whose partition
+inputs equal 60986ed's apart from the bank's new ECO step, and the top is a
+clean build of 60986ed.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``sbr_bank``
+     - ``sbr_header``
+   * - synthesis to placement
+     - 4 min 3 s
+     - 4 min 27 s
+   * - clock tree and repair
+     - 1 min 46 s
+     - 3 min 48 s
+   * - global route and repair
+     - 3 min 41 s
+     - 5 min 58 s
+   * - detailed route
+     - 34 min 19 s
+     - 1 h 53 min 49 s
+   * - fill, final report, ECO stage
+     - about 10 min (ECO again after the restart: about 8 min)
+     - about 8 min
+   * - sign-off run (4 threads)
+     - 15 min 52 s
+     - 21 min 31 s
+
+Sign-off of the partitions
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - failed items
+   * - ``sbr_bank``
+     - SIGNOFF FAIL (24 checks passed)
+     - setup in shift at every corner (-704.8 ps at SS, ``scan_en`` to the
+       SE pins, 5,980 endpoints); hold -2.6 ps at FF in func, shift and
+       mbist (``scan_in[7]`` to the SI pin of chain 7's head register
+       ``u_pipe.b5[176]``); slew over 320 ps at 12 pins at SS and 28 at FF,
+       the loads of one ``BUFx10`` with 111 loads (worst 321.9 and 327.7
+       ps); sign-off's port register skew in func and mbist at SS: the 179
+       response registers up to 59.2 ps after the mean of all registers (50
+       ps allowed)
+   * - ``sbr_header``
+     - SIGNOFF FAIL (26 checks passed)
+     - setup in shift at every corner (-905.7 ps at SS, ``scan_en`` to a
+       clock gate's SE pin, 11,534 endpoints); hold -9.6 ps at SS and -2.9 ps
+       at FF in every mode (``scan_in[7]`` to the SI pin of chain 7's head
+       register ``u_payload.g_entry[2].value[99]``, in a gated payload
+       domain)
+
+Both pass setup in func and mbist (bank +3.0 ps, header +1.0 ps at SS), DRC,
+LVS, equivalence, crossings, the bench on their netlists, IR drop and every
+other check. Their scan shift simulations and the bank's scan capture
+simulation and floorplan check pass.
+
+Causes and fixes
+----------------
+
+* Shift setup at both partitions is the SDC of commit 8acdad7, from this
+  run's own changes: in shift it gave every port's maximum delay the extra
+  4,000 ps of the shift period, leaving 350 ps inside, and ``scan_en``
+  takes about 900 ps inside to reach every scan flop. The earlier SDC left
+  4,350 ps inside. Fixed in da00872: in shift every port has 2,500 ps
+  outside, half the period, above the 2,452 ps that the block's flat timing
+  used outside any partition port in shift.
+* The bank's hold miss at chain 7's head register follows the partition
+  port register balance of commit 50419c1: the register's leaf buffer got
+  one of its 45 delay buffers (``clk_balance_1_*``), so its clock came later
+  than the mean of all registers from which the scan input's delay counts.
+  Fixed in da00872 by dropping that balance in the partitions.
+* The bank's response registers sit behind a clock gate whose enable comes
+  from the ``rsp_ready`` port, and the flow delays that gate's clock until
+  the enable meets setup with the flow's margin. This build needed three
+  buffers (enable slack -31.6, -12.1 and +4.2 ps before each), where the
+  closure 2 build needed two; the third put the 179 registers 59 ps after
+  the mean. Fixed in da00872: the loop stops once the enable meets setup.
+* The bank's slew misses are the loads of one placement buffer, a
+  ``BUFx10`` with 111 loads that the flow's repair left at the limit. The new
+  bank ECO step 3 (slew swaps) took its driver to SLVT in a scratch run on
+  this layout, which left 13 of the 28 pins at FF over the limit: that net
+  needs a stronger driver or a split, which a swap cannot give.
+* The header's hold miss at chain 7's head register is at SS as well as FF.
+  The register sits in a gated payload domain whose clock the gate balance
+  delays, and the flow's hold repair left it short. Not fixed; the closure 2
+  header met hold there.
+* The ECO scripts read their SPEF without naming a corner, so the fast
+  corner was not annotated: the bank's hold at FF read +2.6 ps where
+  sign-off read -2.6 ps. da00872 annotates both corners; the same database
+  then read -0.8 ps.
+
+The top
+-------
+
+The top was still being built on the partitions' views when this record was
+first written.
+
+What did not run
+----------------
+
+* No ``signoff run --release`` at any level: the recorded figures had to be
+  written in a run of its own first.
+* ``make handoff`` was not run on these layouts.
+* No clean run of da00872: its partitions need a new build from
+  synthesis (the SDC is a synthesis input), and the header's detailed route
+  alone took 1 h 54 min here.

@@ -18,19 +18,26 @@ edge over the MN and SN pins.
 
 ## State
 
-**Every level has SIGNOFF PASS; one project check is open and no release run was made.** In the layouts
-built on commit 4c9d8ea (its last flow change) every level ends `signoff run` with SIGNOFF PASS:
-`sbr_bank` (runs/partitions_rebuild.rst), `sbr_header` (the rebuilt header,
-runs/sbr_header_rebuild.rst, "In use") and `sbr_router` (runs/sbr_router_closure_2.rst),
-each recorded in runs/signoff.csv, and signoff/pending is empty. The
-project's own checks pass on these layouts except the port register skew
-check, whose 30 ps budget per boundary five of five boundaries miss, and
-the hand-off's port budgets disagree with the partitions' own port
-constraints on six groups (see below). These are runs of the separate levels on this machine, not the
-release run: no `make signoff` from a clean checkout has been run, and
-release 1.0 is not made. RTL freeze is declared at commit c49306f. The one
-RTL change since then, the head and tail registers of the partition chains
-at the top (9bfd94d), has its reason in doc/dft.rst.
+**Not signed off: release 1.0 is not made.** The clean-clone `make signoff`
+that was to make it (runs/release_1_0.rst, commit 60986ed) ended with
+SIGNOFF FAIL at `sbr_bank` and `sbr_header`, on causes of this session's own
+changes and on two hold misses at partition scan inputs; the fixes are in
+commit da00872, which has not had a clean run yet (the header's detailed
+route alone took 1 h 54 min). The top of that run was still being built when this was written; its
+results follow in runs/release_1_0.rst.
+
+The layouts that pass sign-off at every level are still those built on
+commit 4c9d8ea by the separate runs of runs/partitions_rebuild.rst,
+runs/sbr_header_rebuild.rst ("In use") and runs/sbr_router_closure_2.rst:
+SIGNOFF PASS at `sbr_bank`, `sbr_header` and `sbr_router`, recorded in
+runs/signoff.csv, with signoff/pending empty. They were not made by one
+`make signoff` from a clean checkout (the header's tree and global route ran
+at 2 threads, and the top's tree onwards was run again from its placement),
+and the project's port register check fails on them. The figures in the
+targets table below are from those layouts unless a row says otherwise. RTL
+freeze is declared at commit c49306f; the one RTL change since, the head
+and tail registers of the partition chains at the top (9bfd94d), has its
+reason in doc/dft.rst.
 
 | item | state |
 | --- | --- |
@@ -41,27 +48,29 @@ at the top (9bfd94d), has its reason in doc/dft.rst.
 | testbench (tb/), 10 runs | pass on RTL, and in gate simulation at every level |
 | mutants | top draw 29 of 30 and 17 of 20, in CI |
 | coverage | over 98% of lines and branches, in CI |
-| four-state reset check (Icarus) | passes, in CI and on the final layouts |
-| constraints for func, shift, mbist at every level | early sign-off passes at every level, in CI |
-| scan shift and capture simulations, final netlists | pass at every level |
-| `sbr_bank` | GDS, SIGNOFF PASS |
-| `sbr_header` | GDS, SIGNOFF PASS |
-| `sbr_router` | GDS, SIGNOFF PASS |
-| flat timing across the levels | every boundary meets setup at SS and hold at FF in func and mbist; the whole flat design reads hold -1.3 ps at FF on one top input path (see below) |
-| port register skew (own check, 30 ps) | fails on 5 of 5 boundaries at both corners, worst 63.4 ps at SS |
-| IR sum of the levels | passes: VDD 2.29%, VSS 2.43% (3% allowed) |
-| release 1.0 (`make signoff` from a clean clone) | not run |
-| `make handoff` on these layouts | runs: 44 files in its manifest, MBIST on the final netlists passes; its port budget step reports 24 of 80 group budgets over the partitions' own constraints, every flat slack of those groups positive (doc/integration.rst) |
+| four-state reset check (Icarus) | passes, in CI and on the closure 2 layouts |
+| constraints for func, shift, mbist at every level | early sign-off passes at every level, in CI (also on da00872's partition constraints) |
+| scan shift and capture simulations | pass at every level on the closure 2 layouts; in the clean run, both partitions' shift and the bank's capture pass |
+| `sbr_bank` | closure 2: GDS, SIGNOFF PASS. Clean run of 60986ed: SIGNOFF FAIL (shift setup, one hold, slew, sign-off port skew) |
+| `sbr_header` | closure 2: GDS, SIGNOFF PASS. Clean run: SIGNOFF FAIL (shift setup, one hold) |
+| `sbr_router` | closure 2: GDS, SIGNOFF PASS. Clean run: built on the failing partitions' views; see runs/release_1_0.rst |
+| flat timing across the levels | closure 2: every boundary meets setup at SS and hold at FF in func and mbist; the whole flat design reads hold -1.3 ps at FF on one top input path (see below) |
+| port register skew (own check, 30 ps) | closure 2: fails on 5 of 5 boundaries at both corners, worst 63.4 ps at SS. Clean run: see runs/release_1_0.rst |
+| IR sum of the levels | closure 2: passes, VDD 2.29%, VSS 2.43% (3% allowed) |
+| SLVT share (35% of cells) | closure 2 final netlists: bank 6.9%, header 4.5%, top 6.6%, block 6.4% (`scripts/vt_share.py`, now a step of `make signoff`) |
+| partition port budgets | the partitions' constraints take the budgets of the closure 2 hand-off run by group (doc/integration.rst); `make port-budgets` then passes on those tables |
+| release 1.0 | not made (runs/release_1_0.rst) |
 
 Open items:
 
 | item | figure | cause |
 | --- | --- | --- |
-| port register skew, own check | 5 of 5 boundaries over 30 ps; worst 51.4 to 63.4 ps at SS and 49.1 to 62.4 ps at FF | the top's register tree spreads about 100 ps along the spine (`u_dispatch` request registers about 60 ps after the boundary means, `u_merge` registers from 50 ps before to 55 ps after); sign-off's own port skew check (50 ps) passes |
-| flat hold at a top input (flat check reads only boundaries) | -1.3 ps at FF in func and mbist, `scan_in[23]` into its chain's head register `scan_head_q[23]` | a top port path, not a boundary: in the flat run the port's input delay counts from the mean clock arrival of the registers of both levels (323.2 ps at FF) instead of the top's own (about 348 ps), and this head register is clocked at 368.5 ps; the top's own sign-off meets it |
-| rebuild from a clean checkout | not run | the header's clock tree and global route ran at 2 threads, and the top's clock tree and routing ran again from its placement after a flow-mode constraint fix, so a clean rebuild at the pinned threads may give other layouts |
-| partition port budgets | 24 of 80 groups over the partitions' 650 ps / 0 ps constraints (worst: header descriptor outputs late by 72.0 ps) | the partitions were built to 650 ps; flat timing passes on every boundary, so the budgets and the partitions' own constraints disagree; the partitions were not rebuilt to the budgets |
-| release 1.0 | not made | needs `signoff run --release` at every level and a `make signoff` from a clean clone |
+| release 1.0 | not made | the clean run of 60986ed failed at both partitions (runs/release_1_0.rst); da00872 fixes the causes found, and needs a clean run of about six hours |
+| partition shift setup (clean run) | -704.8 ps bank, -905.7 ps header at SS, `scan_en` | the partition SDC of 8acdad7 left ports 350 ps inside in shift; da00872 gives 2,500 ps outside; not yet built |
+| hold at partition scan inputs (clean run) | bank -2.6 ps at FF (chain 7's head register, its leaf delayed by the partition port balance); header -9.6 ps at SS and -2.9 ps at FF (chain 7's head register in a gated payload domain) | bank: the partition port balance, dropped in da00872; header: the flow's hold repair left it short at SS; not fixed |
+| bank slew and sign-off port skew (clean run) | 28 pins at 327.7 ps at FF (one `BUFx10` with 111 loads); response registers 59.2 ps after the mean (50 allowed) | slew: the flow's repair left that net at the limit, and the ECO's swap only takes it to 13 pins; skew: a third delay buffer on the response clock gate, which da00872 no longer adds |
+| port register skew, own check | closure 2: 5 of 5 boundaries over 30 ps, worst 63.4 ps at SS. Clean run: see runs/release_1_0.rst | closure 2: the top's register tree spread about 100 ps (fixed at the top by the branch balance of 50419c1), and each partition's port registers spread 54 to 71 ps at SS, mostly from the gated response registers of the bank (runs/clock_balance.rst) |
+| flat hold at a top input (closure 2; flat check reads only boundaries) | -1.3 ps at FF in func and mbist, `scan_in[23]` into its chain's head register `scan_head_q[23]` | a top port path, not a boundary: in the flat run the port's input delay counts from the mean clock arrival of the registers of both levels (323.2 ps at FF) instead of the top's own (about 348 ps), and this head register is clocked at 368.5 ps; the top's own sign-off meets it |
 
 ## Targets and results
 
@@ -78,7 +87,7 @@ and the run records named in runs/runs.rst.
 | march over all 27 instances | 20,000 cycles | 2,659, on RTL and on the final netlists | bench `test=mbist`, `make mbist-gatesim` |
 | fail flag per instance | one each | faults in every memory type raise only their flags | bench `test=mbist_fault` (2 runs) |
 | test-mode read data | the bypass register's word | matches in every memory | bench `test=test_mode`, scan capture simulation |
-| SLVT share | 35% of cells | bank 12.3%, header 7.8%, top 13.7% | synthesis in CI |
+| SLVT share | 35% of cells | final netlists: bank 6.9%, header 4.5%, top 6.6%, block 6.4% (synthesis: bank 12.3%, header 7.8%, top 13.7%) | `scripts/vt_share.py` on the closure 2 netlists; synthesis in CI |
 | die area | bank 18,000, header 20,400, top 140,000 um2 | 17,908, 20,189, 138,642 um2 | `signoff run` goals |
 | starting utilization | bank 52%, header 54% | 50.7%, 54.0% | floorplan check |
 | scan chains within 110% of the mean | 110% | bank 745/744.1, header 1,408/1,408, top own chains 538/537.4 | floorplan check, scan shift simulation |
@@ -105,15 +114,20 @@ mutants and coverage at the top (their draw and their count cover every
 module), synthesis and `signoff run --early` of every level, and `sbr_bank`
 through global placement with its floorplan check and early sign-off. A
 clean clone of commit 0728961 with an empty HOME passed it in 22 min 32 s on
-this machine, while two layouts were being routed beside it. A clean clone of commit 23df400 passed it in 16 min 16 s, with the top being placed and routed beside it, and a clean clone of commit 32f860c in 16 min 55 s.
+this machine, while two layouts were being routed beside it. A clean clone of commit 23df400 passed it in 16 min 16 s, with the top being placed and routed beside it, a clean clone of commit 32f860c in 16 min 55 s, and a clean clone of commit 0f9601b, run with an empty environment apart from PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE and an empty HOME, in 18 min 28 s while both partitions were being routed beside it.
 
-`make signoff` builds every level to GDS (partitions, their ECO stage,
-views and port tables, then the top), runs `signoff run` at every level
-and the project's own checks: the scan shift and scan capture simulations
-of each level, the four-state check, flat timing, port register skew and the
-IR sum. It
-ends with one verdict line. Threads are pinned (6 for each partition, 8 for
-the top, 4 for sign-off), so a rebuild repeats the runs.
+`make signoff` builds both partitions to GDS side by side (each with its
+ECO stage), then writes their views and port tables and builds the top,
+while it signs off the partitions one after the other and runs their scan
+simulations and floorplan checks. It then signs off the top and runs the
+rest of the project's own checks: the top's floorplan check and scan
+simulations, the four-state check, flat timing, port register skew, the IR
+sum and the SLVT share of the final netlists. It ends with one verdict line.
+A stage is rebuilt only when its inputs' content changed, an ECO stage
+included. Threads are pinned (6 for each partition, 8 for the top, 4 for
+sign-off), so a rebuild repeats the runs. `SIGNOFF_ARGS` passes options to
+every `signoff run`; `signoff` refuses `--release` and `--record` together,
+so a release is a `--record` run committed first and then `--release` runs.
 
 ## Documents
 
