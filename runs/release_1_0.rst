@@ -123,8 +123,12 @@ Causes and fixes
   needs a stronger driver or a split, which a swap cannot give.
 * The header's hold miss at chain 7's head register is at SS as well as FF.
   The register sits in a gated payload domain whose clock the gate balance
-  delays, and the flow's hold repair left it short. Not fixed; the closure 2
-  header met hold there.
+  delays (74 ps after the mean at SS), 16 fF of wire from the scan input's
+  port buffer, and the flow's hold repair left it short; the closure 2
+  header met hold there. Commit 86c0e6d has the flow repair every
+  partition scan input with 20 ps more hold margin (flow mode only); in the
+  flow's reading of this layout the path then shows -29.5 ps, so repair
+  acts on it.
 * The ECO scripts read their SPEF without naming a corner, so the fast
   corner was not annotated: the bank's hold at FF read +2.6 ps where
   sign-off read -2.6 ps. da00872 annotates both corners; the same database
@@ -142,6 +146,8 @@ What did not run
 * No ``signoff run --release`` at any level: the recorded figures had to be
   written in a run of its own first.
 * ``make handoff`` was not run on these layouts.
-* No clean run of da00872: its partitions need a new build from
+* No complete clean run of the fixes: the partitions need a new build from
   synthesis (the SDC is a synthesis input), and the header's detailed route
-  alone took 1 h 54 min here.
+  alone took 1 h 54 min here. Both partitions of commit 86c0e6d were
+  started in a second clean clone at 07:35 UTC, beside this run's top (see
+  below for how far they got).

@@ -67,7 +67,7 @@ Open items:
 | --- | --- | --- |
 | release 1.0 | not made | the clean run of 60986ed failed at both partitions (runs/release_1_0.rst); da00872 fixes the causes found, and needs a clean run of about six hours |
 | partition shift setup (clean run) | -704.8 ps bank, -905.7 ps header at SS, `scan_en` | the partition SDC of 8acdad7 left ports 350 ps inside in shift; da00872 gives 2,500 ps outside; not yet built |
-| hold at partition scan inputs (clean run) | bank -2.6 ps at FF (chain 7's head register, its leaf delayed by the partition port balance); header -9.6 ps at SS and -2.9 ps at FF (chain 7's head register in a gated payload domain) | bank: the partition port balance, dropped in da00872; header: the flow's hold repair left it short at SS; not fixed |
+| hold at partition scan inputs (clean run) | bank -2.6 ps at FF (chain 7's head register, its leaf delayed by the partition port balance); header -9.6 ps at SS and -2.9 ps at FF (chain 7's head register in a gated payload domain) | bank: the partition port balance, dropped in da00872; header: the flow's hold repair left it short at SS; 86c0e6d repairs the partitions' scan inputs with 20 ps more margin; not yet built through sign-off |
 | bank slew and sign-off port skew (clean run) | 28 pins at 327.7 ps at FF (one `BUFx10` with 111 loads); response registers 59.2 ps after the mean (50 allowed) | slew: the flow's repair left that net at the limit, and the ECO's swap only takes it to 13 pins; skew: a third delay buffer on the response clock gate, which da00872 no longer adds |
 | port register skew, own check | closure 2: 5 of 5 boundaries over 30 ps, worst 63.4 ps at SS. Clean run: see runs/release_1_0.rst | closure 2: the top's register tree spread about 100 ps (fixed at the top by the branch balance of 50419c1), and each partition's port registers spread 54 to 71 ps at SS, mostly from the gated response registers of the bank (runs/clock_balance.rst) |
 | flat hold at a top input (closure 2; flat check reads only boundaries) | -1.3 ps at FF in func and mbist, `scan_in[23]` into its chain's head register `scan_head_q[23]` | a top port path, not a boundary: in the flat run the port's input delay counts from the mean clock arrival of the registers of both levels (323.2 ps at FF) instead of the top's own (about 348 ps), and this head register is clocked at 368.5 ps; the top's own sign-off meets it |
