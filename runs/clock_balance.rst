@@ -139,8 +139,58 @@ failed at SS was the old partitions' own spread, which the partition balance
 above addresses. The top's tree also needed 6 root delays instead of 9, and
 its clock tree stage took 2,925 hold buffers instead of 3,123.
 
+In the clean run
+----------------
+
+The clean run of runs/release_1_0.rst built every level with the fix from
+scratch. The top's branch balance there took 313 buffers and brought its
+4,344 registers from 90.5 to 22.7 ps of spread at SS and from 84.8 to
+30.2 ps at FF on the flow's estimate; the top's clock tree stage ended at
++3.2 ps setup and +15.0 ps hold. Sign-off passed every slack and clock item
+of the routed top, its own port register check (50 ps) included.
+
+The project's port register check on the routed layouts of that run, read
+in a scratch folder with ``scripts/port_skew.tcl`` before the run's own step
+(both partitions' tables, then the top, at each corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - boundary
+     - closure 2, SS / FF (ps)
+     - clean run, SS / FF (ps)
+   * - ``u_bank0``
+     - 53.4 / 49.1
+     - 37.7 / 35.2
+   * - ``u_bank1``
+     - 56.3 / 54.4
+     - 39.4 / 27.8
+   * - ``u_bank2``
+     - 62.7 / 62.4
+     - 41.9 / 21.5
+   * - ``u_bank3``
+     - 63.4 / 60.8
+     - 42.8 / 23.3
+   * - ``u_header``
+     - 51.4 / 55.9
+     - 29.7 / 19.1
+
+The header's boundary passes at both corners, and three bank boundaries at
+FF. What fails is the bank's own port registers: at SS they spread 71.1 ps
+(266.9 to 338.0 ps from its ``clk`` pin), with the 179 response registers
+behind the response clock gate at the top (three delay buffers in that
+build) and a few registers that the one-round balance did not reach at the
+bottom. The bank of commit 86c0e6d, which drops the partition balance and
+stops the gate's delays at two, spreads 66.5 ps at SS (250.5 to 317.0 ps)
+and 39.3 ps at FF: better, but its boundaries will still miss at SS. What is
+left is the bank's gated response registers against the rest, which this
+check and sign-off's (50 ps from the mean of all registers) pull in
+different directions; the next step is to take the response gate's enable
+off the ``rsp_ready`` port path, or to clone the gate so that each clone
+drives one leaf and needs no delay.
+
 Not checked here
 ----------------
 
-These are tree-stage estimates. The release run (runs/release_1_0.rst)
-builds every level with the fix and is where the routed figures come from.
+These are tree-stage and scratch readings; the routed sign-off figures are
+in runs/release_1_0.rst.
