@@ -945,8 +945,10 @@ Known weak points
 
 The sign-off items of every level pass in the layouts of the run record
 "Top closure run 2" and the header's "In use" run; signoff/pending is empty.
-What remains open is the project's own port register check and the points
-below.
+Those layouts were not made by one ``make signoff`` from a clean checkout.
+The clean run of runs/release_1_0.rst failed sign-off at both partitions and
+at the top; its causes and what the later commits change are in that
+record. The points below are open.
 
 .. list-table::
    :header-rows: 1
@@ -954,30 +956,37 @@ below.
    * - item
      - figure
      - cause
+   * - release 1.0
+     - not made
+     - the clean run of commit 60986ed ended NOT SIGNED OFF; the bank of
+       86c0e6d passes sign-off, and the rest of that build has not run
    * - port register skew (own check, 30 ps per boundary, partition and top
        registers together)
-     - 5 of 5 boundaries over 30 ps at both corners: worst 51.4 to 63.4 ps
-       at SS and 49.1 to 62.4 ps at FF
-     - the top's register tree spreads about 100 ps along the spine: the
-       ``u_dispatch`` request registers, which drive all four banks, are
-       clocked about 60 ps after the boundary means, and the ``u_merge``
-       return and wait registers lie from 50 ps before to 55 ps after them;
-       the partitions' own port registers lie within about 32 ps. Sign-off's
-       port skew check (50 ps over all port registers) passes
+     - closure 2: 5 of 5 boundaries over at both corners (worst 63.4 ps at
+       SS). Clean run: the header's boundary passes at both corners and
+       three bank boundaries at FF; the banks miss at SS (37.7 to 42.8 ps)
+     - the top's register tree is now balanced (22.7 ps of spread at SS);
+       the bank's own port registers spread 66 to 71 ps at SS, its 179
+       response registers behind a clock gate whose enable comes from the
+       ``rsp_ready`` port and needs the gate's clock delayed
+   * - slew at single pins
+     - clean run: the top's ``scan_out[45]`` at 326.7 ps (320 allowed); the
+       bank's loads of one ``BUFx10`` with 111 loads at 327.7 ps at FF
+       (not in the 86c0e6d bank)
+     - the route ECO only swaps thresholds; these drivers need a larger
+       cell
+   * - hold at partition scan inputs
+     - clean run: the header's chain 7 head register, -9.6 ps at SS
+     - a long wire from the port buffer to a register in a gated domain
+       clocked late; 86c0e6d gives the flow 20 ps more hold margin there,
+       not yet through sign-off at the header
    * - partition clock feeds across corners
-     - after the route ECO the feeds lie within -2.3 to +5.0 ps of their
-       boundaries at SS and -14.2 to +1.5 ps at FF
+     - after the route ECO of closure 2 the feeds lay within -2.3 to +5.0 ps
+       of their boundaries at SS and -14.2 to +1.5 ps at FF
      - the feeds' wires scale less from FF to SS than the partitions' trees,
        so one trim cannot close both corners
    * - ``tck`` against ``clk``
-     - ``tck`` registers 14.2 ps after the ``clk`` registers at SS and
-       41.6 ps ahead at FF (route ECO's reading)
-     - the 28 delay buffers of the ``tck`` root scale differently from the
+     - closure 2: ``tck`` registers 14.2 ps after the ``clk`` registers at SS
+       and 41.6 ps ahead at FF (route ECO's reading)
+     - the delay buffers of the ``tck`` root scale differently from the
        ``clk`` tree; shift hold is met at every corner in sign-off
-   * - rebuild from a clean checkout
-     - not run
-     - the header's clock tree and global route ran at 2 threads, and the
-       top's clock tree and routing were run again from its placement after a
-       flow-mode constraint fix; a rebuild at the pinned threads may give
-       other layouts and figures
-

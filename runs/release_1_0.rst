@@ -137,8 +137,85 @@ Causes and fixes
 The top
 -------
 
-The top was still being built on the partitions' views when this record was
-first written.
+The top was built from synthesis on the views of these partitions, in
+1 h 50 min: synthesis to placement 5 min 30 s, clock tree 9 min 8 s (313
+branch balance buffers, its registers from 90.5 to 22.7 ps of spread at SS),
+global route with the feed trim 26 min 28 s, detailed route 25 min 46 s,
+final report 3 min, and the four route ECO steps (feed trims; 75 setup
+swaps in func, to +10.8 ps at SS in the ECO's reading; none in shift; two
+slew swaps) with their report about 25 min. Its sign-off run took about
+50 minutes.
+
+``sbr_router``: SIGNOFF FAIL, 26 checks passed, on two items:
+
+* slew: one pin over 320 ps, ``scan_out[45]`` at 326.7 ps at SS (321.5 at
+  TT), in every mode. The slew ECO took its driver to SLVT and left it
+  over; it needs a stronger driver.
+* levels: both partitions' reports say FAIL.
+
+Every slack item passes: setup +8.8 ps and hold +2.4 ps over every mode and
+corner (func and mbist at SS: +8.8 / +6.8 ps; shift at SS: +748.0 / +6.8
+ps). Sign-off's clock items pass, its port register check included. DRC,
+LVS, equivalence and the RTL comparison, crossings, the bench on the
+netlist, mutants and coverage pass. IR drop at the bumps is 1.96%
+(13.7 mV), power 265.9 mW, 27,557 placed cells.
+
+The project's checks after sign-off
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, every level
+     - PASS
+   * - scan capture, every level
+     - PASS
+   * - floorplan check, every level
+     - PASS
+   * - four-state check
+     - PASS
+   * - flat timing
+     - PASS: every boundary meets setup at SS and hold at FF in func and
+       mbist (worst boundary setup +1.7 ps at ``u_bank0``, worst hold +2.4
+       ps); the whole flat design reads setup -2.8 ps at SS away from the
+       boundaries, which the check does not judge
+   * - port register skew
+     - FAIL: ``u_bank0`` to ``u_bank3`` at SS (37.7 to 42.8 ps) and
+       ``u_bank0`` at FF (35.2 ps); ``u_header`` passes at both corners (29.7
+       and 19.1 ps) and ``u_bank1`` to ``u_bank3`` at FF (21.5 to 27.8 ps).
+       The bank's own port registers spread 71.1 ps at SS
+       (runs/clock_balance.rst)
+   * - IR sum
+     - PASS: VDD 1.876% + 0.414% = 2.290%, VSS 1.962% + 0.410% = 2.372%
+       (3% allowed)
+   * - SLVT share
+     - PASS: bank 6.7%, header 5.4%, top 6.7%, block 6.5% (35% allowed)
+
+The run ended at 10:02 UTC (3 h 22 min after the restart) with
+``signoff-verdict: NOT SIGNED OFF, 4 of 17 steps did not pass``: the three
+sign-off runs and the port register check.
+
+The partitions of commit 86c0e6d
+--------------------------------
+
+Both partitions of 86c0e6d, which carries the fixes above, were built in a
+second clean clone (``/var/cache/crestview-sbr/release2``, started 07:35
+UTC with ``make signoff-layout-sbr_bank`` and ``make
+signoff-layout-sbr_header`` side by side, beside this run's top) and signed
+off with ``make signoff-run-NAME SIGNOFF_ARGS=--record``:
+
+* ``sbr_bank``: SIGNOFF PASS, 27 checks. Setup +10.4 ps at SS and +1,462.9
+  ps in shift, hold +6.1 ps, IR 0.41%, 51.9 mW, 34,406 placed cells, no
+  slew miss. The response clock gate took two delay buffers; its port
+  registers spread 66.5 ps at SS and 39.3 ps at FF, so its boundaries at the
+  top would still miss the project's 30 ps check at SS.
+* ``sbr_header``: routed to 0 violations at 10:00 UTC; HEADER_RESULT
+
+That clone's top was not built: it would take about two hours more, and the
+session ended first. Its build folder keeps the stage stamps, so ``make
+signoff`` there starts from the top.
 
 What did not run
 ----------------

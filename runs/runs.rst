@@ -346,6 +346,26 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 37,489 cells
      - release_1_0.rst
+   * - clean run of 60986ed, on the partitions above
+     - ``sbr_router``
+     - GDS after four ECO steps, ``signoff run``: SIGNOFF FAIL (one slew pin; partitions' verdicts)
+     - +8.8
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 27,557 cells
+     - release_1_0.rst
+   * - clean build of 86c0e6d (second clone)
+     - ``sbr_bank``
+     - GDS, ``signoff run --record``: SIGNOFF PASS
+     - +10.4
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 34,406 cells
+     - release_1_0.rst
 
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.

@@ -23,8 +23,12 @@ that was to make it (runs/release_1_0.rst, commit 60986ed) ended with
 SIGNOFF FAIL at `sbr_bank` and `sbr_header`, on causes of this session's own
 changes and on two hold misses at partition scan inputs; the fixes are in
 commit da00872, which has not had a clean run yet (the header's detailed
-route alone took 1 h 54 min). The top of that run was still being built when this was written; its
-results follow in runs/release_1_0.rst.
+route alone took 1 h 54 min). The top of that run, built on those partitions' views, has
+SIGNOFF FAIL on one slew pin (`scan_out[45]`, 326.7 ps of 320) and on its
+partitions' verdicts, with every slack and clock item passing; `make signoff`
+ended NOT SIGNED OFF, 4 of 17 steps. A second clean clone of commit 86c0e6d
+has rebuilt the partitions: its `sbr_bank` has SIGNOFF PASS, and its header
+was still being routed when this was written (runs/release_1_0.rst).
 
 The layouts that pass sign-off at every level are still those built on
 commit 4c9d8ea by the separate runs of runs/partitions_rebuild.rst,
@@ -51,11 +55,11 @@ reason in doc/dft.rst.
 | four-state reset check (Icarus) | passes, in CI and on the closure 2 layouts |
 | constraints for func, shift, mbist at every level | early sign-off passes at every level, in CI (also on da00872's partition constraints) |
 | scan shift and capture simulations | pass at every level on the closure 2 layouts; in the clean run, both partitions' shift and the bank's capture pass |
-| `sbr_bank` | closure 2: GDS, SIGNOFF PASS. Clean run of 60986ed: SIGNOFF FAIL (shift setup, one hold, slew, sign-off port skew) |
+| `sbr_bank` | closure 2: GDS, SIGNOFF PASS. Clean run of 60986ed: SIGNOFF FAIL (shift setup, one hold, slew, sign-off port skew). Clean build of 86c0e6d: SIGNOFF PASS (func setup and hold, shift, slew and port skew all pass; not yet part of a whole `make signoff`) |
 | `sbr_header` | closure 2: GDS, SIGNOFF PASS. Clean run: SIGNOFF FAIL (shift setup, one hold) |
-| `sbr_router` | closure 2: GDS, SIGNOFF PASS. Clean run: built on the failing partitions' views; see runs/release_1_0.rst |
+| `sbr_router` | closure 2: GDS, SIGNOFF PASS. Clean run of 60986ed: SIGNOFF FAIL on one slew pin and on its partitions' verdicts; setup +8.8 ps, hold +2.4 ps, IR 1.96%, 27,557 placed cells |
 | flat timing across the levels | closure 2: every boundary meets setup at SS and hold at FF in func and mbist; the whole flat design reads hold -1.3 ps at FF on one top input path (see below) |
-| port register skew (own check, 30 ps) | closure 2: fails on 5 of 5 boundaries at both corners, worst 63.4 ps at SS. Clean run: see runs/release_1_0.rst |
+| port register skew (own check, 30 ps) | closure 2: fails on 5 of 5 boundaries at both corners, worst 63.4 ps at SS. Clean run: the header's boundary passes at both corners and three bank boundaries at FF; the banks fail at SS (37.7 to 42.8 ps) and `u_bank0` at FF (35.2 ps) |
 | IR sum of the levels | closure 2: passes, VDD 2.29%, VSS 2.43% (3% allowed) |
 | SLVT share (35% of cells) | closure 2 final netlists: bank 6.9%, header 4.5%, top 6.6%, block 6.4% (`scripts/vt_share.py`, now a step of `make signoff`) |
 | partition port budgets | the partitions' constraints take the budgets of the closure 2 hand-off run by group (doc/integration.rst); `make port-budgets` then passes on those tables |
@@ -68,8 +72,9 @@ Open items:
 | release 1.0 | not made | the clean run of 60986ed failed at both partitions (runs/release_1_0.rst); da00872 fixes the causes found, and needs a clean run of about six hours |
 | partition shift setup (clean run) | -704.8 ps bank, -905.7 ps header at SS, `scan_en` | the partition SDC of 8acdad7 left ports 350 ps inside in shift; da00872 gives 2,500 ps outside; not yet built |
 | hold at partition scan inputs (clean run) | bank -2.6 ps at FF (chain 7's head register, its leaf delayed by the partition port balance); header -9.6 ps at SS and -2.9 ps at FF (chain 7's head register in a gated payload domain) | bank: the partition port balance, dropped in da00872; header: the flow's hold repair left it short at SS; 86c0e6d repairs the partitions' scan inputs with 20 ps more margin; not yet built through sign-off |
+| top slew (clean run) | `scan_out[45]` 326.7 ps at SS (320 allowed) | the slew ECO took its driver to SLVT and left it over; it needs a stronger driver, which a threshold swap cannot give |
 | bank slew and sign-off port skew (clean run) | 28 pins at 327.7 ps at FF (one `BUFx10` with 111 loads); response registers 59.2 ps after the mean (50 allowed) | slew: the flow's repair left that net at the limit, and the ECO's swap only takes it to 13 pins; skew: a third delay buffer on the response clock gate, which da00872 no longer adds |
-| port register skew, own check | closure 2: 5 of 5 boundaries over 30 ps, worst 63.4 ps at SS. Clean run: see runs/release_1_0.rst | closure 2: the top's register tree spread about 100 ps (fixed at the top by the branch balance of 50419c1), and each partition's port registers spread 54 to 71 ps at SS, mostly from the gated response registers of the bank (runs/clock_balance.rst) |
+| port register skew, own check | closure 2: 5 of 5 boundaries over 30 ps, worst 63.4 ps at SS. Clean run: 5 of 10 boundary corners over, worst 42.8 ps at SS on `u_bank3` | closure 2: the top's register tree spread about 100 ps (fixed at the top by the branch balance of 50419c1), and each partition's port registers spread 54 to 71 ps at SS, mostly from the gated response registers of the bank (runs/clock_balance.rst) |
 | flat hold at a top input (closure 2; flat check reads only boundaries) | -1.3 ps at FF in func and mbist, `scan_in[23]` into its chain's head register `scan_head_q[23]` | a top port path, not a boundary: in the flat run the port's input delay counts from the mean clock arrival of the registers of both levels (323.2 ps at FF) instead of the top's own (about 348 ps), and this head register is clocked at 368.5 ps; the top's own sign-off meets it |
 
 ## Targets and results
@@ -114,7 +119,7 @@ mutants and coverage at the top (their draw and their count cover every
 module), synthesis and `signoff run --early` of every level, and `sbr_bank`
 through global placement with its floorplan check and early sign-off. A
 clean clone of commit 0728961 with an empty HOME passed it in 22 min 32 s on
-this machine, while two layouts were being routed beside it. A clean clone of commit 23df400 passed it in 16 min 16 s, with the top being placed and routed beside it, a clean clone of commit 32f860c in 16 min 55 s, and a clean clone of commit 0f9601b, run with an empty environment apart from PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE and an empty HOME, in 18 min 28 s while both partitions were being routed beside it.
+this machine, while two layouts were being routed beside it. A clean clone of commit 23df400 passed it in 16 min 16 s, with the top being placed and routed beside it, a clean clone of commit 32f860c in 16 min 55 s, a clean clone of commit 0f9601b, run with an empty environment apart from PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE and an empty HOME, in 18 min 28 s while both partitions were being routed beside it, and a clean clone of commit 395dab8 (the last change to anything that CI runs) the same way in 18 min 54 s, beside a sign-off run and a partition's detailed route.
 
 `make signoff` builds both partitions to GDS side by side (each with its
 ECO stage), then writes their views and port tables and builds the top,
