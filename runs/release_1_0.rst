@@ -211,7 +211,7 @@ off with ``make signoff-run-NAME SIGNOFF_ARGS=--record``:
   slew miss. The response clock gate took two delay buffers; its port
   registers spread 66.5 ps at SS and 39.3 ps at FF, so its boundaries at the
   top would still miss the project's 30 ps check at SS.
-* ``sbr_header``: routed to 0 violations at 10:00 UTC; HEADER_RESULT
+* ``sbr_header``: routed to 0 violations at 10:00 UTC; its sign-off run was still going when this was written.
 
 That clone's top was not built: it would take about two hours more, and the
 session ended first. Its build folder keeps the stage stamps, so ``make
