@@ -22,13 +22,13 @@ edge over the MN and SN pins.
 that was to make it (runs/release_1_0.rst, commit 60986ed) ended with
 SIGNOFF FAIL at `sbr_bank` and `sbr_header`, on causes of this session's own
 changes and on two hold misses at partition scan inputs; the fixes are in
-commit da00872, which has not had a clean run yet (the header's detailed
-route alone took 1 h 54 min). The top of that run, built on those partitions' views, has
+commits da00872 and 86c0e6d, which have not had a whole clean run yet (the
+header's detailed route alone took 1 h 54 min). The top of that run, built on those partitions' views, has
 SIGNOFF FAIL on one slew pin (`scan_out[45]`, 326.7 ps of 320) and on its
 partitions' verdicts, with every slack and clock item passing; `make signoff`
 ended NOT SIGNED OFF, 4 of 17 steps. A second clean clone of commit 86c0e6d
 has rebuilt the partitions: its `sbr_bank` has SIGNOFF PASS, and its header
-was still being routed when this was written (runs/release_1_0.rst).
+was routed and being signed off when this was written (runs/release_1_0.rst).
 
 The layouts that pass sign-off at every level are still those built on
 commit 4c9d8ea by the separate runs of runs/partitions_rebuild.rst,
@@ -54,14 +54,14 @@ reason in doc/dft.rst.
 | coverage | over 98% of lines and branches, in CI |
 | four-state reset check (Icarus) | passes, in CI and on the closure 2 layouts |
 | constraints for func, shift, mbist at every level | early sign-off passes at every level, in CI (also on da00872's partition constraints) |
-| scan shift and capture simulations | pass at every level on the closure 2 layouts; in the clean run, both partitions' shift and the bank's capture pass |
+| scan shift and capture simulations, floorplan checks | pass at every level, on the closure 2 layouts and in the clean run |
 | `sbr_bank` | closure 2: GDS, SIGNOFF PASS. Clean run of 60986ed: SIGNOFF FAIL (shift setup, one hold, slew, sign-off port skew). Clean build of 86c0e6d: SIGNOFF PASS (func setup and hold, shift, slew and port skew all pass; not yet part of a whole `make signoff`) |
 | `sbr_header` | closure 2: GDS, SIGNOFF PASS. Clean run: SIGNOFF FAIL (shift setup, one hold) |
 | `sbr_router` | closure 2: GDS, SIGNOFF PASS. Clean run of 60986ed: SIGNOFF FAIL on one slew pin and on its partitions' verdicts; setup +8.8 ps, hold +2.4 ps, IR 1.96%, 27,557 placed cells |
-| flat timing across the levels | closure 2: every boundary meets setup at SS and hold at FF in func and mbist; the whole flat design reads hold -1.3 ps at FF on one top input path (see below) |
+| flat timing across the levels | closure 2: every boundary meets setup at SS and hold at FF in func and mbist; the whole flat design reads hold -1.3 ps at FF on one top input path (see below). Clean run: passes (worst boundary setup +1.7 ps, hold +2.4 ps); the whole flat design reads setup -2.8 ps at SS away from the boundaries |
 | port register skew (own check, 30 ps) | closure 2: fails on 5 of 5 boundaries at both corners, worst 63.4 ps at SS. Clean run: the header's boundary passes at both corners and three bank boundaries at FF; the banks fail at SS (37.7 to 42.8 ps) and `u_bank0` at FF (35.2 ps) |
-| IR sum of the levels | closure 2: passes, VDD 2.29%, VSS 2.43% (3% allowed) |
-| SLVT share (35% of cells) | closure 2 final netlists: bank 6.9%, header 4.5%, top 6.6%, block 6.4% (`scripts/vt_share.py`, now a step of `make signoff`) |
+| IR sum of the levels | closure 2: passes, VDD 2.29%, VSS 2.43% (3% allowed). Clean run: passes, 2.29%, 2.37% |
+| SLVT share (35% of cells) | closure 2 final netlists: bank 6.9%, header 4.5%, top 6.6%, block 6.4% (`scripts/vt_share.py`, now a step of `make signoff`). Clean run: block 6.5% |
 | partition port budgets | the partitions' constraints take the budgets of the closure 2 hand-off run by group (doc/integration.rst); `make port-budgets` then passes on those tables |
 | release 1.0 | not made (runs/release_1_0.rst) |
 
@@ -69,7 +69,7 @@ Open items:
 
 | item | figure | cause |
 | --- | --- | --- |
-| release 1.0 | not made | the clean run of 60986ed failed at both partitions (runs/release_1_0.rst); da00872 fixes the causes found, and needs a clean run of about six hours |
+| release 1.0 | not made | the clean run of 60986ed failed at both partitions and at the top (runs/release_1_0.rst); da00872 and 86c0e6d fix most causes found; the partitions of 86c0e6d are built in a second clean clone, and its top and the rest of `make signoff` (about three hours) have not run |
 | partition shift setup (clean run) | -704.8 ps bank, -905.7 ps header at SS, `scan_en` | the partition SDC of 8acdad7 left ports 350 ps inside in shift; da00872 gives 2,500 ps outside; not yet built |
 | hold at partition scan inputs (clean run) | bank -2.6 ps at FF (chain 7's head register, its leaf delayed by the partition port balance); header -9.6 ps at SS and -2.9 ps at FF (chain 7's head register in a gated payload domain) | bank: the partition port balance, dropped in da00872; header: the flow's hold repair left it short at SS; 86c0e6d repairs the partitions' scan inputs with 20 ps more margin; not yet built through sign-off |
 | top slew (clean run) | `scan_out[45]` 326.7 ps at SS (320 allowed) | the slew ECO took its driver to SLVT and left it over; it needs a stronger driver, which a threshold swap cannot give |
