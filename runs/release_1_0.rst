@@ -211,11 +211,21 @@ off with ``make signoff-run-NAME SIGNOFF_ARGS=--record``:
   slew miss. The response clock gate took two delay buffers; its port
   registers spread 66.5 ps at SS and 39.3 ps at FF, so its boundaries at the
   top would still miss the project's 30 ps check at SS.
-* ``sbr_header``: routed to 0 violations at 10:00 UTC; its sign-off run was still going when this was written.
+* ``sbr_header``: routed to 0 violations at 10:00 UTC (detailed route about
+  2 h 15 min beside the other runs). SIGNOFF PASS, 27 checks. Setup +3.3 ps
+  at SS and +1,250.4 ps in shift, hold +5.4 ps at FF and +21.1 ps at SS, IR
+  0.41%, 43.7 mW, 37,575 placed cells.
 
-That clone's top was not built: it would take about two hours more, and the
-session ended first. Its build folder keeps the stage stamps, so ``make
-signoff`` there starts from the top.
+Both partitions' scan shift and capture simulations and floorplan checks
+ran after their sign-off in that clone (``make signoff-step-NAME``).
+
+That clone's top was started at 10:18 UTC with the command that ``make
+signoff`` gives it (``make signoff-layout-sbr_router`` with the partitions'
+final databases for the views). It needs about 1 h 50 min and its sign-off
+about 50 min more, so it was not finished when this was written. The build
+folder keeps the stage stamps and whatever stages finish, so ``make
+signoff`` in that clone goes on from there, and its partitions need no new
+build.
 
 What did not run
 ----------------

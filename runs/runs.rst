@@ -366,6 +366,16 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 34,406 cells
      - release_1_0.rst
+   * - clean build of 86c0e6d (second clone)
+     - ``sbr_header``
+     - GDS, ``signoff run --record``: SIGNOFF PASS
+     - +3.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 37,575 cells
+     - release_1_0.rst
 
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.

@@ -27,8 +27,9 @@ header's detailed route alone took 1 h 54 min). The top of that run, built on th
 SIGNOFF FAIL on one slew pin (`scan_out[45]`, 326.7 ps of 320) and on its
 partitions' verdicts, with every slack and clock item passing; `make signoff`
 ended NOT SIGNED OFF, 4 of 17 steps. A second clean clone of commit 86c0e6d
-has rebuilt the partitions: its `sbr_bank` has SIGNOFF PASS, and its header
-was routed and being signed off when this was written (runs/release_1_0.rst).
+has rebuilt both partitions, and both have SIGNOFF PASS (bank setup +10.4 ps,
+hold +6.1 ps; header setup +3.3 ps, hold +5.4 ps); that clone's top was
+started and had not finished when this was written (runs/release_1_0.rst).
 
 The layouts that pass sign-off at every level are still those built on
 commit 4c9d8ea by the separate runs of runs/partitions_rebuild.rst,
@@ -56,7 +57,7 @@ reason in doc/dft.rst.
 | constraints for func, shift, mbist at every level | early sign-off passes at every level, in CI (also on da00872's partition constraints) |
 | scan shift and capture simulations, floorplan checks | pass at every level, on the closure 2 layouts and in the clean run |
 | `sbr_bank` | closure 2: GDS, SIGNOFF PASS. Clean run of 60986ed: SIGNOFF FAIL (shift setup, one hold, slew, sign-off port skew). Clean build of 86c0e6d: SIGNOFF PASS (func setup and hold, shift, slew and port skew all pass; not yet part of a whole `make signoff`) |
-| `sbr_header` | closure 2: GDS, SIGNOFF PASS. Clean run: SIGNOFF FAIL (shift setup, one hold) |
+| `sbr_header` | closure 2: GDS, SIGNOFF PASS. Clean run of 60986ed: SIGNOFF FAIL (shift setup, one hold). Clean build of 86c0e6d: SIGNOFF PASS (setup +3.3 ps, hold +5.4 ps; not yet part of a whole `make signoff`) |
 | `sbr_router` | closure 2: GDS, SIGNOFF PASS. Clean run of 60986ed: SIGNOFF FAIL on one slew pin and on its partitions' verdicts; setup +8.8 ps, hold +2.4 ps, IR 1.96%, 27,557 placed cells |
 | flat timing across the levels | closure 2: every boundary meets setup at SS and hold at FF in func and mbist; the whole flat design reads hold -1.3 ps at FF on one top input path (see below). Clean run: passes (worst boundary setup +1.7 ps, hold +2.4 ps); the whole flat design reads setup -2.8 ps at SS away from the boundaries |
 | port register skew (own check, 30 ps) | closure 2: fails on 5 of 5 boundaries at both corners, worst 63.4 ps at SS. Clean run: the header's boundary passes at both corners and three bank boundaries at FF; the banks fail at SS (37.7 to 42.8 ps) and `u_bank0` at FF (35.2 ps) |
@@ -70,8 +71,8 @@ Open items:
 | item | figure | cause |
 | --- | --- | --- |
 | release 1.0 | not made | the clean run of 60986ed failed at both partitions and at the top (runs/release_1_0.rst); da00872 and 86c0e6d fix most causes found; the partitions of 86c0e6d are built in a second clean clone, and its top and the rest of `make signoff` (about three hours) have not run |
-| partition shift setup (clean run) | -704.8 ps bank, -905.7 ps header at SS, `scan_en` | the partition SDC of 8acdad7 left ports 350 ps inside in shift; da00872 gives 2,500 ps outside; not yet built |
-| hold at partition scan inputs (clean run) | bank -2.6 ps at FF (chain 7's head register, its leaf delayed by the partition port balance); header -9.6 ps at SS and -2.9 ps at FF (chain 7's head register in a gated payload domain) | bank: the partition port balance, dropped in da00872; header: the flow's hold repair left it short at SS; 86c0e6d repairs the partitions' scan inputs with 20 ps more margin; not yet built through sign-off |
+| partition shift setup (clean run of 60986ed) | -704.8 ps bank, -905.7 ps header at SS, `scan_en` | the partition SDC of 8acdad7 left ports 350 ps inside in shift; da00872 gives 2,500 ps outside, and the partitions of 86c0e6d pass shift setup (+1,462.9 and +1,250.4 ps) |
+| hold at partition scan inputs (clean run of 60986ed) | bank -2.6 ps at FF (chain 7's head register, its leaf delayed by the partition port balance); header -9.6 ps at SS and -2.9 ps at FF (chain 7's head register in a gated payload domain) | bank: the partition port balance, dropped in da00872; header: the flow's hold repair left it short at SS; 86c0e6d repairs the partitions' scan inputs with 20 ps more margin, and both partitions of 86c0e6d pass hold in sign-off |
 | top slew (clean run) | `scan_out[45]` 326.7 ps at SS (320 allowed) | the slew ECO took its driver to SLVT and left it over; it needs a stronger driver, which a threshold swap cannot give |
 | bank slew and sign-off port skew (clean run) | 28 pins at 327.7 ps at FF (one `BUFx10` with 111 loads); response registers 59.2 ps after the mean (50 allowed) | slew: the flow's repair left that net at the limit, and the ECO's swap only takes it to 13 pins; skew: a third delay buffer on the response clock gate, which da00872 no longer adds |
 | port register skew, own check | closure 2: 5 of 5 boundaries over 30 ps, worst 63.4 ps at SS. Clean run: 5 of 10 boundary corners over, worst 42.8 ps at SS on `u_bank3` | closure 2: the top's register tree spread about 100 ps (fixed at the top by the branch balance of 50419c1), and each partition's port registers spread 54 to 71 ps at SS, mostly from the gated response registers of the bank (runs/clock_balance.rst) |
