@@ -217,7 +217,8 @@ off with ``make signoff-run-NAME SIGNOFF_ARGS=--record``:
   0.41%, 43.7 mW, 37,575 placed cells.
 
 Both partitions' scan shift and capture simulations and floorplan checks
-ran after their sign-off in that clone (``make signoff-step-NAME``).
+ran after their sign-off in that clone (``make signoff-step-NAME``), and
+all six pass.
 
 That clone's top was started at 10:18 UTC with the command that ``make
 signoff`` gives it (``make signoff-layout-sbr_router`` with the partitions'
