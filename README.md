@@ -21,7 +21,7 @@ edge over the MN and SN pins.
 **Not signed off: release 1.0 is not made.** The clean-clone `make signoff`
 that was to make it (runs/release_1_0.rst, commit 60986ed) ended with
 SIGNOFF FAIL at `sbr_bank` and `sbr_header`, on causes in the flow changes since closure 2
-changes and on two hold misses at partition scan inputs; the fixes are in
+and on two hold misses at partition scan inputs; the fixes are in
 commits da00872 and 86c0e6d, which have not had a whole clean run yet (the
 header's detailed route alone took 1 h 54 min). The top of that run, built on those partitions' views, has
 SIGNOFF FAIL on one slew pin (`scan_out[45]`, 326.7 ps of 320) and on its
