@@ -98,8 +98,8 @@ simulation and floorplan check pass.
 Causes and fixes
 ----------------
 
-* Shift setup at both partitions is the SDC of commit 8acdad7, from this
-  run's own changes: in shift it gave every port's maximum delay the extra
+* Shift setup at both partitions is the SDC of commit 8acdad7, made for this
+  run: in shift it gave every port's maximum delay the extra
   4,000 ps of the shift period, leaving 350 ps inside, and ``scan_en``
   takes about 900 ps inside to reach every scan flop. The earlier SDC left
   4,350 ps inside. Fixed in da00872: in shift every port has 2,500 ps
