@@ -2,10 +2,11 @@ Release 1.0: clean run (not released)
 =====================================
 
 Release 1.0 is not made. This is the record of the ``make signoff`` run from
-a clean clone that was to make it. It ended with SIGNOFF FAIL at both
-partitions, so nothing was released; the causes are below, with the fixes
-that commit da00872 makes for the next clean run. The layouts that do pass
-sign-off at every level are still those of "Top closure run 2".
+a clean clone that was to make it. It ended NOT SIGNED OFF, with SIGNOFF
+FAIL at both partitions and at the top, so nothing was released; the causes
+are below, with the fixes that commits da00872 and 86c0e6d make for the
+next clean run, and the partitions of 86c0e6d, which pass. The layouts that
+do pass sign-off at every level are still those of "Top closure run 2".
 
 Run
 ---
