@@ -35,6 +35,69 @@ source [file join $script_dir cts_leaf_balance.tcl]
 leaf_balance [lb_register_pins] 0 0.97
 top_update
 
+# Lift early registers one at a time
+# leaf_balance delays whole branches, so a register that shares its clock
+# net with later loads stays early. In the clean run of commit edfd8f2 two
+# partition chain tail registers hung on a fifth-level net of the tree beside
+# two leaf buffers. At SS, sign-off put one of them 62.9 ps ahead of the mean
+# (50 ps allowed at a port register). The net's 45 um gave the other 83.8 ps
+# of clock slew at TT (60 ps allowed). Each register more than lift_gap ahead of
+# the median arrival at the slow corner gets a BUFx2 ahead of its clock
+# pin, beside it, which also gives it a short clock net of its own. This
+# repeats while a register stays that far ahead, up to max_rounds buffers.
+proc top_lift_registers {pin_names lift_gap max_rounds} {
+  set master BUFx2_ASAP7_75t_L
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set corner [lindex [sta::scenes] 0]
+  foreach scene [sta::scenes] {
+    if {[string match -nocase *slow* $scene]} {
+      set corner $scene
+    }
+  }
+  set arrival [lb_arrivals $pin_names $corner]
+  set sorted [lsort -real [dict values $arrival]]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  puts [format "top_lift: median %.1f ps at the %s corner, registers earlier than %.1f ps are lifted" \
+    $median $corner [expr {$median - $lift_gap}]]
+  set inserted 0
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    set early {}
+    dict for {pin_name value} $arrival {
+      if {$value < $median - $lift_gap} {
+        lappend early $pin_name
+      }
+    }
+    if {[llength $early] == 0} {
+      break
+    }
+    set index 0
+    foreach pin_name $early {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      set location [$inst getLocation]
+      set name clk_lift_${round}_$index
+      insert_buffer -buffer_cell $master -load_pins [get_pins $pin_name] \
+        -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
+        -buffer_name $name -net_name ${name}_clk
+      puts [format "top_lift: round %d, %s at %.1f ps gets %s" $round $pin_name [dict get $arrival $pin_name] $name]
+      incr index
+    }
+    incr inserted $index
+    lb_update
+    set arrival [lb_arrivals $pin_names $corner]
+  }
+  global_connect
+  lb_update
+  puts "top_lift: $inserted buffers ahead of single registers"
+  foreach scene [sta::scenes] {
+    lb_report lifted $pin_names $scene
+  }
+  return $inserted
+}
+top_lift_registers [lb_register_pins] 25.0 6
+top_update
+
 # Save the loads of the register tree root
 set port_net [[$block findBTerm clk] getNet]
 set root_loads {}
@@ -225,4 +288,17 @@ top_update
 
 # Repair after the tree
 source [file join $script_dir post_cts.tcl]
+
+# Repair slew after the timing repair
+# Setup repair may take buffers out of a long net. In the clean run of commit
+# edfd8f2 it took five repeaters off a 250 um scan output net round the
+# header, and upsized its driver. The placement estimate then gave 430 ps of
+# slew at the net's load. A global route of that tree stage's database gave
+# 190 ps there, with the same wire capacitance, so the repair after global
+# routing leaves such a net, and sign-off extracted 414 ps (320 ps allowed). Slew and capacitance are repaired here once more, on the
+# placement estimate, with the flow's margins.
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+check_placement -verbose
 top_report repaired
