@@ -377,192 +377,206 @@ if {[dict size $nets] == 0} {
   return
 }
 
-# Take the fillers out for the route
-# The flow routes before it fills. With the fillers in place the detailed
-# router reported 121 M1 and 47 M2 spacing violations between cells all over
-# the die, which it could not repair, so they go out here and are placed
-# again once the route is done.
-remove_fillers
+# Repair, or keep the input
+# A repair that cannot be completed (no free site, a route left with
+# violations, or hold made worse) must not stop the layout: the input
+# database is then passed on unchanged, the reason is logged, and the slew
+# miss stays for sign-off to report.
+if {[catch {
+  # Take the fillers out for the route
+  # The flow routes before it fills. With the fillers in place the detailed
+  # router reported 121 M1 and 47 M2 spacing violations between cells all over
+  # the die, which it could not repair, so they go out here and are placed
+  # again once the route is done.
+  remove_fillers
 
-# Route incrementally from here
-# The global router must see the netlist change from its start, so that the
-# new and cut nets get guides and every other net keeps its own.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+  # Route incrementally from here
+  # The global router must see the netlist change from its start, so that the
+  # new and cut nets get guides and every other net keeps its own.
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
 
-# Insert one repeater on each net
-set repeaters {}
-set dirty_nets [dict create]
-set moved_before [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-    dict set moved_before [$inst getName] [$inst getLocation]
-  }
-}
-set index 0
-dict for {net_name driver} $nets {
-  set net [$block findNet $net_name]
-  lassign [eco_split_point $net $driver] x y route_length far_loads
-  lassign [eco_free_site $x $y $repeater_master] site_x site_y orient
-
-  # Split the net
-  # The old route is dropped whole, since its far end now belongs to the
-  # repeater's net, and both halves are routed again.
-  while {1} {
-    incr index
-    set repeater_name eco_slew_repeater_$index
-    if {[$block findInst $repeater_name] eq "NULL" && [$block findNet ${repeater_name}_net] eq "NULL"} {
-      break
+  # Insert one repeater on each net
+  set repeaters {}
+  set dirty_nets [dict create]
+  set moved_before [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      dict set moved_before [$inst getName] [$inst getLocation]
     }
   }
-  set repeater [odb::dbInst_create $block $repeater_master $repeater_name]
-  $repeater setOrient $orient
-  $repeater setLocation $site_x $site_y
-  $repeater setPlacementStatus PLACED
-  set repeater_net [odb::dbNet_create $block ${repeater_name}_net]
-  $repeater_net setSigType SIGNAL
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  foreach load $far_loads {
-    $load disconnect
-    $load connect $repeater_net
-  }
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm Y] connect $repeater_net
-  lappend repeaters $repeater_name
-  dict set dirty_nets $net_name 1
-  dict set dirty_nets ${repeater_name}_net 1
-  puts [format "eco_slew_repeaters: %s, route %.1f um, %s (%s) at (%.3f, %.3f) um drives %d loads" \
-    $net_name [top_um $route_length] $repeater_name $repeater_cell [top_um $site_x] [top_um $site_y] \
-    [llength $far_loads]]
-}
-global_connect
-foreach name $repeaters {
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm getNet] eq "NULL"} {
-      error "eco_slew_repeaters: $name/[[$iterm getMTerm] getName] is not connected"
-    }
-  }
-}
+  set index 0
+  dict for {net_name driver} $nets {
+    set net [$block findNet $net_name]
+    lassign [eco_split_point $net $driver] x y route_length far_loads
+    lassign [eco_free_site $x $y $repeater_master] site_x site_y orient
 
-# Legalize and refill
-# Only the repeaters should need a place, so every other cell that moves is
-# counted, and its nets lose their routes to be routed again.
-detailed_placement
-set moved 0
-set torn 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $moved_before $name] && [dict get $moved_before $name] ne [$inst getLocation]} {
-    incr moved
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        dict set dirty_nets [$net getName] 1
-        incr torn
+    # Split the net
+    # The old route is dropped whole, since its far end now belongs to the
+    # repeater's net, and both halves are routed again.
+    while {1} {
+      incr index
+      set repeater_name eco_slew_repeater_$index
+      if {[$block findInst $repeater_name] eq "NULL" && [$block findNet ${repeater_name}_net] eq "NULL"} {
+        break
+      }
+    }
+    set repeater [odb::dbInst_create $block $repeater_master $repeater_name]
+    $repeater setOrient $orient
+    $repeater setLocation $site_x $site_y
+    $repeater setPlacementStatus PLACED
+    set repeater_net [odb::dbNet_create $block ${repeater_name}_net]
+    $repeater_net setSigType SIGNAL
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    foreach load $far_loads {
+      $load disconnect
+      $load connect $repeater_net
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeater_net
+    lappend repeaters $repeater_name
+    dict set dirty_nets $net_name 1
+    dict set dirty_nets ${repeater_name}_net 1
+    puts [format "eco_slew_repeaters: %s, route %.1f um, %s (%s) at (%.3f, %.3f) um drives %d loads" \
+      $net_name [top_um $route_length] $repeater_name $repeater_cell [top_um $site_x] [top_um $site_y] \
+      [llength $far_loads]]
+  }
+  global_connect
+  foreach name $repeaters {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] eq "NULL"} {
+        error "eco_slew_repeaters: $name/[[$iterm getMTerm] getName] is not connected"
       }
     }
   }
-}
-puts "eco_slew_repeaters: legalization moved $moved placed cells, $torn of their nets to be routed again"
-check_placement
 
-global_route -end_incremental -congestion_report_file [file rootname $::env(ECO_OUTPUT_ODB)]_congestion.rpt
-foreach net_name [dict keys $dirty_nets] {
-  set guides [llength [[$block findNet $net_name] getGuides]]
-  if {$guides == 0} {
-    error "eco_slew_repeaters: global route left $net_name without guides"
-  }
-  puts "eco_slew_repeaters: $net_name has $guides guides"
-}
-
-# Keep every other route
-# detailed_route assigns tracks to every net that has guides, routed or not,
-# so the guides of the untouched nets are cleared and only the dirty nets
-# keep theirs, in the output database too.
-set kept 0
-set wire_sizes [dict create]
-foreach net [$block getNets] {
-  if {[dict exists $dirty_nets [$net getName]]} {
-    continue
-  }
-  if {[llength [$net getGuides]] > 0} {
-    $net clearGuides
-    incr kept
-  }
-  if {[$net getWire] ne "NULL"} {
-    dict set wire_sizes [$net getName] [[$net getWire] length]
-  }
-}
-puts "eco_slew_repeaters: guides cleared on $kept routed nets, [dict size $dirty_nets] nets to route"
-
-# Route the dirty nets
-# The routes in the database are read as initial routing, but every
-# iteration still checks the whole die and repairs any violation it finds.
-set route_start [clock seconds]
-set drc_report [file rootname $::env(ECO_OUTPUT_ODB)]_route_drc.rpt
-set route_args [list -output_drc $drc_report -verbose 1]
-foreach {name option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
-    DETAILED_ROUTE_END_ITERATION -droute_end_iter OR_SEED -or_seed OR_K -or_k} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    lappend route_args $option $::env($name)
-  }
-}
-detailed_route {*}$route_args
-set violations 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report]
-  foreach line [split [read $channel] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
+  # Legalize and refill
+  # Only the repeaters should need a place, so every other cell that moves is
+  # counted, and its nets lose their routes to be routed again.
+  detailed_placement
+  set moved 0
+  set torn 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $moved_before $name] && [dict get $moved_before $name] ne [$inst getLocation]} {
+      incr moved
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          dict set dirty_nets [$net getName] 1
+          incr torn
+        }
+      }
     }
   }
-  close $channel
-}
-set route_seconds [expr {[clock seconds] - $route_start}]
-puts "eco_slew_repeaters: detailed route took $route_seconds s and left $violations violations"
-if {$violations > 0} {
-  error "eco_slew_repeaters: $violations routing violations, see $drc_report"
-}
-if {![design_is_routed -verbose]} {
-  error "eco_slew_repeaters: the design has unrouted nets"
-}
+  puts "eco_slew_repeaters: legalization moved $moved placed cells, $torn of their nets to be routed again"
+  check_placement
 
-# Fill again
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# Count the routes that changed
-set changed 0
-dict for {net_name size} $wire_sizes {
-  set wire [[$block findNet $net_name] getWire]
-  if {$wire eq "NULL" || [$wire length] != $size} {
-    incr changed
+  global_route -end_incremental -congestion_report_file [file rootname $::env(ECO_OUTPUT_ODB)]_congestion.rpt
+  foreach net_name [dict keys $dirty_nets] {
+    set guides [llength [[$block findNet $net_name] getGuides]]
+    if {$guides == 0} {
+      error "eco_slew_repeaters: global route left $net_name without guides"
+    }
+    puts "eco_slew_repeaters: $net_name has $guides guides"
   }
-}
-puts "eco_slew_repeaters: $changed of [dict size $wire_sizes] other routes changed"
 
-# Extract the routed result
-# The extraction reads a database, so the result is written to a scratch
-# file first, and ECO_OUTPUT_ODB only once it passes.
-set routed_odb [file rootname $::env(ECO_OUTPUT_ODB)]_routed.odb
-write_db $routed_odb
-feed_extract $routed_odb $::eco_spef
-feed_read_spef $::eco_spef
-sta::worst_slack_cmd max
+  # Keep every other route
+  # detailed_route assigns tracks to every net that has guides, routed or not,
+  # so the guides of the untouched nets are cleared and only the dirty nets
+  # keep theirs, in the output database too.
+  set kept 0
+  set wire_sizes [dict create]
+  foreach net [$block getNets] {
+    if {[dict exists $dirty_nets [$net getName]]} {
+      continue
+    }
+    if {[llength [$net getGuides]] > 0} {
+      $net clearGuides
+      incr kept
+    }
+    if {[$net getWire] ne "NULL"} {
+      dict set wire_sizes [$net getName] [[$net getWire] length]
+    }
+  }
+  puts "eco_slew_repeaters: guides cleared on $kept routed nets, [dict size $dirty_nets] nets to route"
 
-eco_report after [concat $slew_pins $repeaters]
-set setup_after [eco_slack max slow]
-set hold_after [eco_slack min fast]
-puts [format "eco_slew_repeaters: %s mode, %d repeaters, setup %.1f to %.1f ps at slow, hold %.1f to %.1f ps at fast, %d s" \
-  $::env(ECO_MODE) [llength $repeaters] $setup_before $setup_after $hold_before $hold_after \
-  [expr {[clock seconds] - $start_time}]]
-if {$hold_after < min(0.0, $hold_before)} {
-  error [format "eco_slew_repeaters: hold at fast fell from %.1f to %.1f ps" $hold_before $hold_after]
+  # Route the dirty nets
+  # The routes in the database are read as initial routing, but every
+  # iteration still checks the whole die and repairs any violation it finds.
+  set route_start [clock seconds]
+  set drc_report [file rootname $::env(ECO_OUTPUT_ODB)]_route_drc.rpt
+  set route_args [list -output_drc $drc_report -verbose 1]
+  foreach {name option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
+      DETAILED_ROUTE_END_ITERATION -droute_end_iter OR_SEED -or_seed OR_K -or_k} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+      lappend route_args $option $::env($name)
+    }
+  }
+  detailed_route {*}$route_args
+  set violations 0
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
+    }
+    close $channel
+  }
+  set route_seconds [expr {[clock seconds] - $route_start}]
+  puts "eco_slew_repeaters: detailed route took $route_seconds s and left $violations violations"
+  if {$violations > 0} {
+    error "eco_slew_repeaters: $violations routing violations, see $drc_report"
+  }
+  if {![design_is_routed -verbose]} {
+    error "eco_slew_repeaters: the design has unrouted nets"
+  }
+
+  # Fill again
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+
+  # Count the routes that changed
+  set changed 0
+  dict for {net_name size} $wire_sizes {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire eq "NULL" || [$wire length] != $size} {
+      incr changed
+    }
+  }
+  puts "eco_slew_repeaters: $changed of [dict size $wire_sizes] other routes changed"
+
+  # Extract the routed result
+  # The extraction reads a database, so the result is written to a scratch
+  # file first, and ECO_OUTPUT_ODB only once it passes.
+  set routed_odb [file rootname $::env(ECO_OUTPUT_ODB)]_routed.odb
+  write_db $routed_odb
+  feed_extract $routed_odb $::eco_spef
+  feed_read_spef $::eco_spef
+  sta::worst_slack_cmd max
+
+  eco_report after [concat $slew_pins $repeaters]
+  set setup_after [eco_slack max slow]
+  set hold_after [eco_slack min fast]
+  puts [format "eco_slew_repeaters: %s mode, %d repeaters, setup %.1f to %.1f ps at slow, hold %.1f to %.1f ps at fast, %d s" \
+    $::env(ECO_MODE) [llength $repeaters] $setup_before $setup_after $hold_before $hold_after \
+    [expr {[clock seconds] - $start_time}]]
+  if {$hold_after < min(0.0, $hold_before)} {
+    error [format "eco_slew_repeaters: hold at fast fell from %.1f to %.1f ps" $hold_before $hold_after]
+  }
+  write_db $::env(ECO_OUTPUT_ODB)
+  file delete $routed_odb
+} message]} {
+  puts "eco_slew_repeaters: NO REPEATER KEPT, $message"
+  puts "eco_slew_repeaters: the input database is passed on unchanged, and its slew misses remain:"
+  foreach pin $slew_pins {
+    puts "eco_slew_repeaters:   $pin"
+  }
+  file copy -force $::env(ECO_INPUT_ODB) $::env(ECO_OUTPUT_ODB)
 }
-write_db $::env(ECO_OUTPUT_ODB)
-file delete $routed_odb

@@ -301,4 +301,5 @@ estimate_parasitics -placement
 repair_design_helper
 detailed_placement
 check_placement -verbose
+top_update
 top_report repaired
