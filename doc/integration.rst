@@ -520,7 +520,7 @@ tables against them. It was seen to fail on copies of the SDC with the
 descriptor maximum at 700 ps (late by 22.0 ps), with ``shift_outside`` at
 2,000 ps (five shift groups late), with an unparsed table line and without a
 default entry. Both partitions built to these constraints pass sign-off in
-the clean run of runs/release_1_0.rst. ``make port-budgets`` has not been run
+the clean run of runs/clean_run_edfd8f2.rst. ``make port-budgets`` has not been run
 on those layouts, so the budgets used are still the closure 2 figures.
 
 ``make port-budgets`` measures what each partition port really gets in the
@@ -951,7 +951,7 @@ What you must time at the chip
 Known weak points
 -----------------
 
-The block is not signed off. In the clean run of runs/release_1_0.rst
+The block is not signed off. In the clean run of runs/clean_run_edfd8f2.rst
 (commit edfd8f2) both partitions pass sign-off, with ``--release`` too, and
 the top fails on the items below, with every slack item passing. The
 layouts of "Top closure run 2" passed at every level but were not made by

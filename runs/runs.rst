@@ -386,7 +386,7 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 0
      - 34,685 cells
-     - release_1_0.rst
+     - clean_run_edfd8f2.rst
    * - as above
      - ``sbr_header``
      - GDS, ``signoff run``: SIGNOFF PASS; ``--release``: SIGNOFF PASS
@@ -396,7 +396,7 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 0
      - 37,575 cells
-     - release_1_0.rst
+     - clean_run_edfd8f2.rst
    * - clean run of edfd8f2, on the partitions above
      - ``sbr_router``
      - GDS after four ECO steps, ``signoff run``: SIGNOFF FAIL (one slew pin; port skew and clock slew at two tail registers)
@@ -406,7 +406,7 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 0
      - 27,074 cells
-     - release_1_0.rst
+     - clean_run_edfd8f2.rst
 
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.

@@ -1,5 +1,5 @@
-Release 1.0: clean run of edfd8f2 (not released)
-================================================
+Clean run of edfd8f2 (not released)
+===================================
 
 Release 1.0 is not made. This is the record of the second ``make signoff``
 run from a clean clone that was to make it. Both partitions have SIGNOFF

@@ -19,7 +19,7 @@ header partition on the south edge over the MN and SN pins.
 ## State
 
 **Not signed off: release 1.0 is not made.** The second clean-clone `make
-signoff` (runs/release_1_0.rst, commit edfd8f2) gives SIGNOFF PASS at
+signoff` (runs/clean_run_edfd8f2.rst, commit edfd8f2) gives SIGNOFF PASS at
 `sbr_bank` and `sbr_header`, in the recorded run and in a `--release` run
 each, and SIGNOFF FAIL at `sbr_router` on three items, with every slack item
 passing:
@@ -62,7 +62,7 @@ since, the head and tail registers of the partition chains at the top
 | IR sum of the levels | passes in the clean run of edfd8f2: VDD 2.31%, VSS 2.42% (3% allowed) |
 | SLVT share (35% of cells) | passes in the clean run of edfd8f2: bank 6.6%, header 4.7%, top 6.9%, block 6.3% |
 | partition port budgets | the partitions' constraints take the block's budgets by group (doc/integration.rst); the bank's `rsp_ready` has 450 ps outside, where the flat timing of closure 2 used 247.7 ps |
-| release 1.0 | not made (runs/release_1_0.rst) |
+| release 1.0 | not made (runs/clean_run_edfd8f2.rst) |
 
 Open items:
 
@@ -93,7 +93,7 @@ and the run records named in runs/runs.rst.
 | die area | bank 18,000, header 20,400, top 140,000 um2 | 17,908, 20,189, 138,642 um2 | `signoff run` goals |
 | starting utilization | bank 52%, header 54% | 50.7%, 54.0% | floorplan check |
 | scan chains within 110% of the mean | 110% | bank 745/744.1, header 1,408/1,408, top own chains 538/537.4 | floorplan check, scan shift simulation |
-| setup, sign-off, SS | 0 | bank +15.1, header +3.3, top +1.4 ps | clean run of edfd8f2 (runs/release_1_0.rst) |
+| setup, sign-off, SS | 0 | bank +15.1, header +3.3, top +1.4 ps | clean run of edfd8f2 (runs/clean_run_edfd8f2.rst) |
 | hold, sign-off, every corner | 0 | bank +8.8, header +5.4, top +7.5 ps | as above |
 | static IR drop | 3% in all (0.5% per partition, 2.5% top) | bank 0.46%, header 0.41%, top 1.96% (fed at the bumps) | `signoff run` ir, clean run of edfd8f2 |
 | placed cells | 115,000 planned | 203,389: bank 34,685 (four copies), header 37,575, top 27,074 (171,509 synthesized: 29,470 a bank, 32,367 the header, 21,262 the top) | sign-off size and placement, clean run of edfd8f2 |
