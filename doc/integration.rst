@@ -520,8 +520,21 @@ tables against them. It was seen to fail on copies of the SDC with the
 descriptor maximum at 700 ps (late by 22.0 ps), with ``shift_outside`` at
 2,000 ps (five shift groups late), with an unparsed table line and without a
 default entry. Both partitions built to these constraints pass sign-off in
-the clean run of runs/clean_run_edfd8f2.rst. ``make port-budgets`` has not been run
-on those layouts, so the budgets used are still the closure 2 figures.
+the clean runs of runs/clean_run_edfd8f2.rst and runs/release_1_0.rst.
+
+``make handoff`` ran ``make port-budgets`` on the layouts of the clean run of
+f613c15 (runs/release_1_0.rst). It reported ``PORT BUDGETS FAIL, 5 of 80
+group budgets exceed the partitions' constraints``:
+
+* the bank's feedback-queue outputs (``fbq_ready``) in func and mbist use
+  739.9 ps outside, against 655 ps allowed (late by 84.9 ps). This is the
+  path that misses flat timing by 10.2 ps, into ``u_feedback.count_report``;
+* the bank's scan inputs in func and mbist use 713.7 ps, against 710 ps
+  (late by 3.7 ps), with +10.2 ps of flat setup slack;
+* the bank's test controls in shift use 2,648.4 ps, against 2,500 ps (late
+  by 148.4 ps), with +1,149.2 ps of flat setup slack.
+
+The table above still gives the closure 2 figures in its last column.
 
 ``make port-budgets`` measures what each partition port really gets in the
 block. It times the block flat from every level's sign-off netlist and
@@ -951,11 +964,10 @@ What you must time at the chip
 Known weak points
 -----------------
 
-The block is not signed off. In the clean run of runs/clean_run_edfd8f2.rst
-(commit edfd8f2) both partitions pass sign-off, with ``--release`` too, and
-the top fails on the items below, with every slack item passing. The
-layouts of "Top closure run 2" passed at every level but were not made by
-one ``make signoff``. The points below are open.
+The block is not signed off. In the clean run of runs/release_1_0.rst
+(layouts of commit f613c15) the ``signoff`` command passes at every level,
+with ``--release`` too, but two of the project's own checks fail. The
+points below are open.
 
 .. list-table::
    :header-rows: 1
@@ -965,26 +977,27 @@ one ``make signoff``. The points below are open.
      - cause
    * - release 1.0
      - not made
-     - the top fails sign-off in the clean run of edfd8f2
-   * - slew at one top pin
-     - ``wire6687/A`` at 414.3 ps at SS (320 ps allowed)
-     - a 250 um net from a ``BUFx12`` in SLVT above the header's north-west
-       corner, past the header; the route ECO only swaps thresholds, and a
-       repeater needs an incremental route of the finished database
-   * - sign-off port skew and clock slew at the top
-     - 62.9 ps at SS at ``scan_tail_q[1]`` (50 ps allowed); 83.8 ps of clock
-       slew at TT at ``scan_tail_q[3]`` (60 ps allowed)
-     - both registers hang on a nine-sink net of a fifth-level ``BUFx24``
-       that spans 45 um; the top's branch balance starts at the 3rd
-       percentile of register latency and leaves them early
+     - flat timing and port register skew fail in the clean run of f613c15
+   * - flat timing across the levels
+     - -10.2 ps of setup at SS in func and mbist, on
+       ``u_bank0/u_fb_port.in_ready`` into the top's
+       ``u_feedback.count_report``; every other boundary meets setup at SS
+       and every boundary meets hold at FF
+     - the capture register is clocked at 455.0 ps, about 46 ps before the
+       top's mean; the top's sign-off reads the bank through its Liberty view
+       and meets this path, so only flat timing shows it. A chip that times
+       the block through its views will not see it either.
    * - port register skew (own check, 30 ps per boundary, partition and top
        registers together)
-     - clean run of edfd8f2: 4 of 10 boundary corners over, ``u_bank0``
-       71.9 ps at SS and 39.1 ps at FF, ``u_bank3`` 31.2 ps at SS,
-       ``u_bank1`` 30.2 ps at FF; the header's boundary passes
-     - the bank's response send registers no longer take a delayed clock
-       (``rsp_ready`` budget); the bank's own port registers spread 37.6 ps
-       at SS (243.7 to 281.3 ps)
+     - clean run of f613c15: 3 of 10 boundary corners over, ``u_bank0``
+       44.1 ps at SS and 34.1 ps at FF, ``u_bank1`` 30.0 ps at FF; the other
+       boundaries pass (21.3 to 28.9 ps)
+     - at SS the top's chain tail registers ``scan_tail_q[1]`` and
+       ``scan_tail_q[3]`` sit 44.1 and 33.8 ps early after routing, although
+       the tree stage lifted them to within 25 ps of the median on its
+       estimate; at FF each bank's ``u_rsp.entries[211]`` is early inside the
+       bank. Sign-off's own port skew (50 ps from the mean of all
+       registers) passes at 40.8 ps.
    * - partition clock feeds across corners
      - after the route ECO of closure 2 the feeds lay within -2.3 to +5.0 ps
        of their boundaries at SS and -14.2 to +1.5 ps at FF

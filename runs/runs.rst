@@ -407,6 +407,56 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 27,074 cells
      - clean_run_edfd8f2.rst
+   * - tree stage of ec2a099 on the placement of its first start (scratch, 4 threads)
+     - ``sbr_router``
+     - clock tree and repair: two tail registers lifted (315.3 and 332.7 ps, median 359.0 ps), registers 337.3 to 374.8 ps at SS; repair_design after the tree split the 252 um scan output net
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2 lift buffers, 11 repair buffers
+     - top_tail_and_slew.rst
+   * - repeater ECO of ec2a099 on the routed top of edfd8f2 (8 threads)
+     - ``sbr_router``
+     - ECO detailed route on the reloaded database: 364, 168, 67, then 545 violations by iteration 33; stopped, and the step taken out (f613c15)
+     - 
+     - 
+     - 
+     - 
+     - 540
+     - 1 repeater
+     - top_tail_and_slew.rst
+   * - clean run of f613c15 (bank from c58fbc5, header from 86c0e6d, stamps equal), ``signoff run --record``
+     - ``sbr_bank``
+     - GDS, ``signoff run``: SIGNOFF PASS; ``--release`` at c4731c8: SIGNOFF PASS
+     - +15.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 34,685 cells
+     - release_1_0.rst
+   * - as above
+     - ``sbr_header``
+     - GDS, ``signoff run``: SIGNOFF PASS; ``--release`` at c4731c8: SIGNOFF PASS
+     - +3.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 37,575 cells
+     - release_1_0.rst
+   * - clean run of f613c15, top from its floorplan, on the partitions above
+     - ``sbr_router``
+     - GDS after four ECO steps, ``signoff run``: SIGNOFF PASS; ``--release`` at c4731c8: SIGNOFF PASS; own checks: flat timing -10.2 ps at SS on one ``u_bank0`` path, port register skew 3 of 10 boundary corners over
+     - +9.3
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 27,047 cells
+     - release_1_0.rst
 
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.

@@ -137,7 +137,7 @@ rechecks. The counts went on as follows:
 
 The flow's own detailed route of the same top ended with 0 violations.
 
-* A first trial in the previous session left the fillers in place, and its
+* An earlier trial on the same database left the fillers in place, and its
   first iterations gave the same counts (364, then 168).
 * So the fillers are not the cause. Which shapes the router sees in
   conflict after reloading a routed database was not found, since its

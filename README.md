@@ -12,35 +12,37 @@ SRAM macros in all.
 
 ![routed top level](runs/sbr_router_release.png)
 
-The top level routed on its partitions, from the clean run of edfd8f2: four
+The top level routed on its partitions, from the clean run of f613c15: four
 banks along the north edge, the spine of top logic below them and the
 header partition on the south edge over the MN and SN pins.
 
 ## State
 
-**Not signed off: release 1.0 is not made.** The second clean-clone `make
-signoff` (runs/clean_run_edfd8f2.rst, commit edfd8f2) gives SIGNOFF PASS at
-`sbr_bank` and `sbr_header`, in the recorded run and in a `--release` run
-each, and SIGNOFF FAIL at `sbr_router` on three items, with every slack item
-passing:
+**Not signed off: release 1.0 is not made.** The third clean-clone `make
+signoff` (runs/release_1_0.rst, layouts of commit f613c15, figures recorded
+at c4731c8) gives SIGNOFF PASS from the machine's `signoff` at `sbr_bank`,
+`sbr_header` and `sbr_router`, for the first time in one clean run, and
+`signoff run --release` passes at every level on those layouts. Two of
+the project's own checks fail in that run, so it ends NOT SIGNED OFF, 2 of
+17 steps:
 
-* one signal pin at 414.3 ps of slew (320 ps allowed), `wire6687/A`, at the
-  end of a 250 um net that passes the header partition from a driver that is
-  already SLVT;
-* sign-off's port register skew at SS, 62.9 ps (50 ps allowed), and clock
-  slew at TT, 83.8 ps (60 ps allowed), at two chain tail registers
-  (`scan_tail_q[1]`, `scan_tail_q[3]`) that hang on a fifth-level clock
-  buffer, which the branch balance leaves early.
+* flat timing, one path at SS in func and mbist: `u_bank0/u_fb_port.in_ready`
+  into the top's `u_feedback.count_report` misses setup by 10.2 ps. The
+  capture register is clocked 46 ps before the top's mean. The top's own
+  sign-off, which reads the bank through its timing view, meets setup by
+  9.3 ps or more everywhere.
+* port register skew (30 ps per boundary), 3 of 10 boundary corners:
+  `u_bank0` at SS, 44.1 ps at the top's chain tail register
+  `scan_tail_q[1]`; `u_bank0` and `u_bank1` at FF, 34.1 and 30.0 ps, at each
+  bank's `u_rsp.entries[211]`.
 
-Of the project's own checks, every one passes in that run except port
-register skew, which the same two registers fail on `u_bank0`'s boundary.
 runs/signoff.csv is recorded from that run at every level, and the figures
-in the tables below are from it unless a row says otherwise. The layouts of
-commit 4c9d8ea (runs/sbr_router_closure_2.rst and the partition records
-before it) passed sign-off at every level, but were not made by one `make
-signoff`. RTL freeze is declared at commit c49306f; the one RTL change
-since, the head and tail registers of the partition chains at the top
-(9bfd94d), has its reason in doc/dft.rst.
+in the tables below are from it unless a row says otherwise. The fixes that
+took the top from SIGNOFF FAIL (clean run of edfd8f2,
+runs/clean_run_edfd8f2.rst) to PASS are in runs/top_tail_and_slew.rst. RTL
+freeze is declared at commit c49306f; the one RTL change since, the head
+and tail registers of the partition chains at the top (9bfd94d), has its
+reason in doc/dft.rst.
 
 | item | state |
 | --- | --- |
@@ -51,28 +53,30 @@ since, the head and tail registers of the partition chains at the top
 | testbench (tb/), 10 runs | pass on RTL, and in gate simulation at every level |
 | mutants | top draw 29 of 30 and 17 of 20, in CI |
 | coverage | over 98% of lines and branches, in CI |
-| four-state reset check (Icarus) | passes, in CI and in the clean run of edfd8f2 |
+| four-state reset check (Icarus) | passes, in CI and in the clean run of f613c15 |
 | constraints for func, shift, mbist at every level | early sign-off passes at every level, in CI |
-| scan shift and capture simulations, floorplan checks | pass at every level in the clean run of edfd8f2 |
-| `sbr_bank` | clean run of edfd8f2: SIGNOFF PASS, and PASS with `--release` |
-| `sbr_header` | clean run of edfd8f2: SIGNOFF PASS, and PASS with `--release` |
-| `sbr_router` | clean run of edfd8f2: SIGNOFF FAIL on electrical (one slew pin) and clocks (port skew and clock slew at two tail registers); setup +1.4 ps, hold +7.5 ps, shift setup +747.4 ps, IR 1.96%, 265.6 mW, 27,074 placed cells |
-| flat timing across the levels | passes in the clean run of edfd8f2: every boundary meets setup at SS and hold at FF in func and mbist (worst boundary setup +8.9 ps at `u_bank1`, hold +13.0 ps at `u_bank0`); the whole flat design reads setup +1.4 ps and hold +4.0 ps |
-| port register skew (own check, 30 ps) | fails in the clean run of edfd8f2 on 4 of 10 boundary corners: `u_bank0` 71.9 ps at SS and 39.1 ps at FF, `u_bank3` 31.2 ps at SS, `u_bank1` 30.2 ps at FF; the header's boundary passes at both corners (30.0 and 22.0 ps) |
-| IR sum of the levels | passes in the clean run of edfd8f2: VDD 2.31%, VSS 2.42% (3% allowed) |
-| SLVT share (35% of cells) | passes in the clean run of edfd8f2: bank 6.6%, header 4.7%, top 6.9%, block 6.3% |
-| partition port budgets | the partitions' constraints take the block's budgets by group (doc/integration.rst); the bank's `rsp_ready` has 450 ps outside, where the flat timing of closure 2 used 247.7 ps |
-| release 1.0 | not made (runs/clean_run_edfd8f2.rst) |
+| scan shift and capture simulations, floorplan checks | pass at every level in the clean run of f613c15 |
+| `sbr_bank` | clean run of f613c15 (layout built at c58fbc5): SIGNOFF PASS; `--release`: SIGNOFF PASS |
+| `sbr_header` | clean run of f613c15 (layout built at 86c0e6d): SIGNOFF PASS; `--release`: SIGNOFF PASS |
+| `sbr_router` | clean run of f613c15: SIGNOFF PASS, 28 checks; `--release`: SIGNOFF PASS; setup +9.3 ps, hold +10.6 ps, shift setup +796.4 ps, worst slew 286.4 ps, sign-off port skew 40.8 ps, IR 1.96%, 265.6 mW, 27,047 placed cells |
+| flat timing across the levels | fails in the clean run of f613c15 on one path at SS (func and mbist): `u_bank0` boundary -10.2 ps; every other boundary meets setup at SS (next worst `u_bank1` +10.2 ps) and every boundary meets hold at FF (worst `u_bank2` +15.8 ps) |
+| port register skew (own check, 30 ps) | fails in the clean run of f613c15 on 3 of 10 boundary corners: `u_bank0` 44.1 ps at SS and 34.1 ps at FF, `u_bank1` 30.0 ps at FF; `u_bank2`, `u_bank3` and the header pass at both corners (21.3 to 28.9 ps) |
+| IR sum of the levels | passes in the clean run of f613c15: VDD 2.31%, VSS 2.42% (3% allowed) |
+| SLVT share (35% of cells) | passes in the clean run of f613c15: bank 6.6%, header 4.7%, top 7.0%, block 6.3% |
+| partition port budgets | the partitions' constraints take the block's budgets by group (doc/integration.rst); the bank's `rsp_ready` has 450 ps outside |
+| hand-off views | `make handoff` on the layouts of the clean run of f613c15: 44 files with sizes and checksums in its manifest (build/handoff, not committed); memory test on the final netlists 3 of 3 runs; port budgets: 5 of 80 groups over the partitions' constraints, worst the bank's `fbq_ready` at 739.9 ps against 655 ps (doc/integration.rst) |
+| release 1.0 | not made (runs/release_1_0.rst) |
 
 Open items:
 
 | item | figure | cause |
 | --- | --- | --- |
-| release 1.0 | not made | the top fails sign-off in the clean run of edfd8f2 |
-| top slew | `wire6687/A` 414.3 ps at SS (320 allowed) | a 250 um net from `wire6693` (`BUFx12`, SLVT, above the header's north-west corner) past the header; the threshold-swap ECO cannot help, and a repeater needs a routed-database ECO with an incremental route |
-| top clock items | port skew 62.9 ps at SS (50 allowed) at `scan_tail_q[1]`; clock slew 83.8 ps at TT (60 allowed) at `scan_tail_q[3]` | both on `clknet_5_21__leaf_clk`, nine sinks on a fifth-level `BUFx24` over 45 um; the top's branch balance starts at the 3rd percentile of register latency and leaves these registers early |
-| port register skew, own check | 4 of 10 boundary corners over 30 ps; worst 71.9 ps at SS on `u_bank0` | at SS, `u_bank0` misses at the top's chain tail registers `scan_tail_q[1]` and `scan_tail_q[3]` (71.9 and 59.6 ps early, the clock items above), and `u_bank3` by 1.2 ps at a bank response entry register; the bank's own port registers now spread 37.6 ps at SS, against 66.5 ps before the `rsp_ready` budget |
-| ECO memory | the top's feed-trim ECO grew to 34 GB | it reads both corners' SPEF after each trial swap |
+| release 1.0 | not made | two of the project's checks fail in the clean run of f613c15 |
+| flat timing | -10.2 ps setup at SS on `u_bank0/u_fb_port.in_ready` into `u_feedback.count_report` | the capture register is clocked at 455.0 ps, about 46 ps before the top's mean; the top's sign-off times the bank through its Liberty view and meets this path |
+| port register skew, own check | 3 of 10 boundary corners over 30 ps; worst 44.1 ps at SS on `u_bank0` | `scan_tail_q[1]` (and `scan_tail_q[3]`, 33.8 ps) sit early after routing, although the tree stage lifted them to within 25 ps of the median on its placement estimate; at FF each bank's `u_rsp.entries[211]` is early inside the bank, which only a bank rebuild can move |
+| post-route repeater ECO | not in the flow | the detailed router did not converge on the reloaded routed top (runs/top_tail_and_slew.rst); the slew miss that it was for is now prevented in the clock tree stage |
+| ECO memory | the top's feed-trim ECO grew to 34 GB in the clean run of edfd8f2 | it reads both corners' SPEF after each trial swap |
+| stage stamps | a change to any `flow/scripts/cts_*.tcl` or `eco_*.tcl` rebuilds those stages of every level | the stamps take these files by pattern for every level, not only the scripts that a level's hooks read; top-only changes therefore went into `top_cts.tcl` and `eco/sbr_router/` |
 
 ## Targets and results
 
@@ -89,14 +93,14 @@ and the run records named in runs/runs.rst.
 | march over all 27 instances | 20,000 cycles | 2,659, on RTL and on the final netlists | bench `test=mbist`, `make mbist-gatesim` |
 | fail flag per instance | one each | faults in every memory type raise only their flags | bench `test=mbist_fault` (2 runs) |
 | test-mode read data | the bypass register's word | matches in every memory | bench `test=test_mode`, scan capture simulation |
-| SLVT share | 35% of cells | final netlists: bank 6.6%, header 4.7%, top 6.9%, block 6.3% (synthesis: bank 12.3%, header 7.8%, top 13.7%) | `scripts/vt_share.py` in the clean run of edfd8f2; synthesis in CI |
+| SLVT share | 35% of cells | final netlists: bank 6.6%, header 4.7%, top 7.0%, block 6.3% (synthesis: bank 12.3%, header 7.8%, top 13.7%) | `scripts/vt_share.py` in the clean run of f613c15; synthesis in CI |
 | die area | bank 18,000, header 20,400, top 140,000 um2 | 17,908, 20,189, 138,642 um2 | `signoff run` goals |
 | starting utilization | bank 52%, header 54% | 50.7%, 54.0% | floorplan check |
 | scan chains within 110% of the mean | 110% | bank 745/744.1, header 1,408/1,408, top own chains 538/537.4 | floorplan check, scan shift simulation |
-| setup, sign-off, SS | 0 | bank +15.1, header +3.3, top +1.4 ps | clean run of edfd8f2 (runs/clean_run_edfd8f2.rst) |
-| hold, sign-off, every corner | 0 | bank +8.8, header +5.4, top +7.5 ps | as above |
-| static IR drop | 3% in all (0.5% per partition, 2.5% top) | bank 0.46%, header 0.41%, top 1.96% (fed at the bumps) | `signoff run` ir, clean run of edfd8f2 |
-| placed cells | 115,000 planned | 203,389: bank 34,685 (four copies), header 37,575, top 27,074 (171,509 synthesized: 29,470 a bank, 32,367 the header, 21,262 the top) | sign-off size and placement, clean run of edfd8f2 |
+| setup, sign-off, SS | 0 | bank +15.1, header +3.3, top +9.3 ps | clean run of f613c15 (runs/release_1_0.rst) |
+| hold, sign-off, every corner | 0 | bank +8.8, header +5.4, top +10.6 ps | as above |
+| static IR drop | 3% in all (0.5% per partition, 2.5% top) | bank 0.46%, header 0.41%, top 1.96% (fed at the bumps) | `signoff run` ir, clean run of f613c15 |
+| placed cells | 115,000 planned | 203,362: bank 34,685 (four copies), header 37,575, top 27,047 (171,509 synthesized: 29,470 a bank, 32,367 the header, 21,262 the top) | sign-off size and placement, clean run of f613c15 |
 
 ## Use
 
@@ -116,7 +120,7 @@ mutants and coverage at the top (their draw and their count cover every
 module), synthesis and `signoff run --early` of every level, and `sbr_bank`
 through global placement with its floorplan check and early sign-off. A
 clean clone of commit 0728961 with an empty HOME passed it in 22 min 32 s on
-this machine, while two layouts were being routed beside it. A clean clone of commit 23df400 passed it in 16 min 16 s, with the top being placed and routed beside it, a clean clone of commit 32f860c in 16 min 55 s, a clean clone of commit 0f9601b, run with an empty environment apart from PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE and an empty HOME, in 18 min 28 s while both partitions were being routed beside it, a clean clone of commit 395dab8 the same way in 18 min 54 s, beside a sign-off run and a partition's detailed route, and a clean clone of commit ba0262a (the last change to anything that CI runs) with an empty HOME in 18 min 24 s, beside a top sign-off run.
+this machine, while two layouts were being routed beside it. A clean clone of commit 23df400 passed it in 16 min 16 s, with the top being placed and routed beside it, a clean clone of commit 32f860c in 16 min 55 s, a clean clone of commit 0f9601b, run with an empty environment apart from PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE and an empty HOME, in 18 min 28 s while both partitions were being routed beside it, a clean clone of commit 395dab8 the same way in 18 min 54 s, beside a sign-off run and a partition's detailed route, a clean clone of commit ba0262a with an empty HOME in 18 min 24 s, beside a top sign-off run, and a clean clone of commit e039666 (after the last change to any script; later commits are records and documents) with an empty HOME and an environment of PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE only, in 17 min 54 s, beside a top layout run.
 
 `make signoff` builds both partitions to GDS side by side (each with its
 ECO stage), then writes their views and port tables and builds the top,
