@@ -68,6 +68,58 @@ proc top_insertion {master corner} {
   error "top_cts: no view of $master in $list_name"
 }
 
+# Spread of a partition's port register latencies
+# The offsets of the earliest and latest port registers from the table's
+# mean, in ps, and their count. Without a table the partition counts as one
+# register at its mean.
+proc top_port_spread {master corner} {
+  if {[info exists ::env(SBR_PORT_LATENCY_DIR)]} {
+    set table [file join $::env(SBR_PORT_LATENCY_DIR) ${master}_${corner}.tsv]
+    if {[file exists $table]} {
+      set values {}
+      set channel [open $table]
+      while {[gets $channel line] >= 0} {
+        if {$line ne "" && ![string match "#*" $line]} {
+          lappend values [lindex [split $line "\t"] 2]
+        }
+      }
+      close $channel
+      if {[llength $values] > 0} {
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        return [dict create min [expr {[tcl::mathfunc::min {*}$values] - $mean}] \
+          max [expr {[tcl::mathfunc::max {*}$values] - $mean}] n [llength $values]]
+      }
+    }
+  }
+  return [dict create min 0.0 max 0.0 n 1]
+}
+
+# Time the partitions' outputs late in the top's flow
+# The partitions' timing views under-read their clock-to-output arcs against
+# flat timing. In the clean run of commit f613c15, u_bank0's fbq_ready took
+# 410.1 ps at SS through the view in the top's sign-off, and 428.2 ps from
+# the clock pin in flat timing, 4.4% more: the feed brings the clock to the
+# pin with 74.6 ps of slew, and the views and port tables were written with
+# the pin driven by an ideal or a BUFx4 edge. Flat timing missed that path
+# by 10.2 ps while the top met it by 9.3 ps. The top's clock tree repair and
+# its ECO therefore time every partition's cell arcs with a late derate of
+# 1.10 in place of the constraints' 1.05, which leaves that 4.4% on the
+# top's side of each path. Sign-off, flat timing and the port checks read
+# the constraints alone.
+proc top_partition_margin {{derate 1.10}} {
+  set partitions {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match sbr_* [[$inst getMaster] getName]]} {
+      lappend partitions [$inst getName]
+    }
+  }
+  if {[llength $partitions] == 0} {
+    error "top_cts: no partition instance for the output margin"
+  }
+  set_timing_derate -late -cell_delay $derate [get_cells $partitions]
+  puts "top_cts: partition arcs timed with a late derate of $derate: [join [lsort $partitions] { }]"
+}
+
 # Find the top registers on a boundary
 # These are the registers that meet the partition's port registers, found as
 # the port skew check finds them: the ends of the paths through the
@@ -109,70 +161,120 @@ proc top_boundary_registers {inst_name} {
   return [dict keys $clock_pins]
 }
 
-# Mean clock arrival at a boundary's top registers, in ps for each corner
-proc top_boundary_mean {pin_names} {
-  set sums [dict create]
-  set count 0
+# Clock arrival at a boundary's top registers, for each corner
+# A dict of corner -> mean, min, max and n, in ps.
+proc top_boundary_stats {pin_names} {
+  set stats [dict create]
   foreach pin_name $pin_names {
     set arrival [top_arrival $pin_name]
     if {[dict size $arrival] == 0} {
       error "top_cts: no clk arrival at $pin_name"
     }
     dict for {corner value} $arrival {
-      if {[dict exists $sums $corner]} {
-        set value [expr {[dict get $sums $corner] + $value}]
+      if {![dict exists $stats $corner]} {
+        dict set stats $corner [dict create sum 0.0 min $value max $value n 0]
       }
-      dict set sums $corner $value
+      set entry [dict get $stats $corner]
+      dict set entry sum [expr {[dict get $entry sum] + $value}]
+      dict set entry min [expr {min([dict get $entry min], $value)}]
+      dict set entry max [expr {max([dict get $entry max], $value)}]
+      dict set entry n [expr {[dict get $entry n] + 1}]
+      dict set stats $corner $entry
     }
-    incr count
   }
-  dict for {corner value} $sums {
-    dict set sums $corner [expr {$value / $count}]
+  dict for {corner entry} $stats {
+    dict set entry mean [expr {[dict get $entry sum] / [dict get $entry n]}]
+    dict set stats $corner $entry
   }
-  return $sums
+  return $stats
+}
+
+# The port skew check's worst register on a boundary
+# The check takes the top and partition registers of a boundary together,
+# and reads each register's distance from their common mean. With the top
+# registers' offsets from their own mean (tmin, tmax, nt) and the partition
+# port registers' offsets from theirs (pmin, pmax, np), and the partition's
+# mean late by L against the top's, the common mean lies np * L / (nt + np)
+# after the top's, and the worst distance is the largest of four lines in L.
+proc feed_worst {model late} {
+  dict with model {
+    set mean [expr {$np * $late / double($nt + $np)}]
+    return [expr {max($tmax - $mean, $mean - $tmin, $pmax + $late - $mean, $mean - $pmin - $late)}]
+  }
+}
+
+# The lateness at which the worst distance is least
+# The worst distance is convex in L, so a ternary search finds its least.
+proc feed_centre {model} {
+  set low -200.0
+  set high 200.0
+  for {set step 0} {$step < 80} {incr step} {
+    set a [expr {$low + ($high - $low) / 3.0}]
+    set b [expr {$high - ($high - $low) / 3.0}]
+    if {[feed_worst $model $a] <= [feed_worst $model $b]} {
+      set high $b
+    } else {
+      set low $a
+    }
+  }
+  return [expr {($low + $high) / 2.0}]
 }
 
 # Report the feeds against the register tree
 # The partition's port register latencies come from the port skew tables,
 # which read late arrivals with the constraints' 5% late derate, while these
-# arrivals have none. The pin arrival and the boundary mean are therefore
-# scaled by the same derate before they are compared, as the check compares
-# them.
-proc top_report {label {boundaries {}}} {
+# arrivals have none. The pin arrival and the boundary's top registers are
+# therefore scaled by the same derate before they are compared, as the check
+# compares them.
+#
+# Each feed aims at the port skew check rather than at equal means. In the
+# clean run of commit f613c15 the banks' port registers spread from 24 ps
+# before their mean to 16 ps after it, and equal means left the earliest
+# bank register 30.0 and 34.1 ps from the common mean at FF (30 ps allowed),
+# where a bank 10 ps later would have met it. The lateness returned is
+# therefore the partition's lateness less the lateness at which the check's
+# worst register is least (feed_centre), at each corner; the model of each
+# boundary is kept in ::feed_model for the trim's cost.
+proc top_report {label} {
   upvar 1 insertion insertion corners corners clock_derate derate boundary_pins boundary_pins
   set lateness [dict create]
   foreach entry $::sbr_macro_clocks {
     set inst_name [lindex $entry 0]
+    set master [[[ord::get_db_block] findInst $inst_name] getMaster]
     set arrival [top_arrival $inst_name/[lindex $entry 1]]
-    if {[dict exists $boundaries $inst_name]} {
-      set boundary [dict get $boundaries $inst_name]
-    } else {
-      set boundary [top_boundary_mean [dict get $boundary_pins $inst_name]]
-    }
+    set stats [top_boundary_stats [dict get $boundary_pins $inst_name]]
     set line [format "top_cts: %-10s %-8s" $label $inst_name]
     foreach corner $corners {
+      set top [dict get $stats $corner]
+      set spread [top_port_spread [$master getName] $corner]
+      set model [dict create \
+        tmin [expr {$derate * ([dict get $top min] - [dict get $top mean])}] \
+        tmax [expr {$derate * ([dict get $top max] - [dict get $top mean])}] \
+        nt [dict get $top n] pmin [dict get $spread min] pmax [dict get $spread max] np [dict get $spread n]]
       set late [expr {$derate * [dict get $arrival $corner] + [dict get $insertion $inst_name $corner] \
-        - $derate * [dict get $boundary $corner]}]
-      dict set lateness $inst_name $corner $late
-      append line [format "  %s pin %6.1f boundary %6.1f flops %+6.1f ps" $corner [dict get $arrival $corner] \
-        [dict get $boundary $corner] $late]
+        - $derate * [dict get $top mean]}]
+      set centre [feed_centre $model]
+      dict set model centre $centre
+      set ::feed_model($inst_name,$corner) $model
+      dict set lateness $inst_name $corner [expr {$late - $centre}]
+      append line [format "  %s pin %6.1f boundary %6.1f flops %+6.1f ps (aim %+5.1f, worst %4.1f)" $corner \
+        [dict get $arrival $corner] [dict get $top mean] $late $centre [feed_worst $model $late]]
     }
     puts $line
   }
-  if {[dict size $boundaries] == 0} {
-    set line [format "top_cts: %-10s top flops" $label]
-    foreach corner $corners {
-      append line [format "  %s mean %6.1f ps" $corner [mean_clock_arrival clk $corner]]
-    }
-    puts $line
+  set line [format "top_cts: %-10s top flops" $label]
+  foreach corner $corners {
+    append line [format "  %s mean %6.1f ps" $corner [mean_clock_arrival clk $corner]]
   }
+  puts $line
   return $lateness
 }
 
 # Balance on the mean of the corners
 # The BUFx2 delays scale 1.8 times from fast to slow and the partitions'
 # port register latencies 1.7 times, so no count of buffers matches both
-# corners. The feeds are set on the lateness averaged over the corners.
+# corners. The feeds are set on the lateness (less each corner's best
+# lateness, top_report) averaged over the corners.
 proc top_balance {lateness inst_name} {
   set values [dict values [dict get $lateness $inst_name]]
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -216,20 +318,37 @@ proc feed_master {inst_name master_name} {
 }
 
 # Score the balance
-# Each feed counts by its lateness at every corner. The feeds' wires scale
-# less from fast to slow than the partitions' trees, and the flavors scale
-# differently, so a mix of flavors can bring both corners closer.
+# Each feed counts by its cost at every corner (feed_value_cost). The feeds'
+# wires scale less from fast to slow than the partitions' trees, and the
+# flavors scale differently, so a mix of flavors can bring both corners
+# closer.
 proc feed_cost {lateness {names {}}} {
   if {$names eq ""} {
     set names [dict keys $lateness]
   }
   set cost 0.0
   foreach inst_name $names {
-    foreach value [dict values [dict get $lateness $inst_name]] {
-      set cost [expr {$cost + $value * $value}]
+    dict for {corner value} [dict get $lateness $inst_name] {
+      set cost [expr {$cost + [feed_value_cost $inst_name $corner $value]}]
     }
   }
   return $cost
+}
+
+# Cost of one boundary at one corner
+# value is the lateness less the check's best lateness (top_report). Where
+# the boundary has a model, a lateness whose worst register stays within
+# feed_goal of the mean costs only a light pull towards the best lateness,
+# and beyond that the excess counts squared. Other targets (the tck gap)
+# count their value squared.
+set ::feed_goal 24.0
+proc feed_value_cost {target corner value} {
+  if {![info exists ::feed_model($target,$corner)]} {
+    return [expr {$value * $value}]
+  }
+  set model $::feed_model($target,$corner)
+  set excess [expr {max(0.0, [feed_worst $model [expr {[dict get $model centre] + $value}]] - $::feed_goal)}]
+  return [expr {10.0 * $excess * $excess + 0.1 * $value * $value}]
 }
 
 # Trim the feeds by threshold swaps
@@ -270,9 +389,10 @@ proc feed_measure {cells steps pins {clock clk}} {
   return $effects
 }
 
-# Pick swaps while they lower the summed squares of the targets' errors
+# Pick swaps while they lower the summed cost of the targets' errors
 # error is a dict of target -> corner -> value, and an effect adds
-# weight * change at its pin to each target that the pin moves.
+# weight * change at its pin to each target that the pin moves. Each value
+# is costed by feed_value_cost.
 proc feed_select {error effects targets} {
   set chosen {}
   set used [dict create]
@@ -281,7 +401,7 @@ proc feed_select {error effects targets} {
     set best_cost 0.0
     foreach {target pin weight} $targets {
       dict for {corner value} [dict get $error $target] {
-        set best_cost [expr {$best_cost + $value * $value}]
+        set best_cost [expr {$best_cost + [feed_value_cost $target $corner $value]}]
       }
     }
     set start_cost $best_cost
@@ -294,7 +414,7 @@ proc feed_select {error effects targets} {
       foreach {target pin weight} $targets {
         dict for {corner value} [dict get $error $target] {
           set value [expr {$value + $weight * [dict get $change $pin $corner]}]
-          set cost [expr {$cost + $value * $value}]
+          set cost [expr {$cost + [feed_value_cost $target $corner $value]}]
         }
       }
       if {$cost < $best_cost - 1.0} {

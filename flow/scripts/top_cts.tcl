@@ -27,6 +27,7 @@ foreach entry $::sbr_macro_clocks {
 # Read the constraints with the tree built
 set ::clock_tree_built 1
 source $::env(SBR_SDC)
+top_partition_margin
 top_update
 
 # Balance the register tree itself
@@ -45,7 +46,15 @@ top_update
 # the median arrival at the slow corner gets a BUFx2 ahead of its clock
 # pin, beside it, which also gives it a short clock net of its own. This
 # repeats while a register stays that far ahead, up to max_rounds buffers.
-proc top_lift_registers {pin_names lift_gap max_rounds} {
+#
+# In the clean run of commit f613c15 one buffer took the two tail registers
+# to 22 and 9 ps before the median on this placement estimate, but after
+# routing the port skew check read them 44.1 and 33.8 ps before the mean at
+# SS: they hang a level higher in the tree than the registers round them,
+# and the estimate under-reads the leaf nets that the others have and they
+# have not. A register that was lifted once is therefore lifted again while
+# it stays more than settle_gap before the median.
+proc top_lift_registers {pin_names lift_gap settle_gap max_rounds} {
   set master BUFx2_ASAP7_75t_L
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -61,10 +70,12 @@ proc top_lift_registers {pin_names lift_gap max_rounds} {
   puts [format "top_lift: median %.1f ps at the %s corner, registers earlier than %.1f ps are lifted" \
     $median $corner [expr {$median - $lift_gap}]]
   set inserted 0
+  set lifted [dict create]
   for {set round 1} {$round <= $max_rounds} {incr round} {
     set early {}
     dict for {pin_name value} $arrival {
-      if {$value < $median - $lift_gap} {
+      set gap [expr {[dict exists $lifted $pin_name] ? $settle_gap : $lift_gap}]
+      if {$value < $median - $gap} {
         lappend early $pin_name
       }
     }
@@ -81,6 +92,7 @@ proc top_lift_registers {pin_names lift_gap max_rounds} {
         -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
         -buffer_name $name -net_name ${name}_clk
       puts [format "top_lift: round %d, %s at %.1f ps gets %s" $round $pin_name [dict get $arrival $pin_name] $name]
+      dict set lifted $pin_name 1
       incr index
     }
     incr inserted $index
@@ -95,7 +107,7 @@ proc top_lift_registers {pin_names lift_gap max_rounds} {
   }
   return $inserted
 }
-top_lift_registers [lb_register_pins] 25.0 6
+top_lift_registers [lb_register_pins] 25.0 5.0 6
 top_update
 
 # Save the loads of the register tree root
