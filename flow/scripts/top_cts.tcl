@@ -3,7 +3,21 @@
 set script_dir [file dirname [file normalize [info script]]]
 set block [ord::get_db_block]
 set feed_master BUFx12f_ASAP7_75t_L
+# The tck tree's delays
 set delay_master BUFx2_ASAP7_75t_L
+# Flavors of the clk delay chains
+# The register tree is wire-heavy and scales less from FF to SS than a chain
+# of buffers, so with like chains on both sides a partition that is balanced
+# at SS arrives early at FF. In the clean run of commit f613c15 the bank
+# feeds ended 16 ps earlier at FF than at SS against the top's registers,
+# and a global route at commit edc2dab read 40 ps. A BUFx2 takes
+# 1.96 times its FF delay at SS in RVT and 1.69 times in SLVT (Liberty, small
+# load), so the register tree's root delays are RVT and the feeds' delays
+# SLVT: at equal balance at SS, six feed delays and seven root delays of
+# that build then leave a bank about 17 ps later at FF. The threshold swaps
+# of the later trims move these one flavor either way.
+set root_delay_master BUFx2_ASAP7_75t_R
+set feed_delay_master BUFx2_ASAP7_75t_SL
 set feed_spacing 90.0
 
 if {![info exists ::sbr_macro_clocks] || [llength $::sbr_macro_clocks] == 0} {
@@ -224,7 +238,7 @@ while {$root_delays < 40} {
     break
   }
   set name clk_root_delay$root_delays
-  insert_buffer -buffer_cell $delay_master -load_pins [get_pins $root_loads] -location $root_location \
+  insert_buffer -buffer_cell $root_delay_master -load_pins [get_pins $root_loads] -location $root_location \
     -buffer_name $name -net_name ${name}_clk
   incr root_delays
   top_update
@@ -245,7 +259,7 @@ dict for {inst_name head} $feed_heads {
       break
     }
     set name [string map {. _} $inst_name]_clkfeed_delay$added
-    insert_buffer -buffer_cell $delay_master -load_pins [get_pins $head] -location $root_location \
+    insert_buffer -buffer_cell $feed_delay_master -load_pins [get_pins $head] -location $root_location \
       -buffer_name $name -net_name ${name}_clk
     incr added
     top_update
