@@ -520,10 +520,10 @@ tables against them. It was seen to fail on copies of the SDC with the
 descriptor maximum at 700 ps (late by 22.0 ps), with ``shift_outside`` at
 2,000 ps (five shift groups late), with an unparsed table line and without a
 default entry. Both partitions built to these constraints pass sign-off in
-the clean runs of runs/clean_run_edfd8f2.rst and runs/release_1_0.rst.
+the clean runs of runs/clean_run_edfd8f2.rst and runs/clean_run_f613c15.rst.
 
 ``make handoff`` ran ``make port-budgets`` on the layouts of the clean run of
-f613c15 (runs/release_1_0.rst). It reported ``PORT BUDGETS FAIL, 5 of 80
+f613c15 (runs/clean_run_f613c15.rst). It reported ``PORT BUDGETS FAIL, 5 of 80
 group budgets exceed the partitions' constraints``:
 
 * the bank's feedback-queue outputs (``fbq_ready``) in func and mbist use
@@ -964,7 +964,7 @@ What you must time at the chip
 Known weak points
 -----------------
 
-The block is not signed off. In the clean run of runs/release_1_0.rst
+The block is not signed off. In the clean run of runs/clean_run_f613c15.rst
 (layouts of commit f613c15) the ``signoff`` command passes at every level,
 with ``--release`` too, but two of the project's own checks fail. The
 points below are open.

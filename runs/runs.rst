@@ -436,7 +436,7 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 0
      - 34,685 cells
-     - release_1_0.rst
+     - clean_run_f613c15.rst
    * - as above
      - ``sbr_header``
      - GDS, ``signoff run``: SIGNOFF PASS; ``--release`` at c4731c8: SIGNOFF PASS
@@ -446,7 +446,7 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 0
      - 37,575 cells
-     - release_1_0.rst
+     - clean_run_f613c15.rst
    * - clean run of f613c15, top from its floorplan, on the partitions above
      - ``sbr_router``
      - GDS after four ECO steps, ``signoff run``: SIGNOFF PASS; ``--release`` at c4731c8: SIGNOFF PASS; own checks: flat timing -10.2 ps at SS on one ``u_bank0`` path, port register skew 3 of 10 boundary corners over
@@ -456,7 +456,7 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 0
      - 27,047 cells
-     - release_1_0.rst
+     - clean_run_f613c15.rst
 
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.

@@ -1,9 +1,11 @@
-Release 1.0 candidate: clean run of f613c15 (not released)
+Clean run of f613c15 (release 1.0 candidate, not released)
 ===========================================================
 
-Release 1.0 is not made. This is the record of the third ``make signoff``
-from a clean clone that was to make it. The earlier attempts are in
-runs/clean_run_60986ed.rst and runs/clean_run_edfd8f2.rst.
+Release 1.0 was not made from this run. This is the record of the third
+``make signoff`` from a clean clone that was to make it. The earlier
+attempts are in runs/clean_run_60986ed.rst and runs/clean_run_edfd8f2.rst;
+the causes of this run's two misses and their fixes are in
+runs/boundary_feeds.rst, and the next attempt in runs/release_1_0.rst.
 
 In this run the machine's ``signoff`` gives SIGNOFF PASS at all three
 levels, in the recorded run and in a ``--release`` run of each. Two of the
@@ -190,7 +192,10 @@ Causes and next steps
     SS (455.0 against about 501 ps). The path into it from ``u_bank0``
     misses by 10.2 ps in flat timing, although the top's own sign-off, which
     reads the bank through its timing view, meets setup everywhere by 9.3 ps
-    or more.
+    or more. (Corrected later, in runs/boundary_feeds.rst: 455.0 ps is the
+    capture clock with the early 0.95 derate, and the port skew table puts
+    the register 10.5 ps before the common mean. The cause is that the
+    bank's view reads the path 18 ps faster than flat timing.)
   * Next steps (not tried): a smaller lift gap, so that the estimate leaves
     margin for the routed tree; a lift judged on the global route's
     parasitics as well; and a flat setup check of the boundary paths in the

@@ -1,0 +1,128 @@
+Top: port register skew and flat timing at the bank boundaries
+===============================================================
+
+The clean run of commit f613c15 (runs/clean_run_f613c15.rst) gave SIGNOFF
+PASS at every level and failed two of the project's own checks: port
+register skew on 3 of 10 boundary corners, and flat timing on one path.
+This record gives their causes, read from that run's build, and the fixes
+of commits edc2dab and dcbcf06. The run that tries them is recorded in
+runs/release_1_0.rst.
+
+The checks' lines
+-----------------
+
+From ``make signoff`` on f613c15 (``scripts/port_skew.tcl`` and
+``scripts/flat_timing.tcl``):
+
+.. code-block:: text
+
+   port_skew: u_bank0 806 top and 658 partition registers, clk pin 164.8 ps, top mean 354.8 ps,
+              arrival 312.7 to 374.1 ps, mean 346.8 ps, spread 61.4 ps, worst 34.1 ps from the mean (budget 30.0): FAIL
+   port_skew: u_bank1 ... arrival 318.7 to 373.9 ps, mean 348.7 ps, spread 55.2 ps, worst 30.0 ps from the mean (budget 30.0): FAIL
+   port_skew: u_bank0 (SS) ... arrival 493.1 to 550.6 ps, mean 537.2 ps, spread 57.5 ps, worst 44.1 ps from the mean (budget 30.0): FAIL
+
+   flat_timing: worst setup -10.2 ps
+   u_feedback.count_report$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1405.76 1415.94 -10.19 (VIOLATED)
+   Startpoint: u_bank0/u_fb_port.in_ready$_SDFF_PN0_
+
+The first two are at FF, the third at SS; the flat miss is at SS, in func
+and in mbist.
+
+Causes
+------
+
+The build of f613c15 was read with scratch sessions: the port skew tables
+of each boundary (``build/port_skew``), the top's tree, route and ECO logs,
+and an OpenROAD session on the routed top with sign-off's SS parasitics.
+
+**Tail registers at SS.** ``scan_tail_q[1]`` and ``scan_tail_q[3]`` hang on
+the fifth-level net of the register tree (runs/top_tail_and_slew.rst). The
+tree stage gave each one BUFx2, which took them to 337.3 and 351.3 ps
+against a median of 359.0 ps on the placement estimate, within the 25 ps
+that it asked. After routing they were 44.1 and 33.8 ps before the common
+mean at SS: the registers round them sit one leaf buffer and a leaf net
+lower, and the estimate under-reads those leaf nets, so the routed gap is
+about twice the estimated one.
+
+**Banks at FF.** The check reads each register's distance from the mean of
+the boundary's top and partition registers together. The feeds were set
+to equal means: the partition's port register mean equal to the mean of
+the top registers on its boundary. The banks' own port registers are not
+centred on their mean: at FF they run from 24.4 ps before it
+(``u_rsp.entries[211]``) to 16.0 ps after it. Equal means therefore leave
+the earliest bank register furthest out. From the tables, with the top
+registers held, a bank 11 to 17 ps later at FF would have met the check
+(u_bank0 best 21.8 ps with the tail registers left out, u_bank1 20.9 ps).
+
+The feeds could not be set later at FF alone. After the routed trim,
+u_bank0's mean was +4.6 ps against its top registers at SS and -13.5 ps at
+FF. The register tree is wire-heavy and scales less from FF to SS than the
+feeds' buffer chains, and a threshold swap that moves a feed later at FF
+moves it about 1.8 times as far at SS.
+
+**Flat miss.** The top's sign-off reads ``u_bank0/fbq_ready`` through the
+bank's timing view: 410.1 ps from the clock pin at SS (390.6 ps in the view,
+with the constraints' 5% late derate). Flat timing reads the same stretch
+as 428.2 ps: the bank's clock reaches ``u_fb_port.in_ready`` 8.8 ps later
+than the port table says (the feed brings the clock to the pin with
+74.6 ps of slew; the table was written with the pin driven by a BUFx4), and
+the register's output stage reads 9 ps slower. The top's sign-off met the
+path by +9.3 ps, its worst, and flat timing missed it by 10.2 ps. The
+capture register's clock arrival in the flat report, 455.0 ps, is the early
+(0.95) derated arrival, not an early register: the port skew table puts it
+10.5 ps before the common mean at SS.
+
+Fixes
+-----
+
+All four are in the top's tree stage and its ECO, so no partition layout
+changed.
+
+1. **Lift until settled** (``top_cts.tcl``, edc2dab). A register that the
+   tree stage lifts once is lifted again while it stays more than 5 ps
+   before the median (25 ps before the first time). In a scratch tree stage
+   on the f613c15 placement both tail registers took a second buffer and
+   the earliest register was 346.7 ps against the median of 359.0 ps.
+
+2. **Aim at the check** (``clock_feeds.tcl``, edc2dab). For each boundary
+   and corner the feed code now keeps a model of the check: the top
+   registers' earliest and latest offsets from their mean (with the 5%
+   derate), the partition's from its port table, and their counts. The
+   worst distance from the common mean is the largest of four lines in the
+   partition's lateness, so it is convex, and a ternary search finds the
+   lateness at which it is least. The tree stage balances each feed to that
+   lateness instead of zero, averaged over the corners. The global route
+   and routed trims cost each boundary and corner by the excess of the
+   check's worst over 24 ps, squared and weighted 10, plus a tenth of the
+   square of the distance from the best lateness. The logs print the best
+   lateness ("aim") and the predicted worst at each step.
+
+3. **Flavors of the delay chains** (``top_cts.tcl``, dcbcf06). A BUFx2
+   scales 1.96 times from FF to SS in RVT and 1.69 times in SLVT (Liberty,
+   small load). The register tree's root delays are now RVT and the feeds'
+   delays SLVT, so that at an equal balance at SS the feeds arrive later at
+   FF. With f613c15's six feed delays and seven root delays this is about
+   17 ps. The global route of a scratch build at edc2dab, with the root and
+   feed delays both LVT, had trimmed u_bank0 to +22.8 ps at SS and -17.2 ps
+   at FF, a predicted worst of 33.8 ps at FF.
+
+4. **Output margin** (``clock_feeds.tcl``, ``eco/sbr_router/2_func_swaps.tcl``,
+   edc2dab). The top's tree repair and its func ECO time every partition's
+   cell arcs with a late derate of 1.10 in place of the constraints' 1.05,
+   the 4.4% by which the view under-reads the flat path. The ECO reads the
+   constraints through a generated copy that adds the margin after them.
+   Sign-off, flat timing and the port checks read the constraints alone.
+   The margin is not a timing exception: it adds pessimism only to the
+   top's own repair.
+
+What was not tried
+------------------
+
+* A buffer at the end of each feed, beside the partition's clock pin, would
+  cut the 74.6 ps of slew there and the 8.8 ps by which flat timing reads
+  the bank's tree later than its table. It would also replace about 22 ps
+  of wire in each feed with cell delay, which scales more from FF to SS,
+  and so work against fix 3. It was left out.
+* The banks' earliest port register, ``u_rsp.entries[211]``, is 10 ps
+  before the next one in the bank at both corners. Only a bank rebuild can
+  move it.

@@ -19,7 +19,7 @@ header partition on the south edge over the MN and SN pins.
 ## State
 
 **Not signed off: release 1.0 is not made.** The third clean-clone `make
-signoff` (runs/release_1_0.rst, layouts of commit f613c15, figures recorded
+signoff` (runs/clean_run_f613c15.rst, layouts of commit f613c15, figures recorded
 at c4731c8) gives SIGNOFF PASS from the machine's `signoff` at `sbr_bank`,
 `sbr_header` and `sbr_router`, for the first time in one clean run, and
 `signoff run --release` passes at every level on those layouts. Two of
@@ -65,7 +65,7 @@ reason in doc/dft.rst.
 | SLVT share (35% of cells) | passes in the clean run of f613c15: bank 6.6%, header 4.7%, top 7.0%, block 6.3% |
 | partition port budgets | the partitions' constraints take the block's budgets by group (doc/integration.rst); the bank's `rsp_ready` has 450 ps outside |
 | hand-off views | `make handoff` on the layouts of the clean run of f613c15: 44 files with sizes and checksums in its manifest (build/handoff, not committed); memory test on the final netlists 3 of 3 runs; port budgets: 5 of 80 groups over the partitions' constraints, worst the bank's `fbq_ready` at 739.9 ps against 655 ps (doc/integration.rst) |
-| release 1.0 | not made (runs/release_1_0.rst) |
+| release 1.0 | not made (runs/clean_run_f613c15.rst) |
 
 Open items:
 
@@ -97,7 +97,7 @@ and the run records named in runs/runs.rst.
 | die area | bank 18,000, header 20,400, top 140,000 um2 | 17,908, 20,189, 138,642 um2 | `signoff run` goals |
 | starting utilization | bank 52%, header 54% | 50.7%, 54.0% | floorplan check |
 | scan chains within 110% of the mean | 110% | bank 745/744.1, header 1,408/1,408, top own chains 538/537.4 | floorplan check, scan shift simulation |
-| setup, sign-off, SS | 0 | bank +15.1, header +3.3, top +9.3 ps | clean run of f613c15 (runs/release_1_0.rst) |
+| setup, sign-off, SS | 0 | bank +15.1, header +3.3, top +9.3 ps | clean run of f613c15 (runs/clean_run_f613c15.rst) |
 | hold, sign-off, every corner | 0 | bank +8.8, header +5.4, top +10.6 ps | as above |
 | static IR drop | 3% in all (0.5% per partition, 2.5% top) | bank 0.46%, header 0.41%, top 1.96% (fed at the bumps) | `signoff run` ir, clean run of f613c15 |
 | placed cells | 115,000 planned | 203,362: bank 34,685 (four copies), header 37,575, top 27,047 (171,509 synthesized: 29,470 a bank, 32,367 the header, 21,262 the top) | sign-off size and placement, clean run of f613c15 |
