@@ -964,10 +964,12 @@ What you must time at the chip
 Known weak points
 -----------------
 
-The block is not signed off. In the clean run of runs/clean_run_f613c15.rst
-(layouts of commit f613c15) the ``signoff`` command passes at every level,
-with ``--release`` too, but two of the project's own checks fail. The
-points below are open.
+The block is not signed off. In the clean run of runs/release_1_0.rst
+(commit dcbcf06) the partitions pass the ``signoff`` command, the top fails
+it on one pin's slew, and port register skew fails on one boundary corner.
+The clean run of runs/clean_run_f613c15.rst passed the ``signoff`` command
+at every level, with ``--release`` too, and failed flat timing and port
+register skew. The points below are open.
 
 .. list-table::
    :header-rows: 1
@@ -977,27 +979,32 @@ points below are open.
      - cause
    * - release 1.0
      - not made
-     - flat timing and port register skew fail in the clean run of f613c15
+     - the top's sign-off (one slew pin) and port register skew (one
+       boundary corner) fail in the clean run of dcbcf06
+   * - top slew
+     - clean run of dcbcf06: ``u_bank1/scan_in[2]`` at 324.2 ps at SS, 320 ps
+       allowed
+     - the net runs 194 um from one BUFx12f; the setup repair after global
+       routing removed the repeater that the tree stage had placed
    * - flat timing across the levels
-     - -10.2 ps of setup at SS in func and mbist, on
-       ``u_bank0/u_fb_port.in_ready`` into the top's
-       ``u_feedback.count_report``; every other boundary meets setup at SS
-       and every boundary meets hold at FF
-     - the capture register is clocked at 455.0 ps, about 46 ps before the
-       top's mean; the top's sign-off reads the bank through its Liberty view
-       and meets this path, so only flat timing shows it. A chip that times
-       the block through its views will not see it either.
+     - passes in the clean run of dcbcf06: SS setup +7.4 ps, FF hold
+       +5.0 ps. In the clean run of f613c15 it missed by 10.2 ps on
+       ``u_bank0/fbq_ready`` into the top's ``u_feedback.count_report``
+     - the partitions' views read their clock-to-output arcs up to 4.4%
+       faster than flat timing (the feeds bring the clock to the partition
+       pin with up to 75 ps of slew at SS, and the views assume a sharp
+       edge). The top's own flow now times the partitions' arcs with a late
+       derate of 1.10 (runs/boundary_feeds.rst). A chip that times the
+       block through the views should leave the same margin on paths from
+       the partitions' outputs.
    * - port register skew (own check, 30 ps per boundary, partition and top
        registers together)
-     - clean run of f613c15: 3 of 10 boundary corners over, ``u_bank0``
-       44.1 ps at SS and 34.1 ps at FF, ``u_bank1`` 30.0 ps at FF; the other
-       boundaries pass (21.3 to 28.9 ps)
-     - at SS the top's chain tail registers ``scan_tail_q[1]`` and
-       ``scan_tail_q[3]`` sit 44.1 and 33.8 ps early after routing, although
-       the tree stage lifted them to within 25 ps of the median on its
-       estimate; at FF each bank's ``u_rsp.entries[211]`` is early inside the
-       bank. Sign-off's own port skew (50 ps from the mean of all
-       registers) passes at 40.8 ps.
+     - clean run of dcbcf06: ``u_header`` 33.1 ps at SS, the other nine
+       boundary corners 20.8 to 29.8 ps. Sign-off's own port skew (50 ps
+       allowed) reads 26.8 ps
+     - the banks' and the header's port registers are not centred on their
+       means, so the feeds now aim at the check's best lateness; the trim's
+       extraction reads clock arrivals about 2% earlier than the check
    * - partition clock feeds across corners
      - after the route ECO of closure 2 the feeds lay within -2.3 to +5.0 ps
        of their boundaries at SS and -14.2 to +1.5 ps at FF

@@ -5,8 +5,8 @@ The clean run of commit f613c15 (runs/clean_run_f613c15.rst) gave SIGNOFF
 PASS at every level and failed two of the project's own checks: port
 register skew on 3 of 10 boundary corners, and flat timing on one path.
 This record gives their causes, read from that run's build, and the fixes
-of commits edc2dab and dcbcf06. The run that tries them is recorded in
-runs/release_1_0.rst.
+of commits edc2dab and dcbcf06. The clean run of dcbcf06 that tried them
+is recorded in runs/release_1_0.rst.
 
 The checks' lines
 -----------------
@@ -126,3 +126,45 @@ What was not tried
 * The banks' earliest port register, ``u_rsp.entries[211]``, is 10 ps
   before the next one in the bank at both corners. Only a bank rebuild can
   move it.
+
+Results
+-------
+
+In the clean run of dcbcf06 (runs/release_1_0.rst), against the clean run
+of f613c15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - f613c15
+     - dcbcf06
+   * - flat timing, SS setup, worst
+     - -10.2 ps (``u_bank0``)
+     - +7.4 ps (``u_bank3``); ``u_bank0`` +141.3 ps
+   * - flat timing, FF hold, worst boundary
+     - +15.8 ps
+     - +12.0 ps
+   * - port skew at SS, u_bank0 to u_bank3, u_header (ps)
+     - 44.1, 25.3, 28.9, 28.0, 27.9
+     - 27.6, 27.3, 27.4, 29.8, 33.1
+   * - port skew at FF, same order (ps)
+     - 34.1, 30.0, 21.3, 23.5, 27.4
+     - 24.1, 22.7, 22.2, 26.9, 20.8
+   * - boundaries over 30 ps
+     - 3 of 10
+     - 1 of 10 (``u_header`` at SS)
+   * - sign-off port skew (50 ps allowed)
+     - 40.8 ps
+     - 26.8 ps
+   * - top sign-off setup and hold
+     - +9.3, +10.6 ps
+     - +5.6, +8.0 ps
+
+The tree stage lifted both tail registers twice; they are no longer among
+the early registers of any boundary. The routed feed trim predicted every
+boundary within 29.2 ps of its mean; the check read the header 6.4 ps
+worse than predicted, since it reads every clock arrival about 2% later
+than the trim's extraction (runs/release_1_0.rst). A calibration of the
+trim's extraction against the check's, or a lower goal than 24 ps for a
+boundary with a narrow band, is the next step.

@@ -12,37 +12,38 @@ SRAM macros in all.
 
 ![routed top level](runs/sbr_router_release.png)
 
-The top level routed on its partitions, from the clean run of f613c15: four
+The top level routed on its partitions, from the clean run of dcbcf06: four
 banks along the north edge, the spine of top logic below them and the
 header partition on the south edge over the MN and SN pins.
 
 ## State
 
-**Not signed off: release 1.0 is not made.** The third clean-clone `make
-signoff` (runs/clean_run_f613c15.rst, layouts of commit f613c15, figures recorded
-at c4731c8) gives SIGNOFF PASS from the machine's `signoff` at `sbr_bank`,
-`sbr_header` and `sbr_router`, for the first time in one clean run, and
-`signoff run --release` passes at every level on those layouts. Two of
-the project's own checks fail in that run, so it ends NOT SIGNED OFF, 2 of
-17 steps:
+**Not signed off: release 1.0 is not made.** The fourth clean-clone `make
+signoff` (runs/release_1_0.rst, commit dcbcf06, recorded in
+runs/signoff.csv at e97e2d0) ends NOT SIGNED OFF, 2 of 17 steps:
 
-* flat timing, one path at SS in func and mbist: `u_bank0/u_fb_port.in_ready`
-  into the top's `u_feedback.count_report` misses setup by 10.2 ps. The
-  capture register is clocked 46 ps before the top's mean. The top's own
-  sign-off, which reads the bank through its timing view, meets setup by
-  9.3 ps or more everywhere.
-* port register skew (30 ps per boundary), 3 of 10 boundary corners:
-  `u_bank0` at SS, 44.1 ps at the top's chain tail register
-  `scan_tail_q[1]`; `u_bank0` and `u_bank1` at FF, 34.1 and 30.0 ps, at each
-  bank's `u_rsp.entries[211]`.
+* `sbr_router`: SIGNOFF FAIL from the machine's `signoff`, on one pin's
+  slew: `u_bank1/scan_in[2]` at 324.2 ps at SS, 320 ps allowed (func, shift
+  and mbist). Its net runs 194 um from one BUFx12f, because the setup repair
+  after global routing took out the repeater that the tree stage's repair
+  had placed. Every other sign-off check of the top passes.
+* port register skew (own check, 30 ps per boundary), 1 of 10 boundary
+  corners: `u_header` at SS, 33.1 ps. The feed trim's extraction read it
+  as 26.7 ps; the check reads the clock arrivals about 2% later.
 
-runs/signoff.csv is recorded from that run at every level, and the figures
-in the tables below are from it unless a row says otherwise. The fixes that
-took the top from SIGNOFF FAIL (clean run of edfd8f2,
-runs/clean_run_edfd8f2.rst) to PASS are in runs/top_tail_and_slew.rst. RTL
-freeze is declared at commit c49306f; the one RTL change since, the head
-and tail registers of the partition chains at the top (9bfd94d), has its
-reason in doc/dft.rst.
+`sbr_bank` and `sbr_header` give SIGNOFF PASS, with the same figures as in
+the clean run of f613c15. Flat timing now passes (it missed by 10.2 ps in
+the clean run of f613c15), and port register skew went from 3 of 10
+corners over to 1. The causes and fixes are in runs/boundary_feeds.rst.
+The clean run of f613c15 (runs/clean_run_f613c15.rst) remains the last
+run in which the `signoff` command passed at all three levels, with
+`--release` runs at c4731c8; its top failed the two own checks that this
+run fixed or improved.
+
+The figures in the tables below are from the clean run of dcbcf06 unless a
+row says otherwise. RTL freeze is declared at commit c49306f; the one RTL
+change since, the head and tail registers of the partition chains at the
+top (9bfd94d), has its reason in doc/dft.rst.
 
 | item | state |
 | --- | --- |
@@ -53,30 +54,30 @@ reason in doc/dft.rst.
 | testbench (tb/), 10 runs | pass on RTL, and in gate simulation at every level |
 | mutants | top draw 29 of 30 and 17 of 20, in CI |
 | coverage | over 98% of lines and branches, in CI |
-| four-state reset check (Icarus) | passes, in CI and in the clean run of f613c15 |
+| four-state reset check (Icarus) | passes, in CI and in the clean run of dcbcf06 |
 | constraints for func, shift, mbist at every level | early sign-off passes at every level, in CI |
-| scan shift and capture simulations, floorplan checks | pass at every level in the clean run of f613c15 |
-| `sbr_bank` | clean run of f613c15 (layout built at c58fbc5): SIGNOFF PASS; `--release`: SIGNOFF PASS |
-| `sbr_header` | clean run of f613c15 (layout built at 86c0e6d): SIGNOFF PASS; `--release`: SIGNOFF PASS |
-| `sbr_router` | clean run of f613c15: SIGNOFF PASS, 28 checks; `--release`: SIGNOFF PASS; setup +9.3 ps, hold +10.6 ps, shift setup +796.4 ps, worst slew 286.4 ps, sign-off port skew 40.8 ps, IR 1.96%, 265.6 mW, 27,047 placed cells |
-| flat timing across the levels | fails in the clean run of f613c15 on one path at SS (func and mbist): `u_bank0` boundary -10.2 ps; every other boundary meets setup at SS (next worst `u_bank1` +10.2 ps) and every boundary meets hold at FF (worst `u_bank2` +15.8 ps) |
-| port register skew (own check, 30 ps) | fails in the clean run of f613c15 on 3 of 10 boundary corners: `u_bank0` 44.1 ps at SS and 34.1 ps at FF, `u_bank1` 30.0 ps at FF; `u_bank2`, `u_bank3` and the header pass at both corners (21.3 to 28.9 ps) |
-| IR sum of the levels | passes in the clean run of f613c15: VDD 2.31%, VSS 2.42% (3% allowed) |
-| SLVT share (35% of cells) | passes in the clean run of f613c15: bank 6.6%, header 4.7%, top 7.0%, block 6.3% |
+| scan shift and capture simulations, floorplan checks | pass at every level in the clean run of dcbcf06 |
+| `sbr_bank` | clean run of dcbcf06 (layout of c58fbc5, ECO stage run again at edc2dab): SIGNOFF PASS; `--release` at c4731c8 on the layout of the clean run of f613c15, before that ECO stage ran again: SIGNOFF PASS |
+| `sbr_header` | clean run of dcbcf06 (layout of 86c0e6d, ECO stage run again at edc2dab): SIGNOFF PASS; `--release` at c4731c8 on the layout of the clean run of f613c15, before that ECO stage ran again: SIGNOFF PASS |
+| `sbr_router` | clean run of dcbcf06: SIGNOFF FAIL, electrical, one pin's slew (324.2 ps, 320 allowed); setup +5.6 ps, hold +8.0 ps, shift setup +751.5 ps, sign-off port skew 26.8 ps, clock slew 27.5 ps, IR 1.96%, 265.6 mW, 27,131 placed cells. The clean run of f613c15 gave SIGNOFF PASS (runs/clean_run_f613c15.rst) |
+| flat timing across the levels | passes in the clean run of dcbcf06: SS setup +7.4 ps (`u_bank3`), `u_bank0` +141.3 ps (missed by 10.2 ps at f613c15); FF hold +5.0 ps, every boundary +12.0 ps or more |
+| port register skew (own check, 30 ps) | fails in the clean run of dcbcf06 on 1 of 10 boundary corners: `u_header` 33.1 ps at SS; the banks 27.3 to 29.8 ps at SS and 22.2 to 26.9 ps at FF, the header 20.8 ps at FF |
+| IR sum of the levels | passes in the clean run of dcbcf06: VDD 2.31%, VSS 2.42% (3% allowed) |
+| SLVT share (35% of cells) | passes in the clean run of dcbcf06: block 6.3% |
 | partition port budgets | the partitions' constraints take the block's budgets by group (doc/integration.rst); the bank's `rsp_ready` has 450 ps outside |
-| hand-off views | `make handoff` on the layouts of the clean run of f613c15: 44 files with sizes and checksums in its manifest (build/handoff, not committed); memory test on the final netlists 3 of 3 runs; port budgets: 5 of 80 groups over the partitions' constraints, worst the bank's `fbq_ready` at 739.9 ps against 655 ps (doc/integration.rst) |
-| release 1.0 | not made (runs/clean_run_f613c15.rst) |
+| hand-off views | not made for the clean run of dcbcf06; `make handoff` on the layouts of the clean run of f613c15: 44 files with sizes and checksums in its manifest (build/handoff, not committed); memory test on the final netlists 3 of 3 runs; port budgets: 5 of 80 groups over the partitions' constraints, worst the bank's `fbq_ready` at 739.9 ps against 655 ps (doc/integration.rst) |
+| release 1.0 | not made (runs/release_1_0.rst) |
 
 Open items:
 
 | item | figure | cause |
 | --- | --- | --- |
-| release 1.0 | not made | two of the project's checks fail in the clean run of f613c15 |
-| flat timing | -10.2 ps setup at SS on `u_bank0/u_fb_port.in_ready` into `u_feedback.count_report` | the capture register is clocked at 455.0 ps, about 46 ps before the top's mean; the top's sign-off times the bank through its Liberty view and meets this path |
-| port register skew, own check | 3 of 10 boundary corners over 30 ps; worst 44.1 ps at SS on `u_bank0` | `scan_tail_q[1]` (and `scan_tail_q[3]`, 33.8 ps) sit early after routing, although the tree stage lifted them to within 25 ps of the median on its placement estimate; at FF each bank's `u_rsp.entries[211]` is early inside the bank, which only a bank rebuild can move |
-| post-route repeater ECO | not in the flow | the detailed router did not converge on the reloaded routed top (runs/top_tail_and_slew.rst); the slew miss that it was for is now prevented in the clock tree stage |
+| release 1.0 | not made | the top's sign-off and port register skew fail in the clean run of dcbcf06 |
+| top slew | `u_bank1/scan_in[2]` 324.2 ps at SS (320 allowed) | a 194 um net from one BUFx12f: the setup repair after global routing removes the repeater that the tree stage placed, and no repair follows it. Two remedies were tried at global route only (runs/release_1_0.rst): `-max_wire_length 150` alone left the net; with buffer removal off as well the net was split but the global route's setup repair stopped at -147.1 ps on `scan_out[40]` |
+| port register skew, own check | `u_header` 33.1 ps at SS | the feed trim's extraction reads clock arrivals about 2% earlier than the check, and the header's band at SS is about 6 ps wide |
+| post-route repeater ECO | not in the flow | the detailed router did not converge on the reloaded routed top (runs/top_tail_and_slew.rst); the slew miss that it was for was prevented in the clock tree stage from f613c15 on; the miss of dcbcf06 arises later, in the global route's repair (row above) |
 | ECO memory | the top's feed-trim ECO grew to 34 GB in the clean run of edfd8f2 | it reads both corners' SPEF after each trial swap |
-| stage stamps | a change to any `flow/scripts/cts_*.tcl` or `eco_*.tcl` rebuilds those stages of every level | the stamps take these files by pattern for every level, not only the scripts that a level's hooks read; top-only changes therefore went into `top_cts.tcl` and `eco/sbr_router/` |
+| stage stamps | a change to any `flow/scripts/cts_*.tcl` or `eco_*.tcl` rebuilds those stages of every level | the stamps take these files by pattern for every level, not only the scripts that a level's hooks read; top-only changes therefore went into `top_cts.tcl` and `eco/sbr_router/`. `flow/scripts/clock_feeds.tcl` is read by every level's ECO scripts, so its change at edc2dab ran the partitions' ECO stages again; their sign-off figures repeated exactly |
 
 ## Targets and results
 
@@ -93,14 +94,14 @@ and the run records named in runs/runs.rst.
 | march over all 27 instances | 20,000 cycles | 2,659, on RTL and on the final netlists | bench `test=mbist`, `make mbist-gatesim` |
 | fail flag per instance | one each | faults in every memory type raise only their flags | bench `test=mbist_fault` (2 runs) |
 | test-mode read data | the bypass register's word | matches in every memory | bench `test=test_mode`, scan capture simulation |
-| SLVT share | 35% of cells | final netlists: bank 6.6%, header 4.7%, top 7.0%, block 6.3% (synthesis: bank 12.3%, header 7.8%, top 13.7%) | `scripts/vt_share.py` in the clean run of f613c15; synthesis in CI |
+| SLVT share | 35% of cells | final netlists: block 6.3% in the clean run of dcbcf06; bank 6.6%, header 4.7%, top 7.0% in the clean run of f613c15 (synthesis: bank 12.3%, header 7.8%, top 13.7%) | `scripts/vt_share.py`; synthesis in CI |
 | die area | bank 18,000, header 20,400, top 140,000 um2 | 17,908, 20,189, 138,642 um2 | `signoff run` goals |
 | starting utilization | bank 52%, header 54% | 50.7%, 54.0% | floorplan check |
 | scan chains within 110% of the mean | 110% | bank 745/744.1, header 1,408/1,408, top own chains 538/537.4 | floorplan check, scan shift simulation |
-| setup, sign-off, SS | 0 | bank +15.1, header +3.3, top +9.3 ps | clean run of f613c15 (runs/clean_run_f613c15.rst) |
-| hold, sign-off, every corner | 0 | bank +8.8, header +5.4, top +10.6 ps | as above |
-| static IR drop | 3% in all (0.5% per partition, 2.5% top) | bank 0.46%, header 0.41%, top 1.96% (fed at the bumps) | `signoff run` ir, clean run of f613c15 |
-| placed cells | 115,000 planned | 203,362: bank 34,685 (four copies), header 37,575, top 27,047 (171,509 synthesized: 29,470 a bank, 32,367 the header, 21,262 the top) | sign-off size and placement, clean run of f613c15 |
+| setup, sign-off, SS | 0 | bank +15.1, header +3.3, top +5.6 ps | clean run of dcbcf06 (runs/release_1_0.rst) |
+| hold, sign-off, every corner | 0 | bank +8.8, header +5.4, top +8.0 ps | as above |
+| static IR drop | 3% in all (0.5% per partition, 2.5% top) | bank 0.46%, header 0.41%, top 1.96% (fed at the bumps) | `signoff run` ir, clean run of dcbcf06 |
+| placed cells | 115,000 planned | 203,446: bank 34,685 (four copies), header 37,575, top 27,131 (171,509 synthesized: 29,470 a bank, 32,367 the header, 21,262 the top) | sign-off size and placement, clean run of dcbcf06 |
 
 ## Use
 
@@ -120,7 +121,7 @@ mutants and coverage at the top (their draw and their count cover every
 module), synthesis and `signoff run --early` of every level, and `sbr_bank`
 through global placement with its floorplan check and early sign-off. A
 clean clone of commit 0728961 with an empty HOME passed it in 22 min 32 s on
-this machine, while two layouts were being routed beside it. A clean clone of commit 23df400 passed it in 16 min 16 s, with the top being placed and routed beside it, a clean clone of commit 32f860c in 16 min 55 s, a clean clone of commit 0f9601b, run with an empty environment apart from PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE and an empty HOME, in 18 min 28 s while both partitions were being routed beside it, a clean clone of commit 395dab8 the same way in 18 min 54 s, beside a sign-off run and a partition's detailed route, a clean clone of commit ba0262a with an empty HOME in 18 min 24 s, beside a top sign-off run, and a clean clone of commit e039666 (after the last change to any script; later commits are records and documents) with an empty HOME and an environment of PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE only, in 17 min 54 s, beside a top layout run, and a clean clone of 517c147 (the records of the clean run of f613c15) the same way in 18 min 2 s.
+this machine, while two layouts were being routed beside it. A clean clone of commit 23df400 passed it in 16 min 16 s, with the top being placed and routed beside it, a clean clone of commit 32f860c in 16 min 55 s, a clean clone of commit 0f9601b, run with an empty environment apart from PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE and an empty HOME, in 18 min 28 s while both partitions were being routed beside it, a clean clone of commit 395dab8 the same way in 18 min 54 s, beside a sign-off run and a partition's detailed route, a clean clone of commit ba0262a with an empty HOME in 18 min 24 s, beside a top sign-off run, and a clean clone of commit e039666 (after the last change to any script; later commits are records and documents) with an empty HOME and an environment of PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE only, in 17 min 54 s, beside a top layout run, and a clean clone of 517c147 (the records of the clean run of f613c15) the same way in 18 min 2 s, and a clean clone of dcbcf06 (the last change to any script; later commits are records and documents) the same way in 22 min 36 s, beside the top's detailed route.
 
 `make signoff` builds both partitions to GDS side by side (each with its
 ECO stage), then writes their views and port tables and builds the top,
