@@ -143,7 +143,12 @@ Scratch tree and global route stages on this run's placement, at 8 threads
   by removing six buffers. The feeds' predicted
   worst was 27.3 ps or less at every boundary.
 
-Neither was put into the flow in this session. The next step is a repair
-of slew and long wires after the global route's setup repair (in the
-top's global route hook, with an incremental route), or a stop on removing
-the repeaters that the tree stage's repair placed.
+Neither was put into the flow. Commit f680c9e puts a third remedy into the
+top's global route hook (``flow/scripts/grt_clock_feeds.tcl``): after the
+flow's setup repair, ``repair_design`` with the flow's margins and
+``-max_wire_length 150`` on the global route's parasitics, then
+``detailed_placement`` and an incremental global route. A scratch global
+route of this run's tree stage with it inserted 45 buffers on 45 nets and
+left no two-pin net over 150 um; the feed trim made the same 26 swaps, and
+the flow's TNS at the end of the stage was the same -28.4 ps as in this
+run. It has not been through detailed routing or sign-off.

@@ -497,6 +497,16 @@ change needs a reason from a report, a review or a failing test.
      - 
      - 
      - release_1_0.rst
+   * - scratch global route of the dcbcf06 tree stage with the hook of f680c9e (repair after the setup repair)
+     - ``sbr_router``
+     - global route; 45 buffers on 45 nets, no two-pin net over 150 um
+     - 
+     - -0.03
+     - 
+     - 
+     - 
+     - 
+     - release_1_0.rst
 
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.

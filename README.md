@@ -26,7 +26,8 @@ runs/signoff.csv at e97e2d0) ends NOT SIGNED OFF, 2 of 17 steps:
   slew: `u_bank1/scan_in[2]` at 324.2 ps at SS, 320 ps allowed (func, shift
   and mbist). Its net runs 194 um from one BUFx12f, because the setup repair
   after global routing took out the repeater that the tree stage's repair
-  had placed. Every other sign-off check of the top passes.
+  had placed. Every other sign-off check of the top passes. The fix
+  (f680c9e, a repair after that one) was judged at global route only.
 * port register skew (own check, 30 ps per boundary), 1 of 10 boundary
   corners: `u_header` at SS, 33.1 ps. The feed trim's extraction read it
   as 26.7 ps; the check reads the clock arrivals about 2% later.
@@ -73,7 +74,7 @@ Open items:
 | item | figure | cause |
 | --- | --- | --- |
 | release 1.0 | not made | the top's sign-off and port register skew fail in the clean run of dcbcf06 |
-| top slew | `u_bank1/scan_in[2]` 324.2 ps at SS (320 allowed) | a 194 um net from one BUFx12f: the setup repair after global routing removes the repeater that the tree stage placed, and no repair follows it. Two remedies were tried at global route only (runs/release_1_0.rst): `-max_wire_length 150` alone left the net; with buffer removal off as well the net was split but the global route's setup repair stopped at -147.1 ps on `scan_out[40]` |
+| top slew | `u_bank1/scan_in[2]` 324.2 ps at SS (320 allowed) | a 194 um net from one BUFx12f: the setup repair after global routing removes the repeater that the tree stage placed, and no repair follows it. Commit f680c9e repairs slew and wires over 150 um in the top's global route hook, after that repair; judged at global route only (no two-pin net over 150 um left, same feed trim and TNS), not yet through a full run (runs/release_1_0.rst) |
 | port register skew, own check | `u_header` 33.1 ps at SS | the feed trim's extraction reads clock arrivals about 2% earlier than the check, and the header's band at SS is about 6 ps wide |
 | post-route repeater ECO | not in the flow | the detailed router did not converge on the reloaded routed top (runs/top_tail_and_slew.rst); the slew miss that it was for was prevented in the clock tree stage from f613c15 on; the miss of dcbcf06 arises later, in the global route's repair (row above) |
 | ECO memory | the top's feed-trim ECO grew to 34 GB in the clean run of edfd8f2 | it reads both corners' SPEF after each trial swap |
