@@ -12,18 +12,33 @@ proc top_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Rise arrival of a clock at a pin, in ps for each corner
+# Late rise arrival of a clock at a pin, in ps for each corner
+# This is the arrival that the port skew check reads (arrival_max_rise, with
+# the constraints' late derate). The midpoint of the early and late arrivals
+# (::clock_arrival::at_vertex) scaled by the late derate under-read it: in
+# the clean run of commit dcbcf06 a top register read 516.0 ps at SS as the
+# midpoint, 541.8 ps scaled and 555.0 ps late, and u_header/clk 176.5,
+# 185.3 and 188.5 ps, so the header's feed looked 9.5 ps later against its
+# top registers than the check then read it.
 proc top_arrival {pin_name {clock clk}} {
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  set times [::clock_arrival::at_vertex $vertex rise]
   set result [dict create]
-  if {[dict exists $times $clock]} {
-    dict for {corner seconds} [dict get $times $clock] {
-      dict set result $corner [sta::time_sta_ui $seconds]
+  dict for {key seconds} [::clock_arrival::edges $vertex rise max] {
+    lassign $key name corner
+    if {$name ne $clock} {
+      continue
+    }
+    set value [sta::time_sta_ui $seconds]
+    if {![dict exists $result $corner] || $value > [dict get $result $corner]} {
+      dict set result $corner $value
     }
   }
   return $result
 }
+
+# The arrivals are late arrivals, so the port tables' latencies compare with
+# them as they are: no further derate.
+set ::top_clock_derate 1.0
 
 proc top_update {} {
   estimate_parasitics -placement
@@ -222,10 +237,9 @@ proc feed_centre {model} {
 
 # Report the feeds against the register tree
 # The partition's port register latencies come from the port skew tables,
-# which read late arrivals with the constraints' 5% late derate, while these
-# arrivals have none. The pin arrival and the boundary's top registers are
-# therefore scaled by the same derate before they are compared, as the check
-# compares them.
+# which read late arrivals with the constraints' 5% late derate, as
+# top_arrival does. The derate (::top_clock_derate, 1.0) is kept as a
+# parameter of the comparison.
 #
 # Each feed aims at the port skew check rather than at equal means. In the
 # clean run of commit f613c15 the banks' port registers spread from 24 ps
@@ -521,7 +535,7 @@ proc feed_setup {} {
     }
     dict set boundary_pins $inst_name [top_boundary_registers $inst_name]
   }
-  set clock_derate 1.05
+  set clock_derate $::top_clock_derate
 }
 
 # Extract a database into a SPEF in a session of its own

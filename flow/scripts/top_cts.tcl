@@ -221,9 +221,10 @@ foreach entry $::sbr_macro_clocks {
   dict set boundary_pins $inst_name [top_boundary_registers $inst_name]
 }
 
-# Compare arrivals under the late derate
-# The port skew tables read late arrivals with the constraints' 5% derate.
-set clock_derate 1.05
+# Compare late arrivals
+# The port skew tables and top_arrival both read late arrivals with the
+# constraints' 5% derate, so they compare as they are.
+set clock_derate $::top_clock_derate
 set lateness [top_report feeds]
 
 # Delay the register tree behind the latest partition
