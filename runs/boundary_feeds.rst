@@ -164,7 +164,88 @@ of f613c15:
 The tree stage lifted both tail registers twice; they are no longer among
 the early registers of any boundary. The routed feed trim predicted every
 boundary within 29.2 ps of its mean; the check read the header 6.4 ps
-worse than predicted, since it reads every clock arrival about 2% later
-than the trim's extraction (runs/release_1_0.rst). A calibration of the
-trim's extraction against the check's, or a lower goal than 24 ps for a
-boundary with a narrow band, is the next step.
+worse than predicted. The cause follows.
+
+The trim's reading of the clock (commit faf5a93)
+------------------------------------------------
+
+The trim's extraction is the check's: both set the platform's via
+resistance on 8 cut layers and extract with ``rcx_patterns.rules``. The
+difference was in the arrival that each reads. ``top_arrival`` took
+``::clock_arrival::at_vertex``, which is the midpoint of the early and the
+late arrival, and the report scaled it by the constraints' late derate of
+1.05. The check reads ``arrival_max_rise``, the late arrival. The early
+and late arrivals differ by more than the two derates (0.95 and 1.05),
+since they also propagate different slews, so the scaled midpoint
+under-reads the late arrival by about 2%, and by more on the long top
+register tree than on a short feed.
+
+A scratch OpenROAD session (not in the repository) on the routed top of the clean run of dcbcf06,
+with that run's SS parasitics from the check (``sbr_router_slow.spef``)
+and the slow Liberty of the check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin, SS
+     - early
+     - late (the check)
+     - midpoint
+     - midpoint x 1.05
+   * - ``u_header/clk``
+     - 164.5 ps
+     - 188.5 ps
+     - 176.5 ps
+     - 185.3 ps
+   * - ``u_bank0/clk``
+     - 226.7 ps
+     - 261.4 ps
+     - 244.1 ps
+     - 256.3 ps
+   * - ``u_merge.g_bank[3].u_wait.store[0][36]`` (top register)
+     - 476.9 ps
+     - 555.0 ps
+     - 516.0 ps
+     - 541.8 ps
+
+So the header's feed read 9.5 ps later against its top registers than the
+check found it. Commit faf5a93 makes ``top_arrival`` return the late
+arrival at each corner (``::clock_arrival::edges ... max``) and drops the
+further derate (``::top_clock_derate`` 1.0), in the tree stage, the global
+route trim and the routed trim alike.
+
+Run on the same database and parasitics in the trim's own two-corner
+session (``feed_setup`` and ``top_report``), the old and the new reading
+against the check's figures from the clean run of dcbcf06:
+
+.. list-table::
+   :header-rows: 1
+
+   * - boundary
+     - SS: old, new, check (ps)
+     - FF: old, new, check (ps)
+   * - ``u_bank0``
+     - 28.8, 27.6, 27.6
+     - 24.7, 24.1, 24.1
+   * - ``u_bank1``
+     - 23.1, 27.3, 27.3
+     - 23.9, 22.7, 22.7
+   * - ``u_bank2``
+     - 23.2, 27.4, 27.4
+     - 24.5, 22.2, 22.2
+   * - ``u_bank3``
+     - 25.2, 29.8, 29.8
+     - 29.2, 26.9, 26.9
+   * - ``u_header``
+     - 26.7, 33.1, 33.1
+     - 18.2, 20.8, 20.8
+
+The new reading gives the check's worst at all 10 boundary corners. The
+ECO steps after the trim (threshold swaps for setup and slew) moved no
+clock arrival that the check reads: run at SS on the trim's output
+database (``eco_1.odb``), the check gave the same figures as on the final
+one (FF was not run on it). With the
+late reading the header wanted to be about 11 ps later at both corners
+(SS: lateness -18.7 ps, aim -7.5 ps; FF: +1.3 ps, aim +12.9 ps), which a
+trim can reach by slowing its feed delays. The clean run of faf5a93 is
+recorded in runs/release_1_0.rst.

@@ -29,8 +29,10 @@ runs/signoff.csv at e97e2d0) ends NOT SIGNED OFF, 2 of 17 steps:
   had placed. Every other sign-off check of the top passes. The fix
   (f680c9e, a repair after that one) was judged at global route only.
 * port register skew (own check, 30 ps per boundary), 1 of 10 boundary
-  corners: `u_header` at SS, 33.1 ps. The feed trim's extraction read it
-  as 26.7 ps; the check reads the clock arrivals about 2% later.
+  corners: `u_header` at SS, 33.1 ps. The feed trim read it as 26.7 ps,
+  because it read a scaled midpoint of the early and late clock arrivals
+  where the check reads the late one; commit faf5a93 reads the late
+  arrival (runs/boundary_feeds.rst), not yet through a full run.
 
 `sbr_bank` and `sbr_header` give SIGNOFF PASS, with the same figures as in
 the clean run of f613c15. Flat timing now passes (it missed by 10.2 ps in
@@ -75,7 +77,7 @@ Open items:
 | --- | --- | --- |
 | release 1.0 | not made | the top's sign-off and port register skew fail in the clean run of dcbcf06 |
 | top slew | `u_bank1/scan_in[2]` 324.2 ps at SS (320 allowed) | a 194 um net from one BUFx12f: the setup repair after global routing removes the repeater that the tree stage placed, and no repair follows it. Commit f680c9e repairs slew and wires over 150 um in the top's global route hook, after that repair; judged at global route only (no two-pin net over 150 um left, same feed trim and TNS), not yet through a full run (runs/release_1_0.rst) |
-| port register skew, own check | `u_header` 33.1 ps at SS | the feed trim's extraction reads clock arrivals about 2% earlier than the check, and the header's band at SS is about 6 ps wide |
+| port register skew, own check | `u_header` 33.1 ps at SS | the feed trim read the midpoint of the early and late clock arrivals scaled by the late derate, where the check reads the late arrival: about 2% less on the top's register tree, so the header looked 9.5 ps later than the check found it. Commit faf5a93 reads the late arrival; on the routed top of dcbcf06 the trim's model then gives the check's worst at all 10 boundary corners (runs/boundary_feeds.rst); not yet through a full run |
 | post-route repeater ECO | not in the flow | the detailed router did not converge on the reloaded routed top (runs/top_tail_and_slew.rst); the slew miss that it was for was prevented in the clock tree stage from f613c15 on; the miss of dcbcf06 arises later, in the global route's repair (row above) |
 | ECO memory | the top's feed-trim ECO grew to 34 GB in the clean run of edfd8f2 | it reads both corners' SPEF after each trial swap |
 | stage stamps | a change to any `flow/scripts/cts_*.tcl` or `eco_*.tcl` rebuilds those stages of every level | the stamps take these files by pattern for every level, not only the scripts that a level's hooks read; top-only changes therefore went into `top_cts.tcl` and `eco/sbr_router/`. `flow/scripts/clock_feeds.tcl` is read by every level's ECO scripts, so its change at edc2dab ran the partitions' ECO stages again; their sign-off figures repeated exactly |
