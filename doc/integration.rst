@@ -964,7 +964,7 @@ What you must time at the chip
 Known weak points
 -----------------
 
-The block is not signed off. In the clean run of runs/release_1_0.rst
+The block is not signed off. In the clean run of runs/clean_run_dcbcf06.rst
 (commit dcbcf06) the partitions pass the ``signoff`` command, the top fails
 it on one pin's slew, and port register skew fails on one boundary corner.
 The clean run of runs/clean_run_f613c15.rst passed the ``signoff`` command

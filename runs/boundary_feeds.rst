@@ -6,7 +6,7 @@ PASS at every level and failed two of the project's own checks: port
 register skew on 3 of 10 boundary corners, and flat timing on one path.
 This record gives their causes, read from that run's build, and the fixes
 of commits edc2dab and dcbcf06. The clean run of dcbcf06 that tried them
-is recorded in runs/release_1_0.rst.
+is recorded in runs/clean_run_dcbcf06.rst.
 
 The checks' lines
 -----------------
@@ -130,7 +130,7 @@ What was not tried
 Results
 -------
 
-In the clean run of dcbcf06 (runs/release_1_0.rst), against the clean run
+In the clean run of dcbcf06 (runs/clean_run_dcbcf06.rst), against the clean run
 of f613c15:
 
 .. list-table::

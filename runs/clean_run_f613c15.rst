@@ -5,7 +5,7 @@ Release 1.0 was not made from this run. This is the record of the third
 ``make signoff`` from a clean clone that was to make it. The earlier
 attempts are in runs/clean_run_60986ed.rst and runs/clean_run_edfd8f2.rst;
 the causes of this run's two misses and their fixes are in
-runs/boundary_feeds.rst, and the next attempt in runs/release_1_0.rst.
+runs/boundary_feeds.rst, and the next attempt in runs/clean_run_dcbcf06.rst.
 
 In this run the machine's ``signoff`` gives SIGNOFF PASS at all three
 levels, in the recorded run and in a ``--release`` run of each. Two of the

@@ -466,7 +466,7 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 0
      - 34,685 cells
-     - release_1_0.rst
+     - clean_run_dcbcf06.rst
    * - as above
      - ``sbr_header``
      - GDS, ``signoff run``: SIGNOFF PASS, figures equal to f613c15's
@@ -476,7 +476,7 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 0
      - 37,575 cells
-     - release_1_0.rst
+     - clean_run_dcbcf06.rst
    * - clean run of dcbcf06, top from its floorplan with the feed fixes of boundary_feeds.rst
      - ``sbr_router``
      - GDS after four ECO steps, ``signoff run``: SIGNOFF FAIL on one slew pin (``u_bank1/scan_in[2]`` 324.2 ps, 320 allowed); own checks: flat timing passes (+7.4 ps SS, +5.0 ps FF hold), port register skew 1 of 10 boundary corners over (``u_header`` 33.1 ps at SS)
@@ -486,7 +486,7 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 0
      - 27,131 cells
-     - release_1_0.rst, boundary_feeds.rst
+     - clean_run_dcbcf06.rst, boundary_feeds.rst
    * - scratch tree and global route on the placement of dcbcf06: ``-max_wire_length 150``, then also ``SKIP_BUFFER_REMOVAL = 1``
      - ``sbr_router``
      - global route; not in the flow
@@ -496,7 +496,7 @@ change needs a reason from a report, a review or a failing test.
      - 
      - 
      - 
-     - release_1_0.rst
+     - clean_run_dcbcf06.rst
    * - scratch global route of the dcbcf06 tree stage with the hook of f680c9e (repair after the setup repair)
      - ``sbr_router``
      - global route; 45 buffers on 45 nets, no two-pin net over 150 um
@@ -506,7 +506,7 @@ change needs a reason from a report, a review or a failing test.
      - 
      - 
      - 
-     - release_1_0.rst
+     - clean_run_dcbcf06.rst
 
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.

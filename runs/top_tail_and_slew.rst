@@ -154,6 +154,6 @@ What this record does not show
 
 * The figures of the tree stage above are the flow's placement estimate,
   not sign-off. The routed and signed-off result is in
-  runs/release_1_0.rst.
+  runs/clean_run_f613c15.rst.
 * Only the top's clock tree stage was tried in the scratch work area.
   Global and detailed routing ran only in the clean run.

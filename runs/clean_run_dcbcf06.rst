@@ -1,11 +1,11 @@
-Release 1.0 candidate: clean run of dcbcf06 (not released)
-==========================================================
+Clean run of dcbcf06 (not released)
+===================================
 
-Release 1.0 is not made. This is the record of the fourth ``make signoff``
-from a clean clone that was to make it (the earlier ones:
+This is the record of the fourth ``make signoff`` from a clean clone that
+was to make release 1.0; it did not (the earlier ones:
 runs/clean_run_60986ed.rst, runs/clean_run_edfd8f2.rst,
-runs/clean_run_f613c15.rst). It carries the fixes of
-runs/boundary_feeds.rst.
+runs/clean_run_f613c15.rst; the next one: runs/release_1_0.rst). It
+carries the fixes of runs/boundary_feeds.rst.
 
 The partitions pass. Flat timing now passes, and port register skew
 passes on 9 of 10 boundary corners (3 of 10 failed before). The top's
@@ -125,6 +125,11 @@ trim's extraction does (the top registers' mean 536.3 against
 1.05 x 498.5 = 523.4 ps at ``u_bank0``), and the header, whose feed is
 the shortest, loses the most. Its band is narrow: from the tables, only a
 lateness within about 6 ps keeps it under 28 ps at SS.
+
+(Found after this run, in runs/boundary_feeds.rst, "The trim's reading of
+the clock": the extractions are the same; the trim read the midpoint of
+the early and late arrivals scaled by 1.05, where the check reads the late
+arrival. Commit faf5a93 fixes the reading.)
 
 Trials at global route after this run
 -------------------------------------

@@ -19,7 +19,7 @@ header partition on the south edge over the MN and SN pins.
 ## State
 
 **Not signed off: release 1.0 is not made.** The fourth clean-clone `make
-signoff` (runs/release_1_0.rst, commit dcbcf06, recorded in
+signoff` (runs/clean_run_dcbcf06.rst, commit dcbcf06, recorded in
 runs/signoff.csv at e97e2d0) ends NOT SIGNED OFF, 2 of 17 steps:
 
 * `sbr_router`: SIGNOFF FAIL from the machine's `signoff`, on one pin's
@@ -69,14 +69,14 @@ top (9bfd94d), has its reason in doc/dft.rst.
 | SLVT share (35% of cells) | passes in the clean run of dcbcf06: block 6.3% |
 | partition port budgets | the partitions' constraints take the block's budgets by group (doc/integration.rst); the bank's `rsp_ready` has 450 ps outside |
 | hand-off views | not made for the clean run of dcbcf06; `make handoff` on the layouts of the clean run of f613c15: 44 files with sizes and checksums in its manifest (build/handoff, not committed); memory test on the final netlists 3 of 3 runs; port budgets: 5 of 80 groups over the partitions' constraints, worst the bank's `fbq_ready` at 739.9 ps against 655 ps (doc/integration.rst) |
-| release 1.0 | not made (runs/release_1_0.rst) |
+| release 1.0 | not made (runs/clean_run_dcbcf06.rst) |
 
 Open items:
 
 | item | figure | cause |
 | --- | --- | --- |
 | release 1.0 | not made | the top's sign-off and port register skew fail in the clean run of dcbcf06 |
-| top slew | `u_bank1/scan_in[2]` 324.2 ps at SS (320 allowed) | a 194 um net from one BUFx12f: the setup repair after global routing removes the repeater that the tree stage placed, and no repair follows it. Commit f680c9e repairs slew and wires over 150 um in the top's global route hook, after that repair; judged at global route only (no two-pin net over 150 um left, same feed trim and TNS), not yet through a full run (runs/release_1_0.rst) |
+| top slew | `u_bank1/scan_in[2]` 324.2 ps at SS (320 allowed) | a 194 um net from one BUFx12f: the setup repair after global routing removes the repeater that the tree stage placed, and no repair follows it. Commit f680c9e repairs slew and wires over 150 um in the top's global route hook, after that repair; judged at global route only (no two-pin net over 150 um left, same feed trim and TNS), not yet through a full run (runs/clean_run_dcbcf06.rst) |
 | port register skew, own check | `u_header` 33.1 ps at SS | the feed trim read the midpoint of the early and late clock arrivals scaled by the late derate, where the check reads the late arrival: about 2% less on the top's register tree, so the header looked 9.5 ps later than the check found it. Commit faf5a93 reads the late arrival; on the routed top of dcbcf06 the trim's model then gives the check's worst at all 10 boundary corners (runs/boundary_feeds.rst); not yet through a full run |
 | post-route repeater ECO | not in the flow | the detailed router did not converge on the reloaded routed top (runs/top_tail_and_slew.rst); the slew miss that it was for was prevented in the clock tree stage from f613c15 on; the miss of dcbcf06 arises later, in the global route's repair (row above) |
 | ECO memory | the top's feed-trim ECO grew to 34 GB in the clean run of edfd8f2 | it reads both corners' SPEF after each trial swap |
@@ -101,7 +101,7 @@ and the run records named in runs/runs.rst.
 | die area | bank 18,000, header 20,400, top 140,000 um2 | 17,908, 20,189, 138,642 um2 | `signoff run` goals |
 | starting utilization | bank 52%, header 54% | 50.7%, 54.0% | floorplan check |
 | scan chains within 110% of the mean | 110% | bank 745/744.1, header 1,408/1,408, top own chains 538/537.4 | floorplan check, scan shift simulation |
-| setup, sign-off, SS | 0 | bank +15.1, header +3.3, top +5.6 ps | clean run of dcbcf06 (runs/release_1_0.rst) |
+| setup, sign-off, SS | 0 | bank +15.1, header +3.3, top +5.6 ps | clean run of dcbcf06 (runs/clean_run_dcbcf06.rst) |
 | hold, sign-off, every corner | 0 | bank +8.8, header +5.4, top +8.0 ps | as above |
 | static IR drop | 3% in all (0.5% per partition, 2.5% top) | bank 0.46%, header 0.41%, top 1.96% (fed at the bumps) | `signoff run` ir, clean run of dcbcf06 |
 | placed cells | 115,000 planned | 203,446: bank 34,685 (four copies), header 37,575, top 27,131 (171,509 synthesized: 29,470 a bank, 32,367 the header, 21,262 the top) | sign-off size and placement, clean run of dcbcf06 |
