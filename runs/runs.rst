@@ -507,6 +507,46 @@ change needs a reason from a report, a review or a failing test.
      - 
      - 
      - clean_run_dcbcf06.rst
+   * - trim model against the check, on the routed top of dcbcf06: midpoint x 1.05 (before faf5a93) and late arrival (faf5a93)
+     - ``sbr_router``
+     - scratch session, no change to the layout: the late reading gives the check's worst at 10 of 10 boundary corners (header at SS 33.1 ps; the old reading 26.7 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - boundary_feeds.rst
+   * - clean run of faf5a93 (layouts kept to routing, ECO stage run again at faf5a93), ``signoff run --record``
+     - ``sbr_bank``
+     - GDS, ``signoff run``: SIGNOFF PASS, figures equal to f613c15's; ``--release``: running
+     - +15.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 34,685 cells
+     - release_1_0.rst
+   * - as above
+     - ``sbr_header``
+     - GDS, ``signoff run``: SIGNOFF PASS, figures equal to f613c15's; ``--release``: running
+     - +3.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 37,575 cells
+     - release_1_0.rst
+   * - clean run of faf5a93, top from its floorplan with the fixes of f680c9e and faf5a93
+     - ``sbr_router``
+     - GDS after four ECO steps, ``signoff run``: SIGNOFF PASS; ``--release``: running; own checks all pass: flat timing +0.5 ps SS setup, +5.0 ps FF hold; port register skew 10 of 10 boundary corners within 27.9 ps; run verdict SIGNOFF PASS at every level, and every project check passed
+     - +0.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 27,073 cells
+     - release_1_0.rst, boundary_feeds.rst
 
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.

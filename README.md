@@ -12,38 +12,39 @@ SRAM macros in all.
 
 ![routed top level](runs/sbr_router_release.png)
 
-The top level routed on its partitions, from the clean run of dcbcf06: four
-banks along the north edge, the spine of top logic below them and the
-header partition on the south edge over the MN and SN pins.
+The top level routed on its partitions, from the clean run of faf5a93
+(runs/release_1_0.rst): four banks along the north edge, the spine of top
+logic below them and the header partition on the south edge over the MN
+and SN pins.
 
 ## State
 
-**Not signed off: release 1.0 is not made.** The fourth clean-clone `make
-signoff` (runs/clean_run_dcbcf06.rst, commit dcbcf06, recorded in
-runs/signoff.csv at e97e2d0) ends NOT SIGNED OFF, 2 of 17 steps:
+**Signed off.** The fifth clean-clone `make signoff`
+(runs/release_1_0.rst, commit faf5a93, recorded in runs/signoff.csv at
+40b98fe) ends `SIGNOFF PASS at every level, and every project check
+passed`, 17 of 17 steps:
 
-* `sbr_router`: SIGNOFF FAIL from the machine's `signoff`, on one pin's
-  slew: `u_bank1/scan_in[2]` at 324.2 ps at SS, 320 ps allowed (func, shift
-  and mbist). Its net runs 194 um from one BUFx12f, because the setup repair
-  after global routing took out the repeater that the tree stage's repair
-  had placed. Every other sign-off check of the top passes. The fix
-  (f680c9e, a repair after that one) was judged at global route only.
-* port register skew (own check, 30 ps per boundary), 1 of 10 boundary
-  corners: `u_header` at SS, 33.1 ps. The feed trim read it as 26.7 ps,
-  because it read a scaled midpoint of the early and late clock arrivals
-  where the check reads the late one; commit faf5a93 reads the late
-  arrival (runs/boundary_feeds.rst), not yet through a full run.
+* `sbr_bank` SIGNOFF PASS (setup +15.1 ps, hold +8.8 ps), `sbr_header`
+  SIGNOFF PASS (+3.3 / +5.4 ps), `sbr_router` SIGNOFF PASS (setup +0.5 ps,
+  hold +9.6 ps, worst slew 296.1 ps, sign-off port skew 23.7 ps, IR 1.96%),
+  from the machine's `signoff`.
+* The project's own checks: scan shift and capture and the floorplan check
+  at every level, the four-state check, flat timing (worst +0.5 ps setup at
+  SS, +5.0 ps hold at FF), port register skew (every boundary 27.9 ps or
+  less at both corners, 30 ps allowed), the IR sum (2.31% / 2.42%) and the
+  SLVT share (6.3%) pass.
 
-`sbr_bank` and `sbr_header` give SIGNOFF PASS, with the same figures as in
-the clean run of f613c15. Flat timing now passes (it missed by 10.2 ps in
-the clean run of f613c15), and port register skew went from 3 of 10
-corners over to 1. The causes and fixes are in runs/boundary_feeds.rst.
-The clean run of f613c15 (runs/clean_run_f613c15.rst) remains the last
-run in which the `signoff` command passed at all three levels, with
-`--release` runs at c4731c8; its top failed the two own checks that this
-run fixed or improved.
+The fixes since the clean run of dcbcf06, which missed on one slew pin and
+on the header's port register skew at SS: a slew and wire-length repair
+after the global route's setup repair (f680c9e), and the feed trim reading
+the late clock arrival that the port skew check reads (faf5a93,
+runs/boundary_feeds.rst).
 
-The figures in the tables below are from the clean run of dcbcf06 unless a
+Release 1.0 is not yet declared at this commit: the `--release` runs of the
+three levels on these layouts and `make handoff` were running when it was
+made (runs/release_1_0.rst).
+
+The figures in the tables below are from the clean run of faf5a93 unless a
 row says otherwise. RTL freeze is declared at commit c49306f; the one RTL
 change since, the head and tail registers of the partition chains at the
 top (9bfd94d), has its reason in doc/dft.rst.
@@ -57,29 +58,28 @@ top (9bfd94d), has its reason in doc/dft.rst.
 | testbench (tb/), 10 runs | pass on RTL, and in gate simulation at every level |
 | mutants | top draw 29 of 30 and 17 of 20, in CI |
 | coverage | over 98% of lines and branches, in CI |
-| four-state reset check (Icarus) | passes, in CI and in the clean run of dcbcf06 |
+| four-state reset check (Icarus) | passes, in CI and in the clean run of faf5a93 |
 | constraints for func, shift, mbist at every level | early sign-off passes at every level, in CI |
-| scan shift and capture simulations, floorplan checks | pass at every level in the clean run of dcbcf06 |
-| `sbr_bank` | clean run of dcbcf06 (layout of c58fbc5, ECO stage run again at edc2dab): SIGNOFF PASS; `--release` at c4731c8 on the layout of the clean run of f613c15, before that ECO stage ran again: SIGNOFF PASS |
-| `sbr_header` | clean run of dcbcf06 (layout of 86c0e6d, ECO stage run again at edc2dab): SIGNOFF PASS; `--release` at c4731c8 on the layout of the clean run of f613c15, before that ECO stage ran again: SIGNOFF PASS |
-| `sbr_router` | clean run of dcbcf06: SIGNOFF FAIL, electrical, one pin's slew (324.2 ps, 320 allowed); setup +5.6 ps, hold +8.0 ps, shift setup +751.5 ps, sign-off port skew 26.8 ps, clock slew 27.5 ps, IR 1.96%, 265.6 mW, 27,131 placed cells. The clean run of f613c15 gave SIGNOFF PASS (runs/clean_run_f613c15.rst) |
-| flat timing across the levels | passes in the clean run of dcbcf06: SS setup +7.4 ps (`u_bank3`), `u_bank0` +141.3 ps (missed by 10.2 ps at f613c15); FF hold +5.0 ps, every boundary +12.0 ps or more |
-| port register skew (own check, 30 ps) | fails in the clean run of dcbcf06 on 1 of 10 boundary corners: `u_header` 33.1 ps at SS; the banks 27.3 to 29.8 ps at SS and 22.2 to 26.9 ps at FF, the header 20.8 ps at FF |
-| IR sum of the levels | passes in the clean run of dcbcf06: VDD 2.31%, VSS 2.42% (3% allowed) |
-| SLVT share (35% of cells) | passes in the clean run of dcbcf06: block 6.3% |
+| scan shift and capture simulations, floorplan checks | pass at every level in the clean run of faf5a93 |
+| `sbr_bank` | clean run of faf5a93 (layout of c58fbc5, ECO stage run again at faf5a93): SIGNOFF PASS, setup +15.1 ps, hold +8.8 ps, 34,685 placed cells; `--release`: running |
+| `sbr_header` | clean run of faf5a93 (layout of 86c0e6d, ECO stage run again at faf5a93): SIGNOFF PASS, setup +3.3 ps, hold +5.4 ps, 37,575 placed cells; `--release`: running |
+| `sbr_router` | clean run of faf5a93: SIGNOFF PASS, 28 checks; setup +0.5 ps (SS), hold +9.6 ps (FF), shift setup +728.3 ps, worst signal slew 296.1 ps, sign-off port skew 23.7 ps, clock slew 27.6 ps, IR 1.96%, 265.6 mW, DRC 0, 27,073 placed cells; `--release`: running |
+| flat timing across the levels | passes in the clean run of faf5a93: SS setup +0.5 ps (the top's own `u_merge` path), by boundary `u_bank1` +1.6 ps the least; FF hold +5.0 ps, every boundary +11.4 ps or more |
+| port register skew (own check, 30 ps) | passes in the clean run of faf5a93 on 10 of 10 boundary corners: SS 22.5 to 26.1 ps (`u_header` 26.1 ps), FF 20.3 to 27.9 ps (`u_bank3` 27.9 ps) |
+| IR sum of the levels | passes in the clean run of faf5a93: VDD 2.31%, VSS 2.42% (3% allowed) |
+| SLVT share (35% of cells) | passes in the clean run of faf5a93: block 6.3% |
 | partition port budgets | the partitions' constraints take the block's budgets by group (doc/integration.rst); the bank's `rsp_ready` has 450 ps outside |
-| hand-off views | not made for the clean run of dcbcf06; `make handoff` on the layouts of the clean run of f613c15: 44 files with sizes and checksums in its manifest (build/handoff, not committed); memory test on the final netlists 3 of 3 runs; port budgets: 5 of 80 groups over the partitions' constraints, worst the bank's `fbq_ready` at 739.9 ps against 655 ps (doc/integration.rst) |
-| release 1.0 | not made (runs/clean_run_dcbcf06.rst) |
+| hand-off views | not yet made for the clean run of faf5a93; `make handoff` on the layouts of the clean run of f613c15: 44 files with sizes and checksums in its manifest (build/handoff, not committed); memory test on the final netlists 3 of 3 runs; port budgets: 5 of 80 groups over the partitions' constraints, worst the bank's `fbq_ready` at 739.9 ps against 655 ps (doc/integration.rst) |
+| release 1.0 | not yet declared: the `--release` runs on the layouts of the clean run of faf5a93 were running at this commit |
 
 Open items:
 
 | item | figure | cause |
 | --- | --- | --- |
-| release 1.0 | not made | the top's sign-off and port register skew fail in the clean run of dcbcf06 |
-| top slew | `u_bank1/scan_in[2]` 324.2 ps at SS (320 allowed) | a 194 um net from one BUFx12f: the setup repair after global routing removes the repeater that the tree stage placed, and no repair follows it. Commit f680c9e repairs slew and wires over 150 um in the top's global route hook, after that repair; judged at global route only (no two-pin net over 150 um left, same feed trim and TNS), not yet through a full run (runs/clean_run_dcbcf06.rst) |
-| port register skew, own check | `u_header` 33.1 ps at SS | the feed trim read the midpoint of the early and late clock arrivals scaled by the late derate, where the check reads the late arrival: about 2% less on the top's register tree, so the header looked 9.5 ps later than the check found it. Commit faf5a93 reads the late arrival; on the routed top of dcbcf06 the trim's model then gives the check's worst at all 10 boundary corners (runs/boundary_feeds.rst); not yet through a full run |
-| post-route repeater ECO | not in the flow | the detailed router did not converge on the reloaded routed top (runs/top_tail_and_slew.rst); the slew miss that it was for was prevented in the clock tree stage from f613c15 on; the miss of dcbcf06 arises later, in the global route's repair (row above) |
-| ECO memory | the top's feed-trim ECO grew to 34 GB in the clean run of edfd8f2 | it reads both corners' SPEF after each trial swap |
+| top setup margin | +0.5 ps at SS on `u_merge`'s wait counters, +1.2 ps on `u_dispatch.pay_data[189]` to `scan_out[40]` (func), in the clean run of faf5a93 | both pass; the func ECO reached them with threshold swaps from -62.0 ps (runs/release_1_0.rst). A later change that slows the top has no margin there |
+| port register skew margin | `u_bank3` 27.9 ps at FF, `u_header` 26.1 ps at SS (30 allowed), in the clean run of faf5a93 | the feed trim now aims with the check's own reading (runs/boundary_feeds.rst); the header's band at SS is narrow |
+| post-route repeater ECO | not in the flow | the detailed router did not converge on the reloaded routed top (runs/top_tail_and_slew.rst); the slew misses it was for are prevented before routing (the tree stage from f613c15 on, the global route hook from f680c9e on) |
+| ECO memory and time | the top's feed-trim ECO grew to 34 GB in the clean run of edfd8f2, and took 45 min in the clean run of faf5a93 | it reads both corners' SPEF after each trial swap |
 | stage stamps | a change to any `flow/scripts/cts_*.tcl` or `eco_*.tcl` rebuilds those stages of every level | the stamps take these files by pattern for every level, not only the scripts that a level's hooks read; top-only changes therefore went into `top_cts.tcl` and `eco/sbr_router/`. `flow/scripts/clock_feeds.tcl` is read by every level's ECO scripts, so its change at edc2dab ran the partitions' ECO stages again; their sign-off figures repeated exactly |
 
 ## Targets and results
@@ -97,14 +97,14 @@ and the run records named in runs/runs.rst.
 | march over all 27 instances | 20,000 cycles | 2,659, on RTL and on the final netlists | bench `test=mbist`, `make mbist-gatesim` |
 | fail flag per instance | one each | faults in every memory type raise only their flags | bench `test=mbist_fault` (2 runs) |
 | test-mode read data | the bypass register's word | matches in every memory | bench `test=test_mode`, scan capture simulation |
-| SLVT share | 35% of cells | final netlists: block 6.3% in the clean run of dcbcf06; bank 6.6%, header 4.7%, top 7.0% in the clean run of f613c15 (synthesis: bank 12.3%, header 7.8%, top 13.7%) | `scripts/vt_share.py`; synthesis in CI |
+| SLVT share | 35% of cells | final netlists in the clean run of faf5a93: block 6.3%; bank 6.6%, header 4.7%, top 7.1% (synthesis: bank 12.3%, header 7.8%, top 13.7%) | `scripts/vt_share.py`; synthesis in CI |
 | die area | bank 18,000, header 20,400, top 140,000 um2 | 17,908, 20,189, 138,642 um2 | `signoff run` goals |
 | starting utilization | bank 52%, header 54% | 50.7%, 54.0% | floorplan check |
 | scan chains within 110% of the mean | 110% | bank 745/744.1, header 1,408/1,408, top own chains 538/537.4 | floorplan check, scan shift simulation |
-| setup, sign-off, SS | 0 | bank +15.1, header +3.3, top +5.6 ps | clean run of dcbcf06 (runs/clean_run_dcbcf06.rst) |
-| hold, sign-off, every corner | 0 | bank +8.8, header +5.4, top +8.0 ps | as above |
-| static IR drop | 3% in all (0.5% per partition, 2.5% top) | bank 0.46%, header 0.41%, top 1.96% (fed at the bumps) | `signoff run` ir, clean run of dcbcf06 |
-| placed cells | 115,000 planned | 203,446: bank 34,685 (four copies), header 37,575, top 27,131 (171,509 synthesized: 29,470 a bank, 32,367 the header, 21,262 the top) | sign-off size and placement, clean run of dcbcf06 |
+| setup, sign-off, SS | 0 | bank +15.1, header +3.3, top +0.5 ps | clean run of faf5a93 (runs/release_1_0.rst) |
+| hold, sign-off, every corner | 0 | bank +8.8, header +5.4, top +9.6 ps | as above |
+| static IR drop | 3% in all (0.5% per partition, 2.5% top) | bank 0.46%, header 0.41%, top 1.96% (fed at the bumps) | `signoff run` ir, clean run of faf5a93 |
+| placed cells | 115,000 planned | 203,388: bank 34,685 (four copies), header 37,575, top 27,073 (171,509 synthesized: 29,470 a bank, 32,367 the header, 21,262 the top) | sign-off size and placement, clean run of faf5a93 |
 
 ## Use
 
