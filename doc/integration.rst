@@ -8,13 +8,12 @@ inside it. You place it as a macro of the user-plane pipeline, once for each
 of the chip's eight routers. The Interface page gives the ports and their
 behaviour.
 
-The block is not signed off. ``sbr_bank`` has SIGNOFF PASS, and
-``sbr_header`` and ``sbr_router`` are SIGNOFF OPEN on the items of the last
-section. The top's layout is being rebuilt, so every figure here names the
-run that it comes from. Figures from "the current layout" come
-from the top's layout in the run record "Top to GDS" and the partitions'
-layouts in the run record "Partition rebuild". Run ``make handoff`` again on
-a new build to renew the views, the budgets and the memory test log.
+The block is signed off: release 1.0 is the clean run of commit faf5a93
+(runs/release_1_0.rst), in which ``make signoff`` from a clean clone ended
+with SIGNOFF PASS at ``sbr_bank``, ``sbr_header`` and ``sbr_router`` and
+every project check passing. Every figure here names the run that it comes
+from; figures without a name are from that run. Run ``make handoff`` again
+on a new build to renew the views, the budgets and the memory test log.
 
 Views
 -----
@@ -523,7 +522,28 @@ default entry. Both partitions built to these constraints pass sign-off in
 the clean runs of runs/clean_run_edfd8f2.rst and runs/clean_run_f613c15.rst.
 
 ``make handoff`` ran ``make port-budgets`` on the layouts of the clean run of
-f613c15 (runs/clean_run_f613c15.rst). It reported ``PORT BUDGETS FAIL, 5 of 80
+faf5a93 (runs/release_1_0.rst). It reported ``PORT BUDGETS FAIL, 8 of 80
+group budgets exceed the partitions' constraints``, all of them the bank's,
+while every flat slack of those groups is positive (flat timing passes in
+that run):
+
+* the bank's request outputs in func and mbist use 685.8 ps outside,
+  against 665 ps allowed (late by 20.8 ps), with +34.0 ps of flat setup
+  slack;
+* the bank's scan inputs in func and mbist use 728.8 ps, against 710 ps
+  (late by 18.8 ps), with +1.6 ps of flat setup slack;
+* the bank's scan outputs in func, mbist and shift reach -20.6 ps early,
+  against -15 ps allowed (early by 5.6 ps), with +48.5 ps of flat hold
+  slack;
+* the bank's test controls in shift use 2,689.0 ps, against 2,500 ps
+  (late by 189.0 ps), with +1,112.0 ps of flat setup slack.
+
+A chip that times the block through the partitions' constraints alone would
+read these groups as misses. The block's own sign-off and flat timing read
+them as met.
+
+Earlier, on the layouts of the clean run of f613c15
+(runs/clean_run_f613c15.rst), it reported ``PORT BUDGETS FAIL, 5 of 80
 group budgets exceed the partitions' constraints``:
 
 * the bank's feedback-queue outputs (``fbq_ready``) in func and mbist use
@@ -964,12 +984,9 @@ What you must time at the chip
 Known weak points
 -----------------
 
-The block is not signed off. In the clean run of runs/clean_run_dcbcf06.rst
-(commit dcbcf06) the partitions pass the ``signoff`` command, the top fails
-it on one pin's slew, and port register skew fails on one boundary corner.
-The clean run of runs/clean_run_f613c15.rst passed the ``signoff`` command
-at every level, with ``--release`` too, and failed flat timing and port
-register skew. The points below are open.
+The block is signed off in the clean run of runs/release_1_0.rst (commit
+faf5a93). The points below are where its margins are thin or its flow is
+weak.
 
 .. list-table::
    :header-rows: 1
@@ -977,41 +994,45 @@ register skew. The points below are open.
    * - item
      - figure
      - cause
-   * - release 1.0
-     - not made
-     - the top's sign-off (one slew pin) and port register skew (one
-       boundary corner) fail in the clean run of dcbcf06
-   * - top slew
-     - clean run of dcbcf06: ``u_bank1/scan_in[2]`` at 324.2 ps at SS, 320 ps
-       allowed
-     - the net runs 194 um from one BUFx12f; the setup repair after global
-       routing removed the repeater that the tree stage had placed
+   * - top setup margin
+     - +0.5 ps at SS on ``u_merge``'s wait counters and +1.2 ps on
+       ``u_dispatch.pay_data[189]`` to ``scan_out[40]`` in func, in
+       sign-off and in flat timing
+     - the top's func ECO reached them with threshold swaps from -62.0 ps
+       in its own reading (runs/release_1_0.rst). ``scan_out[40]`` is the
+       output of a scan chain whose last register sits mid-die; in func its
+       value has no use, but it is timed as a port
    * - flat timing across the levels
-     - passes in the clean run of dcbcf06: SS setup +7.4 ps, FF hold
-       +5.0 ps. In the clean run of f613c15 it missed by 10.2 ps on
-       ``u_bank0/fbq_ready`` into the top's ``u_feedback.count_report``
+     - passes: SS setup +0.5 ps, by boundary ``u_bank1`` +1.6 ps the least;
+       FF hold +5.0 ps, every boundary +11.4 ps or more
      - the partitions' views read their clock-to-output arcs up to 4.4%
        faster than flat timing (the feeds bring the clock to the partition
        pin with up to 75 ps of slew at SS, and the views assume a sharp
-       edge). The top's own flow now times the partitions' arcs with a late
+       edge). The top's own flow times the partitions' arcs with a late
        derate of 1.10 (runs/boundary_feeds.rst). A chip that times the
        block through the views should leave the same margin on paths from
        the partitions' outputs.
    * - port register skew (own check, 30 ps per boundary, partition and top
        registers together)
-     - clean run of dcbcf06: ``u_header`` 33.1 ps at SS, the other nine
-       boundary corners 20.8 to 29.8 ps. Sign-off's own port skew (50 ps
-       allowed) reads 26.8 ps
-     - the banks' and the header's port registers are not centred on their
-       means, so the feeds now aim at the check's best lateness; the trim's
-       extraction reads clock arrivals about 2% earlier than the check
+     - passes on 10 of 10 boundary corners, worst ``u_bank3`` 27.9 ps at FF
+       and ``u_header`` 26.1 ps at SS. Sign-off's own port skew (50 ps
+       allowed) reads 23.7 ps
+     - the feed trim aims at the check's best lateness with the check's own
+       reading of the clock (runs/boundary_feeds.rst); the header's band at
+       SS is a few ps wide
+   * - port budgets
+     - 8 of 80 groups over the partitions' constraints (above)
+     - flat slack is positive on each; the partitions' constraints were not
+       renewed from this run's tables
    * - partition clock feeds across corners
-     - after the route ECO of closure 2 the feeds lay within -2.3 to +5.0 ps
-       of their boundaries at SS and -14.2 to +1.5 ps at FF
+     - after the routed trim of the clean run of faf5a93 each feed lay
+       within 8.0 ps of its best lateness at SS and 14.0 ps at FF
+       (``u_bank3`` at FF the furthest); see the port register skew row
      - the feeds' wires scale less from FF to SS than the partitions' trees,
-       so one trim cannot close both corners
+       so one trim cannot close both corners; the trim aims at the worst
+       register rather than at the mean
    * - ``tck`` against ``clk``
-     - closure 2: ``tck`` registers 14.2 ps after the ``clk`` registers at SS
-       and 41.6 ps ahead at FF (route ECO's reading)
+     - ``tck`` registers 7.9 ps after the ``clk`` registers at SS and
+       25.9 ps ahead at FF (sign-off's mean arrivals in shift)
      - the delay buffers of the ``tck`` root scale differently from the
        ``clk`` tree; shift hold is met at every corner in sign-off
