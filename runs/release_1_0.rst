@@ -9,8 +9,8 @@ repair (commit f680c9e, runs/clean_run_dcbcf06.rst) and the feed trim's
 reading of the clock (commit faf5a93, runs/boundary_feeds.rst).
 
 Verdict: ``signoff-verdict: SIGNOFF PASS at every level, and every project
-check passed``, 17 of 17 steps. The ``--release`` runs that followed are
-below.
+check passed``, 17 of 17 steps. The ``--release`` runs that followed
+passed at every level (below). This is release 1.0.
 
 Run
 ---
@@ -167,7 +167,61 @@ slew step found 0 pins over their limit. Sign-off's worst signal slew is
 Release runs
 ------------
 
-The ``--release`` runs of the three levels on these layouts were running when this record was first committed.
+``signoff run signoff/NAME.toml --release -j N --out
+build/signoff_release.../NAME`` on this run's layouts, in a second clone
+whose ``build/flow`` and ``build/signoff`` link to this run's build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - commit
+     - time (UTC)
+     - verdict
+   * - ``sbr_router``
+     - 40b98fe (the commit that records this run's top rows), 6 threads
+     - 08:53 to 10:04
+     - ``SIGNOFF PASS sbr_router: 29 passed; not applicable: lock, frozen,
+       antenna, rebuilt, faults``; ``record`` 20 of 20
+   * - ``sbr_bank``
+     - 40b98fe, 4 threads
+     - 08:54 to 09:19
+     - ``SIGNOFF PASS sbr_bank: 28 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults``
+   * - ``sbr_header``
+     - 40b98fe, 4 threads
+     - 09:19 to 09:49
+     - ``SIGNOFF PASS sbr_header: 28 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults``
+
+The partitions had also been run with ``--release`` at f3fe9d7, before the
+top's rows were recorded (their rows were already the same): SIGNOFF PASS,
+28 checks each.
+
+Release 1.0 is the layouts of this run (built at faf5a93) with
+runs/signoff.csv at 40b98fe.
+
+Hand-off
+--------
+
+``make handoff`` on this run's build (09:15 to 09:46 UTC):
+``HANDOFF MANIFEST PASS``, 44 files, every level's layout built at faf5a93.
+The memory test on the final netlists passed 3 of 3 runs (2,659 march
+cycles, the exact fault flags of the planted faults). ``make port-budgets``
+reported ``PORT BUDGETS FAIL, 8 of 80 group budgets exceed the partitions'
+constraints``, all of them bank groups with positive flat slack; the table
+is in doc/integration.rst. The hand-off files are in the build, not in the
+repository.
+
+What did not run or is open
+---------------------------
+
+* ``lock`` reads N/A in the clones, which have no lock folder beside them;
+  ``signoff lock`` in the working copy passes, and the repository's limits
+  equal the locked ones in content.
+* The port budget tables exceed the partitions' constraints on 8 of 80
+  groups (above). The partitions' constraints were not renewed.
+* The top's setup margin is thin (below).
 
 Weak points of this layout
 --------------------------

@@ -519,7 +519,7 @@ change needs a reason from a report, a review or a failing test.
      - boundary_feeds.rst
    * - clean run of faf5a93 (layouts kept to routing, ECO stage run again at faf5a93), ``signoff run --record``
      - ``sbr_bank``
-     - GDS, ``signoff run``: SIGNOFF PASS, figures equal to f613c15's; ``--release``: running
+     - GDS, ``signoff run``: SIGNOFF PASS, figures equal to f613c15's; ``--release`` at 40b98fe: SIGNOFF PASS, 28 checks
      - +15.1
      - 0
      - +8.8
@@ -529,7 +529,7 @@ change needs a reason from a report, a review or a failing test.
      - release_1_0.rst
    * - as above
      - ``sbr_header``
-     - GDS, ``signoff run``: SIGNOFF PASS, figures equal to f613c15's; ``--release``: running
+     - GDS, ``signoff run``: SIGNOFF PASS, figures equal to f613c15's; ``--release`` at 40b98fe: SIGNOFF PASS, 28 checks
      - +3.3
      - 0
      - +5.4
@@ -537,9 +537,9 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 37,575 cells
      - release_1_0.rst
-   * - clean run of faf5a93, top from its floorplan with the fixes of f680c9e and faf5a93
+   * - clean run of faf5a93 (release 1.0), top from its floorplan with the fixes of f680c9e and faf5a93
      - ``sbr_router``
-     - GDS after four ECO steps, ``signoff run``: SIGNOFF PASS; ``--release``: running; own checks all pass: flat timing +0.5 ps SS setup, +5.0 ps FF hold; port register skew 10 of 10 boundary corners within 27.9 ps; run verdict SIGNOFF PASS at every level, and every project check passed
+     - GDS after four ECO steps, ``signoff run``: SIGNOFF PASS; ``--release`` at 40b98fe: SIGNOFF PASS, 29 checks, record 20 of 20; own checks all pass: flat timing +0.5 ps SS setup, +5.0 ps FF hold; port register skew 10 of 10 boundary corners within 27.9 ps; run verdict SIGNOFF PASS at every level, and every project check passed
      - +0.5
      - 0
      - +9.6

@@ -40,9 +40,11 @@ after the global route's setup repair (f680c9e), and the feed trim reading
 the late clock arrival that the port skew check reads (faf5a93,
 runs/boundary_feeds.rst).
 
-Release 1.0 is not yet declared at this commit: the `--release` runs of the
-three levels on these layouts and `make handoff` were running when it was
-made (runs/release_1_0.rst).
+**Release 1.0** is this run's layouts (built at faf5a93) with
+runs/signoff.csv at 40b98fe. `signoff run --release` at 40b98fe passed at
+every level: `sbr_router` 29 checks with `record` 20 of 20, `sbr_bank` and
+`sbr_header` 28 checks each. `make handoff` on the release build: 44 files,
+manifest PASS, memory test on the final netlists 3 of 3 runs.
 
 The figures in the tables below are from the clean run of faf5a93 unless a
 row says otherwise. RTL freeze is declared at commit c49306f; the one RTL
@@ -61,26 +63,27 @@ top (9bfd94d), has its reason in doc/dft.rst.
 | four-state reset check (Icarus) | passes, in CI and in the clean run of faf5a93 |
 | constraints for func, shift, mbist at every level | early sign-off passes at every level, in CI |
 | scan shift and capture simulations, floorplan checks | pass at every level in the clean run of faf5a93 |
-| `sbr_bank` | clean run of faf5a93 (layout of c58fbc5, ECO stage run again at faf5a93): SIGNOFF PASS, setup +15.1 ps, hold +8.8 ps, 34,685 placed cells; `--release`: running |
-| `sbr_header` | clean run of faf5a93 (layout of 86c0e6d, ECO stage run again at faf5a93): SIGNOFF PASS, setup +3.3 ps, hold +5.4 ps, 37,575 placed cells; `--release`: running |
-| `sbr_router` | clean run of faf5a93: SIGNOFF PASS, 28 checks; setup +0.5 ps (SS), hold +9.6 ps (FF), shift setup +728.3 ps, worst signal slew 296.1 ps, sign-off port skew 23.7 ps, clock slew 27.6 ps, IR 1.96%, 265.6 mW, DRC 0, 27,073 placed cells; `--release`: running |
+| `sbr_bank` | clean run of faf5a93 (layout of c58fbc5, ECO stage run again at faf5a93): SIGNOFF PASS, setup +15.1 ps, hold +8.8 ps, 34,685 placed cells; `--release` at 40b98fe: SIGNOFF PASS |
+| `sbr_header` | clean run of faf5a93 (layout of 86c0e6d, ECO stage run again at faf5a93): SIGNOFF PASS, setup +3.3 ps, hold +5.4 ps, 37,575 placed cells; `--release` at 40b98fe: SIGNOFF PASS |
+| `sbr_router` | clean run of faf5a93: SIGNOFF PASS, 28 checks; setup +0.5 ps (SS), hold +9.6 ps (FF), shift setup +728.3 ps, worst signal slew 296.1 ps, sign-off port skew 23.7 ps, clock slew 27.6 ps, IR 1.96%, 265.6 mW, DRC 0, 27,073 placed cells; `--release` at 40b98fe: SIGNOFF PASS |
 | flat timing across the levels | passes in the clean run of faf5a93: SS setup +0.5 ps (the top's own `u_merge` path), by boundary `u_bank1` +1.6 ps the least; FF hold +5.0 ps, every boundary +11.4 ps or more |
 | port register skew (own check, 30 ps) | passes in the clean run of faf5a93 on 10 of 10 boundary corners: SS 22.5 to 26.1 ps (`u_header` 26.1 ps), FF 20.3 to 27.9 ps (`u_bank3` 27.9 ps) |
 | IR sum of the levels | passes in the clean run of faf5a93: VDD 2.31%, VSS 2.42% (3% allowed) |
 | SLVT share (35% of cells) | passes in the clean run of faf5a93: block 6.3% |
 | partition port budgets | the partitions' constraints take the block's budgets by group (doc/integration.rst); the bank's `rsp_ready` has 450 ps outside |
-| hand-off views | not yet made for the clean run of faf5a93; `make handoff` on the layouts of the clean run of f613c15: 44 files with sizes and checksums in its manifest (build/handoff, not committed); memory test on the final netlists 3 of 3 runs; port budgets: 5 of 80 groups over the partitions' constraints, worst the bank's `fbq_ready` at 739.9 ps against 655 ps (doc/integration.rst) |
-| release 1.0 | not yet declared: the `--release` runs on the layouts of the clean run of faf5a93 were running at this commit |
+| hand-off views | `make handoff` on the release build: 44 files with sizes and checksums in its manifest (build/handoff, not committed), every layout built at faf5a93; memory test on the final netlists 3 of 3 runs; port budgets: 8 of 80 groups over the partitions' constraints, all bank groups with positive flat slack (doc/integration.rst) |
+| release 1.0 | made: layouts of faf5a93, runs/signoff.csv at 40b98fe, `--release` SIGNOFF PASS at every level (runs/release_1_0.rst) |
 
 Open items:
 
 | item | figure | cause |
 | --- | --- | --- |
+| port budgets | 8 of 80 groups over the partitions' constraints in the release build (bank request outputs late by 20.8 ps, scan inputs by 18.8 ps, scan outputs early by 5.6 ps, shift test controls late by 189.0 ps) | flat slack is positive on each and flat timing passes; the partitions' constraints were not renewed from the release tables (doc/integration.rst) |
 | top setup margin | +0.5 ps at SS on `u_merge`'s wait counters, +1.2 ps on `u_dispatch.pay_data[189]` to `scan_out[40]` (func), in the clean run of faf5a93 | both pass; the func ECO reached them with threshold swaps from -62.0 ps (runs/release_1_0.rst). A later change that slows the top has no margin there |
 | port register skew margin | `u_bank3` 27.9 ps at FF, `u_header` 26.1 ps at SS (30 allowed), in the clean run of faf5a93 | the feed trim now aims with the check's own reading (runs/boundary_feeds.rst); the header's band at SS is narrow |
 | post-route repeater ECO | not in the flow | the detailed router did not converge on the reloaded routed top (runs/top_tail_and_slew.rst); the slew misses it was for are prevented before routing (the tree stage from f613c15 on, the global route hook from f680c9e on) |
 | ECO memory and time | the top's feed-trim ECO grew to 34 GB in the clean run of edfd8f2, and took 45 min in the clean run of faf5a93 | it reads both corners' SPEF after each trial swap |
-| stage stamps | a change to any `flow/scripts/cts_*.tcl` or `eco_*.tcl` rebuilds those stages of every level | the stamps take these files by pattern for every level, not only the scripts that a level's hooks read; top-only changes therefore went into `top_cts.tcl` and `eco/sbr_router/`. `flow/scripts/clock_feeds.tcl` is read by every level's ECO scripts, so its change at edc2dab ran the partitions' ECO stages again; their sign-off figures repeated exactly |
+| stage stamps | a change to any `flow/scripts/cts_*.tcl` or `eco_*.tcl` rebuilds those stages of every level | the stamps take these files by pattern for every level, not only the scripts that a level's hooks read; top-only changes therefore went into `top_cts.tcl` and `eco/sbr_router/`. `flow/scripts/clock_feeds.tcl` is read by every level's ECO scripts, so its changes at edc2dab and faf5a93 ran the partitions' ECO stages again; their sign-off figures repeated exactly |
 
 ## Targets and results
 
@@ -124,7 +127,7 @@ mutants and coverage at the top (their draw and their count cover every
 module), synthesis and `signoff run --early` of every level, and `sbr_bank`
 through global placement with its floorplan check and early sign-off. A
 clean clone of commit 0728961 with an empty HOME passed it in 22 min 32 s on
-this machine, while two layouts were being routed beside it. A clean clone of commit 23df400 passed it in 16 min 16 s, with the top being placed and routed beside it, a clean clone of commit 32f860c in 16 min 55 s, a clean clone of commit 0f9601b, run with an empty environment apart from PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE and an empty HOME, in 18 min 28 s while both partitions were being routed beside it, a clean clone of commit 395dab8 the same way in 18 min 54 s, beside a sign-off run and a partition's detailed route, a clean clone of commit ba0262a with an empty HOME in 18 min 24 s, beside a top sign-off run, and a clean clone of commit e039666 (after the last change to any script; later commits are records and documents) with an empty HOME and an environment of PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE only, in 17 min 54 s, beside a top layout run, and a clean clone of 517c147 (the records of the clean run of f613c15) the same way in 18 min 2 s, a clean clone of dcbcf06 the same way in 22 min 36 s, beside the top's detailed route, a clean clone of f680c9e the same way in 21 min 0 s, and a clean clone of faf5a93 (the last change to any script; later commits are records, documents and runs/signoff.csv) the same way in 20 min 9 s, beside the partitions' ECO stages and sign-off of the clean run of faf5a93.
+this machine, while two layouts were being routed beside it. A clean clone of commit 23df400 passed it in 16 min 16 s, with the top being placed and routed beside it, a clean clone of commit 32f860c in 16 min 55 s, a clean clone of commit 0f9601b, run with an empty environment apart from PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE and an empty HOME, in 18 min 28 s while both partitions were being routed beside it, a clean clone of commit 395dab8 the same way in 18 min 54 s, beside a sign-off run and a partition's detailed route, a clean clone of commit ba0262a with an empty HOME in 18 min 24 s, beside a top sign-off run, and a clean clone of commit e039666 (after the last change to any script; later commits are records and documents) with an empty HOME and an environment of PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE only, in 17 min 54 s, beside a top layout run, and a clean clone of 517c147 (the records of the clean run of f613c15) the same way in 18 min 2 s, a clean clone of dcbcf06 the same way in 22 min 36 s, beside the top's detailed route, a clean clone of f680c9e the same way in 21 min 0 s, and a clean clone of faf5a93 (the last change to any script; later commits are records, documents and runs/signoff.csv) the same way in 20 min 9 s, beside the partitions' ECO stages and sign-off of the clean run of faf5a93, and a clean clone of 0dd807d (the records of release 1.0, before the README's last changes) the same way in 23 min 37 s, beside the three `--release` runs.
 
 `make signoff` builds both partitions to GDS side by side (each with its
 ECO stage), then writes their views and port tables and builds the top,
