@@ -26,6 +26,9 @@ export SYNTH_CANONICALIZE_TCL = $(SBR_FLOW)/scripts/canonicalize.tcl
 export POST_SYNTH_TCL = $(SBR_FLOW)/scripts/scan_flops.tcl
 export SDC_FILE = $(SBR_FLOW)/sdc/$(DESIGN_NAME).sdc
 export SBR_SDC = $(SDC_FILE)
+# The SDC files read the budget table and its procedures from here, since
+# the flow reads them from copies in its results folders.
+export SBR_SDC_DIR = $(SBR_FLOW)/sdc
 
 # Corners
 export CORNERS = slow fast

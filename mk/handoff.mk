@@ -9,7 +9,7 @@ handoff_odb = $(call final_results,$(1))/6_final.odb
 handoff_netlists = $(foreach level,$(FLOW_LEVELS),$(SIGNOFF_BUILD)/$(level)/layout/final.v)
 handoff_spefs = $(foreach level,$(FLOW_LEVELS),$(foreach corner,SS FF,$(SIGNOFF_BUILD)/$(level)/parasitics/$(corner).spef))
 
-.PHONY: handoff handoff-manifest views-sbr_router port-budgets mbist-gatesim \
+.PHONY: handoff handoff-manifest views-sbr_router port-budgets port-budget-check mbist-gatesim \
 	$(addprefix handoff-,$(FLOW_LEVELS))
 
 handoff: $(addprefix handoff-,$(FLOW_LEVELS))
@@ -49,7 +49,7 @@ BUDGET_TABLES := $(foreach mode,$(BUDGET_MODES),$(foreach corner,$(BUDGET_CORNER
 
 # The sign-off paths are defined after this file, so they are expanded late.
 .SECONDEXPANSION:
-$(BUDGET_BUILD)/%.tsv: $$(handoff_netlists) $$(handoff_spefs) scripts/port_budgets.tcl flow/sdc/sbr_router.sdc
+$(BUDGET_BUILD)/%.tsv: $$(handoff_netlists) $$(handoff_spefs) scripts/port_budgets.tcl flow/sdc/sbr_router.sdc flow/sdc/port_budgets.tcl flow/sdc/port_budgets.tsv
 	@mkdir -p $(BUDGET_BUILD)
 	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
 	echo "port-budgets: $$mode mode at the $$corner corner, log in $(BUDGET_BUILD)/$*.log"; \
@@ -64,6 +64,12 @@ $(BUDGET_BUILD)/%.tsv: $$(handoff_netlists) $$(handoff_spefs) scripts/port_budge
 port-budgets: $(BUDGET_TABLES)
 	@python3 scripts/port_budgets.py --tables $(BUDGET_BUILD) --out $(BUDGET_BUILD); \
 	status=$$?; test $$status -le 1
+
+# The budget step of make signoff
+# The same measurement, and it fails when any group of any mode is outside
+# the budget table or when the check cannot run.
+port-budget-check: $(BUDGET_TABLES)
+	python3 scripts/port_budgets.py --tables $(BUDGET_BUILD) --out $(BUDGET_BUILD)
 
 # Memory test on the final netlists
 # A failed run leaves its log under another name, so that make runs it again.

@@ -19,7 +19,8 @@ STAMP_STAGES := synth floorplan place cts route
 level_design = $(if $(filter sbr_router,$(1)),design.json,designs/$(1).json)
 level_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('$(call level_design,$(1))'))['files']))")
 stamp_files_synth = $(call level_rtl,$(1)) flow/common.mk flow/$(1)/config.mk \
-	flow/sdc/$(1).sdc $(wildcard flow/synth/* flow/scripts/canonicalize.tcl flow/scripts/scan_flops.tcl \
+	flow/sdc/$(1).sdc flow/sdc/port_budgets.tcl flow/sdc/port_budgets.tsv \
+	$(wildcard flow/synth/* flow/scripts/canonicalize.tcl flow/scripts/scan_flops.tcl \
 	flow/scripts/synth_cells.py)
 stamp_files_floorplan = $(wildcard flow/floorplan/common.tcl flow/floorplan/$(1).mk flow/floorplan/$(1).tcl \
 	flow/floorplan/pdn_*.tcl flow/floorplan/layer_rc_top.tcl flow/dft/scan_replace.tcl \
@@ -49,7 +50,7 @@ signoff_view_odbs = $(foreach part,$(FLOW_PARTITIONS),$(if $(call eco_scripts,$(
 
 # Project checks after sign-off
 SIGNOFF_STEPS := $(addprefix scan-shift-,$(FLOW_LEVELS)) $(addprefix scan-capture-,$(FLOW_LEVELS)) \
-	fourstate flat-timing port-skew ir-sum vt-share $(addprefix floorplan-,$(FLOW_LEVELS))
+	fourstate flat-timing port-budgets port-skew ir-sum vt-share $(addprefix floorplan-,$(FLOW_LEVELS))
 final_stage = $(if $(call eco_scripts,$(1)),../eco/6_final,6_final)
 partition_slow_libs = $(foreach part,$(FLOW_PARTITIONS),$(call flow_views,$(part))/$(part)_slow.lib)
 step_scan-shift-sbr_bank = $(SIGNOFF_SUBMAKE) scan-shift-sbr_bank DFT_STAGE=$(call final_stage,sbr_bank)
@@ -62,6 +63,8 @@ step_scan-capture-sbr_router = $(SIGNOFF_SUBMAKE) scan-capture-sbr_router DFT_ST
 	DFT_MACROS_sbr_router="$(partition_slow_libs)"
 step_fourstate = scripts/fourstate.sh
 step_flat-timing = $(SIGNOFF_SUBMAKE) flat-timing
+# the six flat sessions of the budget check run side by side, one thread each
+step_port-budgets = $(SIGNOFF_SUBMAKE) -j 6 port-budget-check
 step_port-skew = $(SIGNOFF_SUBMAKE) port-skew
 step_ir-sum = python3 scripts/ir_sum.py --signoff-dir $(SIGNOFF_BUILD)
 step_vt-share = python3 scripts/vt_share.py $(foreach level,$(FLOW_LEVELS),$(level)=$(call final_results,$(level))/6_final.v) \
@@ -125,6 +128,7 @@ signoff:
 	-$(MAKE) --no-print-directory signoff-step-scan-capture-sbr_router
 	-$(MAKE) --no-print-directory signoff-step-fourstate
 	-$(MAKE) --no-print-directory signoff-step-flat-timing
+	-$(MAKE) --no-print-directory signoff-step-port-budgets
 	-$(MAKE) --no-print-directory signoff-step-port-skew
 	-$(MAKE) --no-print-directory signoff-step-ir-sum
 	-$(MAKE) --no-print-directory signoff-step-vt-share
@@ -170,7 +174,7 @@ signoff-layout-sbr_router:
 # The stage is skipped when the routed database, the ECO scripts and the
 # flow scripts that they source are unchanged in content since its last
 # complete run, which left its GDS.
-eco_stamp_files = $(call eco_scripts,$(1)) flow/sdc/$(1).sdc $(wildcard flow/scripts/eco_*.tcl flow/scripts/via_resistance.tcl \
+eco_stamp_files = $(call eco_scripts,$(1)) flow/sdc/$(1).sdc flow/sdc/port_budgets.tcl flow/sdc/port_budgets.tsv $(wildcard flow/scripts/eco_*.tcl flow/scripts/via_resistance.tcl \
 	flow/scripts/clock_feeds.tcl) \
 	$(call flow_results,$(1))/6_final.odb
 $(addprefix eco-,$(FLOW_LEVELS)): eco-%:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Partition port budgets from flat timing"""
+"""Partition port budgets from flat timing, held against the block's budget table"""
 
 import argparse
 import csv
@@ -60,14 +60,45 @@ def base_of(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
-def partition_constraints(path):
-    """Port delay table and clock uncertainty as the partition's own SDC sets them
+def budget_table(path):
+    """Rows of the block's budget table, flow/sdc/port_budgets.tsv, by partition
 
-    The SDC lists its port delays as a table, set port_delays { {group
-    direction max min pattern} ... }, whose later entries override earlier
-    ones on the ports that they name. Maximum delays are for the 1,000 ps
-    period; in shift every port has the SDC's shift_outside instead.
+    The partitions' SDC files set their port delays from the same table
+    (flow/sdc/port_budgets.tcl). A later row overrides an earlier one on the
+    ports that it names, and each partition has a default row for each
+    direction.
     """
+    columns = ["partition", "group", "direction", "ports", "func_max", "func_min", "shift_max", "shift_min"]
+    if not Path(path).is_file():
+        fail(f"no budget table {path}")
+    rows = {}
+    header = False
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if not header:
+            if fields != columns:
+                fail(f"{path}: the header is not {', '.join(columns)}")
+            header = True
+            continue
+        if len(fields) != len(columns) or fields[2] not in ("input", "output"):
+            fail(f"{path}: unparsed line: {line}")
+        row = dict(zip(columns, fields))
+        try:
+            for key in ("func_max", "func_min", "shift_max", "shift_min"):
+                row[key] = float(row[key])
+        except ValueError:
+            fail(f"{path}: unparsed line: {line}")
+        row["patterns"] = row["ports"].split()
+        rows.setdefault(row["partition"], []).append(row)
+    if not header:
+        fail(f"{path}: no header line")
+    return rows
+
+
+def partition_constraints(path, rows, module):
+    """Clock uncertainty from the partition's own SDC, and its rows of the budget table"""
     text = Path(path).read_text()
     found = {}
     for key, pattern in {
@@ -78,41 +109,31 @@ def partition_constraints(path):
         if len(values) != 1:
             fail(f"{path}: expected one {key.replace('_', ' ')} value, found {sorted(values) or 'none'}")
         found[key] = float(values.pop())
-    block = re.search(r"^set port_delays \{\n(.*?)^\}", text, re.M | re.S)
-    if block is None:
-        fail(f"{path}: no port_delays table")
-    entries = []
-    for line in block.group(1).splitlines():
-        if not line.strip():
-            continue
-        match = re.fullmatch(r"\s*\{(\S+) (input|output) (-?[\d.]+) (-?[\d.]+) (\S+)\}\s*", line)
-        if match is None:
-            fail(f"{path}: unparsed port_delays line: {line.strip()}")
-        group, direction, late, early, pattern = match.groups()
-        entries.append((group, direction, float(late), float(early), pattern))
-    if not any(entry[0] == "default" and entry[4] == "*" for entry in entries if entry[1] == "input") or \
-            not any(entry[0] == "default" and entry[4] == "*" for entry in entries if entry[1] == "output"):
-        fail(f"{path}: port_delays has no default entry for every input and output")
-    found["port_delays"] = entries
-    shift = re.findall(r"^set shift_outside\s+([\d.]+)\s*$", text, re.M)
-    if len(shift) != 1:
-        fail(f"{path}: expected one shift_outside value, found {shift or 'none'}")
-    found["shift_outside"] = float(shift[0])
+    if "port_budgets.tsv" not in text:
+        fail(f"{path} does not read the budget table port_budgets.tsv")
+    entries = rows.get(module, [])
+    for direction in ("input", "output"):
+        if not any(row["group"] == "default" and row["patterns"] == ["*"] and row["direction"] == direction
+                   for row in entries):
+            fail(f"the budget table has no default {direction} row for {module}")
+    found["rows"] = entries
     return found
 
 
 def port_limits(limits, port, direction, period):
-    """Maximum and minimum delay that the partition's SDC gives one port"""
+    """Maximum and minimum delay outside that the budget table gives one port
+
+    The 5,000 ps period of shift takes the shift columns, the 1,000 ps
+    period the functional ones.
+    """
     late = early = None
-    for group, entry_direction, entry_late, entry_early, pattern in limits["port_delays"]:
-        if entry_direction == direction and fnmatch.fnmatchcase(port, pattern):
-            late, early = entry_late, entry_early
+    shift = period > 1000.0
+    for row in limits["rows"]:
+        if row["direction"] == direction and any(fnmatch.fnmatchcase(port, pattern) for pattern in row["patterns"]):
+            late = row["shift_max"] if shift else row["func_max"]
+            early = row["shift_min"] if shift else row["func_min"]
     if late is None:
-        fail(f"no port_delays entry covers {direction} {port}")
-    # The table's maxima are for the 1,000 ps period; the 5,000 ps shift
-    # period gives every port shift_outside.
-    if period > 1000.0:
-        late = limits["shift_outside"]
+        fail(f"no budget row covers {direction} {port}")
     return late, early
 
 
@@ -157,13 +178,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tables", default="build/budgets", help="folder of MODE_CORNER.tsv")
     parser.add_argument("--out", default="build/budgets")
-    parser.add_argument("--sdc-dir", default="flow/sdc")
+    parser.add_argument("--sdc-dir", default="flow/sdc", help="the partitions' SDC files")
+    parser.add_argument("--budgets", default="flow/sdc/port_budgets.tsv", help="the budget table")
     args = parser.parse_args()
 
     tables = Path(args.tables)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    limits = {module: partition_constraints(Path(args.sdc_dir) / f"{module}.sdc") for module in MODULES}
+    rows = budget_table(args.budgets)
+    limits = {module: partition_constraints(Path(args.sdc_dir) / f"{module}.sdc", rows, module) for module in MODULES}
     stamp = commit()
 
     # Worst late time of each group at the slow corner, and worst early time at either corner
@@ -278,12 +301,13 @@ def main():
                    f"{datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC from {tables}\n")
         text.write("Times in ps outside the partition, from its mean clk arrival. late: worst at the slow corner. "
                    "early: worst at either corner.\n")
-        text.write("The partitions' own port delays, max and min (ps, maxima for the 1,000 ps period; "
-                   "a later entry overrides an earlier one):\n")
+        text.write(f"The budget table {args.budgets}, max and min outside (ps) in func and mbist, then in shift "
+                   "(a later row overrides an earlier one):\n")
         for module, limit in limits.items():
-            for group, direction, late, early, pattern in limit["port_delays"]:
-                text.write(f"  {module} {group} {direction} {pattern}: {late:.0f} max, {early:.0f} min\n")
-            text.write(f"  {module} every port in shift: {limit['shift_outside']:.0f} max\n")
+            for row in limit["rows"]:
+                text.write(f"  {module} {row['group']} {row['direction']} {row['ports']}: "
+                           f"{row['func_max']:.0f} max, {row['func_min']:.0f} min; "
+                           f"shift {row['shift_max']:.0f} max, {row['shift_min']:.0f} min\n")
         text.write("mean clk arrival (ps), early and late, at the slow and the fast corner:")
         for mode in MODES:
             text.write(f"\n  {mode}:")

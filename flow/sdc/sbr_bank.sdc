@@ -65,27 +65,21 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Partition ports
-# Every port is registered on both sides of the boundary. By default 650 ps
-# of the functional period is left outside, which leaves 350 ps inside for
-# the port flop and its buffer, and the minimum delay is 0 ps. The groups
-# listed after the defaults take the budgets that the block's flat timing
-# gave them (the integration notes, "Partition budgets"), widened by at
-# least 10 ps and rounded out to 5 ps: they leave less time inside, or ask
-# for more hold time inside. A later entry overrides an earlier one on the
-# ports that it names. In shift every port's maximum is shift_outside
-# instead. scripts/port_budgets.py reads this table and shift_outside to
-# hold the budgets against them.
-# group, direction, maximum (ps), minimum (ps), port name pattern
-set port_delays {
-  {default input 650 0 *}
-  {default output 650 0 *}
-  {feedback_queue output 655 -5 fbq_*}
-  {request output 665 0 req_*}
-  {response output 650 -15 rsp_*}
-  {response_ready input 450 0 rsp_ready}
-  {scan input 710 0 scan_in*}
-  {scan output 650 -15 scan_out*}
+# Every port is registered on both sides of the boundary. The time left
+# outside each port group, from the partition's mean clk arrival, is the
+# block's budget table, flow/sdc/port_budgets.tsv, which the top's flow and
+# scripts/port_budgets.py read too; the integration notes, section
+# "Partition budgets", give each row's reason. By default 650 ps of the
+# functional period is left outside, which leaves 350 ps inside for the
+# port flop and its buffer. In shift every port has 2,500 ps outside, half
+# the 5,000 ps period, and the test controls 3,000 ps: scan_en needs about
+# 900 ps inside to reach every scan flop at SS.
+set sbr_sdc_dir [file dirname [file normalize [info script]]]
+if {[info exists ::env(SBR_SDC_DIR)] && $::env(SBR_SDC_DIR) ne ""} {
+  set sbr_sdc_dir $::env(SBR_SDC_DIR)
 }
+source [file join $sbr_sdc_dir port_budgets.tcl]
+sbr_partition_port_delays [file join $sbr_sdc_dir port_budgets.tsv] sbr_bank $mode $core
 # rsp_ready is the one group that gets more time inside rather than less.
 # It enables the clock gate of the 179 response send registers
 # (u_rsp.u_send_gate), and with 650 ps outside that enable failed setup by
@@ -98,37 +92,22 @@ set port_delays {
 # buffer's in_ready) and used 247.7 ps outside (flat timing of the "Top
 # closure run 2" layouts), so 450 ps keeps 200 ps for the top and gives the
 # gate enable 200 ps more.
-# In shift every port has half the 5,000 ps period outside. scan_en needs
-# most of the rest inside: its buffer tree to every scan flop took 900 ps at
-# SS, and the 350 ps that a port has inside at speed failed it by 705 ps in
-# the bank's sign-off. The block's flat timing used at most 2,452 ps outside
-# any partition port in shift (the integration notes, "Partition budgets").
-set shift_outside 2500
-foreach entry $port_delays {
-  lassign $entry group direction max min pattern
-  if {$direction eq "input"} {
-    set candidates [all_inputs -no_clocks]
-  } else {
-    set candidates [all_outputs]
-  }
-  set ports {}
-  foreach port $candidates {
-    if {[string match $pattern [get_name $port]]} {
-      lappend ports $port
-    }
-  }
-  if {[llength $ports] == 0} {
-    error "port_delays: no $direction port matches $pattern ($group)"
-  }
-  if {$mode eq "shift"} {
-    set max $shift_outside
-  }
-  if {$direction eq "input"} {
-    set_input_delay {*}$core -max $max $ports
-    set_input_delay {*}$core -min $min $ports
-  } else {
-    set_output_delay {*}$core -max $max $ports
-    set_output_delay {*}$core -min $min $ports
+
+# Scan data in the functional modes
+if {$mode in {func mbist}} {
+  # scan_en is 0 here by case analysis, so every scan flop takes D and no SI
+  # pin is selected. The kit's scan flop views time SI against CLK whatever
+  # SE is, so the scan inputs and every chain hop would be timed as if they
+  # carried data. Two checks stop this file unless it holds: every scan
+  # flop's SE is 0 in this mode (sbr_prove_scan_deselected), and the scan
+  # inputs reach nothing but SI pins (sbr_prove_scan_inputs_to_si), so they
+  # carry no data here and the top may leave them untimed at this
+  # partition's pins. Shift times every scan path in full.
+  set scan_flops [sbr_prove_scan_deselected]
+  sbr_prove_scan_inputs_to_si
+  if {$scan_flops > 0} {
+    # Every scan flop's SE is 0, so its SI checks time no data in this mode.
+    set_disable_timing -from CLK -to SI [get_lib_cells */SDF*]
   }
 }
 
