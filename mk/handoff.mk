@@ -49,7 +49,7 @@ BUDGET_TABLES := $(foreach mode,$(BUDGET_MODES),$(foreach corner,$(BUDGET_CORNER
 
 # The sign-off paths are defined after this file, so they are expanded late.
 .SECONDEXPANSION:
-$(BUDGET_BUILD)/%.tsv: $$(handoff_netlists) $$(handoff_spefs) scripts/port_budgets.tcl flow/sdc/sbr_router.sdc flow/sdc/port_budgets.tcl flow/sdc/port_budgets.tsv
+$(BUDGET_BUILD)/%.tsv: $$(handoff_netlists) $$(handoff_spefs) scripts/port_budgets.tcl flow/sdc/sbr_router.sdc flow/sdc/port_budgets.tcl flow/sdc/port_budgets.tsv flow/sdc/top_budgets.tcl
 	@mkdir -p $(BUDGET_BUILD)
 	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
 	echo "port-budgets: $$mode mode at the $$corner corner, log in $(BUDGET_BUILD)/$*.log"; \

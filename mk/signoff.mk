@@ -19,7 +19,7 @@ STAMP_STAGES := synth floorplan place cts route
 level_design = $(if $(filter sbr_router,$(1)),design.json,designs/$(1).json)
 level_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('$(call level_design,$(1))'))['files']))")
 stamp_files_synth = $(call level_rtl,$(1)) flow/common.mk flow/$(1)/config.mk \
-	flow/sdc/$(1).sdc flow/sdc/port_budgets.tcl flow/sdc/port_budgets.tsv \
+	flow/sdc/$(1).sdc flow/sdc/port_budgets.tcl flow/sdc/port_budgets.tsv $(if $(filter sbr_router,$(1)),flow/sdc/top_budgets.tcl) \
 	$(wildcard flow/synth/* flow/scripts/canonicalize.tcl flow/scripts/scan_flops.tcl \
 	flow/scripts/synth_cells.py)
 stamp_files_floorplan = $(wildcard flow/floorplan/common.tcl flow/floorplan/$(1).mk flow/floorplan/$(1).tcl \
@@ -174,7 +174,8 @@ signoff-layout-sbr_router:
 # The stage is skipped when the routed database, the ECO scripts and the
 # flow scripts that they source are unchanged in content since its last
 # complete run, which left its GDS.
-eco_stamp_files = $(call eco_scripts,$(1)) flow/sdc/$(1).sdc flow/sdc/port_budgets.tcl flow/sdc/port_budgets.tsv $(wildcard flow/scripts/eco_*.tcl flow/scripts/via_resistance.tcl \
+eco_stamp_files = $(call eco_scripts,$(1)) flow/sdc/$(1).sdc flow/sdc/port_budgets.tcl flow/sdc/port_budgets.tsv \
+	$(if $(filter sbr_router,$(1)),flow/sdc/top_budgets.tcl) $(wildcard flow/scripts/eco_*.tcl flow/scripts/via_resistance.tcl \
 	flow/scripts/clock_feeds.tcl) \
 	$(call flow_results,$(1))/6_final.odb
 $(addprefix eco-,$(FLOW_LEVELS)): eco-%:

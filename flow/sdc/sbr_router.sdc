@@ -60,6 +60,18 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set test [at_mean_arrival tck]
 
+# Budget procedures
+# The partitions' port budgets and the checks of the scan select
+# (flow/sdc/port_budgets.tcl, flow/sdc/top_budgets.tcl). The flow reads this
+# file from copies in its results folders and names the folder in
+# SBR_SDC_DIR.
+set sbr_sdc_dir [file dirname [file normalize [info script]]]
+if {[info exists ::env(SBR_SDC_DIR)] && $::env(SBR_SDC_DIR) ne ""} {
+  set sbr_sdc_dir $::env(SBR_SDC_DIR)
+}
+source [file join $sbr_sdc_dir port_budgets.tcl]
+source [file join $sbr_sdc_dir top_budgets.tcl]
+
 # Functional ports
 set ingress_inputs [get_ports {in_valid in_data* in_last in_empty* in_bearer* in_length*}]
 set egress_outputs [get_ports {mn_valid mn_data* mn_last mn_empty* mn_bearer* mn_count* mn_offset*
@@ -132,47 +144,31 @@ if {$mode in {func mbist}} {
   set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
   # The fail flags are stable when the synchronized done reads them.
   set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
-  # Scan data reach the tck registers only at their SI pins, which scan_en
-  # deselects; these modes hold scan_en at 0 by case analysis, so the path
-  # carries no data here. Shift times it in full, setup and hold, at the
-  # shift period of both clocks. The stitch joins the scan input of the chain
-  # that the tck registers lead, so the bound names the scan inputs found
-  # in the fan-in of those SI pins, and none before the stitch.
-  set tck_scan_data {}
-  foreach cell [all_registers -clock tck] {
-    lappend tck_scan_data {*}[get_pins -quiet [get_full_name $cell]/SI]
+}
+
+# Scan data in the functional modes
+if {$mode in {func mbist}} {
+  # scan_en is 0 here by case analysis, so every scan flop takes D and no SI
+  # pin is selected. The kit's scan flop views time SI against CLK whatever
+  # SE is, so the scan chain hops (and, read flat, the partitions' scan
+  # inputs) would be timed as if they carried data. sbr_prove_scan_deselected
+  # stops this file unless every scan flop's SE is 0 in this mode, at every
+  # level that is read. Shift times every scan path in full, the tck flops'
+  # too.
+  set scan_flops [sbr_prove_scan_deselected]
+  if {$scan_flops > 0} {
+    # Every scan flop's SE is 0, so its SI checks time no data in this mode.
+    set_disable_timing -from CLK -to SI [get_lib_cells */SDF*]
   }
-  set tck_scan_inputs {}
-  foreach pin $tck_scan_data {
-    # Follow the SI pin back through one-input cells (buffers) to a port.
-    for {set depth 0} {$depth < 20} {incr depth} {
-      set net [get_nets -quiet -of_objects $pin]
-      if {[llength $net] != 1} {
-        break
-      }
-      set ports [get_ports -quiet -of_objects $net]
-      if {[llength $ports] > 0} {
-        foreach port $ports {
-          if {[string match scan_in* [get_full_name $port]]} {
-            lappend tck_scan_inputs $port
-          }
-        }
-        break
-      }
-      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-      if {[llength $drivers] != 1} {
-        break
-      }
-      set inputs [get_pins -quiet -of_objects [get_cells -of_objects $drivers] -filter "direction == input"]
-      if {[llength $inputs] != 1} {
-        break
-      }
-      set pin $inputs
-    }
-  }
-  if {[llength $tck_scan_inputs] > 0} {
-    # Bound it to the shift period.
-    set_max_delay 5000 -ignore_clock_latency -from $tck_scan_inputs -to [get_clocks tck]
+  # A partition read through its timing view keeps one check for each scan
+  # input, which the view cannot condition on scan_en. The partition's own
+  # constraints prove in this mode that its scan inputs reach only SI pins
+  # and that every SI pin is deselected (sbr_prove_scan_inputs_to_si and
+  # sbr_prove_scan_deselected), so the paths into those pins carry no data.
+  set view_scan_inputs [get_pins -quiet {u_bank*/scan_in* u_header/scan_in*} -filter "is_hierarchical == 0"]
+  if {[llength $view_scan_inputs] > 0} {
+    # Scan inputs of partitions read as views: no data in this mode, as above.
+    set_false_path -to $view_scan_inputs
   }
 }
 
@@ -201,8 +197,8 @@ if {$mode eq "flow"} {
 
   # Give the scan data inputs the shift period too. An SI pin is selected
   # only while scan_en is high, which is only in shift at 200 MHz, and func
-  # holds scan_en low. The partitions' scan inputs keep the core period,
-  # because their views time them in func as well.
+  # holds scan_en low. The partitions' scan inputs take it too, below: func
+  # and mbist no longer time them (see "Scan data in the functional modes").
   # Only the SI pins of clk registers that follow a clk flop take it: the
   # tck registers' SI pins, and the clk registers behind a lockup latch,
   # whose data come from tck, keep the related clocks' setup of one core
@@ -224,4 +220,22 @@ if {$mode eq "flow"} {
     set_multicycle_path 5 -setup -to $scan_data
     set_multicycle_path 4 -hold -to $scan_data
   }
+  # The partitions' scan inputs reach only SI pins inside, which the
+  # partitions' own constraints prove, so they carry data only in shift too.
+  set partition_scan_data [get_pins -quiet {u_bank*/scan_in* u_header/scan_in*} -filter "is_hierarchical == 0"]
+  if {[llength $partition_scan_data] > 0} {
+    set_multicycle_path 5 -setup -to $partition_scan_data
+    set_multicycle_path 4 -hold -to $partition_scan_data
+  }
+
+  # The partitions' port budgets
+  # Every partition pin is timed against the block's budget table as well as
+  # through the partition's view, so that the top's repair keeps its part of
+  # each boundary path within what the partition leaves outside
+  # (flow/sdc/top_budgets.tcl). The test controls' budget in shift counts
+  # from their port input delay in shift, 40% of the 5,000 ps period, where
+  # the flow gives them 40% of the core period.
+  set budget_pins [sbr_top_partition_budgets [file join $sbr_sdc_dir port_budgets.tsv] $core \
+    $clk_period 30 8 5000 [expr {0.40 * 5000 - 0.40 * $clk_period}]]
+  puts "sbr_router.sdc: $budget_pins partition pins timed against the budget table"
 }
