@@ -33,6 +33,15 @@ ci-own:
 	@echo "test: the Vt share check fails on a netlist three quarters SLVT"
 	@mkdir -p $(BUILD); python3 scripts/vt_share.py over=tests/cases/vt_share_over.v | tee $(BUILD)/vt_share_over.log; \
 	  test $${PIPESTATUS[0]} -eq 1 && grep -q "^VT SHARE FAIL" $(BUILD)/vt_share_over.log
+	@echo "test: the scan select checks pass on a good netlist and fail on two bad ones"
+	sta -no_splash -exit scripts/test_scan_select.tcl
+	@echo "test: the budget check passes on its test tables and fails on a tightened budget table"
+	@mkdir -p $(BUILD)/ci/budgets
+	python3 tests/cases/budgets/gen_budget_cases.py && git diff --exit-code -- tests/cases/budgets
+	python3 scripts/port_budgets.py --tables tests/cases/budgets --out $(BUILD)/ci/budgets | tail -n 1 | grep -q "^PORT BUDGETS PASS"
+	python3 scripts/port_budgets.py --tables tests/cases/budgets --out $(BUILD)/ci/budgets \
+	  --budgets tests/cases/budgets/tight.tsv > $(BUILD)/ci/budgets/tight.log; \
+	  test $$? -eq 1 && grep -q "^PORT BUDGETS FAIL, 2 of 21" $(BUILD)/ci/budgets/tight.log
 
 # sign-off checks on the sources of every level
 CI_CHECKS ?= lock,design,bench

@@ -140,7 +140,8 @@ def port_limits(limits, port, direction, period):
 def read_table(path):
     if not path.is_file():
         fail(f"missing {path}; run make port-budgets")
-    rows = list(csv.DictReader(open(path), delimiter="\t"))
+    # Lines that start with # are comments (the test tables say where they come from).
+    rows = list(csv.DictReader((line for line in open(path) if not line.startswith("#")), delimiter="\t"))
     if not rows or rows[-1]["instance"] != "top":
         fail(f"{path} is incomplete")
     return rows
@@ -323,8 +324,10 @@ def main():
         text.write("\t".join(header) + "\n")
         for line in lines:
             text.write("\t".join(line) + "\n")
-        verdict = "PORT BUDGETS PASS" if exceeded == 0 else \
-            f"PORT BUDGETS FAIL, {exceeded} of {checked} group budgets exceed the partitions' constraints"
+        untimed = len(lines) - checked
+        verdict = f"PORT BUDGETS PASS, {checked} group budgets within the budget table, " \
+            f"{untimed} groups with no timed path in a mode" if exceeded == 0 else \
+            f"PORT BUDGETS FAIL, {exceeded} of {checked} group budgets exceed the budget table"
         text.write(f"\n{verdict}\n")
     for line in lines:
         if line[11] in ("within", "no timed path"):
