@@ -1,11 +1,8 @@
-# Own test of the scan select checks of flow/sdc/port_budgets.tcl
-#
-# Reads tests/cases/scan_select.v three times with scan_en held at 0, as
-# func and mbist hold it, and runs both checks: they must pass on
-# scan_good, the deselect check must fail on scan_free_se, and the scan
-# input check must fail on scan_in_to_d. Prints SCAN SELECT TEST PASS or
-# FAIL and exits 1 on a failure.
+# Scan select checks test
 
+# Read tests/cases/scan_select.v with scan_en held at 0, as func and mbist
+# hold it. Both checks must pass on scan_good, the deselect check must fail
+# on scan_free_se, and the scan input check on scan_in_to_d.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set kit [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
 set libs [concat [glob -nocomplain [file join $kit asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib*]] \

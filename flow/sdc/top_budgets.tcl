@@ -1,33 +1,17 @@
-# The partitions' port budgets on the top's side
-#
-# The top's flow and its route ECO time every partition pin against the
-# block's budget table (flow/sdc/port_budgets.tsv) besides the partition's
-# timing view, so that repair keeps the top's part of each boundary path
-# within the time that the partition leaves outside. Needs the procedures of
-# flow/sdc/port_budgets.tcl.
-#
-# A budget counts from the partition's mean clk arrival at its registers.
-# The top's clock feeds are trimmed so that each partition's port registers
-# meet the top's registers on one edge (the port register skew check), so
-# the top's own mean register, the reference of its port delays, stands for
-# the partition's mean here. What that leaves out is read exactly by the
-# budget check of make signoff, on flat timing.
-#
-# For a partition input (driven by the top) the top's data must arrive by
-# the budget: an output delay of period - setup uncertainty - maximum, and a
-# minimum output delay of hold uncertainty - minimum. For a partition output
-# the partition may launch as late as the budget leaves it: an input delay of
-# period - setup uncertainty - maximum, and as early as hold uncertainty -
-# minimum. Each pin keeps its view's own arc as well, and the worse of the
-# two is timed.
-#
-# Pins that carry data only in shift are timed at the shift period of 5,000
-# ps by multicycle paths of the top's flow constraints: the test controls
-# from the top's ports and the scan inputs. They take the table's shift
-# columns; the test controls' budget counts from the top's port input delay
-# in shift, so shift_offset (the shift input delay less the flow's) is taken
-# off it.
+# Partition budgets at the top
 
+# Time every partition pin against the budget table
+# The reference is the top's own mean register, which the clock feeds align
+# with each partition's port registers, so it stands for the partition's
+# mean here; the budget step of make signoff reads each partition's own
+# mean on flat timing. A partition input gets an output delay of period -
+# setup uncertainty - maximum (hold: hold uncertainty - minimum), and a
+# partition output an input delay of the same values, so that the top must
+# meet the budget as well as the view's own arc. Pins that carry data only
+# in shift (the test controls and the scan inputs) are timed at the shift
+# period by the flow's multicycle paths and take the shift columns; the test
+# controls' budget counts from the top ports' shift input delay, so
+# shift_offset (that delay less the flow's) is taken off it.
 proc sbr_top_partition_budgets {table reference period setup_uncertainty hold_uncertainty shift_period shift_offset} {
   set groups [dict create]
   set pins 0
