@@ -57,6 +57,34 @@ the ``tck`` flops lead has the shift period of 5,000 ps as its bound into
 them: it reaches them only at SI pins, which ``scan_en`` (0 by case analysis
 in those modes) deselects, and shift times that path in full.
 
+The tester changes ``test_mode`` and ``scan_en`` only in the first 40% of
+a shift period (2,000 ps at 200 MHz), and holds them until the next clock
+pulse. ``test_mode`` is set before the first load and stays high for the
+whole test. ``scan_en`` falls before the capture pulse and rises again before
+the first shift pulse of the unload, so each change has the rest of that
+period to settle. The block's constraints in shift give both ports 2,000 ps
+of input delay for this reason. Inside the block, that period is shared as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - time (ps)
+     - used in the clean run of faf5a93 (SS)
+   * - tester, to the block's pins
+     - 2,000
+     - 2,000 (the port constraint)
+   * - top, from the pins to each partition's pins
+     - 1,000
+     - 689
+   * - partition, from its pins to every scan flop and clock gate
+     - 1,970 (5,000 less 3,000 outside and 30 of uncertainty)
+     - about 900
+
+The partitions' budget table therefore gives the test controls 3,000 ps
+outside in shift (the integration notes, section "Partition budgets").
+
 One of chains 40 to 47 holds the 35 ``tck`` flops. They stand at the head of
 the chain, followed by a ``DLLx1`` lockup latch and then by ``clk`` flops, so
 the chain ends on a ``clk`` flop and its ``scan_out`` is timed from the ``clk``

@@ -449,424 +449,172 @@ are 0, so data must not change before that arrival.
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-Each partition is timed alone with 650 ps of input and output delay at
-every port and 0 ps minimum, counted from its own mean register clock
-arrival, except where the block uses more: the groups in the table below
-take their measured budget widened by at least 10 ps, which only tightens
-the partition. The bank's ``rsp_ready`` is the one input with less outside
-(450 ps): it enables the clock gate of the bank's response send registers,
-whose clock the flow otherwise delayed, and the top drives it from a
-register (247.7 ps used outside on the closure 2 layouts). In shift every partition port has 2,500 ps outside, half the
-5,000 ps period, since ``scan_en`` needs about 900 ps inside to reach every
-scan flop. Each partition's SDC holds these as a table (``port_delays`` and
-``shift_outside``), which ``scripts/port_budgets.py`` reads.
+Each partition port group has one budget: the time left outside the
+partition, counted from the partition's mean ``clk`` arrival at its
+registers, as a maximum and a minimum in func and mbist and again in shift.
+The budgets are one table, ``flow/sdc/port_budgets.tsv``, and both levels
+are held to it:
+
+* each partition's SDC sets its input and output delays from the table in
+  every mode (``flow/sdc/port_budgets.tcl``), so the partition is built and
+  signed off against it;
+* the top's flow times every partition pin against the table besides the
+  partition's view (``flow/sdc/top_budgets.tcl``), so its repair keeps its
+  part of each boundary path within the budget;
+* ``make signoff`` measures what each pin gets in the block on flat timing
+  and fails when a group of any mode is over its budget (the budget check,
+  below).
 
 .. list-table::
    :header-rows: 1
 
    * - partition
      - ports
-     - maximum outside (ps)
-     - minimum outside (ps)
-     - budget used, closure 2 (ps)
+     - func and mbist, max / min (ps)
+     - shift, max / min (ps)
+   * - both
+     - every port not listed below
+     - 650 / 0
+     - 2,500 / 0
    * - ``sbr_bank``
      - feedback-queue outputs (``fbq_ready``)
-     - 655
-     - -5
-     - 642.8 / 7.9
+     - 655 / -5
+     - 2,500 / -5
    * - ``sbr_bank``
      - request outputs (``req_ready``)
-     - 665
-     - 0
-     - 651.0 / 58.7
-   * - ``sbr_bank``
-     - response ready input (``rsp_ready``)
-     - 450
-     - 0
-     - 247.7 / 69.4
+     - 700 / 0
+     - 2,500 / 0
    * - ``sbr_bank``
      - response outputs (``rsp_valid``, ``rsp_data``)
-     - 650
-     - -15
-     - 357.5 / -3.9
+     - 650 / -15
+     - 2,500 / -15
    * - ``sbr_bank``
-     - scan inputs
-     - 710
-     - 0
-     - 699.3 / 45.9
+     - ``rsp_ready``
+     - 450 / 0
+     - 2,500 / 0
    * - ``sbr_bank``
-     - scan outputs
-     - 650
-     - -15
-     - 447.7 / -4.1
+     - ``scan_in``
+     - not timed (710 / 0 in the flow)
+     - 2,500 / 0
+   * - ``sbr_bank``
+     - ``scan_out``
+     - 650 / -30
+     - 2,500 / -30
+   * - both
+     - ``test_mode``, ``scan_en``
+     - held by case analysis
+     - 3,000 / 0
    * - ``sbr_header``
      - descriptor outputs (``desc_ready``)
-     - 735
-     - 0
-     - 722.0 / 25.9
+     - 735 / 0
+     - 2,500 / 0
    * - ``sbr_header``
      - payload outputs (``pay_ready``)
-     - 695
-     - 0
-     - 683.7 / 120.6
+     - 695 / 0
+     - 2,500 / 0
 
-On the closure 2 partition layouts, timed alone with these constraints in
-func at SS on their sign-off parasitics (a scratch STA session; the fast
-corner and the other modes were not timed), the tightened outputs kept
-55 ps or more of setup slack and 98 ps of hold slack, and the scan inputs
-13 ps of setup slack. ``scripts/port_budgets.py`` passes on that run's flat
-tables against them. It was seen to fail on copies of the SDC with the
-descriptor maximum at 700 ps (late by 22.0 ps), with ``shift_outside`` at
-2,000 ps (five shift groups late), with an unparsed table line and without a
-default entry. Both partitions built to these constraints pass sign-off in
-the clean runs of runs/clean_run_edfd8f2.rst and runs/clean_run_f613c15.rst.
+With 650 ps outside, a port has 350 ps inside for its register and port
+buffer, less 30 ps of clock uncertainty. The groups that take more outside
+are ready outputs, which the top uses as the load enables of wide
+registers. ``rsp_ready`` is the one input with less outside: it enables the
+clock gate of the bank's 179 response send registers, and with 650 ps
+outside the flow delayed that gate's clock, which pulled those port
+registers 30 to 35 ps away from the bank's other port registers. The top
+drives ``rsp_ready`` from a register of its own. In shift every port has
+half the 5,000 ps period outside. The test controls have 3,000 ps, from the
+tester's timing of ``test_mode`` and ``scan_en`` (the DFT notes, section
+"Test clocks"): 2,000 ps to the block's pins and 1,000 ps to the
+partitions' pins, which leaves a partition 1,970 ps for its own ``scan_en``
+tree.
 
-``make handoff`` ran ``make port-budgets`` on the layouts of the clean run of
-faf5a93 (runs/release_1_0.rst). It reported ``PORT BUDGETS FAIL, 8 of 80
-group budgets exceed the partitions' constraints``, all of them the bank's,
-while every flat slack of those groups is positive (flat timing passes in
-that run):
+In func and mbist, ``scan_en`` is held low, so every scan flop takes its D
+input and no SI pin is selected. The kit's scan flop timing views check SI
+against the clock whatever SE is, so the chain hops and the partitions'
+scan inputs would be timed as data paths at 1 GHz. The constraints of every
+level therefore disable the SI checks in these modes, and only after two
+checks in the SDC pass: every scan flop's SE is 0 by the mode's case
+analysis, and a partition's scan inputs reach nothing but SI pins through
+buffers and inverters. The top leaves the partitions' scan inputs untimed
+in these modes on that proof. Shift times every scan path in full, and the
+flow times them at the shift period.
 
-* the bank's request outputs in func and mbist use 685.8 ps outside,
-  against 665 ps allowed (late by 20.8 ps), with +34.0 ps of flat setup
-  slack;
-* the bank's scan inputs in func and mbist use 728.8 ps, against 710 ps
-  (late by 18.8 ps), with +1.6 ps of flat setup slack;
-* the bank's scan outputs in func, mbist and shift reach -20.6 ps early,
-  against -15 ps allowed (early by 5.6 ps), with +48.5 ps of flat hold
-  slack;
-* the bank's test controls in shift use 2,689.0 ps, against 2,500 ps
-  (late by 189.0 ps), with +1,112.0 ps of flat setup slack.
+What the top gives and takes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A chip that times the block through the partitions' constraints alone would
-read these groups as misses. The block's own sign-off and flat timing read
-them as met.
-
-Earlier, on the layouts of the clean run of f613c15
-(runs/clean_run_f613c15.rst), it reported ``PORT BUDGETS FAIL, 5 of 80
-group budgets exceed the partitions' constraints``:
-
-* the bank's feedback-queue outputs (``fbq_ready``) in func and mbist use
-  739.9 ps outside, against 655 ps allowed (late by 84.9 ps). This is the
-  path that misses flat timing by 10.2 ps, into ``u_feedback.count_report``;
-* the bank's scan inputs in func and mbist use 713.7 ps, against 710 ps
-  (late by 3.7 ps), with +10.2 ps of flat setup slack;
-* the bank's test controls in shift use 2,648.4 ps, against 2,500 ps (late
-  by 148.4 ps), with +1,149.2 ps of flat setup slack.
-
-The table above still gives the closure 2 figures in its last column.
-
-``make port-budgets`` measures what each partition port really gets in the
-block. It times the block flat from every level's sign-off netlist and
-parasitics (``scripts/port_budgets.tcl``, read as ``scripts/flat_timing.tcl``
-reads them) in each mode at the slow and the fast corner, and takes for each
-pin the time used outside the partition, as the partition's own check counts
-it. For an input that is the latest arrival at the partition's first cell
-after the partition's late mean clock arrival, and the earliest arrival
-after its early mean. For an output it is what the required time at the
-partition's driving cell leaves of the cycle, counted from the early mean
-for setup and from the late mean for hold, with the clock uncertainty taken
-off as the partition's check takes it. The wire between the pin and that
-cell counts as outside. ``scripts/port_budgets.py`` takes the worst pin of each group over
-every copy of the partition, writes the budget files and holds each pin
-against the delays that the partition's own SDC gives it.
-
-On the layouts of the run record "Top closure run 2", ``make port-budgets``
-(run by ``make handoff``) ends ``PORT BUDGETS FAIL, 24 of 80 group budgets
-exceed the partitions' constraints``, while every flat slack of those
-groups is positive. In func and mbist (shift adds the top-port groups of the
-last paragraph of this section):
+The first release's hand-off (runs/release_1_0.rst) found 8 of 80 group
+budgets over the partitions' constraints of the time, all of them the
+bank's, with positive flat slack on each. Each was decided at its cause.
 
 .. list-table::
    :header-rows: 1
 
-   * - partition
-     - group
-     - used outside, late / early (ps)
-     - flat slack, setup / hold (ps)
-     - against the partition's 650 ps and 0 ps
-   * - ``sbr_bank``
-     - request outputs
-     - 651.0 / 58.7
-     - +72.1 / +78.7
-     - late by 1.0
-   * - ``sbr_bank``
-     - response outputs
-     - 357.5 / -3.9
-     - +341.2 / +12.9
-     - early by 3.9
-   * - ``sbr_bank``
-     - scan inputs
-     - 699.3 / 45.9
-     - +32.8 / +34.4
-     - late by 49.3
-   * - ``sbr_bank``
-     - scan outputs
-     - 447.7 / -4.1
-     - +318.9 / +28.7
-     - early by 4.1
-   * - ``sbr_header``
-     - descriptor outputs
-     - 722.0 / 25.9
-     - +8.5 / +38.6
-     - late by 72.0
-   * - ``sbr_header``
-     - payload outputs
-     - 683.7 / 120.6
-     - +15.4 / +140.7
-     - late by 33.7
+   * - group
+     - release 1.0
+     - cause
+     - decision
+   * - request outputs, func and mbist
+     - 685.8 ps used, 665 allowed
+     - the top's part is long: each bank's ``req_ready`` crosses the spine
+       to the top's request logic, where it enables a wide register
+       through a buffer tree
+     - the bank takes less. Its ``req_ready`` leaves a register beside the
+       pin and needs about 100 ps of its 300 ps inside, so the table gives
+       700 ps outside
+   * - scan inputs, func and mbist
+     - 728.8 ps used, 710 allowed
+     - no data path: the SI checks of the kit's scan flops were timed with
+       SE held low
+     - the SI checks are disabled in these modes on the proof above; shift
+       times the path in 2,500 ps outside
+   * - scan outputs, func, mbist and shift
+     - -20.6 ps used early, -15 allowed
+     - the top's part is short against its clock: the chain's tail
+       register at the top takes the bank's ``scan_out`` close to the pin
+       with a clock later than the bank's mean
+     - the bank takes the hold: -30 ps minimum. Its flow adds delay at the
+       ports where its own hold repair needs it
+   * - test controls, shift
+     - 2,689 ps used, 2,500 allowed
+     - the tester's 2,000 ps to the block's pins, and the top's ``scan_en``
+       and ``test_mode`` trees to five partitions, 689 ps at SS
+     - the protocol budget above: 3,000 ps outside, of which the top takes
+       up to 1,000
 
-Those six groups are the ones that the partitions' constraints now take
-(the first table of this section), and the shift groups are covered by
-``shift_outside``. The table and the
-paragraphs below it come from the earlier layouts of "Top closure run" and
-are kept for their causes; their figures are not those of the current
-layouts.
+The top's flow reads the table in its own constraints. Every partition pin
+gets an output delay (inputs) or an input delay (outputs) from its row,
+counted from the top's mean register, so the placement, clock tree and
+global route repairs see the budget as well as the view's arc. The top's
+mean stands for the partition's mean there, because the clock feeds align
+each partition's port registers with the top's (the port register check,
+30 ps). The route ECO times the sign-off modes alone, because its swap
+rounds stop at a miss that swaps cannot mend; the budget check reads the
+result.
 
-The figures below come from ``make port-budgets`` on the sign-off netlists
-and parasitics of the layouts of that earlier run. Times are in ps outside the
-partition, counted from its mean clock arrival, late at the slow corner and
-early at the worse of the slow and fast corners. Each is the worst pin of
-its group over every copy of the partition, and the flat slacks are those
-of the same group. The func and mbist modes give the same figures.
-``test_mode`` and ``scan_en`` have no timed path in either mode, since case
-analysis holds them.
+The budget check
+^^^^^^^^^^^^^^^^
 
-.. list-table::
-   :header-rows: 1
+``make port-budget-check`` (a step of ``make signoff``) times the block
+flat from every level's sign-off netlist and parasitics, in each mode at
+the slow and the fast corner (``scripts/port_budgets.tcl``), and takes for
+each pin the time used outside the partition as the partition's own check
+counts it. For an input that is the latest arrival at the partition's
+first cell after the partition's late mean clock arrival, and the earliest
+arrival after its early mean. For an output it is what the required time at
+the partition's driving cell leaves of the cycle, counted from the early
+mean for setup and from the late mean for hold, with the clock uncertainty
+taken off as the partition's check takes it. The wire between the pin and
+that cell counts as outside. ``scripts/port_budgets.py`` takes the worst pin
+of each group over every copy of the partition, holds it against the table
+and writes ``port_budgets.txt`` and one budget SDC per partition and mode.
+Its last line is ``PORT BUDGETS PASS`` or ``PORT BUDGETS FAIL``, and a group
+with no timed path in a mode is listed as such. CI runs it on generated
+test tables, where it must pass, and on a copy of the table with the bank's
+request outputs 20 ps tighter, where it must fail.
 
-   * - partition
-     - group
-     - direction
-     - late, SS (650 allowed)
-     - early (0 allowed)
-     - flat setup slack, SS
-     - flat hold slack
-   * - ``sbr_bank``
-     - request
-     - input
-     - 482.0
-     - -5.4
-     - -78.3
-     - +1.4
-   * -
-     - request
-     - output
-     - 807.9
-     - 139.8
-     - -77.8
-     - +158.2
-   * -
-     - feedback queue
-     - input
-     - 479.7
-     - -17.8
-     - +11.2
-     - -14.2
-   * -
-     - feedback queue
-     - output
-     - 742.9
-     - 135.0
-     - -12.2
-     - +145.8
-   * -
-     - response
-     - input
-     - 228.2
-     - 13.2
-     - +429.5
-     - -1.0
-   * -
-     - response
-     - output
-     - 516.7
-     - -12.1
-     - +165.7
-     - +4.9
-   * -
-     - reset
-     - input
-     - 293.3
-     - 8.4
-     - +230.0
-     - +34.5
-   * -
-     - memory test
-     - input
-     - 285.5
-     - 38.2
-     - +406.8
-     - +51.6
-   * -
-     - memory test
-     - output
-     - 401.3
-     - 105.7
-     - +356.6
-     - +121.7
-   * -
-     - status
-     - output
-     - 406.8
-     - 132.6
-     - +360.6
-     - +129.5
-   * -
-     - scan
-     - input
-     - 305.4
-     - 9.3
-     - +332.2
-     - +5.0
-   * -
-     - scan
-     - output
-     - 625.0
-     - 56.7
-     - +132.8
-     - +63.9
-   * - ``sbr_header``
-     - descriptor
-     - input
-     - 183.5
-     - -22.3
-     - +527.7
-     - -10.7
-   * -
-     - descriptor
-     - output
-     - 776.9
-     - 174.2
-     - -60.6
-     - +186.8
-   * -
-     - payload
-     - input
-     - 196.3
-     - -25.0
-     - +522.6
-     - -17.5
-   * -
-     - payload
-     - output
-     - 730.8
-     - 224.2
-     - -8.0
-     - +233.2
-   * -
-     - MN egress
-     - input
-     - 537.4
-     - 47.6
-     - +151.0
-     - +32.6
-   * -
-     - MN egress
-     - output
-     - 468.3
-     - 94.3
-     - +158.0
-     - +92.8
-   * -
-     - SN egress
-     - input
-     - 621.4
-     - 65.0
-     - +7.8
-     - +64.7
-   * -
-     - SN egress
-     - output
-     - 445.1
-     - 94.3
-     - +165.3
-     - +90.3
-   * -
-     - reset
-     - input
-     - 112.0
-     - 17.8
-     - +497.8
-     - +48.8
-   * -
-     - memory test
-     - input
-     - 46.8
-     - -3.9
-     - +688.6
-     - +12.3
-   * -
-     - memory test
-     - output
-     - 191.4
-     - 152.4
-     - +552.3
-     - +152.9
-   * -
-     - status
-     - output
-     - 182.0
-     - 143.3
-     - +563.9
-     - +147.6
-   * -
-     - scan
-     - input
-     - 108.9
-     - 12.3
-     - +537.4
-     - +21.0
-   * -
-     - scan
-     - output
-     - 476.1
-     - 222.5
-     - +225.3
-     - +244.2
-
-The partitions' own constraints hold these budgets for the status, reset
-and scan groups, the bank's memory test group and response inputs, and the
-header's egress groups. They miss in two ways, which are the open flat
-timing items of the last section:
-
-* The ready outputs (``req_ready``, ``fbq_ready``, ``desc_ready``,
-  ``pay_ready``) use 731 to 808 ps outside, against 650. The top uses each
-  as the load enable of a wide register, and the partitions' clock feeds
-  arrive late against the top's tree, so flat setup misses by up to 77.8 ps
-  there.
-* Request, report, descriptor and payload data and the header's
-  ``bist_start`` reach the partitions up to 25 ps before their early mean
-  clock arrival, where their constraints allow none, and the bank's
-  responses may change 12 ps earlier than its constraints allow. Flat hold
-  misses by up to 17.5 ps at the fast corner on these inputs, and by 1.0 ps
-  on the bank's ``rsp_ready``.
-
-A group can be within its time and still miss flat, because the budgets
-give no transition. ``req_data[28]`` of ``u_bank3`` arrives 482 ps after the
-bank's mean clock, inside its 650 ps, and misses setup by 78.3 ps. The
-request bus runs from one top buffer to all four banks, and its 299 ps wire
-reaches ``u_bank3`` with a transition of 898 ps. The bank's hold cell behind
-the pin (``HB4xp67``) then takes 409 ps, against 131 ps in the bank's own
-timing, where its BUFx2 driver gives it 23 ps. These figures are from
-``report_checks`` in the flat session and in a session of the bank alone,
-both at the slow corner in func. The bank's Liberty gives each input a
-single setup and hold time whatever its transition, so the top's own
-sign-off, which times the bank by that view, reads +214.9 ps at the same
-pin. Only flat timing shows such a miss.
-
-In shift, the same paths give the same times in ps, with 4,000 ps more setup
-slack from the longer period, and hold is as in func. The header's egress
-groups and both partitions' test controls run to or from top ports, whose
-shift budgets are 40% and 45% of the 5,000 ps period. They use 2,137 to
-2,527 ps outside, far over the partitions' 650 ps, with at least 1,487 ps of
-flat setup slack. ``port_budgets.txt`` in the hand-off has every group,
-mode and worst pin, and the budget files carry these times as port delays,
-so that you can time a partition alone in the block's context. Read a
-budget file in place of the port delays of the partition's SDC. The bank's
-func file read so in a session of the bank alone at the slow corner gives
--26.9 ps at ``req_ready`` and +221.7 ps at ``req_data[28]``, which shows the
-ready budget and, again, that a time budget alone misses the slow edge.
+A group can be within its time and still miss flat, because a budget gives
+no transition. A partition's view gives each input one setup and hold time
+whatever its edge, so a slow edge at the pin is seen only by flat timing.
+The top keeps the edges at partition pins within 320 ps for this reason.
 
 Test
 ----

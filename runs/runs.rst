@@ -550,3 +550,53 @@ change needs a reason from a report, a review or a failing test.
 
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.
+
+CI times
+--------
+
+Each row is ``.ci/run`` on a clean clone of the commit named, on this
+machine. From 0f9601b on, the environment was empty apart from PATH,
+FLOW_HOME, PDK_ROOT and PYTHON_EXE, with an empty HOME.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - time
+     - beside it
+   * - 0728961
+     - 22 min 32 s
+     - two layouts being routed
+   * - 23df400
+     - 16 min 16 s
+     - the top being placed and routed
+   * - 32f860c
+     - 16 min 55 s
+     -
+   * - 0f9601b
+     - 18 min 28 s
+     - both partitions being routed
+   * - 395dab8
+     - 18 min 54 s
+     - a sign-off run and a partition's detailed route
+   * - ba0262a
+     - 18 min 24 s
+     - a top sign-off run
+   * - e039666
+     - 17 min 54 s
+     - a top layout run
+   * - 517c147
+     - 18 min 2 s
+     -
+   * - dcbcf06
+     - 22 min 36 s
+     - the top's detailed route
+   * - f680c9e
+     - 21 min 0 s
+     -
+   * - faf5a93 (release 1.0)
+     - 20 min 9 s
+     - the partitions' ECO stages and sign-off
+   * - 0dd807d
+     - 23 min 37 s
+     - the three ``--release`` runs of release 1.0

@@ -125,9 +125,8 @@ CI runs `.ci/run`, which installs its packages and calls `make test`: the
 project's own checks, `signoff run --only lock,design,bench` at every level,
 mutants and coverage at the top (their draw and their count cover every
 module), synthesis and `signoff run --early` of every level, and `sbr_bank`
-through global placement with its floorplan check and early sign-off. A
-clean clone of commit 0728961 with an empty HOME passed it in 22 min 32 s on
-this machine, while two layouts were being routed beside it. A clean clone of commit 23df400 passed it in 16 min 16 s, with the top being placed and routed beside it, a clean clone of commit 32f860c in 16 min 55 s, a clean clone of commit 0f9601b, run with an empty environment apart from PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE and an empty HOME, in 18 min 28 s while both partitions were being routed beside it, a clean clone of commit 395dab8 the same way in 18 min 54 s, beside a sign-off run and a partition's detailed route, a clean clone of commit ba0262a with an empty HOME in 18 min 24 s, beside a top sign-off run, and a clean clone of commit e039666 (after the last change to any script; later commits are records and documents) with an empty HOME and an environment of PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE only, in 17 min 54 s, beside a top layout run, and a clean clone of 517c147 (the records of the clean run of f613c15) the same way in 18 min 2 s, a clean clone of dcbcf06 the same way in 22 min 36 s, beside the top's detailed route, a clean clone of f680c9e the same way in 21 min 0 s, and a clean clone of faf5a93 (the last change to any script; later commits are records, documents and runs/signoff.csv) the same way in 20 min 9 s, beside the partitions' ECO stages and sign-off of the clean run of faf5a93, and a clean clone of 0dd807d (the records of release 1.0, before the README's last changes) the same way in 23 min 37 s, beside the three `--release` runs.
+through global placement with its floorplan check and early sign-off.
+Last clean-clone CI time: CI_TIME_PLACEHOLDER. Earlier CI times are in runs/runs.rst.
 
 `make signoff` builds both partitions to GDS side by side (each with its
 ECO stage), then writes their views and port tables and builds the top,
