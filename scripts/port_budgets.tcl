@@ -228,3 +228,23 @@ foreach instance $partitions {
 }
 close $out
 puts "port_budgets: $rows partition pin cells in $table, $untimed without a timed path"
+
+# Report the paths through chosen pins
+# BUDGET_PATH_PINS names partition pins as INSTANCE/PORT:max or :min, for
+# reading the cause of a group's time; the paths go to the log.
+if {[info exists ::env(BUDGET_PATH_PINS)]} {
+  foreach entry $::env(BUDGET_PATH_PINS) {
+    if {![regexp {^(.+):(max|min)$} $entry -> name side]} {
+      puts "port_budgets: FAIL, unparsed path pin $entry (INSTANCE/PORT:max or :min)"
+      exit 2
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      puts "port_budgets: FAIL, no pin $name"
+      exit 2
+    }
+    puts "port_budgets: path through $name, $side"
+    report_checks -through $pin -path_delay $side -format full_clock_expanded \
+      -fields {slew cap input_pins fanout} -digits 1
+  }
+}
