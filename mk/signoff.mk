@@ -3,6 +3,10 @@
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_RESULTS := $(SIGNOFF_BUILD)/results
 SIGNOFF_THREADS := 4
+# The partitions are signed off beside the top's layout run (8 threads), and
+# the top alone after it, where DRC takes most of its time.
+SIGNOFF_THREADS_sbr_router := 12
+signoff_threads = $(or $(SIGNOFF_THREADS_$(1)),$(SIGNOFF_THREADS))
 # --record renews runs/signoff.csv from a run
 SIGNOFF_ARGS ?=
 SIGNOFF_SUBMAKE = $(MAKE) --no-print-directory
@@ -210,7 +214,7 @@ $(addprefix signoff-run-,$(FLOW_LEVELS)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_RESULTS)
 	@echo "signoff-run-$*: signoff run $(call signoff_config,$*), log in $(SIGNOFF_RESULTS)/$*.log"
 	@set -o pipefail; \
-	signoff run $(call signoff_config,$*) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_BUILD)/$* 2>&1 \
+	signoff run $(call signoff_config,$*) -j $(call signoff_threads,$*) $(SIGNOFF_ARGS) --out $(SIGNOFF_BUILD)/$* 2>&1 \
 	  | tee $(SIGNOFF_RESULTS)/$*.log; status=$$?; \
 	verdict=$$(grep "^SIGNOFF " $(SIGNOFF_RESULTS)/$*.log | tail -n 1 | cut -d" " -f2); \
 	echo "$* $${verdict:-ERROR} (signoff exit $$status)" > $(SIGNOFF_RESULTS)/$*.result; \
