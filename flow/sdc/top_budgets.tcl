@@ -27,7 +27,11 @@ proc sbr_top_partition_budgets {table reference period setup_uncertainty hold_un
         if {$port eq "clk"} {
           continue
         }
+        # A black box (no view read) has pins of unknown direction
         set direction [get_property $pin direction]
+        if {$direction ni {input output}} {
+          continue
+        }
         set found ""
         foreach row $rows {
           if {[dict get $row direction] ne $direction} {
