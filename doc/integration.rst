@@ -769,9 +769,11 @@ weak.
        reading of the clock (runs/boundary_feeds.rst); the header's band at
        SS is a few ps wide
    * - port budgets
-     - 8 of 80 groups over the partitions' constraints (above)
-     - flat slack is positive on each; the partitions' constraints were not
-       renewed from this run's tables
+     - release 1.0 had 8 of 80 groups over the partitions' constraints;
+       the budget table now holds each at its cause (above)
+     - the budget check has not yet run on a top built to the table, and
+       the causes were read from release 1.0's records and the
+       constraints, not yet from the flat paths of the worst pins
    * - partition clock feeds across corners
      - after the routed trim of the clean run of faf5a93 each feed lay
        within 8.0 ps of its best lateness at SS and 14.0 ps at FF

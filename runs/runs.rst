@@ -547,6 +547,26 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 27,073 cells
      - release_1_0.rst, boundary_feeds.rst
+   * - clean run of a036526 (release 1.0.1, the budget table), stopped with the session
+     - ``sbr_bank``
+     - GDS, ``signoff run`` with its own ``--out``, no ``--record``: 27 checks pass, ``record`` fails on the exceptions (5 for 4) and timed endpoints (31,411 for 41,164) that the change makes
+     - +18.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 34,199 cells
+     - release_1_0_1.rst
+   * - as above
+     - ``sbr_header``
+     - detailed route when the session ended
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_0_1.rst
 
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.

@@ -19,32 +19,30 @@ and SN pins.
 
 ## State
 
-**Signed off.** The fifth clean-clone `make signoff`
-(runs/release_1_0.rst, commit faf5a93, recorded in runs/signoff.csv at
-40b98fe) ends `SIGNOFF PASS at every level, and every project check
-passed`, 17 of 17 steps:
+**Release 1.0 is signed off.** It is the layouts built at commit faf5a93
+with runs/signoff.csv at 40b98fe (runs/release_1_0.rst), and it stays
+buildable from those commits. Its clean-clone `make signoff` ended
+`SIGNOFF PASS at every level, and every project check passed`:
 
 * `sbr_bank` SIGNOFF PASS (setup +15.1 ps, hold +8.8 ps), `sbr_header`
   SIGNOFF PASS (+3.3 / +5.4 ps), `sbr_router` SIGNOFF PASS (setup +0.5 ps,
   hold +9.6 ps, worst slew 296.1 ps, sign-off port skew 23.7 ps, IR 1.96%),
-  from the machine's `signoff`.
+  from the machine's `signoff`; `--release` passed at every level.
 * The project's own checks: scan shift and capture and the floorplan check
   at every level, the four-state check, flat timing (worst +0.5 ps setup at
   SS, +5.0 ps hold at FF), port register skew (every boundary 27.9 ps or
   less at both corners, 30 ps allowed), the IR sum (2.31% / 2.42%) and the
   SLVT share (6.3%) pass.
 
-The fixes since the clean run of dcbcf06, which missed on one slew pin and
-on the header's port register skew at SS: a slew and wire-length repair
-after the global route's setup repair (f680c9e), and the feed trim reading
-the late clock arrival that the port skew check reads (faf5a93,
-runs/boundary_feeds.rst).
-
-**Release 1.0** is this run's layouts (built at faf5a93) with
-runs/signoff.csv at 40b98fe. `signoff run --release` at 40b98fe passed at
-every level: `sbr_router` 29 checks with `record` 20 of 20, `sbr_bank` and
-`sbr_header` 28 checks each. `make handoff` on the release build: 44 files,
-manifest PASS, memory test on the final netlists 3 of 3 runs.
+**Release 1.0.1 is not made yet.** From commit a036526 on, the partition
+port budgets are one table, flow/sdc/port_budgets.tsv, that both levels are
+held to, and `make signoff` runs the budget check (doc/integration.rst,
+section "Partition budgets"). The first clean-clone `make signoff` of it
+(runs/release_1_0_1.rst, commit a036526, pulled to 71b9a18 before the top
+began) built both partitions. The bank's sign-off passed every check but
+`record`, which the run's own `--record` renews: setup +18.2 ps, hold
++7.4 ps. The header's sign-off, the top, the budget check and the other
+project checks had not run when the session ended.
 
 The figures in the tables below are from the clean run of faf5a93 unless a
 row says otherwise. RTL freeze is declared at commit c49306f; the one RTL
@@ -70,7 +68,7 @@ top (9bfd94d), has its reason in doc/dft.rst.
 | port register skew (own check, 30 ps) | passes in the clean run of faf5a93 on 10 of 10 boundary corners: SS 22.5 to 26.1 ps (`u_header` 26.1 ps), FF 20.3 to 27.9 ps (`u_bank3` 27.9 ps) |
 | IR sum of the levels | passes in the clean run of faf5a93: VDD 2.31%, VSS 2.42% (3% allowed) |
 | SLVT share (35% of cells) | passes in the clean run of faf5a93: block 6.3% |
-| partition port budgets | the partitions' constraints take the block's budgets by group (doc/integration.rst); the bank's `rsp_ready` has 450 ps outside |
+| partition port budgets | one table, flow/sdc/port_budgets.tsv, read by the partitions' SDC files, the top's flow and the budget check (from a036526); the budget check is a step of `make signoff`; it passes and fails as it should on its CI test tables, and has not yet run on a full build of the table |
 | hand-off views | `make handoff` on the release build: 44 files with sizes and checksums in its manifest (build/handoff, not committed), every layout built at faf5a93; memory test on the final netlists 3 of 3 runs; port budgets: 8 of 80 groups over the partitions' constraints, all bank groups with positive flat slack (doc/integration.rst) |
 | release 1.0 | made: layouts of faf5a93, runs/signoff.csv at 40b98fe, `--release` SIGNOFF PASS at every level (runs/release_1_0.rst) |
 
@@ -78,7 +76,8 @@ Open items:
 
 | item | figure | cause |
 | --- | --- | --- |
-| port budgets | 8 of 80 groups over the partitions' constraints in the release build (bank request outputs late by 20.8 ps, scan inputs by 18.8 ps, scan outputs early by 5.6 ps, shift test controls late by 189.0 ps) | flat slack is positive on each and flat timing passes; the partitions' constraints were not renewed from the release tables (doc/integration.rst) |
+| release 1.0.1 | the clean run of a036526 stopped with the session after the bank's sign-off (runs/release_1_0_1.rst) | the machine of that run took about twice the earlier time per stage; `make signoff SIGNOFF_ARGS=--record` in its clone goes on from the done stages |
+| port budgets | release 1.0: 8 of 80 groups over the partitions' constraints; each has a cause and decision in doc/integration.rst, and the table holds them | the causes were read from release 1.0's records and the constraints; the flat paths of the worst pins are still to be read on a top built to the table |
 | top setup margin | +0.5 ps at SS on `u_merge`'s wait counters, +1.2 ps on `u_dispatch.pay_data[189]` to `scan_out[40]` (func), in the clean run of faf5a93 | both pass; the func ECO reached them with threshold swaps from -62.0 ps (runs/release_1_0.rst). A later change that slows the top has no margin there |
 | port register skew margin | `u_bank3` 27.9 ps at FF, `u_header` 26.1 ps at SS (30 allowed), in the clean run of faf5a93 | the feed trim now aims with the check's own reading (runs/boundary_feeds.rst); the header's band at SS is narrow |
 | post-route repeater ECO | not in the flow | the detailed router did not converge on the reloaded routed top (runs/top_tail_and_slew.rst); the slew misses it was for are prevented before routing (the tree stage from f613c15 on, the global route hook from f680c9e on) |
@@ -119,6 +118,7 @@ and the run records named in runs/runs.rst.
 | `make cases` | regenerate tests/cases from the reference model |
 | `make signoff` | every level from a clean checkout to GDS, then sign-off (hours) |
 | `make handoff` | collect GDS, LEF, Liberty, netlist, SPEF and SDC of every level, the port budgets, the memory test log and a manifest in build/handoff |
+| `make port-budget-check` | time the block flat in every mode and hold each partition port group to flow/sdc/port_budgets.tsv (a step of `make signoff`) |
 | `make wire-estimates` | compare the flow's wire estimates with each level's sign-off extraction |
 
 CI runs `.ci/run`, which installs its packages and calls `make test`: the
@@ -126,7 +126,9 @@ project's own checks, `signoff run --only lock,design,bench` at every level,
 mutants and coverage at the top (their draw and their count cover every
 module), synthesis and `signoff run --early` of every level, and `sbr_bank`
 through global placement with its floorplan check and early sign-off.
-Last clean-clone CI time: CI_TIME_PLACEHOLDER. Earlier CI times are in runs/runs.rst.
+The last clean-clone CI run, of commit 71b9a18 with an empty HOME and only
+PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, passed in 28 min 57 s beside
+a partition's detailed route. Earlier CI times are in runs/runs.rst.
 
 `make signoff` builds both partitions to GDS side by side (each with its
 ECO stage), then writes their views and port tables and builds the top,
@@ -134,10 +136,11 @@ while it signs off the partitions one after the other and runs their scan
 simulations and floorplan checks. It then signs off the top and runs the
 rest of the project's own checks: the top's floorplan check and scan
 simulations, the four-state check, flat timing, port register skew, the IR
-sum and the SLVT share of the final netlists. It ends with one verdict line.
+sum, the SLVT share of the final netlists and the partition budget check. It
+ends with one verdict line.
 A stage is rebuilt only when its inputs' content changed, an ECO stage
-included. Threads are pinned (6 for each partition, 8 for the top, 4 for
-sign-off), so a rebuild repeats the runs. `SIGNOFF_ARGS` passes options to
+included. Threads are pinned (6 for each partition, 8 for the top, 4 for the
+partitions' sign-off and 12 for the top's), so a rebuild repeats the runs. `SIGNOFF_ARGS` passes options to
 every `signoff run`; `signoff` refuses `--release` and `--record` together,
 so a release is a `--record` run committed first and then `--release` runs.
 
