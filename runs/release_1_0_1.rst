@@ -11,9 +11,9 @@ decisions of the 8 groups are in the integration notes, section "Partition
 budgets".
 
 This record is of the first clean-clone ``make signoff`` of the change. It
-did not reach a verdict in this session: the partitions were built and the
-bank signed off, and the run stopped with the session while the top waited
-for the header partition.
+did not reach a verdict in this session. Both partitions were routed and
+the bank signed off, and the run stopped with the session while the
+header's final report ran and the top waited for it.
 
 What changed
 ------------
@@ -52,7 +52,7 @@ Run
   stage reads, so the partitions' stage stamps stand.
 * The machine of this run is slower than the one of release 1.0: the bank's
   detailed route took 1 h 16 min (34 to 38 min in earlier clean runs) and
-  the header's 0th detailed route iteration alone 1 h 6 min.
+  the header's 5 h 2 min (about 1 h 55 min before).
 
 .. list-table::
    :header-rows: 1
@@ -65,11 +65,13 @@ Run
      - 17:55 to 18:27 UTC
    * - detailed route
      - 1 h 16 min, 0 violations
-     - HEADER_DRT
+     - 5 h 2 min, 0 violations (16,743 after the 0th iteration, then
+       2,080, 1,247, 38, 3 and 0)
    * - ECO stage
      - ended 19:52 UTC: 0 setup and 0 hold swaps (setup +16.5 ps at SS,
        hold +8.8 ps at FF in the ECO's own reading), 0 slew pins
-     - HEADER_ECO
+     - not reached: its final report was running when the session ended
+       (23:31 UTC)
 
 Sign-off of the bank
 --------------------

@@ -559,7 +559,7 @@ change needs a reason from a report, a review or a failing test.
      - release_1_0_1.rst
    * - as above
      - ``sbr_header``
-     - detailed route when the session ended
+     - routed (0 violations after 5 h 2 min of detailed route); its final report was running when the session ended
      -
      -
      -
