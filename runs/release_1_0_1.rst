@@ -12,7 +12,7 @@ budgets".
 
 This record is of the first clean-clone ``make signoff`` of the change. It
 did not reach a verdict in this session. Both partitions were routed and
-the bank signed off, and the run stopped with the session while the
+the bank signed off, and the run was stopped at 23:31 UTC while the
 header's final report ran and the top waited for it.
 
 What changed
@@ -70,7 +70,7 @@ Run
    * - ECO stage
      - ended 19:52 UTC: 0 setup and 0 hold swaps (setup +16.5 ps at SS,
        hold +8.8 ps at FF in the ECO's own reading), 0 slew pins
-     - not reached: its final report was running when the session ended
+     - not reached: its final report was running when the run was stopped
        (23:31 UTC)
 
 Sign-off of the bank
@@ -134,7 +134,7 @@ What did not run
 ----------------
 
 * The header's sign-off, the top's layout and sign-off, and every project
-  check of ``make signoff``, the budget check included: the session ended
+  check of ``make signoff``, the budget check included: the run was stopped
   first. The clone keeps its stage stamps, so ``make signoff
   SIGNOFF_ARGS=--record`` in it goes on from the stages that are done.
 * The causes of the 8 groups in the integration notes come from the

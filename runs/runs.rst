@@ -547,7 +547,7 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 27,073 cells
      - release_1_0.rst, boundary_feeds.rst
-   * - clean run of a036526 (release 1.0.1, the budget table), stopped with the session
+   * - clean run of a036526 (release 1.0.1, the budget table), stopped at 23:31 UTC
      - ``sbr_bank``
      - GDS, ``signoff run`` with its own ``--out``, no ``--record``: 27 checks pass, ``record`` fails on the exceptions (5 for 4) and timed endpoints (31,411 for 41,164) that the change makes
      - +18.2
@@ -559,7 +559,7 @@ change needs a reason from a report, a review or a failing test.
      - release_1_0_1.rst
    * - as above
      - ``sbr_header``
-     - routed (0 violations after 5 h 2 min of detailed route); its final report was running when the session ended
+     - routed (0 violations after 5 h 2 min of detailed route); its final report was running when the run was stopped
      -
      -
      -

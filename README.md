@@ -42,7 +42,7 @@ section "Partition budgets"). The first clean-clone `make signoff` of it
 began) routed both partitions. The bank's sign-off passed every check but
 `record`, which the run's own `--record` renews: setup +18.2 ps, hold
 +7.4 ps. The header's ECO stage and sign-off, the top, the budget check
-and the other project checks had not run when the session ended.
+and the other project checks had not run when the run was stopped (23:31 UTC).
 
 The figures in the tables below are from the clean run of faf5a93 unless a
 row says otherwise. RTL freeze is declared at commit c49306f; the one RTL
@@ -76,7 +76,7 @@ Open items:
 
 | item | figure | cause |
 | --- | --- | --- |
-| release 1.0.1 | the clean run of a036526 stopped with the session after the bank's sign-off and the header's detailed route (runs/release_1_0_1.rst) | the machine of that run took about twice the earlier time per stage; `make signoff SIGNOFF_ARGS=--record` in its clone goes on from the done stages |
+| release 1.0.1 | the clean run of a036526 stopped at 23:31 UTC after the bank's sign-off and the header's detailed route (runs/release_1_0_1.rst) | the machine of that run took about twice the earlier time per stage; `make signoff SIGNOFF_ARGS=--record` in its clone goes on from the done stages |
 | port budgets | release 1.0: 8 of 80 groups over the partitions' constraints; each has a cause and decision in doc/integration.rst, and the table holds them | the causes were read from release 1.0's records and the constraints; the flat paths of the worst pins are still to be read on a top built to the table |
 | top setup margin | +0.5 ps at SS on `u_merge`'s wait counters, +1.2 ps on `u_dispatch.pay_data[189]` to `scan_out[40]` (func), in the clean run of faf5a93 | both pass; the func ECO reached them with threshold swaps from -62.0 ps (runs/release_1_0.rst). A later change that slows the top has no margin there |
 | port register skew margin | `u_bank3` 27.9 ps at FF, `u_header` 26.1 ps at SS (30 allowed), in the clean run of faf5a93 | the feed trim now aims with the check's own reading (runs/boundary_feeds.rst); the header's band at SS is narrow |
