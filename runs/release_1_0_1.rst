@@ -11,7 +11,7 @@ decisions of the 8 groups are in the integration notes, section "Partition
 budgets".
 
 This record is of the first clean-clone ``make signoff`` of the change. It
-did not reach a verdict in this session. Both partitions were routed and
+did not reach a verdict. Both partitions were routed and
 the bank signed off, and the run was stopped at 23:31 UTC while the
 header's final report ran and the top waited for it.
 
@@ -133,7 +133,7 @@ scan input, and in shift the scan inputs are timed to the SI pins with
 What did not run
 ----------------
 
-* The header's sign-off, the top's layout and sign-off, and every project
+* The header's ECO stage and sign-off, the top's layout and sign-off, and every project
   check of ``make signoff``, the budget check included: the run was stopped
   first. The clone keeps its stage stamps, so ``make signoff
   SIGNOFF_ARGS=--record`` in it goes on from the stages that are done.
