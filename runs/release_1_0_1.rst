@@ -10,10 +10,10 @@ signoff``. The RTL and the testbench do not change. The causes and
 decisions of the 8 groups are in the integration notes, section "Partition
 budgets".
 
-This record is of the first clean-clone ``make signoff`` of the change. It
-did not reach a verdict. Both partitions were routed and
-the bank signed off, and the run was stopped at 23:31 UTC while the
-header's final report ran and the top waited for it.
+This record is of the first clean-clone ``make signoff`` of the change. Its
+first part (2026-12-27) routed both partitions and was stopped at 23:31 UTC
+while the header's final report ran. Its second part (2026-12-28, section
+"Second part" below) went on in the same clone from the stage stamps.
 
 What changed
 ------------
@@ -129,6 +129,61 @@ header's placed databases in func (5,953 and 11,264 scan flops with SE at
 0, 8 scan inputs each reaching only SI pins); in func no path starts at a
 scan input, and in shift the scan inputs are timed to the SI pins with
 2,417 ps of setup slack at placement.
+
+Second part
+-----------
+
+The clone was brought to 4b21b3e (records and documents only since
+71b9a18) and ``make signoff SIGNOFF_ARGS=--record`` was started again at
+00:08 UTC on 2026-12-28. Every partition stage stamp was unchanged. The
+header's final report had been stopped with a partial log, which make took
+for done, so its GDS merge failed at once; that log was set aside and the
+run started again at 00:34 UTC.
+
+* ``sbr_header`` final report and ECO stage: 0 setup and 0 hold swaps
+  (setup +3.1 ps at SS, hold +5.4 ps at FF in the ECO's own reading), done
+  by 00:58 UTC.
+* Sign-off of both partitions in the run, with ``--record`` (the rows of
+  runs/signoff.csv): SIGNOFF PASS at ``sbr_bank`` and ``sbr_header``, 27
+  checks each (lock N/A: the clone has no lock beside it).
+* ``--release`` of both, from the project's checkout with ``build/``
+  linked to the run's build and each with its own ``--out``: SIGNOFF PASS,
+  29 checks each, lock compared.
+* Scan shift, scan capture and floorplan checks of both partitions: PASS.
+* The top: detailed route 58 min, 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS setup, FF hold)
+     - ``sbr_bank``
+     - ``sbr_header``
+   * - setup, func and mbist
+     - +18.2 ps
+     - +3.3 ps
+   * - hold
+     - +7.4 ps (shift)
+     - +5.4 ps
+   * - shift setup
+     - +857.2 ps
+     - +750.4 ps
+   * - sign-off port skew
+     - 20.8 ps
+     - 26.1 ps
+   * - IR drop
+     - 0.46%
+     - 0.41%
+   * - placed cells
+     - 34,199
+     - 37,575
+   * - exceptions, timed endpoints
+     - 5, 31,411 (release 1.0: 4, 41,164)
+     - 5, 59,738 (release 1.0: 4, 81,223)
+
+The header's layout figures equal release 1.0's (cell area, slack, power,
+wire length): its flow inputs changed only in constraints that its repair
+does not act on. The exceptions and timed endpoints move as the change
+meant: the SI checks are not timed in func and mbist.
 
 What did not run
 ----------------
