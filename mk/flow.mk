@@ -113,8 +113,10 @@ $(addprefix views-,$(FLOW_PARTITIONS)): views-%:
 
 # Flat timing
 # Every level's netlist and parasitics come from its own sign-off run, so
-# this runs only after each level is routed and signed off.
-FLAT_MODES := func mbist
+# this runs only after each level is routed and signed off. Shift is timed
+# too: the scan chains cross every boundary, and the partitions' views can
+# read a hop's hold better than the flat layout does.
+FLAT_MODES := func mbist shift
 FLAT_BUILD := build/flat
 
 # Every mode and corner runs, and the target fails at the end if any missed.
@@ -127,7 +129,7 @@ flat-timing:
 	    > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 || failed=$$((failed + 1)); \
 	  grep "^flat_timing:" $(FLAT_BUILD)/$${mode}_$$corner.log; \
 	done; done; \
-	echo "flat-timing: $$failed of 4 runs failed"; \
+	echo "flat-timing: $$failed of $(words $(FLAT_MODES) $(FLAT_MODES)) runs failed (each mode at two corners)"; \
 	test $$failed -eq 0
 
 # Wire estimates against extraction
