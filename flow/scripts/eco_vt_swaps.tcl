@@ -43,9 +43,9 @@ proc eco_slack {min_max corner} {
 
 # Cells on the data paths of the misses
 # Registers at a path's end and clock tree cells stay as they are.
-proc eco_path_cells {min_max corner} {
+proc eco_path_cells {min_max corner {slack_max 0.0}} {
   set cells [dict create]
-  set paths [find_timing_paths -path_delay $min_max -corner $corner -slack_max 0 \
+  set paths [find_timing_paths -path_delay $min_max -corner $corner -slack_max $slack_max \
     -group_path_count 500 -endpoint_path_count 1]
   foreach path $paths {
     set points [get_property $path points]
@@ -64,21 +64,21 @@ proc eco_path_cells {min_max corner} {
 
 # Swap rounds
 # Setup misses at the slow corner take faster flavors while hold at the
-# fast corner holds, and hold misses at the fast corner take slower flavors
+# fast corner holds, and hold misses at either corner take slower flavors
 # while setup at the slow corner holds. A round that breaks the other check
-# is undone.
-proc eco_rounds {min_max corner step guard_min_max guard_corner} {
+# is undone. Rounds go on until the slack reaches the target.
+proc eco_rounds {min_max corner step guard_min_max guard_corner {target 0.0}} {
   set swaps 0
   for {set round 1} {$round <= 6} {incr round} {
     set slack [eco_slack $min_max $corner]
     set guard [eco_slack $guard_min_max $guard_corner]
     puts [format "eco_vt_swaps: round %d, %s slack %.1f ps at %s, %s slack %.1f ps at %s" \
       $round $min_max $slack $corner $guard_min_max $guard $guard_corner]
-    if {$slack >= 0} {
+    if {$slack >= $target} {
       break
     }
     set undo {}
-    foreach name [eco_path_cells $min_max $corner] {
+    foreach name [eco_path_cells $min_max $corner $target] {
       set old [feed_swap $name $step]
       if {$old ne ""} {
         lappend undo $name $old
@@ -105,8 +105,15 @@ proc eco_rounds {min_max corner step guard_min_max guard_corner} {
   return $swaps
 }
 
+# Hold is mended at both corners, to a target of 2 ps. An input whose delay
+# is a fixed time from the mean register can miss hold at the slow corner
+# first, since its capture register's lateness grows with the corner's
+# insertion delay. This extraction read such a hold 0.4 ps better than
+# sign-off's, so the target leaves room for that difference.
+set hold_target 2.0
 set setup_swaps [eco_rounds max slow 1 min fast]
-set hold_swaps [eco_rounds min fast -1 max slow]
-puts [format "eco_vt_swaps: %s mode, %d setup and %d hold swaps, setup %.1f ps at SS, hold %.1f ps at FF" \
-  $::env(ECO_MODE) $setup_swaps $hold_swaps [eco_slack max slow] [eco_slack min fast]]
+set hold_swaps [eco_rounds min fast -1 max slow $hold_target]
+incr hold_swaps [eco_rounds min slow -1 max slow $hold_target]
+puts [format "eco_vt_swaps: %s mode, %d setup and %d hold swaps, setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at SS" \
+  $::env(ECO_MODE) $setup_swaps $hold_swaps [eco_slack max slow] [eco_slack min fast] [eco_slack min slow]]
 write_db $::env(ECO_OUTPUT_ODB)
