@@ -544,41 +544,72 @@ What the top gives and takes
 The first release's hand-off (runs/release_1_0.rst) found 8 of 80 group
 budgets over the partitions' constraints of the time, all of them the
 bank's, with positive flat slack on each. Each was decided at its cause.
+The causes below were read on the flat path of each group's worst pin in
+the first full build of the table (runs/release_1_0_1.rst, layouts of
+4b21b3e, ``BUDGET_PATH_PINS`` in ``scripts/port_budgets.tcl``); the figures
+of that build are in the last column.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - release 1.0
-     - cause
+     - cause, read on the flat path
      - decision
+     - build of 4b21b3e
    * - request outputs, func and mbist
      - 685.8 ps used, 665 allowed
-     - the top's part is long: each bank's ``req_ready`` crosses the spine
-       to the top's request logic, where it enables a wide register
-       through a buffer tree
+     - data wire and clock arrival. ``u_bank3/req_ready`` at SS: the bank's
+       register and port buffer leave the pin 162 ps after the register's
+       clock. Outside, the spine wire with four repeaters takes 238 ps, the
+       request logic 185 ps and the load enable of the wide
+       ``u_dispatch.req_data`` register (fanouts of 52 and 55) 210 ps, and
+       the capture register is clocked 75 ps before the top's mean
      - the bank takes less. Its ``req_ready`` leaves a register beside the
        pin and needs about 100 ps of its 300 ps inside, so the table gives
        700 ps outside
+     - 665.1 ps used of 700; flat setup +62.5 ps
    * - scan inputs, func and mbist
      - 728.8 ps used, 710 allowed
      - no data path: the SI checks of the kit's scan flops were timed with
        SE held low
      - the SI checks are disabled in these modes on the proof above; shift
        times the path in 2,500 ps outside
+     - no timed path in func and mbist; in shift 707.8 ps used of 2,500,
+       but -11.5 ps of flat hold at FF (below)
    * - scan outputs, func, mbist and shift
      - -20.6 ps used early, -15 allowed
-     - the top's part is short against its clock: the chain's tail
-       register at the top takes the bank's ``scan_out`` close to the pin
-       with a clock later than the bank's mean
+     - clock arrival: the chain's tail register at the top takes the
+       bank's ``scan_out`` close to the pin with a clock later than the
+       bank's mean
      - the bank takes the hold: -30 ps minimum. Its flow adds delay at the
        ports where its own hold repair needs it
+     - 57.0 ps used early (``u_bank2/scan_out[3]`` at FF), against -30; the
+       top's tail register ``scan_tail_q[19]`` is clocked 40 ps after the
+       top's mean and the top's repair put a hold buffer on its side
    * - test controls, shift
      - 2,689 ps used, 2,500 allowed
-     - the tester's 2,000 ps to the block's pins, and the top's ``scan_en``
-       and ``test_mode`` trees to five partitions, 689 ps at SS
+     - a protocol budget: the tester's 2,000 ps to the block's pins, then
+       the top's ``scan_en`` port and its buffer tree to five partitions
+       (five levels, fanouts of 4 to 17)
      - the protocol budget above: 3,000 ps outside, of which the top takes
        up to 1,000
+     - 2,474.3 ps used (``u_bank1/scan_en`` at SS: 2,000 ps tester and
+       474 ps of the top's tree), against 3,000
+
+Within budget, but not met flat: in the same build, the shift hop from the
+top's head register ``scan_head_q[16]`` into ``u_bank2/scan_in[0]`` misses
+hold by 11.5 ps at FF in flat timing, while the group is within its
+budget (6.6 ps early against 0) and the bank alone meets the hop with
++6.7 ps at 0 ps outside. The bank's first flop of that chain is clocked
+41 ps after the bank's mean in its own tree. Flat, the clock reaches the
+bank's first clock buffer through the top's feed with a 127 ps edge at FF,
+where the bank's own constraints drive ``clk`` from a BUFx4 (26 ps), so the
+whole bank tree runs about 10 ps later flat than in its own reading and in
+its view. The top's sign-off reads the hop through the view with +11.8 ps
+of hold, 23.3 ps better than flat. Flat timing
+now times shift as well (``make flat-timing``), so this miss fails ``make
+signoff``; it is an open item in the README.
 
 The top's flow reads the table in its own constraints. Every partition pin
 gets an output delay (inputs) or an input delay (outputs) from its row,

@@ -150,7 +150,6 @@ run started again at 00:34 UTC.
   linked to the run's build and each with its own ``--out``: SIGNOFF PASS,
   29 checks each, lock compared.
 * Scan shift, scan capture and floorplan checks of both partitions: PASS.
-* The top: detailed route 58 min, 0 violations.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +183,76 @@ The header's layout figures equal release 1.0's (cell area, slack, power,
 wire length): its flow inputs changed only in constraints that its repair
 does not act on. The exceptions and timed endpoints move as the change
 meant: the SI checks are not timed in func and mbist.
+
+The top
+-------
+
+The top was built from its floorplan on the partitions' ECO databases
+(views written one corner a session), 00:58 to 04:34 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - clock tree
+     - repair after the tree: setup +0.4 ps, hold +15.0 ps in the flow's
+       reading (budget constraints included)
+   * - global route
+     - repair: WNS +0.408 ps, 614 hold buffers; 4,443 hold and 248 clock
+       buffers in all; feed trim on the global route took 26 min
+   * - detailed route
+     - 58 min, 0 violations
+   * - ECO stage
+     - feed trim on the extraction: 18 swaps (balance cost 36,094 to
+       1,966 ps2); func: 5 setup and 1 hold swaps, setup +18.9 ps at SS,
+       hold +1.7 ps at FF in the ECO's reading; shift: no swaps (+704.3 ps,
+       +1.7 ps); slew: 0 pins over their limit
+
+Sign-off of the top (``signoff run signoff/sbr_router.toml`` in the run,
+with ``--record``) **fails on slack**, 42 of 45 items:
+
+.. code-block:: text
+
+   FAIL  slack        42 of 45 items passed
+         fail hold/func/SS: -0.002034 ns (at least 0), scan_in[22] to scan_head_q[22]$_DFF_P_/D;
+              3 of 5716 endpoints miss, by 0.002239 ns in all
+         (the same in shift and mbist)
+
+Its other figures: setup +18.9 ps (SS), hold +1.1 ps at FF and +6.4 ps at
+TT, shift setup +704.3 ps, sign-off port skew 28.5 ps, clock slew 30.2 ps,
+IR 1.96%, 265.4 mW, 28,354 placed cells; DRC, LVS and every other check
+passed (27 checks). Its figures went to runs/signoff.csv with the
+partitions' by the run's ``--record``, so that file holds this one build.
+
+The three paths are block scan inputs into the top's head registers of
+the bank chains. Their input delay is a fixed 0 ps minimum from the top's
+mean register (451 ps at SS), and the head register is clocked 73 ps after
+that mean, so the hold is worst at SS, where the tree's lateness is
+largest. The ECO's hold rounds read only the fast corner (+1.7 ps there).
+Commit 1797e9c makes them read both corners, to a 2 ps target. Run on this
+build's routed top in a scratch session, the new rounds took SS hold from
+-1.6 to +3.6 ps in the ECO's reading with 3 swaps, and setup stayed
++18.9 ps. That commit has not yet been through a sign-off run.
+
+Flat timing in shift, a probe
+-----------------------------
+
+Flat timing of ``make signoff`` timed func and mbist only. Timed by hand
+in shift on this build's sign-off netlists and parasitics
+(``FLAT_MODE=shift scripts/flat_timing.tcl``), the hop from the top's
+``scan_head_q[16]`` into ``u_bank2/scan_in[0]`` misses hold by 11.5 ps at
+FF; the other boundaries' worst shift hold at FF is +5.4 ps (``u_bank3``),
++8.5 ps (``u_header``), +26.7 and +31.9 ps; at SS every boundary holds by
+71.5 ps or more. The top's sign-off reads the same hop through the bank's
+view with +11.8 ps, and the bank alone meets it with +6.7 ps at 0 ps
+outside. Cause, read on the flat path: the bank's clock enters its first
+buffer with a 127 ps edge at FF behind the top's last feed buffer, which
+stands 77 um from the bank's ``clk`` pin, where the bank's own constraints
+and its view assume a sharp edge, so the bank's tree is about 10 ps later
+flat; and the bank's first flop of that chain is clocked 41 ps after its
+mean. Commit 4213984 adds shift to ``make flat-timing``, so this miss
+now fails ``make signoff``.
 
 What did not run
 ----------------

@@ -34,15 +34,26 @@ buildable from those commits. Its clean-clone `make signoff` ended
   less at both corners, 30 ps allowed), the IR sum (2.31% / 2.42%) and the
   SLVT share (6.3%) pass.
 
-**Release 1.0.1 is not made yet.** From commit a036526 on, the partition
-port budgets are one table, flow/sdc/port_budgets.tsv, that both levels are
-held to, and `make signoff` runs the budget check (doc/integration.rst,
-section "Partition budgets"). The first clean-clone `make signoff` of it
-(runs/release_1_0_1.rst, commit a036526, pulled to 71b9a18 before the top
-began) routed both partitions. The bank's sign-off passed every check but
-`record`, which the run's own `--record` renews: setup +18.2 ps, hold
-+7.4 ps. The header's ECO stage and sign-off, the top, the budget check
-and the other project checks had not run when the run was stopped (23:31 UTC).
+**Release 1.0.1 is not made.** From commit a036526 on, the partition port
+budgets are one table, flow/sdc/port_budgets.tsv, that both levels are held
+to, and `make signoff` runs the budget check (doc/integration.rst, section
+"Partition budgets"). The first full build of it (runs/release_1_0_1.rst:
+a clean clone, run over two sessions from its stage stamps, layouts of
+4b21b3e) gives:
+
+* `sbr_bank` and `sbr_header` SIGNOFF PASS, with `--record` and with
+  `--release` (29 checks each, lock compared): setup +18.2 / +3.3 ps, hold
+  +7.4 / +5.4 ps.
+* `sbr_router` SIGNOFF FAIL on slack: hold -2.0 ps at SS on three block
+  scan inputs into the top's head registers, which the route ECO did not
+  read (it mended hold at FF only). 1797e9c reads both corners; on this
+  build's routed top it took that hold to +3.6 ps in the ECO's own reading,
+  with no sign-off run yet.
+* Flat timing in shift, timed by hand on this build: -11.5 ps hold at FF
+  on the hop into `u_bank2/scan_in[0]`, which the bank's view reads as
+  +11.8 ps. From 4213984 on, `make flat-timing` times shift too, so this
+  miss fails `make signoff`. Cause: the slow clock edge that the top's
+  feed gives at the bank's `clk` pin, which the view does not model.
 
 The figures in the tables below are from the clean run of faf5a93 unless a
 row says otherwise. RTL freeze is declared at commit c49306f; the one RTL
