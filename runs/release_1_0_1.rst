@@ -235,6 +235,11 @@ build's routed top in a scratch session, the new rounds took SS hold from
 -1.6 to +3.6 ps in the ECO's reading with 3 swaps, and setup stayed
 +18.9 ps. That commit has not yet been through a sign-off run.
 
+The top of this build, routed (``runs/sbr_router_1_0_1_build.png``, drawn
+by ``flow/scripts/route_image.tcl`` from the ECO stage's final database):
+
+.. image:: sbr_router_1_0_1_build.png
+
 Flat timing in shift, a probe
 -----------------------------
 

@@ -79,7 +79,7 @@ top (9bfd94d), has its reason in doc/dft.rst.
 | port register skew (own check, 30 ps) | passes in the clean run of faf5a93 on 10 of 10 boundary corners: SS 22.5 to 26.1 ps (`u_header` 26.1 ps), FF 20.3 to 27.9 ps (`u_bank3` 27.9 ps) |
 | IR sum of the levels | passes in the clean run of faf5a93: VDD 2.31%, VSS 2.42% (3% allowed) |
 | SLVT share (35% of cells) | passes in the clean run of faf5a93: block 6.3% |
-| partition port budgets | one table, flow/sdc/port_budgets.tsv, read by the partitions' SDC files, the top's flow and the budget check (from a036526); the budget check is a step of `make signoff`; it passes and fails as it should on its CI test tables, and has not yet run on a full build of the table |
+| partition port budgets | one table, flow/sdc/port_budgets.tsv, read by the partitions' SDC files, the top's flow and the budget check (from a036526); the budget check is a step of `make signoff`; it passes and fails as it should on its CI test tables. On the first full build of the table (layouts of 4b21b3e) every group is within the table; see runs/release_1_0_1.rst for the run's verdict line |
 | hand-off views | `make handoff` on the release build: 44 files with sizes and checksums in its manifest (build/handoff, not committed), every layout built at faf5a93; memory test on the final netlists 3 of 3 runs; port budgets: 8 of 80 groups over the partitions' constraints, all bank groups with positive flat slack (doc/integration.rst) |
 | release 1.0 | made: layouts of faf5a93, runs/signoff.csv at 40b98fe, `--release` SIGNOFF PASS at every level (runs/release_1_0.rst) |
 
@@ -87,8 +87,10 @@ Open items:
 
 | item | figure | cause |
 | --- | --- | --- |
-| release 1.0.1 | the clean run of a036526 stopped at 23:31 UTC after the bank's sign-off and the header's detailed route (runs/release_1_0_1.rst) | the machine of that run took about twice the earlier time per stage; `make signoff SIGNOFF_ARGS=--record` in its clone goes on from the done stages |
-| port budgets | release 1.0: 8 of 80 groups over the partitions' constraints; each has a cause and decision in doc/integration.rst, and the table holds them | the causes were read from release 1.0's records and the constraints; the flat paths of the worst pins are still to be read on a top built to the table |
+| release 1.0.1 | not made: the first full build of the table (layouts of 4b21b3e, runs/release_1_0_1.rst) signs off both partitions, but the top fails sign-off on hold at SS and flat timing fails in shift | the two items below; the next clean `make signoff` takes both fixes in, from an empty build (about 12 h on the machine of that run, so over two sessions from its stage stamps) |
+| top hold at SS | -2.0 ps on `scan_in[22]`, `[23]` and one more into the top's head registers (func, shift, mbist), build of 4b21b3e | the route ECO mended hold at FF only; 1797e9c mends it at both corners to 2 ps (+3.6 ps in the ECO's reading on that build), not yet signed off |
+| flat hold in shift at partition scan inputs | -11.5 ps at FF on the hop into `u_bank2/scan_in[0]` (the view reads +11.8 ps); other boundaries +5.4 ps (`u_bank3`) and up, build of 4b21b3e | the top's last feed buffer stands 77 um from the bank's `clk` pin and gives it a 127 ps edge at FF, which the bank's constraints and view do not model, so the bank's tree runs about 10 ps later flat; the fix is to be made at the feed (a buffer at each partition's `clk` pin) or in the views |
+| port budgets | release 1.0: 8 of 80 groups over the partitions' constraints; each has a cause, read on the flat path of its worst pin in the build of 4b21b3e, and a decision in doc/integration.rst, and the table holds them | a group within its budget can still miss flat (the shift hop above), since the views take a sharp clock edge at the partition's pin |
 | top setup margin | +0.5 ps at SS on `u_merge`'s wait counters, +1.2 ps on `u_dispatch.pay_data[189]` to `scan_out[40]` (func), in the clean run of faf5a93 | both pass; the func ECO reached them with threshold swaps from -62.0 ps (runs/release_1_0.rst). A later change that slows the top has no margin there |
 | port register skew margin | `u_bank3` 27.9 ps at FF, `u_header` 26.1 ps at SS (30 allowed), in the clean run of faf5a93 | the feed trim now aims with the check's own reading (runs/boundary_feeds.rst); the header's band at SS is narrow |
 | post-route repeater ECO | not in the flow | the detailed router did not converge on the reloaded routed top (runs/top_tail_and_slew.rst); the slew misses it was for are prevented before routing (the tree stage from f613c15 on, the global route hook from f680c9e on) |
