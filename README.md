@@ -49,6 +49,11 @@ a clean clone, run over two sessions from its stage stamps, layouts of
   read (it mended hold at FF only). 1797e9c reads both corners; on this
   build's routed top it took that hold to +3.6 ps in the ECO's own reading,
   with no sign-off run yet.
+* The budget check on the final layouts: `PORT BUDGETS PASS, 76 group
+  budgets within the budget table, 8 groups with no timed path in a mode`
+  (the SI checks in func and mbist, and the test controls there).
+* Port register skew fails at SS: `u_bank0` 34.6 ps and `u_header`
+  31.5 ps (30 allowed); the ECO's feed trim ended there.
 * Flat timing in shift, timed by hand on this build: -11.5 ps hold at FF
   on the hop into `u_bank2/scan_in[0]`, which the bank's view reads as
   +11.8 ps. From 4213984 on, `make flat-timing` times shift too, so this
