@@ -259,14 +259,73 @@ flat; and the bank's first flop of that chain is clocked 41 ps after its
 mean. Commit 4213984 adds shift to ``make flat-timing``, so this miss
 now fails ``make signoff``.
 
+Project checks and the run's verdict
+-----------------------------------
+
+The clone was brought to 4213984 at 04:50 UTC, while the top was being
+signed off, so that ``make flat-timing`` timed shift as well; that commit
+changes only ``mk/flow.mk``. The project checks ran from 05:31 to 06:05
+UTC.
+
+.. code-block:: text
+
+   signoff-verdict: sbr_bank PASS (signoff exit 0)
+   signoff-verdict: sbr_header PASS (signoff exit 0)
+   signoff-verdict: sbr_router FAIL (signoff exit 1)
+   signoff-verdict: scan-shift-sbr_bank PASS      (and sbr_header, sbr_router)
+   signoff-verdict: scan-capture-sbr_bank PASS    (and sbr_header, sbr_router)
+   signoff-verdict: fourstate PASS
+   signoff-verdict: flat-timing FAIL (exit 2, log build/signoff/results/flat-timing.log)
+   signoff-verdict: port-budgets PASS
+   signoff-verdict: port-skew FAIL (exit 2, log build/signoff/results/port-skew.log)
+   signoff-verdict: ir-sum PASS
+   signoff-verdict: vt-share PASS
+   signoff-verdict: floorplan-sbr_bank PASS       (and sbr_header, sbr_router)
+   signoff-verdict: NOT SIGNED OFF, 3 of 18 steps did not pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - budget check
+     - ``PORT BUDGETS PASS, 76 group budgets within the budget table, 8
+       groups with no timed path in a mode``. The table it wrote is
+       runs/release_1_0_1_budgets.txt (written by
+       ``scripts/port_budgets.py``; its commit line names the clone's
+       commit, and its local change is runs/signoff.csv). The 8 untimed
+       groups are the scan inputs and the test controls of both partitions
+       in func and mbist
+   * - budget check on a tighter table
+     - the same tables held to a copy of the budget table whose bank
+       request outputs allow 660 ps outside, against 665.1 ps used: ``PORT
+       BUDGETS FAIL, 2 of 76 group budgets exceed the budget table``
+       (func and mbist, late by 5.1 ps), exit 1
+   * - flat timing
+     - func and mbist pass at both corners: SS setup +17.5 ps, FF hold
+       +1.1 ps, every boundary's worst +8.5 ps (``u_header`` at FF) or
+       more. Shift passes at SS and fails at FF: ``u_bank2`` -11.5 ps
+       (section "Flat timing in shift, a probe")
+   * - port register skew (30 ps)
+     - FF: 5 of 5 boundaries pass, 20.3 to 27.3 ps. SS: ``u_bank0``
+       34.6 ps and ``u_header`` 31.5 ps fail, the banks 1 to 3 pass (25.6,
+       18.9, 18.3 ps). The ECO's feed trim ended at these values: its
+       aims at SS were -20.7 ps for ``u_bank0`` and -10.4 ps for the
+       header, and the swaps it has reached -4.4 and +1.5 ps
+   * - IR sum
+     - VDD 2.306%, VSS 2.422% (3% allowed)
+   * - SLVT share
+     - block 6.2%, top 6.6% (35% allowed)
+
 What did not run
 ----------------
 
-* The header's ECO stage and sign-off, the top's layout and sign-off, and every project
-  check of ``make signoff``, the budget check included: the run was stopped
-  first. The clone keeps its stage stamps, so ``make signoff
-  SIGNOFF_ARGS=--record`` in it goes on from the stages that are done.
-* The causes of the 8 groups in the integration notes come from the
-  records of release 1.0 and from the constraints; the flat paths of their
-  worst pins are still to be read on the top of this change.
-* No ``--release`` run and no ``make handoff``.
+* ``--release`` of the top, and ``make handoff``: the top is not signed
+  off.
+* A sign-off run of 1797e9c (hold at both corners in the ECO): it was run
+  only in a scratch session on this build's routed top.
+* A fix of the flat shift hold and of the port register skew at SS; both
+  are open items in the README.
+* A rebuild from an empty build inside one session: this machine needs
+  about 12 h for ``make signoff`` from empty, so the run went on over two
+  sessions from its stage stamps.

@@ -547,9 +547,9 @@ change needs a reason from a report, a review or a failing test.
      - 0
      - 27,073 cells
      - release_1_0.rst, boundary_feeds.rst
-   * - clean run of a036526 (release 1.0.1, the budget table), stopped at 23:31 UTC
+   * - clean run of a036526 (release 1.0.1, the budget table), over two sessions from its stage stamps; layouts of 4b21b3e, ``--record``
      - ``sbr_bank``
-     - GDS, ``signoff run`` with its own ``--out``, no ``--record``: 27 checks pass, ``record`` fails on the exceptions (5 for 4) and timed endpoints (31,411 for 41,164) that the change makes
+     - GDS, ``signoff run``: SIGNOFF PASS, 27 checks; ``--release`` with its own ``--out``: SIGNOFF PASS, 29 checks
      - +18.2
      - 0
      - +7.4
@@ -559,13 +559,33 @@ change needs a reason from a report, a review or a failing test.
      - release_1_0_1.rst
    * - as above
      - ``sbr_header``
-     - routed (0 violations after 5 h 2 min of detailed route); its final report was running when the run was stopped
-     -
-     -
-     -
-     -
-     -
-     -
+     - GDS after 5 h 2 min of detailed route, ``signoff run``: SIGNOFF PASS, 27 checks; ``--release``: SIGNOFF PASS, 29 checks; figures equal to release 1.0's
+     - +3.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 37,575 cells
+     - release_1_0_1.rst
+   * - as above
+     - ``sbr_router``
+     - GDS after four ECO steps, ``signoff run``: SIGNOFF FAIL on slack (hold -2.0 ps at SS, 3 block scan inputs into head registers); own checks: budget check PASS (76 groups within, 8 untimed), flat timing fails in shift at FF (-11.5 ps at ``u_bank2/scan_in[0]``), port register skew fails at SS (``u_bank0`` 34.6 ps, ``u_header`` 31.5 ps); run verdict NOT SIGNED OFF, 3 of 18 steps
+     - +18.9
+     - 0
+     - -2.0
+     - 0
+     - 0
+     - 28,354 cells
+     - release_1_0_1.rst
+   * - hold swaps at both corners (1797e9c), scratch session on the routed top of 4b21b3e
+     - ``sbr_router``
+     - ECO's own reading, no sign-off run: SS hold -1.6 to +3.6 ps with 3 swaps, FF hold +1.7 ps (no cell left to swap), setup +18.9 ps
+     - +18.9
+     - 
+     - +1.7
+     - 
+     - 
+     - 
      - release_1_0_1.rst
 
 The trials on the stock floorplan ran on the RTL before its port buffers

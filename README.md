@@ -53,7 +53,9 @@ a clean clone, run over two sessions from its stage stamps, layouts of
   budgets within the budget table, 8 groups with no timed path in a mode`
   (the SI checks in func and mbist, and the test controls there).
 * Port register skew fails at SS: `u_bank0` 34.6 ps and `u_header`
-  31.5 ps (30 allowed); the ECO's feed trim ended there.
+  31.5 ps (30 allowed); the ECO's feed trim ended there. The run ends
+  `NOT SIGNED OFF, 3 of 18 steps did not pass` (the top's sign-off, flat
+  timing, port register skew); every other step passed.
 * Flat timing in shift, timed by hand on this build: -11.5 ps hold at FF
   on the hop into `u_bank2/scan_in[0]`, which the bank's view reads as
   +11.8 ps. From 4213984 on, `make flat-timing` times shift too, so this
@@ -84,7 +86,7 @@ top (9bfd94d), has its reason in doc/dft.rst.
 | port register skew (own check, 30 ps) | passes in the clean run of faf5a93 on 10 of 10 boundary corners: SS 22.5 to 26.1 ps (`u_header` 26.1 ps), FF 20.3 to 27.9 ps (`u_bank3` 27.9 ps) |
 | IR sum of the levels | passes in the clean run of faf5a93: VDD 2.31%, VSS 2.42% (3% allowed) |
 | SLVT share (35% of cells) | passes in the clean run of faf5a93: block 6.3% |
-| partition port budgets | one table, flow/sdc/port_budgets.tsv, read by the partitions' SDC files, the top's flow and the budget check (from a036526); the budget check is a step of `make signoff`; it passes and fails as it should on its CI test tables. On the first full build of the table (layouts of 4b21b3e) every group is within the table; see runs/release_1_0_1.rst for the run's verdict line |
+| partition port budgets | one table, flow/sdc/port_budgets.tsv, read by the partitions' SDC files, the top's flow and the budget check (from a036526); the budget check is a step of `make signoff`; it passes and fails as it should on its CI test tables. On the first full build of the table (layouts of 4b21b3e): `PORT BUDGETS PASS, 76 group budgets within the budget table, 8 groups with no timed path in a mode`; with the bank's request outputs at 660 ps in a copy of the table, `PORT BUDGETS FAIL, 2 of 76` (runs/release_1_0_1.rst) |
 | hand-off views | `make handoff` on the release build: 44 files with sizes and checksums in its manifest (build/handoff, not committed), every layout built at faf5a93; memory test on the final netlists 3 of 3 runs; port budgets: 8 of 80 groups over the partitions' constraints, all bank groups with positive flat slack (doc/integration.rst) |
 | release 1.0 | made: layouts of faf5a93, runs/signoff.csv at 40b98fe, `--release` SIGNOFF PASS at every level (runs/release_1_0.rst) |
 
@@ -94,6 +96,7 @@ Open items:
 | --- | --- | --- |
 | release 1.0.1 | not made: the first full build of the table (layouts of 4b21b3e, runs/release_1_0_1.rst) signs off both partitions, but the top fails sign-off on hold at SS and flat timing fails in shift | the two items below; the next clean `make signoff` takes both fixes in, from an empty build (about 12 h on the machine of that run, so over two sessions from its stage stamps) |
 | top hold at SS | -2.0 ps on `scan_in[22]`, `[23]` and one more into the top's head registers (func, shift, mbist), build of 4b21b3e | the route ECO mended hold at FF only; 1797e9c mends it at both corners to 2 ps (+3.6 ps in the ECO's reading on that build), not yet signed off |
+| port register skew at SS | `u_bank0` 34.6 ps, `u_header` 31.5 ps (30 allowed) in the build of 4b21b3e; FF passes on every boundary | the ECO's feed trim reached -4.4 and +1.5 ps of its aims of -20.7 and -10.4 ps; not yet read further |
 | flat hold in shift at partition scan inputs | -11.5 ps at FF on the hop into `u_bank2/scan_in[0]` (the view reads +11.8 ps); other boundaries +5.4 ps (`u_bank3`) and up, build of 4b21b3e | the top's last feed buffer stands 77 um from the bank's `clk` pin and gives it a 127 ps edge at FF, which the bank's constraints and view do not model, so the bank's tree runs about 10 ps later flat; the fix is to be made at the feed (a buffer at each partition's `clk` pin) or in the views |
 | port budgets | release 1.0: 8 of 80 groups over the partitions' constraints; each has a cause, read on the flat path of its worst pin in the build of 4b21b3e, and a decision in doc/integration.rst, and the table holds them | a group within its budget can still miss flat (the shift hop above), since the views take a sharp clock edge at the partition's pin |
 | top setup margin | +0.5 ps at SS on `u_merge`'s wait counters, +1.2 ps on `u_dispatch.pay_data[189]` to `scan_out[40]` (func), in the clean run of faf5a93 | both pass; the func ECO reached them with threshold swaps from -62.0 ps (runs/release_1_0.rst). A later change that slows the top has no margin there |
