@@ -601,12 +601,14 @@ Within budget, but not met flat: in the same build, the shift hop from the
 top's head register ``scan_head_q[16]`` into ``u_bank2/scan_in[0]`` misses
 hold by 11.5 ps at FF in flat timing, while the group is within its
 budget (6.6 ps early against 0) and the bank alone meets the hop with
-+6.7 ps at 0 ps outside. The bank's first flop of that chain is clocked
-41 ps after the bank's mean in its own tree. Flat, the clock reaches the
-bank's first clock buffer through the top's feed with a 127 ps edge at FF,
-where the bank's own constraints drive ``clk`` from a BUFx4 (26 ps), so the
-whole bank tree runs about 10 ps later flat than in its own reading and in
-its view. The top's sign-off reads the hop through the view with +11.8 ps
++6.7 ps at 0 ps outside (its first flop of that chain is clocked 41 ps
+after the bank's mean). The data reaches the pin at the same time in every
+reading; the capture differs. Counted from the bank's ``clk`` pin, the
+capture flop is clocked 173.9 ps later in the bank's own reading (its SDC
+drives ``clk`` from a BUFx4, a 26 ps edge), 187.6 ps later flat (the top's
+last feed buffer stands 77 um from the pin and gives a 117 ps edge at FF),
+and about 164 ps later in the bank's fast view, whose hold time at the pin
+is 108.6 ps. The top's sign-off reads the hop through the view with +11.8 ps
 of hold, 23.3 ps better than flat. Flat timing
 now times shift as well (``make flat-timing``), so this miss fails ``make
 signoff``; it is an open item in the README.

@@ -243,7 +243,7 @@ by ``flow/scripts/route_image.tcl`` from the ECO stage's final database):
 Flat timing in shift, a probe
 -----------------------------
 
-Flat timing of ``make signoff`` timed func and mbist only. Timed by hand
+Flat timing of ``make signoff`` timed func and mbist only before 4213984. Timed by hand
 in shift on this build's sign-off netlists and parasitics
 (``FLAT_MODE=shift scripts/flat_timing.tcl``), the hop from the top's
 ``scan_head_q[16]`` into ``u_bank2/scan_in[0]`` misses hold by 11.5 ps at
@@ -251,12 +251,37 @@ FF; the other boundaries' worst shift hold at FF is +5.4 ps (``u_bank3``),
 +8.5 ps (``u_header``), +26.7 and +31.9 ps; at SS every boundary holds by
 71.5 ps or more. The top's sign-off reads the same hop through the bank's
 view with +11.8 ps, and the bank alone meets it with +6.7 ps at 0 ps
-outside. Cause, read on the flat path: the bank's clock enters its first
-buffer with a 127 ps edge at FF behind the top's last feed buffer, which
-stands 77 um from the bank's ``clk`` pin, where the bank's own constraints
-and its view assume a sharp edge, so the bank's tree is about 10 ps later
-flat; and the bank's first flop of that chain is clocked 41 ps after its
-mean. Commit 4213984 adds shift to ``make flat-timing``, so this miss
+outside. The data reaches the pin at the same time in both readings
+(325.0 ps); the difference is in how late the bank captures it, counted
+from its ``clk`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - edge at the bank's ``clk`` pin (FF)
+     - ``clk`` pin to the capture flop's clock
+   * - the bank alone (its SDC drives ``clk`` from a BUFx4)
+     - 26 ps
+     - 173.9 ps
+   * - flat (the top's last feed buffer stands 77 um from the pin)
+     - 117 ps
+     - 187.6 ps
+   * - the bank's fast view, as the top reads it
+     - 117 ps
+     - about 164 ps (from its 108.6 ps hold time at the pin, the
+       internal data path of 61.0 ps and the flop's 5.3 ps hold time)
+
+So about 14 ps of the 23.3 ps come from the slow edge that the feed gives
+at the pin, and about 10 ps from the view's own latency being shorter
+than the bank's own reading even with a sharp edge. Within the bank, the
+chain's first flop is clocked 41 ps after the bank's mean, which leaves
++6.7 ps of hold at 0 ps outside. Not yet read: why the view's latency is
+short (the views are written from the partition's ECO database in a
+session of their own per corner, with the flow's extraction and without a
+driving cell on ``clk``).
+
+Commit 4213984 adds shift to ``make flat-timing``, so this miss
 now fails ``make signoff``.
 
 Project checks and the run's verdict
