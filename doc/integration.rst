@@ -608,8 +608,9 @@ capture flop is clocked 173.9 ps later in the bank's own reading (its SDC
 drives ``clk`` from a BUFx4, a 26 ps edge), 187.6 ps later flat (the top's
 last feed buffer stands 77 um from the pin and gives a 117 ps edge at FF),
 and about 164 ps later in the bank's fast view, whose hold time at the pin
-is 108.6 ps. The top's sign-off reads the hop through the view with +11.8 ps
-of hold, 23.3 ps better than flat. Flat timing
+is 108.6 ps, a scalar written with an ideal edge at ``clk``. The top's
+sign-off reads the hop through the view with +11.8 ps of hold, 23.3 ps
+better than flat. Flat timing
 now times shift as well (``make flat-timing``), so this miss fails ``make
 signoff``; it is an open item in the README.
 

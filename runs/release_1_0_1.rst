@@ -273,13 +273,16 @@ from its ``clk`` pin:
        internal data path of 61.0 ps and the flop's 5.3 ps hold time)
 
 So about 14 ps of the 23.3 ps come from the slow edge that the feed gives
-at the pin, and about 10 ps from the view's own latency being shorter
-than the bank's own reading even with a sharp edge. Within the bank, the
-chain's first flop is clocked 41 ps after the bank's mean, which leaves
-+6.7 ps of hold at 0 ps outside. Not yet read: why the view's latency is
-short (the views are written from the partition's ECO database in a
-session of their own per corner, with the flow's extraction and without a
-driving cell on ``clk``).
+at the pin against the bank's own 26 ps, and about 10 ps from the view.
+The view's hold and setup times at its inputs are scalars
+(``sbr_bank_fast.lib``, ``scan_in[0]``: hold 101.3 ps rising, 108.6 ps
+falling), written with an ideal edge at ``clk`` (the views' SDC has no
+driving cell, so that the clock-to-output arcs do not count a driver), so
+the view cannot follow the edge that the top gives. The bank's ECO-stage
+extraction and sign-off's give the same capture time (173.9 ps), so the
+extraction is not the difference. Within the bank, the chain's first flop
+is clocked 41 ps after the bank's mean, which leaves +6.7 ps of hold at
+0 ps outside.
 
 Commit 4213984 adds shift to ``make flat-timing``, so this miss
 now fails ``make signoff``.
