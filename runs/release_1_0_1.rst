@@ -339,7 +339,12 @@ UTC.
        34.6 ps and ``u_header`` 31.5 ps fail, the banks 1 to 3 pass (25.6,
        18.9, 18.3 ps). The ECO's feed trim ended at these values: its
        aims at SS were -20.7 ps for ``u_bank0`` and -10.4 ps for the
-       header, and the swaps it has reached -4.4 and +1.5 ps
+       header, and the swaps it has reached -4.4 and +1.5 ps. The
+       check's register lists: at ``u_bank0`` the top's eight tail
+       registers ``scan_tail_q[0..7]`` share a leaf clocked 33 to 35 ps
+       before the boundary's mean; at ``u_header`` the header's own
+       ``u_payload.g_entry[2].value[94]`` is 31.5 ps after it and the top's
+       ``u_dispatch.pay_data`` registers up to 31 ps before
    * - IR sum
      - VDD 2.306%, VSS 2.422% (3% allowed)
    * - SLVT share
