@@ -640,3 +640,9 @@ FLOW_HOME, PDK_ROOT and PYTHON_EXE, with an empty HOME.
    * - 0dd807d
      - 23 min 37 s
      - the three ``--release`` runs of release 1.0
+   * - 71b9a18
+     - 28 min 57 s
+     - a partition's detailed route
+   * - 62682c7
+     - 29 min 31 s
+     - the project checks of the release 1.0.1 run
