@@ -284,6 +284,14 @@ extraction is not the difference. Within the bank, the chain's first flop
 is clocked 41 ps after the bank's mean, which leaves +6.7 ps of hold at
 0 ps outside.
 
+The top's flow did not see the hop as close either. It holds each
+partition scan input to the budget's minimum counted from the top's own
+mean register, which stands for the partition's mean because the feeds
+align them. After the ECO's feed trim, ``u_bank2``'s registers are 5.5 ps
+ahead of the top's at SS but 17.6 ps behind at FF (``top_cts: routed end``):
+the feed is trimmed to both corners at once, and its long wires and SLVT
+buffers scale between the corners unlike the top's tree.
+
 Commit 4213984 adds shift to ``make flat-timing``, so this miss
 now fails ``make signoff``.
 
