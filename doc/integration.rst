@@ -804,10 +804,21 @@ weak.
        SS is a few ps wide
    * - port budgets
      - release 1.0 had 8 of 80 groups over the partitions' constraints;
-       the budget table now holds each at its cause (above)
-     - the budget check has not yet run on a top built to the table, and
-       the causes were read from release 1.0's records and the
-       constraints, not yet from the flat paths of the worst pins
+       the budget table now holds each at its cause (above). On the first
+       full build of the table (layouts of 4b21b3e) every timed group is
+       within it
+     - a group within its budget can still miss flat: the budgets count
+       from a partition's mean register, and the views' times at the pins
+       assume a sharp clock edge (next row)
+   * - partitions' views at their inputs
+     - in the build of 4b21b3e the bank's fast view read the shift hop
+       into ``u_bank2/scan_in[0]`` with +11.8 ps of hold, flat timing with
+       -11.5 ps
+     - the views' setup and hold times at input pins are scalars written
+       with an ideal edge at ``clk``, while the top's feed gives the pin a
+       117 ps edge at FF there; the block's own views are written the same
+       way, so a chip that times the block through them should leave
+       margin at its inputs' hold or time the block flat
    * - partition clock feeds across corners
      - after the routed trim of the clean run of faf5a93 each feed lay
        within 8.0 ps of its best lateness at SS and 14.0 ps at FF
