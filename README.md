@@ -51,18 +51,18 @@ a clean clone, run over two sessions from its stage stamps, layouts of
   with no sign-off run yet.
 * The budget check on the final layouts: `PORT BUDGETS PASS, 76 group
   budgets within the budget table, 8 groups with no timed path in a mode`
-  (the SI checks in func and mbist, and the test controls there).
+  (the scan inputs and test controls in func and mbist).
+* Flat timing passes in func and mbist and fails in shift at FF: -11.5 ps
+  hold on the hop into `u_bank2/scan_in[0]`, which the bank's view reads
+  as +11.8 ps. Flat timing times shift from 4213984 on; this run's clone
+  was brought to that commit before its project checks. Cause: the bank
+  captures 23.3 ps later flat than its view says, from the slow clock edge
+  that the top's feed gives at the bank's `clk` pin (about 14 ps) and the
+  view's input checks, scalars written with an ideal edge (about 10 ps).
 * Port register skew fails at SS: `u_bank0` 34.6 ps and `u_header`
-  31.5 ps (30 allowed); the ECO's feed trim ended there. The run ends
-  `NOT SIGNED OFF, 3 of 18 steps did not pass` (the top's sign-off, flat
-  timing, port register skew); every other step passed.
-* Flat timing in shift, timed by hand on this build: -11.5 ps hold at FF
-  on the hop into `u_bank2/scan_in[0]`, which the bank's view reads as
-  +11.8 ps. From 4213984 on, `make flat-timing` times shift too, so this
-  miss fails `make signoff`. Cause: the bank captures 23.3 ps later flat
-  than its view says, from the slow clock edge that the top's feed gives
-  at the bank's `clk` pin (about 14 ps) and a view latency shorter than
-  the bank's own reading (about 10 ps).
+  31.5 ps (30 allowed); FF passes.
+* The run ends `NOT SIGNED OFF, 3 of 18 steps did not pass` (the top's
+  sign-off, flat timing, port register skew); every other step passed.
 
 The figures in the tables below are from the clean run of faf5a93 unless a
 row says otherwise. RTL freeze is declared at commit c49306f; the one RTL
