@@ -137,7 +137,11 @@ puts "top_cts: clk port drives [llength $root_loads] pins of the register tree"
 # spine, runs along it under its partition and turns to the clk pin, with a
 # BUFx12f every 90 um at most. The 410 um feed to u_bank3 took 312 ps with a
 # buffer every 50 um and 275 ps with one every 90 um (slow), so the longer
-# stages are kept.
+# stages are kept. The last buffer stands at the clk pin: the partitions'
+# views take an ideal edge at clk, and a feed that ended 50 to 90 um from
+# the pin gave it a 97 to 158 ps edge at SS after the tree (placement
+# estimate) and made a bank capture 14 ps later flat than alone; with the
+# buffer at the pin the edge was 21 to 24 ps.
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set trunk_x [expr {[top_um [$port_box xMin]] - 2.0}]
 set start_y [expr {[top_um [[$block getCoreArea] yMin]] + 1.0}]
@@ -181,9 +185,13 @@ foreach entry $::sbr_macro_clocks {
 
   set previous $port_net
   set prefix [string map {. _} $inst_name]_clkfeed
-  for {set index 0} {$index < $count} {incr index} {
+  for {set index 0} {$index <= $count} {incr index} {
     set distance [expr {$index * $step}]
+    lassign [lindex $points end] x y
     foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+      if {$index == $count} {
+        break
+      }
       set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
       if {$distance <= $leg} {
         set fraction [expr {$leg > 0 ? $distance / $leg : 0.0}]
@@ -206,7 +214,7 @@ foreach entry $::sbr_macro_clocks {
     set previous $net
   }
   [$inst findITerm $pin] connect $previous
-  puts [format "top_cts: %-8s fed over %.0f um by %d buffers" $inst_name $length $count]
+  puts [format "top_cts: %-8s fed over %.0f um by %d buffers, the last at the pin" $inst_name $length [expr {$count + 1}]]
 }
 global_connect
 top_update
