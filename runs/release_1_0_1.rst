@@ -292,6 +292,15 @@ ahead of the top's at SS but 17.6 ps behind at FF (``top_cts: routed end``):
 the feed is trimmed to both corners at once, and its long wires and SLVT
 buffers scale between the corners unlike the top's tree.
 
+Commit 4ced6d1 puts the last buffer of each feed at the partition's
+``clk`` pin. In a scratch top of 4b21b3e built to its clock tree on this
+build's partitions (``/var/cache/crestview-sbr/toptest``, not a release
+run), the edge at the pins after the tree, on the placement estimate at
+SS, was 20.8 to 23.8 ps where the buffer stood at the pin, against 96.6 to
+158.2 ps in this build; the fifth feed of that scratch missed its pin by a
+rounding fault, which the commit mends. Flat hold after routing is not
+yet read with it.
+
 Commit 4213984 adds shift to ``make flat-timing``, so this miss
 now fails ``make signoff``.
 
