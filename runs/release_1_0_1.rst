@@ -298,8 +298,12 @@ build's partitions (``/var/cache/crestview-sbr/toptest``, not a release
 run), the edge at the pins after the tree, on the placement estimate at
 SS, was 20.8 to 23.8 ps where the buffer stood at the pin, against 96.6 to
 158.2 ps in this build; the fifth feed of that scratch missed its pin by a
-rounding fault, which the commit mends. Flat hold after routing is not
-yet read with it.
+rounding fault, which the commit mends. The tree stage run again with the
+commit's script put all five at 20.8 to 23.8 ps, with the flow's repair at
+setup +0.4 ps and hold +15.0 ps as before, and the feed trim's worst
+register per boundary at 13.1 to 23.1 ps (SS) and 15.1 to 24.6 ps (FF),
+against 17.3 to 27.6 ps and 18.4 to 22.6 ps in this build. Flat hold after
+routing is not yet read with it.
 
 Commit 4213984 adds shift to ``make flat-timing``, so this miss
 now fails ``make signoff``.

@@ -141,7 +141,7 @@ puts "top_cts: clk port drives [llength $root_loads] pins of the register tree"
 # views take an ideal edge at clk, and a feed that ended 50 to 90 um from
 # the pin gave it a 97 to 158 ps edge at SS after the tree (placement
 # estimate) and made a bank capture 14 ps later flat than alone; with the
-# buffer at the pin the edge was 21 to 24 ps.
+# buffer at the pin the edge was 21 to 24 ps at every partition.
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set trunk_x [expr {[top_um [$port_box xMin]] - 2.0}]
 set start_y [expr {[top_um [[$block getCoreArea] yMin]] + 1.0}]
