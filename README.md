@@ -96,7 +96,7 @@ Open items:
 
 | item | figure | cause |
 | --- | --- | --- |
-| release 1.0.1 | not made: the first full build of the table (layouts of 4b21b3e, runs/release_1_0_1.rst) signs off both partitions, but the top fails sign-off on hold at SS and flat timing fails in shift | the three items below. The fixes of the first two sides so far are 1797e9c (ECO hold at both corners) and 4ced6d1 (a feed buffer at each partition clk pin), neither yet through a sign-off run; the port register skew at SS has no fix yet. A clean `make signoff` from an empty build takes about 12 h on the machine of that run; in the run's clone, only the partitions' ECO stages and the top are built again |
+| release 1.0.1 | not made: the first full build of the table (layouts of 4b21b3e, runs/release_1_0_1.rst) signs off both partitions, but the top fails sign-off on hold at SS and flat timing fails in shift | the three items below. The fixes so far are 1797e9c (ECO hold at both corners) and 4ced6d1 (a feed buffer at each partition clk pin), neither yet through a sign-off run; the port register skew at SS has no fix yet. A clean `make signoff` from an empty build takes about 12 h on the machine of that run; in the run's clone, only the partitions' ECO stages and the top are built again |
 | top hold at SS | -2.0 ps on `scan_in[22]`, `[23]` and one more into the top's head registers (func, shift, mbist), build of 4b21b3e | the route ECO mended hold at FF only; 1797e9c mends it at both corners to 2 ps (+3.6 ps in the ECO's reading on that build), not yet signed off |
 | port register skew at SS | `u_bank0` 34.6 ps, `u_header` 31.5 ps (30 allowed) in the build of 4b21b3e; FF passes on every boundary | read on the check's register lists: at `u_bank0` the top's eight chain tail registers `scan_tail_q[0..7]` share a leaf clocked 33 to 35 ps before the boundary's mean; at `u_header` the header's own `u_payload.g_entry[2].value[94]` is 31.5 ps after it (the header's layout is the same as in release 1.0) and the top's `u_dispatch.pay_data` registers up to 31 ps before. The ECO's feed trim moves whole trees, so it reached -4.4 and +1.5 ps of its aims of -20.7 and -10.4 ps; the tree step lifts single early registers, not a whole early leaf |
 | flat hold in shift at partition scan inputs | -11.5 ps at FF on the hop into `u_bank2/scan_in[0]` (the view reads +11.8 ps); other boundaries +5.4 ps (`u_bank3`) and up, build of 4b21b3e | counted from the bank's `clk` pin, the capture is 173.9 ps late in the bank's own reading, 187.6 ps flat (the top's last feed buffer stands 77 um from the pin and gives a 117 ps edge at FF) and about 164 ps in the bank's view; 4ced6d1 puts the last feed buffer at each partition's `clk` pin (judged at the tree stage of a scratch top: the edge at all five pins fell from 97-158 ps to 21-24 ps at SS); the views' input hold times stay scalars written with an ideal edge at `clk`, about 10 ps of the gap, and are not yet dealt with |
