@@ -32,7 +32,7 @@ stamp_files_floorplan = $(wildcard flow/floorplan/common.tcl flow/floorplan/$(1)
 stamp_files_place = $(wildcard flow/dft/scan_stitch.tcl flow/dft/scan_domains.tcl flow/scripts/set_rc.tcl \
 	flow/scripts/place_port_buffers.tcl $(if $(filter sbr_router,$(1)),flow/scripts/top_global_place.tcl \
 	flow/scripts/place_output_buffers.tcl flow/scripts/clear_header_strip.tcl))
-stamp_files_cts = $(wildcard flow/scripts/cts_*.tcl flow/scripts/post_cts.tcl $(if $(filter sbr_router,$(1)),flow/scripts/top_cts.tcl flow/scripts/clock_feeds.tcl))
+stamp_files_cts = $(wildcard flow/scripts/cts_*.tcl flow/scripts/post_cts.tcl $(if $(filter sbr_router,$(1)),flow/scripts/top_cts.tcl flow/scripts/clock_feeds.tcl flow/scripts/top_margin.tcl))
 stamp_files_route = $(wildcard flow/scripts/route_report.tcl $(if $(filter sbr_router,$(1)),flow/scripts/grt_clock_feeds.tcl flow/scripts/clock_feeds.tcl))
 stamp_dir = $(FLOW_BUILD)/$(1)/stamps
 orfs_clean = make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
@@ -179,7 +179,7 @@ signoff-layout-sbr_router:
 # flow scripts that they source are unchanged in content since its last
 # complete run, which left its GDS.
 eco_stamp_files = $(call eco_scripts,$(1)) flow/sdc/$(1).sdc flow/sdc/port_budgets.tcl flow/sdc/port_budgets.tsv \
-	$(if $(filter sbr_router,$(1)),flow/sdc/top_budgets.tcl) $(wildcard flow/scripts/eco_*.tcl flow/scripts/via_resistance.tcl \
+	$(if $(filter sbr_router,$(1)),flow/sdc/top_budgets.tcl flow/scripts/feed_lift.tcl flow/scripts/top_margin.tcl) $(wildcard flow/scripts/eco_*.tcl flow/scripts/via_resistance.tcl \
 	flow/scripts/clock_feeds.tcl) \
 	$(call flow_results,$(1))/6_final.odb
 $(addprefix eco-,$(FLOW_LEVELS)): eco-%:

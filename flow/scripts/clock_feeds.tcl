@@ -109,32 +109,6 @@ proc top_port_spread {master corner} {
   return [dict create min 0.0 max 0.0 n 1]
 }
 
-# Time the partitions' outputs late in the top's flow
-# The partitions' timing views under-read their clock-to-output arcs against
-# flat timing. In the clean run of commit f613c15, u_bank0's fbq_ready took
-# 410.1 ps at SS through the view in the top's sign-off, and 428.2 ps from
-# the clock pin in flat timing, 4.4% more: the feed brings the clock to the
-# pin with 74.6 ps of slew, and the views and port tables were written with
-# the pin driven by an ideal or a BUFx4 edge. Flat timing missed that path
-# by 10.2 ps while the top met it by 9.3 ps. The top's clock tree repair and
-# its ECO therefore time every partition's cell arcs with a late derate of
-# 1.10 in place of the constraints' 1.05, which leaves that 4.4% on the
-# top's side of each path. Sign-off, flat timing and the port checks read
-# the constraints alone.
-proc top_partition_margin {{derate 1.10}} {
-  set partitions {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match sbr_* [[$inst getMaster] getName]]} {
-      lappend partitions [$inst getName]
-    }
-  }
-  if {[llength $partitions] == 0} {
-    error "top_cts: no partition instance for the output margin"
-  }
-  set_timing_derate -late -cell_delay $derate [get_cells $partitions]
-  puts "top_cts: partition arcs timed with a late derate of $derate: [join [lsort $partitions] { }]"
-}
-
 # Find the top registers on a boundary
 # These are the registers that meet the partition's port registers, found as
 # the port skew check finds them: the ends of the paths through the

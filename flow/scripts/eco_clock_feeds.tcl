@@ -7,6 +7,7 @@ foreach name {ECO_INPUT_ODB ECO_OUTPUT_ODB SBR_SDC SLOW_LIB_FILES FAST_LIB_FILES
 }
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir clock_feeds.tcl]
+source [file join $script_dir feed_lift.tcl]
 
 # Read both corners and the routed top
 define_corners slow fast
@@ -36,6 +37,8 @@ top_update
 # Find the feeds and their boundaries
 feed_setup
 
-# Trim the feeds
+# Lift early top registers, then trim the feeds
+# The lift moves the boundaries' best lateness, which the trim then aims at.
+feed_lift routed
 feed_trim routed
 write_db $::env(ECO_OUTPUT_ODB)

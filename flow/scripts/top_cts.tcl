@@ -25,6 +25,7 @@ if {![info exists ::sbr_macro_clocks] || [llength $::sbr_macro_clocks] == 0} {
 }
 
 source [file join $script_dir clock_feeds.tcl]
+source [file join $script_dir top_margin.tcl]
 
 set corners [sta::scenes]
 set insertion [dict create]
