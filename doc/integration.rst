@@ -815,10 +815,21 @@ weak.
        into ``u_bank2/scan_in[0]`` with +11.8 ps of hold, flat timing with
        -11.5 ps
      - the views' setup and hold times at input pins are scalars written
-       with an ideal edge at ``clk``, while the top's feed gives the pin a
-       117 ps edge at FF there; the block's own views are written the same
-       way, so a chip that times the block through them should leave
-       margin at its inputs' hold or time the block flat
+       with an ideal edge at ``clk``, while the top's feed gave the pin a
+       117 ps edge at FF there (from 4ced6d1 the feed's last buffer stands
+       at the pin). And ``write_timing_model`` takes the capture clock of a
+       hold time with the early derate: the bank's fast view holds
+       ``scan_in[0]`` for 101.3 ps, where the bank's own timing needs
+       120.0 ps (capture flop 173.3 ps after ``clk`` with the late derate,
+       5.3 ps library hold, 58.6 ps of data path); with the capture clock at
+       173.3 * 0.95 / 1.05 ps the view's figure is met within 2 ps. So a
+       view under-reads each input's hold by about a tenth of the capture
+       clock's latency. From 7386872 the top's tree repair and its func and
+       shift ECO swaps time the partitions' timing checks with an early
+       derate of 1.15 (``flow/scripts/top_margin.tcl``); sign-off and flat
+       timing read the constraints alone. The block's own views are written
+       the same way, so a chip that times the block through them should
+       leave that margin at its inputs' hold or time the block flat
    * - partition clock feeds across corners
      - after the routed trim of the clean run of faf5a93 each feed lay
        within 8.0 ps of its best lateness at SS and 14.0 ps at FF

@@ -96,16 +96,16 @@ Open items:
 
 | item | figure | cause |
 | --- | --- | --- |
-| release 1.0.1 | not made: the first full build of the table (layouts of 4b21b3e, runs/release_1_0_1.rst) signs off both partitions, but the top fails sign-off on hold at SS and flat timing fails in shift | the three items below. The fixes so far are 1797e9c (ECO hold at both corners) and 4ced6d1 (a feed buffer at each partition clk pin), neither yet through a sign-off run; the port register skew at SS has no fix yet. A clean `make signoff` from an empty build takes about 12 h on the machine of that run; in the run's clone, only the partitions' ECO stages and the top are built again |
+| release 1.0.1 | not made: the first full build of the table (layouts of 4b21b3e, runs/release_1_0_1.rst) signs off both partitions, but the top fails sign-off on hold at SS and flat timing fails in shift | the three items below. Their fixes are 1797e9c (ECO hold at both corners), 4ced6d1 (a feed buffer at each partition clk pin) and 7386872 (a hold margin at the partition inputs in the top's repairs, and a lift of early top registers on the routed extraction); a run of 7386872 in the clone of the first build is recorded in runs/release_1_0_1.rst. A clean `make signoff` from an empty build takes about 12 h on the machine of that run; in the run's clone, only the partitions' ECO stages and the top are built again |
 | top hold at SS | -2.0 ps on `scan_in[22]`, `[23]` and one more into the top's head registers (func, shift, mbist), build of 4b21b3e | the route ECO mended hold at FF only; 1797e9c mends it at both corners to 2 ps (+3.6 ps in the ECO's reading on that build), not yet signed off |
-| port register skew at SS | `u_bank0` 34.6 ps, `u_header` 31.5 ps (30 allowed) in the build of 4b21b3e; FF passes on every boundary | read on the check's register lists: at `u_bank0` the top's eight chain tail registers `scan_tail_q[0..7]` share a leaf clocked 33 to 35 ps before the boundary's mean; at `u_header` the header's own `u_payload.g_entry[2].value[94]` is 31.5 ps after it (the header's layout is the same as in release 1.0) and the top's `u_dispatch.pay_data` registers up to 31 ps before. The ECO's feed trim moves whole trees, so it reached -4.4 and +1.5 ps of its aims of -20.7 and -10.4 ps; the tree step lifts single early registers, not a whole early leaf |
-| flat hold in shift at partition scan inputs | -11.5 ps at FF on the hop into `u_bank2/scan_in[0]` (the view reads +11.8 ps); other boundaries +5.4 ps (`u_bank3`) and up, build of 4b21b3e | counted from the bank's `clk` pin, the capture is 173.9 ps late in the bank's own reading, 187.6 ps flat (the top's last feed buffer stands 77 um from the pin and gives a 117 ps edge at FF) and about 164 ps in the bank's view; 4ced6d1 puts the last feed buffer at each partition's `clk` pin (judged at the tree stage of a scratch top: the edge at all five pins fell from 97-158 ps to 21-24 ps at SS); the views' input hold times stay scalars written with an ideal edge at `clk`, about 10 ps of the gap, and are not yet dealt with |
+| port register skew at SS | `u_bank0` 34.6 ps, `u_header` 31.5 ps (30 allowed) in the build of 4b21b3e; FF passes on every boundary | read on the check's register lists: at `u_bank0` the top's eight chain tail registers `scan_tail_q[0..7]` share a leaf clocked 33 to 35 ps before the boundary's mean; at `u_header` the header's own `u_payload.g_entry[2].value[94]` is 31.5 ps after it (the header's layout is the same as in release 1.0) and the top's `u_dispatch.pay_data` registers up to 31 ps before. The ECO's feed trim moves whole trees, so it reached -4.4 and +1.5 ps of its aims of -20.7 and -10.4 ps; the tree step lifts single early registers, not a whole early leaf. From 7386872 the routed ECO first makes such a leaf's buffer slower by threshold swaps (`flow/scripts/feed_lift.tcl`); run on that build's routed top in a scratch session, one swap took `u_bank0` to 24.2 ps in the trim's reading, while `u_header` stayed at 31.3 ps: its worst register is the header's own, and its feed is too late at both corners for swaps to mend |
+| flat hold in shift at partition scan inputs | -11.5 ps at FF on the hop into `u_bank2/scan_in[0]` (the view reads +11.8 ps); other boundaries +5.4 ps (`u_bank3`) and up, build of 4b21b3e | counted from the bank's `clk` pin, the capture is 173.9 ps late in the bank's own reading, 187.6 ps flat (the top's last feed buffer stands 77 um from the pin and gives a 117 ps edge at FF) and about 164 ps in the bank's view; 4ced6d1 puts the last feed buffer at each partition's `clk` pin (judged at the tree stage of a scratch top: the edge at all five pins fell from 97-158 ps to 21-24 ps at SS); the rest is the view: `write_timing_model` takes the capture clock of its input hold times with the early derate, so the bank's view holds `scan_in[0]` for 101.3 ps where the bank needs 120.0 ps. From 7386872 the top's tree repair and its func and shift ECO swaps time the partitions' hold checks with an early derate of 1.15 (`flow/scripts/top_margin.tcl`); sign-off and flat timing read the constraints alone |
 | port budgets | release 1.0: 8 of 80 groups over the partitions' constraints; each has a cause, read on the flat path of its worst pin in the build of 4b21b3e, and a decision in doc/integration.rst, and the table holds them | a group within its budget can still miss flat (the shift hop above), since the views take a sharp clock edge at the partition's pin |
 | top setup margin | +0.5 ps at SS on `u_merge`'s wait counters, +1.2 ps on `u_dispatch.pay_data[189]` to `scan_out[40]` (func), in the clean run of faf5a93 | both pass; the func ECO reached them with threshold swaps from -62.0 ps (runs/release_1_0.rst). A later change that slows the top has no margin there |
 | port register skew margin | `u_bank3` 27.9 ps at FF, `u_header` 26.1 ps at SS (30 allowed), in the clean run of faf5a93 | the feed trim now aims with the check's own reading (runs/boundary_feeds.rst); the header's band at SS is narrow |
 | post-route repeater ECO | not in the flow | the detailed router did not converge on the reloaded routed top (runs/top_tail_and_slew.rst); the slew misses it was for are prevented before routing (the tree stage from f613c15 on, the global route hook from f680c9e on) |
 | ECO memory and time | the top's feed-trim ECO grew to 34 GB in the clean run of edfd8f2, and took 45 min in the clean run of faf5a93 | it reads both corners' SPEF after each trial swap |
-| stage stamps | a change to any `flow/scripts/cts_*.tcl` or `eco_*.tcl` rebuilds those stages of every level | the stamps take these files by pattern for every level, not only the scripts that a level's hooks read; top-only changes therefore went into `top_cts.tcl` and `eco/sbr_router/`. `flow/scripts/clock_feeds.tcl` is read by every level's ECO scripts, so its changes at edc2dab and faf5a93 ran the partitions' ECO stages again; their sign-off figures repeated exactly |
+| stage stamps | a change to any `flow/scripts/cts_*.tcl` or `eco_*.tcl` rebuilds those stages of every level | the stamps take these files by pattern for every level, not only the scripts that a level's hooks read; top-only changes therefore went into `top_cts.tcl` and `eco/sbr_router/`, and from 7386872 into `top_margin.tcl` and `feed_lift.tcl`, which only the top's stamps read. `flow/scripts/clock_feeds.tcl` is read by every level's ECO scripts, so its changes at edc2dab and faf5a93 ran the partitions' ECO stages again; their sign-off figures repeated exactly |
 
 ## Targets and results
 
