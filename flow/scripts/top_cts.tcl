@@ -237,14 +237,46 @@ set clock_derate $::top_clock_derate
 set lateness [top_report feeds]
 
 # Delay the register tree behind the latest partition
-# Buffers go between the clk port and the tree's root until the top flops
-# are clocked within half a buffer of the flops of the latest-fed partition.
+# Buffers go between the clk port and the tree's root while the latest-fed
+# partition's flops are clocked after the top's (each partition's lateness
+# less its best lateness, top_balance). A buffer that leaves that partition
+# further early than it was late is taken out again. The first buffer moves
+# the tree by more than the later ones: in the run of commit 7386872 the
+# first moved the top's flops by 41.7 ps at SS and 20.0 at FF. The rule
+# before this one stopped once the latest partition was within half of the
+# last buffer's step, which left u_header 23.2 ps late at SS and 9.1 ps at
+# FF there against its best lateness (worst register 41 ps from the mean at
+# SS, 30 allowed), where a second buffer of about 23 and 12 ps would have
+# brought it within a few ps; the later trims can only make the feeds slower.
+# insert_buffer appends a number to the names that it is given, so the
+# buffer is found as the driver of the net at one of its load pins.
+proc top_remove_delay {load_pin} {
+  set net [[sta::sta_to_db_pin [get_pins $load_pin]] getNet]
+  set inst [[$net getFirstOutput] getInst]
+  if {![string match clk_root_delay* [$inst getName]]} {
+    error "top_cts: $load_pin is driven by [$inst getName], not by a root delay"
+  }
+  set in_net [[$inst findITerm A] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  puts "top_cts: [$inst getName] taken out"
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbNet_destroy $net
+}
 set root_delays 0
 set root_location [list $trunk_x [expr {$start_y + 1.0}]]
 set step 15.0
 while {$root_delays < 40} {
   set latest [tcl::mathfunc::max {*}[lmap name [dict keys $lateness] {top_balance $lateness $name}]]
-  if {$latest <= $step / 2} {
+  if {$latest <= 0.0} {
     break
   }
   set name clk_root_delay$root_delays
@@ -253,7 +285,17 @@ while {$root_delays < 40} {
   incr root_delays
   top_update
   set lateness [top_report "root $root_delays"]
-  set step [expr {max(5.0, $latest - [tcl::mathfunc::max {*}[lmap name [dict keys $lateness] {top_balance $lateness $name}]])}]
+  set now [tcl::mathfunc::max {*}[lmap partition [dict keys $lateness] {top_balance $lateness $partition}]]
+  set step [expr {max(5.0, $latest - $now)}]
+  if {-$now > $latest} {
+    puts [format "top_cts: root delay %d leaves the latest partition %.1f ps early against %.1f ps late without it" \
+      $root_delays [expr {-$now}] $latest]
+    top_remove_delay [lindex $root_loads 0]
+    incr root_delays -1
+    top_update
+    set lateness [top_report "root $root_delays"]
+    break
+  }
 }
 puts "top_cts: $root_delays buffers ahead of the register tree"
 
