@@ -646,3 +646,6 @@ FLOW_HOME, PDK_ROOT and PYTHON_EXE, with an empty HOME.
    * - 62682c7
      - 29 min 31 s
      - the project checks of the release 1.0.1 run
+   * - ee5687d
+     - 33 min 32 s
+     - the partitions' ECO stages, a top tree-stage trial and an ECO trial
