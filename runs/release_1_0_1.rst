@@ -383,3 +383,64 @@ What did not run
 * A rebuild from an empty build inside one session: this machine needs
   about 12 h for ``make signoff`` from empty, so the run went on over two
   sessions from its stage stamps.
+
+Third part (2026-12-28, from 08:21 UTC)
+---------------------------------------
+
+Three fixes of the misses above, then the same clone brought to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - judged
+   * - 7386872
+     - ``flow/scripts/top_margin.tcl``: the top's tree repair and its func
+       and shift ECO swaps time the partitions' timing checks with an early
+       derate of 1.15 (with the late 1.10 on their arcs, as before). Cause:
+       ``write_timing_model`` takes the capture clock of an input's hold
+       time with the early derate. The bank's fast view holds
+       ``scan_in[0]`` for 101.3 ps; the bank alone needs 120.0 ps there
+       without uncertainty (capture flop 173.3 ps after ``clk``, late
+       derate; 5.3 ps library hold; 58.6 ps of data path), and
+       173.3 * 0.95 / 1.05 + 5.3 - 58.6 = 103.5 ps
+     - scratch sessions: on the bank, ``-early -cell_check`` moved hold
+       slack alone and ``-late`` setup alone; on a tree-stage top of
+       4b21b3e's partitions, the margin took ``u_bank2/scan_in[0]`` from
+       +29.3 to +13.0 ps of hold at FF (shift, placement estimate); the
+       tree repair there inserted the same 111 hold buffers as without it
+   * - 7386872
+     - ``flow/scripts/feed_lift.tcl``, before the routed feed trim: clock
+       buffers whose loads are all top registers more than 20 ps before
+       their boundary's top mean are made one flavor slower while the
+       balance cost falls, up to two flavors a buffer
+     - a scratch session on the routed top of 4b21b3e: 5 candidates, 3
+       swaps. ``clkbuf_leaf_211_clk`` (the leaf of ``scan_tail_q[0..7]``,
+       behind a single SLVT wire repeater) from LVT to RVT took
+       ``u_bank0`` at SS from 34.6 to 24.2 ps in the trim's reading;
+       ``u_header`` stayed at 31.3 ps (its worst register is the
+       header's own, and its feed lay 12 ps later than its best at both
+       corners)
+   * - 6ed9d0f
+     - ``flow/scripts/top_cts.tcl``: root delays go in while the latest
+       partition is late against its best lateness, and one that leaves
+       it earlier than it was late is taken out. Before, the loop stopped
+       once the latest partition was within half of the last buffer's
+       step, and the first root delay moves the tree by 41.7 ps at SS
+       (20.0 at FF), the later ones by about 23 (12)
+     - the run below, stopped at its tree stage: with one root delay,
+       ``u_header`` lay 23.2 ps late at SS against its best lateness
+       (worst register 41.1 ps from the mean on the placement estimate),
+       which the later trims cannot mend, since swaps can only make a feed
+       slower. The removal was checked in a scratch session on a
+       tree-stage top: the loads return to the previous net
+
+The clone was brought to 7386872 and ``make signoff SIGNOFF_ARGS=--record``
+started at 08:21 UTC. The partitions' ECO stages ran again (1797e9c and
+7386872 change scripts in their stamps): 0 setup and 0 hold swaps in
+each, bank setup +16.5 ps at SS, hold +8.8 ps at FF and +31.8 ps at SS;
+header +3.1, +5.4 and +21.1 ps, so their layouts are those of the second
+part. The run was stopped at 09:21 UTC while the top's global route ran,
+on the tree stage's figures above, and started again on 6ed9d0f at
+09:37 UTC.
