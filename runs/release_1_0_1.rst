@@ -444,3 +444,41 @@ header +3.1, +5.4 and +21.1 ps, so their layouts are those of the second
 part. The run was stopped at 09:21 UTC while the top's global route ran,
 on the tree stage's figures above, and started again on 6ed9d0f at
 09:37 UTC.
+
+The run of 6ed9d0f (from 09:37 UTC): the partitions' stage stamps stood,
+and both passed their sign-off in the run again (``SIGNOFF PASS``, 27
+checks each, with ``--record``), as did their scan shift, scan capture and
+floorplan checks. The top was built from its floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - clock tree
+     - two root delays (the second moved the top's registers 24.8 ps at
+       SS); every boundary's worst register 15.3 to 26.1 ps from its mean
+       at SS and 16.6 to 19.1 ps at FF (placement estimate); 236 hold
+       buffers in the repair (111 in the tree-stage trial without the
+       hold margin)
+   * - global route
+     - 550 hold buffers; the flow's setup reading -3.1 ps after the feed
+       trim; every boundary's worst 16.8 to 25.6 ps at SS and 20.6 to
+       28.9 ps at FF (global route parasitics)
+   * - detailed route
+     - 1 h 6 min
+   * - ECO stage
+     - lift: 3 swaps; feed trim: 22 swaps, balance cost 25,944 to
+       548 ps2, every boundary's worst 16.4 to 28.1 ps at SS and 19.0 to
+       27.2 ps at FF on the extraction (``u_bank1`` 28.1 ps at SS the
+       most); func: 3 hold swaps, setup +32.7 ps at SS, hold +1.8 ps at FF
+       and +4.3 ps at SS in the ECO's reading with the partition margins;
+       shift: no swap found for -7.9 ps of hold at FF in that reading (the
+       margins add about 16 ps at a bank scan input; sign-off reads
+       without them); slew: 0 pins over their limit
+
+The top's sign-off in the run (``signoff run signoff/sbr_router.toml
+--record``, from about 14:08 UTC) had passed every check up to ``lvs``
+when this part was written, among them ``slack`` (45 of 45 items):
+setup +32.1 ps at SS (func), hold +1.3 ps at FF (func and shift) and
++5.6 ps at SS, shift setup +672.3 ps.
