@@ -482,3 +482,28 @@ The top's sign-off in the run (``signoff run signoff/sbr_router.toml
 when this part was written, among them ``slack`` (45 of 45 items):
 setup +32.1 ps at SS (func), hold +1.3 ps at FF (func and shift) and
 +5.6 ps at SS, shift setup +672.3 ps.
+
+Its verdict and the project checks that had ended when this part was
+written (15:34 UTC):
+
+.. code-block:: text
+
+   signoff-run-sbr_router: sbr_router PASS (signoff exit 0)
+   SIGNOFF PASS sbr_router: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+* ``drc`` 3 of 3 (4,062 s into the run), ``levels`` and ``goals`` pass;
+  the top's rows of runs/signoff.csv are from this run (283f466).
+* The top's floorplan check, scan shift and scan capture, and the
+  four-state check: PASS.
+* Flat timing: func and mbist PASS at both corners (SS setup +26.0 ps,
+  FF hold +1.3 ps; every boundary +26.5 ps of hold or more at FF); shift
+  PASS at SS, **FAIL at FF**: ``u_bank2`` -2.3 ps (was -11.5 ps in the
+  build of 4b21b3e), the other boundaries +25.3 ps (``u_bank3``) and up.
+  The feed buffer at the pin and the hold margin took 9.2 ps of the miss;
+  the ECO's shift round read the hop at -7.9 ps with the margin and found
+  no threshold swap that mends it.
+* The budget check, the port register skew, the IR sum and the SLVT
+  share were still running; their results are in the run's folder
+  (``build/signoff/results``) and are not recorded here.
+* Not run: ``--release`` at any level and ``make handoff`` on these
+  layouts.

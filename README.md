@@ -37,32 +37,21 @@ buildable from those commits. Its clean-clone `make signoff` ended
 **Release 1.0.1 is not made.** From commit a036526 on, the partition port
 budgets are one table, flow/sdc/port_budgets.tsv, that both levels are held
 to, and `make signoff` runs the budget check (doc/integration.rst, section
-"Partition budgets"). The first full build of it (runs/release_1_0_1.rst:
-a clean clone, run over two sessions from its stage stamps, layouts of
-4b21b3e) gives:
+"Partition budgets"). The latest build (runs/release_1_0_1.rst, "Third
+part": a clean clone of the table's first build, brought to 6ed9d0f, with
+its partitions kept by their stage stamps and the top built from its
+floorplan) gives:
 
-* `sbr_bank` and `sbr_header` SIGNOFF PASS, with `--record` and with
-  `--release` (29 checks each, lock compared): setup +18.2 / +3.3 ps, hold
-  +7.4 / +5.4 ps.
-* `sbr_router` SIGNOFF FAIL on slack: hold -2.0 ps at SS on three block
-  scan inputs into the top's head registers, which the route ECO did not
-  read (it mended hold at FF only). 1797e9c reads both corners; on this
-  build's routed top it took that hold to +3.6 ps in the ECO's own reading,
-  with no sign-off run yet.
-* The budget check on the final layouts: `PORT BUDGETS PASS, 76 group
-  budgets within the budget table, 8 groups with no timed path in a mode`
-  (the scan inputs and test controls in func and mbist).
-* Flat timing passes in func and mbist and fails in shift at FF: -11.5 ps
-  hold on the hop into `u_bank2/scan_in[0]`, which the bank's view reads
-  as +11.8 ps. Flat timing times shift from 4213984 on; this run's clone
-  was brought to that commit before its project checks. Cause: the bank
-  captures 23.3 ps later flat than its view says, from the slow clock edge
-  that the top's feed gives at the bank's `clk` pin (about 14 ps) and the
-  view's input checks, scalars written with an ideal edge (about 10 ps).
-* Port register skew fails at SS: `u_bank0` 34.6 ps and `u_header`
-  31.5 ps (30 allowed); FF passes.
-* The run ends `NOT SIGNED OFF, 3 of 18 steps did not pass` (the top's
-  sign-off, flat timing, port register skew); every other step passed.
+* `sbr_bank`, `sbr_header` and `sbr_router` SIGNOFF PASS from the machine's
+  `signoff` (with `--record`; runs/signoff.csv at 283f466): top setup
+  +32.1 ps (SS), hold +1.3 ps (FF) and +5.6 ps (SS), DRC and LVS pass.
+* Flat timing passes in func and mbist and fails in shift at FF: -2.3 ps
+  of hold on the hop into `u_bank2/scan_in[0]` (-11.5 ps in the build of
+  4b21b3e). The rest of the project checks that had ended pass (scan
+  shift and capture, floorplan and four-state at every level); the
+  budget check, port register skew, IR sum and SLVT share of this build
+  are not yet recorded.
+* No `--release` run and no `make handoff` on these layouts yet.
 
 The figures in the tables below are from the clean run of faf5a93 unless a
 row says otherwise. RTL freeze is declared at commit c49306f; the one RTL
@@ -96,10 +85,10 @@ Open items:
 
 | item | figure | cause |
 | --- | --- | --- |
-| release 1.0.1 | not made: the first full build of the table (layouts of 4b21b3e, runs/release_1_0_1.rst) signs off both partitions, but the top fails sign-off on hold at SS and flat timing fails in shift | the three items below. Their fixes are 1797e9c (ECO hold at both corners), 4ced6d1 (a feed buffer at each partition clk pin) and 7386872 (a hold margin at the partition inputs in the top's repairs, and a lift of early top registers on the routed extraction); a run of 7386872 in the clone of the first build is recorded in runs/release_1_0_1.rst. A clean `make signoff` from an empty build takes about 12 h on the machine of that run; in the run's clone, only the partitions' ECO stages and the top are built again |
-| top hold at SS | -2.0 ps on `scan_in[22]`, `[23]` and one more into the top's head registers (func, shift, mbist), build of 4b21b3e | the route ECO mended hold at FF only; 1797e9c mends it at both corners to 2 ps (+3.6 ps in the ECO's reading on that build), not yet signed off |
+| release 1.0.1 | not made: the build of 6ed9d0f (runs/release_1_0_1.rst, "Third part") is SIGNOFF PASS at all three levels, but flat timing fails in shift at FF by 2.3 ps, and its other project checks, `--release` and `make handoff` are not yet recorded | the three items below. Their fixes are 1797e9c (ECO hold at both corners), 4ced6d1 (a feed buffer at each partition clk pin) and 7386872 (a hold margin at the partition inputs in the top's repairs, and a lift of early top registers on the routed extraction); a run of 7386872 in the clone of the first build is recorded in runs/release_1_0_1.rst. A clean `make signoff` from an empty build takes about 12 h on the machine of that run; in the run's clone, only the partitions' ECO stages and the top are built again |
+| top hold at SS | closed in the build of 6ed9d0f: +5.6 ps at SS in sign-off (-2.0 ps in the build of 4b21b3e) | 1797e9c: the route ECO's hold rounds read both corners |
 | port register skew at SS | `u_bank0` 34.6 ps, `u_header` 31.5 ps (30 allowed) in the build of 4b21b3e; FF passes on every boundary | read on the check's register lists: at `u_bank0` the top's eight chain tail registers `scan_tail_q[0..7]` share a leaf clocked 33 to 35 ps before the boundary's mean; at `u_header` the header's own `u_payload.g_entry[2].value[94]` is 31.5 ps after it (the header's layout is the same as in release 1.0) and the top's `u_dispatch.pay_data` registers up to 31 ps before. The ECO's feed trim moves whole trees, so it reached -4.4 and +1.5 ps of its aims of -20.7 and -10.4 ps; the tree step lifts single early registers, not a whole early leaf. From 7386872 the routed ECO first makes such a leaf's buffer slower by threshold swaps (`flow/scripts/feed_lift.tcl`); run on that build's routed top in a scratch session, one swap took `u_bank0` to 24.2 ps in the trim's reading, while `u_header` stayed at 31.3 ps: its worst register is the header's own, and its feed is too late at both corners for swaps to mend |
-| flat hold in shift at partition scan inputs | -11.5 ps at FF on the hop into `u_bank2/scan_in[0]` (the view reads +11.8 ps); other boundaries +5.4 ps (`u_bank3`) and up, build of 4b21b3e | counted from the bank's `clk` pin, the capture is 173.9 ps late in the bank's own reading, 187.6 ps flat (the top's last feed buffer stands 77 um from the pin and gives a 117 ps edge at FF) and about 164 ps in the bank's view; 4ced6d1 puts the last feed buffer at each partition's `clk` pin (judged at the tree stage of a scratch top: the edge at all five pins fell from 97-158 ps to 21-24 ps at SS); the rest is the view: `write_timing_model` takes the capture clock of its input hold times with the early derate, so the bank's view holds `scan_in[0]` for 101.3 ps where the bank needs 120.0 ps. From 7386872 the top's tree repair and its func and shift ECO swaps time the partitions' hold checks with an early derate of 1.15 (`flow/scripts/top_margin.tcl`); sign-off and flat timing read the constraints alone |
+| flat hold in shift at partition scan inputs | -2.3 ps at FF on the hop into `u_bank2` in the build of 6ed9d0f (-11.5 ps in the build of 4b21b3e, where the view read +11.8 ps); other boundaries +25.3 ps and up; the ECO's shift round read -7.9 ps with the margin below and found no threshold swap for it | counted from the bank's `clk` pin, the capture is 173.9 ps late in the bank's own reading, 187.6 ps flat (the top's last feed buffer stands 77 um from the pin and gives a 117 ps edge at FF) and about 164 ps in the bank's view; 4ced6d1 puts the last feed buffer at each partition's `clk` pin (judged at the tree stage of a scratch top: the edge at all five pins fell from 97-158 ps to 21-24 ps at SS); the rest is the view: `write_timing_model` takes the capture clock of its input hold times with the early derate, so the bank's view holds `scan_in[0]` for 101.3 ps where the bank needs 120.0 ps. From 7386872 the top's tree repair and its func and shift ECO swaps time the partitions' hold checks with an early derate of 1.15 (`flow/scripts/top_margin.tcl`); sign-off and flat timing read the constraints alone |
 | port budgets | release 1.0: 8 of 80 groups over the partitions' constraints; each has a cause, read on the flat path of its worst pin in the build of 4b21b3e, and a decision in doc/integration.rst, and the table holds them | a group within its budget can still miss flat (the shift hop above), since the views take a sharp clock edge at the partition's pin |
 | top setup margin | +0.5 ps at SS on `u_merge`'s wait counters, +1.2 ps on `u_dispatch.pay_data[189]` to `scan_out[40]` (func), in the clean run of faf5a93 | both pass; the func ECO reached them with threshold swaps from -62.0 ps (runs/release_1_0.rst). A later change that slows the top has no margin there |
 | port register skew margin | `u_bank3` 27.9 ps at FF, `u_header` 26.1 ps at SS (30 allowed), in the clean run of faf5a93 | the feed trim now aims with the check's own reading (runs/boundary_feeds.rst); the header's band at SS is narrow |
