@@ -502,8 +502,11 @@ written (15:34 UTC):
   The feed buffer at the pin and the hold margin took 9.2 ps of the miss;
   the ECO's shift round read the hop at -7.9 ps with the margin and found
   no threshold swap that mends it.
-* The budget check, the port register skew, the IR sum and the SLVT
-  share were still running; their results are in the run's folder
-  (``build/signoff/results``) and are not recorded here.
+* Later steps: ``PORT BUDGETS PASS, 76 group budgets within the budget
+  table, 8 groups with no timed path in a mode``; port register skew PASS
+  (SS: ``u_bank0`` 27.8, ``u_bank1`` 28.2, ``u_bank2`` 16.4, ``u_bank3``
+  16.8, ``u_header`` 25.9 ps; FF passes); IR sum PASS; SLVT share PASS
+  (block 6.2%). The run ended ``signoff-verdict: NOT SIGNED OFF, 1 of 18
+  steps did not pass`` (flat timing) at 15:43 UTC.
 * Not run: ``--release`` at any level and ``make handoff`` on these
   layouts.

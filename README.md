@@ -47,10 +47,11 @@ floorplan) gives:
   +32.1 ps (SS), hold +1.3 ps (FF) and +5.6 ps (SS), DRC and LVS pass.
 * Flat timing passes in func and mbist and fails in shift at FF: -2.3 ps
   of hold on the hop into `u_bank2/scan_in[0]` (-11.5 ps in the build of
-  4b21b3e). The rest of the project checks that had ended pass (scan
-  shift and capture, floorplan and four-state at every level); the
-  budget check, port register skew, IR sum and SLVT share of this build
-  are not yet recorded.
+  4b21b3e). Every other step passes: `PORT BUDGETS PASS, 76 group
+  budgets within the budget table, 8 groups with no timed path in a mode`,
+  port register skew (worst `u_bank1` 28.2 ps at SS, 30 allowed), IR sum,
+  SLVT share (6.2%), scan, floorplan and four-state checks. The run ends
+  `NOT SIGNED OFF, 1 of 18 steps did not pass`.
 * No `--release` run and no `make handoff` on these layouts yet.
 
 The figures in the tables below are from the clean run of faf5a93 unless a
@@ -85,7 +86,7 @@ Open items:
 
 | item | figure | cause |
 | --- | --- | --- |
-| release 1.0.1 | not made: the build of 6ed9d0f (runs/release_1_0_1.rst, "Third part") is SIGNOFF PASS at all three levels, but flat timing fails in shift at FF by 2.3 ps, and its other project checks, `--release` and `make handoff` are not yet recorded | the three items below. Their fixes are 1797e9c (ECO hold at both corners), 4ced6d1 (a feed buffer at each partition clk pin) and 7386872 (a hold margin at the partition inputs in the top's repairs, and a lift of early top registers on the routed extraction); a run of 7386872 in the clone of the first build is recorded in runs/release_1_0_1.rst. A clean `make signoff` from an empty build takes about 12 h on the machine of that run; in the run's clone, only the partitions' ECO stages and the top are built again |
+| release 1.0.1 | not made: the build of 6ed9d0f (runs/release_1_0_1.rst, "Third part") is SIGNOFF PASS at all three levels, but flat timing fails in shift at FF by 2.3 ps (1 of 18 steps); every other step passes, the budget check and port register skew included; `--release` and `make handoff` not run | the three items below. Their fixes are 1797e9c (ECO hold at both corners), 4ced6d1 (a feed buffer at each partition clk pin) and 7386872 (a hold margin at the partition inputs in the top's repairs, and a lift of early top registers on the routed extraction); a run of 7386872 in the clone of the first build is recorded in runs/release_1_0_1.rst. A clean `make signoff` from an empty build takes about 12 h on the machine of that run; in the run's clone, only the partitions' ECO stages and the top are built again |
 | top hold at SS | closed in the build of 6ed9d0f: +5.6 ps at SS in sign-off (-2.0 ps in the build of 4b21b3e) | 1797e9c: the route ECO's hold rounds read both corners |
 | port register skew at SS | `u_bank0` 34.6 ps, `u_header` 31.5 ps (30 allowed) in the build of 4b21b3e; FF passes on every boundary | read on the check's register lists: at `u_bank0` the top's eight chain tail registers `scan_tail_q[0..7]` share a leaf clocked 33 to 35 ps before the boundary's mean; at `u_header` the header's own `u_payload.g_entry[2].value[94]` is 31.5 ps after it (the header's layout is the same as in release 1.0) and the top's `u_dispatch.pay_data` registers up to 31 ps before. The ECO's feed trim moves whole trees, so it reached -4.4 and +1.5 ps of its aims of -20.7 and -10.4 ps; the tree step lifts single early registers, not a whole early leaf. From 7386872 the routed ECO first makes such a leaf's buffer slower by threshold swaps (`flow/scripts/feed_lift.tcl`); run on that build's routed top in a scratch session, one swap took `u_bank0` to 24.2 ps in the trim's reading, while `u_header` stayed at 31.3 ps: its worst register is the header's own, and its feed is too late at both corners for swaps to mend |
 | flat hold in shift at partition scan inputs | -2.3 ps at FF on the hop into `u_bank2` in the build of 6ed9d0f (-11.5 ps in the build of 4b21b3e, where the view read +11.8 ps); other boundaries +25.3 ps and up; the ECO's shift round read -7.9 ps with the margin below and found no threshold swap for it | counted from the bank's `clk` pin, the capture is 173.9 ps late in the bank's own reading, 187.6 ps flat (the top's last feed buffer stands 77 um from the pin and gives a 117 ps edge at FF) and about 164 ps in the bank's view; 4ced6d1 puts the last feed buffer at each partition's `clk` pin (judged at the tree stage of a scratch top: the edge at all five pins fell from 97-158 ps to 21-24 ps at SS); the rest is the view: `write_timing_model` takes the capture clock of its input hold times with the early derate, so the bank's view holds `scan_in[0]` for 101.3 ps where the bank needs 120.0 ps. From 7386872 the top's tree repair and its func and shift ECO swaps time the partitions' hold checks with an early derate of 1.15 (`flow/scripts/top_margin.tcl`); sign-off and flat timing read the constraints alone |
