@@ -57,16 +57,18 @@ module sbr_top_tck
     end
   end
 
-  // report done with the fail flags
+  // Report done with the fail flags. Hold done on the registered start and
+  // its own state rather than the acknowledge, because a late start fall
+  // must not raise it and a core reset clears the acknowledge under it.
   always_ff @(posedge tck) begin
     if (!rst_n) begin
       mbist_done <= 1'b0;
       mbist_fail <= '0;
     end else begin
-      mbist_done <= request && acknowledge;
+      mbist_done <= start && request && (mbist_done || acknowledge);
       if (issue) begin
         mbist_fail <= '0;
-      end else if (request && acknowledge && !mbist_done) begin
+      end else if (start && request && acknowledge && !mbist_done) begin
         mbist_fail <= fail_flags;
       end
     end
