@@ -824,9 +824,10 @@ weak.
        5.3 ps library hold, 58.6 ps of data path); with the capture clock at
        173.3 * 0.95 / 1.05 ps the view's figure is met within 2 ps. So a
        view under-reads each input's hold by about a tenth of the capture
-       clock's latency. From 7386872 the top's tree repair and its func and
-       shift ECO swaps time the partitions' timing checks with an early
-       derate of 1.15 (``flow/scripts/top_margin.tcl``); sign-off and flat
+       clock's latency. The top's tree repair and its func and shift ECO
+       swaps time the partitions' timing checks with an early derate of 1.20
+       (``flow/scripts/top_margin.tcl``), which lifts that pin's 101.3 ps to
+       121.6 ps; sign-off and flat
        timing read the constraints alone. The block's own views are written
        the same way, so a chip that times the block through them should
        leave that margin at its inputs' hold or time the block flat

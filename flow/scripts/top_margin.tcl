@@ -26,13 +26,13 @@
 # the top's sign-off, through the view, met it by 11.8 ps (the slow feed edge
 # at the pin took the other part; the feed's last buffer now stands at the
 # pin). The top's repairs therefore time the partitions' timing checks with
-# an early derate of 1.15, which raises the hold time that each partition
-# input needs by 15%, about the 16 ps of that pin. A hold derate acts on hold
-# checks only (a scratch session on the bank: -early -cell_check moved the
-# hold slack and left setup; -late moved setup alone).
+# an early derate of 1.20, which raises the hold time that each partition
+# input needs by 20%: 101.3 ps becomes 121.6 ps, just above the 120.0 ps that
+# the bank needs at that pin. A hold derate acts on hold checks only (a scratch session on the bank: -early -cell_check moved the hold
+# slack and left setup; -late moved setup alone).
 #
 # Sign-off, flat timing and the port checks read the constraints alone.
-proc top_partition_margin {{derate 1.10} {hold_derate 1.15}} {
+proc top_partition_margin {{derate 1.10} {hold_derate 1.20}} {
   set partitions {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string match sbr_* [[$inst getMaster] getName]]} {
