@@ -88,7 +88,8 @@
       "+test=cases +cases=basic,config_order,reports,spacing,protocol,pressure,probe,windows +ready=70",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=mbist_handshake"
     ],
     "instance": "dut.u_bank0"
   },

@@ -54,6 +54,15 @@ Testbench runs
        store is filled behind a stalled MN egress and read back in test
        mode, twice, and the beats that came from it must leave as the
        captured words
+   * - ``test=mbist_handshake``
+     - a march timed from the start rise to ``mbist_done``. The start is then
+       lowered in each of the last six ``tck`` cycles before that edge, and
+       ``mbist_done`` must be low and ``mbist_fail`` 0 from the second edge
+       that samples the start low. Last, a core reset of 8 cycles is applied
+       with the start held, at ten offsets from 60 cycles before the done
+       rise to 48 after it. ``mbist_done`` must rise once, never fall while
+       the start is high and fall within 3 ``tck`` cycles after the start
+       does, and the ports stay low through the restarted march
 
 Generated cases
 ---------------

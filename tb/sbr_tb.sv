@@ -1703,7 +1703,10 @@ module sbr_tb;
       repeat (16) test_tick();
       if (mbist_done) fail($sformatf("mbist_done high after %s", what));
     end else begin
+      // Wait for the restarted march to end before the start falls, because a
+      // done that rose before the reset stays high through it.
       repeat (16) test_tick();
+      wait_ready(int'(march_ns / period_ns) + 1000, what);
       expect_march_done(int'(march_ns / period_ns) + 1000, what);
       end_march();
       wait_ready(200, what);
@@ -1795,6 +1798,245 @@ module sbr_tb;
     wait_ready(200, "the last march");
   endtask
 
+  // memory test handshake
+  logic [26:0] handshake_fail;
+  int          handshake_done_edges;
+  int          handshake_done_cycles;
+  int          handshake_open_edges;
+  int          handshake_hold_cycles;
+
+  // lower the start and check that done falls within 3 tck cycles
+  task automatic release_start(input string what);
+    test_tick();
+    mbist_start = 1'b0;
+    repeat (3) test_tick();
+    if (mbist_done) fail($sformatf("mbist_done still high 3 tck cycles after mbist_start fell, %s", what));
+  endtask
+
+  // Time a clean march from the start rise, in tck edges to the first done and
+  // to the ports opening, and in clk cycles to the first done and over the
+  // port hold.
+  task automatic time_march();
+    longint start_cycle;
+    int     edges;
+    bit     closed;
+    test_tick();
+    mbist_start = 1'b1;
+    start_cycle = cycle;
+    fork
+      begin
+        longint closed_cycle;
+        while (in_ready && fb_ready) begin
+          tick();
+          if (cycle - start_cycle > 200) begin
+            fail("in_ready still high 200 cycles after mbist_start rose");
+            break;
+          end
+        end
+        closed_cycle = cycle;
+        while (!in_ready || !fb_ready) begin
+          tick();
+          if (cycle - closed_cycle > MBIST_LIMIT) begin
+            fail($sformatf("in_ready and fb_ready not high %0d cycles after the march began", MBIST_LIMIT));
+            break;
+          end
+        end
+        handshake_hold_cycles = int'(cycle - closed_cycle);
+      end
+
+      begin
+        edges = 0;
+        closed = 1'b0;
+        handshake_open_edges = 0;
+        while (!mbist_done) begin
+          test_tick();
+          edges++;
+          if (!in_ready) closed = 1'b1;
+          else if (closed && fb_ready && handshake_open_edges == 0) handshake_open_edges = edges;
+          if (real'(edges) * TCK_NS > real'(MBIST_LIMIT) * period_ns) begin
+            fail($sformatf("mbist_done not high within %0d cycles", MBIST_LIMIT));
+            break;
+          end
+        end
+        handshake_done_edges  = edges;
+        handshake_done_cycles = int'(cycle - start_cycle);
+      end
+    join
+    if (mbist_fail !== handshake_fail)
+      fail($sformatf("mbist_fail %07h after a march, expected %07h", mbist_fail, handshake_fail));
+    release_start("after a clean march");
+    wait_ready(200, "a clean march");
+  endtask
+
+  // Lower the start between two tck edges, so that edge N first samples it low
+  // and falls k tck cycles before the measured done edge (k = 1 puts the fall in
+  // the last tck cycle before done). Done may still rise at N because the start
+  // is registered on tck, but from N+1 on it must be low, and the fail flags
+  // must stay 0 unless done rose at or before N.
+  task automatic late_start_fall(input int k);
+    int    fall_edge;
+    int    opened_edge;
+    bit    closed;
+    bit    done_by_fall;
+    bit    done_reported;
+    bit    fail_reported;
+    string what;
+    fall_edge = handshake_done_edges - k + 1;
+    what = $sformatf("start fall %0d tck cycles before done", k);
+
+    // raise the start
+    test_tick();
+    mbist_start = 1'b1;
+    closed = 1'b0;
+    opened_edge = 0;
+    done_by_fall = 1'b0;
+    done_reported = 1'b0;
+    fail_reported = 1'b0;
+
+    // sample done, the flags and the ports on every edge until the march has ended
+    for (int edges = 1; opened_edge == 0 || edges <= opened_edge + 8 || edges <= fall_edge + 8; edges++) begin
+      test_tick();
+      if (!in_ready) closed = 1'b1;
+      else if (closed && fb_ready && opened_edge == 0) opened_edge = edges;
+      if (edges < fall_edge) begin
+        if (mbist_done) begin
+          fail($sformatf("mbist_done high at tck edge %0d, ahead of the measured edge %0d, %s", edges,
+                         handshake_done_edges, what));
+          release_start(what);
+          wait_ready(MBIST_LIMIT, what);
+          return;
+        end
+        if (edges == fall_edge - 1) mbist_start = 1'b0;
+      end else if (edges == fall_edge) begin
+        done_by_fall = mbist_done;
+        if (mbist_done && mbist_fail !== handshake_fail)
+          fail($sformatf("mbist_fail %07h with mbist_done at edge N, expected %07h, %s", mbist_fail,
+                         handshake_fail, what));
+      end else begin
+        if (mbist_done && !done_reported) begin
+          fail($sformatf("mbist_done high at edge N+%0d, %s", edges - fall_edge, what));
+          done_reported = 1'b1;
+        end
+        if (!done_by_fall && mbist_fail !== '0 && !fail_reported) begin
+          fail($sformatf("mbist_fail %07h at edge N+%0d without a done, %s", mbist_fail,
+                         edges - fall_edge, what));
+          fail_reported = 1'b1;
+        end
+      end
+      if (edges > fall_edge + 400) begin
+        fail($sformatf("in_ready and fb_ready not high 400 tck cycles after the %s", what));
+        return;
+      end
+    end
+    $display("  k %0d: start seen low at edge %0d, done at that edge %0d, ports open at edge %0d", k,
+             fall_edge, done_by_fall, opened_edge);
+
+    // The window only means something while the march keeps its measured
+    // length, so a march that ends elsewhere fails the trial.
+    if (opened_edge != handshake_open_edges)
+      fail($sformatf("march ended at tck edge %0d, not at the measured %0d, %s", opened_edge,
+                     handshake_open_edges, what));
+  endtask
+
+  // Pulse the core reset with the start held, offset clk cycles from the
+  // measured done rise, and follow done through the restarted march.
+  task automatic reset_under_start(input int offset);
+    real    phase = real'($urandom_range(90) + 5) / 100.0;
+    longint start_cycle;
+    int     rises;
+    int     waited;
+    bit     watching;
+    logic   last_done;
+    string  what;
+    what = $sformatf("core reset at %0d clk cycles from done", offset);
+
+    // raise the start
+    test_tick();
+    mbist_start = 1'b1;
+    start_cycle = cycle;
+    rises = 0;
+    watching = 1'b1;
+    last_done = 1'b0;
+    fork
+      // watch done on every tck edge
+      while (watching) begin
+        test_tick();
+        if (mbist_done && !last_done) rises++;
+        if (last_done && !mbist_done && mbist_start)
+          fail($sformatf("mbist_done fell while mbist_start is high, %s", what));
+        last_done = mbist_done;
+      end
+
+      begin
+        // reset at the offset
+        while (cycle < start_cycle + longint'(handshake_done_cycles + offset) - 1) tick();
+        core_reset_begin(phase);
+        repeat (RESET_CYCLES) tick();
+        core_reset_end(phase);
+
+        // hold the ports through the restarted march
+        waited = 0;
+        while (!in_ready || !fb_ready) begin
+          tick();
+          waited++;
+          if (waited > MBIST_LIMIT) begin
+            fail($sformatf("in_ready and fb_ready not high %0d cycles after the %s", MBIST_LIMIT, what));
+            break;
+          end
+        end
+        if (waited < handshake_hold_cycles)
+          fail($sformatf("ports opened %0d cycles after the %s, a clean march holds them %0d", waited, what,
+                         handshake_hold_cycles));
+
+        // keep the start high for a margin, then drop it
+        repeat (16) test_tick();
+        if (!mbist_done) fail($sformatf("mbist_done low 16 tck cycles after the restarted march, %s", what));
+        if (mbist_fail !== handshake_fail)
+          fail($sformatf("mbist_fail %07h after the %s, expected %07h", mbist_fail, what, handshake_fail));
+        release_start(what);
+        repeat (2) test_tick();
+        watching = 1'b0;
+      end
+    join
+    $display("  offset %0d: ports opened %0d cycles after the reset, done rose %0d time(s)", offset, waited,
+             rises);
+    if (rises != 1) fail($sformatf("mbist_done rose %0d times for one start rise, %s", rises, what));
+    tick();
+    core_hold = 1'b0;
+  endtask
+
+  task automatic run_mbist_handshake();
+    string path;
+    string part;
+    int    resets[$] = '{-60, -48, -36, -24, -12, 0, 12, 24, 36, 48};
+    watchdog = 150000;
+    if (!$value$plusargs("part=%s", part)) part = "all";
+    if (!$value$plusargs("mem_fault=%s", path)) path = "";
+    handshake_fail = fault_mask(path);
+    power_up();
+
+    // Wait a few tck edges before the first start. The core ports open before
+    // trst_n has left its synchronizer, and a start raised then is taken an
+    // edge late, which shifts the measured done edge.
+    repeat (4) test_tick();
+
+    $display("mbist_handshake: clean march with the start held");
+    time_march();
+    $display("  done at tck edge %0d after the start rose (%0d clk cycles), ports open at edge %0d",
+             handshake_done_edges, handshake_done_cycles, handshake_open_edges);
+    $display("  ports held for %0d clk cycles", handshake_hold_cycles);
+
+    if (part == "all" || part == "late") begin
+      $display("mbist_handshake: start falls in the last tck cycles before done");
+      for (int k = 1; k <= 6; k++) late_start_fall(k);
+    end
+
+    if (part == "all" || part == "reset") begin
+      $display("mbist_handshake: core reset with the start held, around the done rise");
+      foreach (resets[i]) reset_under_start(resets[i]);
+    end
+  endtask
+
   // run
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1834,13 +2076,14 @@ module sbr_tb;
     join_none
 
     case (test_name)
-      "workload":    run_workload();
-      "mbist":       run_mbist();
-      "mbist_fault": run_mbist_fault();
-      "cases":       run_cases();
-      "resets":      run_resets();
-      "test_mode":   run_test_mode();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":        run_workload();
+      "mbist":           run_mbist();
+      "mbist_fault":     run_mbist_fault();
+      "cases":           run_cases();
+      "resets":          run_resets();
+      "mbist_handshake": run_mbist_handshake();
+      "test_mode":       run_test_mode();
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
     repeat (10) tick();
