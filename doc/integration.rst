@@ -324,7 +324,10 @@ reset pin to its synchronizer at one core period.
 ``in_ready`` and ``fb_ready`` are low from the second ``clk`` edge after
 ``rst_n`` falls until every partition is out of reset, so a transfer offered
 in the first two cycles may be lost. When you assert both resets together,
-release ``rst_n`` no earlier than ``trst_n``. The Interface page, section
+release ``rst_n`` no earlier than ``trst_n``. At power-up, hold ``trst_n`` low
+for at least 4 ``tck`` cycles with ``tck`` running, and release ``rst_n`` no
+earlier, because the ``tck`` side otherwise keeps a random march request.
+``tck`` may stop in functional use after that. The Interface page, section
 Resets, gives what each reset alone does.
 
 Power

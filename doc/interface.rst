@@ -150,7 +150,7 @@ the 51-byte outer header followed by the ingress bytes unchanged.
 ``*_count`` holds the packet's PDCP COUNT, ``*_offset`` is 51 and
 ``*_bearer`` is the ingress bearer. The packet has ``ceil((51 + L) / 32)``
 beats for a length of ``L`` bytes, so a 64-byte packet has 4 beats and a
-1,500-byte packet 49.
+1,500-byte packet 49. The unused bytes of the last beat are free.
 
 .. list-table::
    :header-rows: 1
@@ -263,8 +263,10 @@ Delivery-status report
    * - 63:34
      - desired buffer size in bytes
 
-Reports of a bearer are taken in the order in which they arrive. ``fb_ready``
-is low while the feedback queue of the bearer's bank is full.
+Reports of a bearer are taken in the order in which they arrive. The block
+passes one report at a time to the four banks, so a report for a bank whose
+feedback queue is full holds back the reports of every bank, and ``fb_ready``
+falls once two more reports have been taken.
 
 Configuration operations
 ------------------------
@@ -289,7 +291,10 @@ Every beat of a bearer-1023 packet holds one operation. A beat's fields are:
    * - other
      - reserved, written 0
 
-``in_length`` of a configuration packet is 32 times its number of beats.
+``in_length`` of a configuration packet is 32 times its number of beats. Its
+last beat is full when that beat's ``in_empty`` is 0 and ``in_length`` is 32
+times the packet's beats. Otherwise the last beat's operation is ignored and
+counted in ``top.config_errors``, and the beats before it act.
 
 .. list-table::
    :header-rows: 1
@@ -334,15 +339,18 @@ Every beat of a bearer-1023 packet holds one operation. A beat's fields are:
      - 0
      - not allowed
      - ``peer_drops``, ``mn_packets``, ``sn_packets``, ``responses_sent``
+       (``mn_packets`` and ``sn_packets`` count data packets sent on each
+       stream, and read responses are counted only in ``responses_sent``)
    * - 12
      - top counters
      - 0
      - not allowed
      - ``bearer_drops``, ``config_errors``, ``packets_in``, ``reports_in``
 
-Any other opcode, target or index, a write to a read-only target, and a last
-beat that is not full, is ignored and counted in ``top.config_errors``. It
-gets no response.
+An index bit that the table does not name must be 0, and a bearer index is 0
+to 511. Any other opcode, target or index, a write to a read-only target, and
+a last beat that is not full, is ignored and counted in
+``top.config_errors``. It gets no response.
 
 Bearer setup and update data:
 
@@ -453,12 +461,15 @@ Each read leaves on the MN stream as a one-beat packet with ``mn_bearer``
    * - 255:128
      - read data
 
-The read data is 0 when the status bit is set. Counter reads see every
+Bits that the table does not list are 0. The read data is 0 when the status
+bit is set. Counter reads see every
 operation ahead of them in ingress order. ``responses_sent`` does not yet count
 the response that carries it. ``packets_in`` counts data packets of bearers 0 to
-511 with a legal length. Reports are not ordered with ingress, so whether
-``reports_in`` or a bank's ``reports_ignored`` counts a report that arrives
-close to a counter read is free. Every counter is 32 bits wide and wraps to 0
+511 with a legal length. A read of a bank's counters counts every report
+that ``fb_*`` took 72 or more ``clk`` cycles before ``in_*`` took the read,
+and a read of the top counters counts it in ``reports_in`` from 12 cycles,
+under the condition of the Order section. A read that enters sooner may
+count the report or not. Every counter is 32 bits wide and wraps to 0
 after 2^32 - 1.
 
 Leg choice
@@ -514,10 +525,12 @@ counted in ``reports_ignored``.
 otherwise estimates the ``D`` outstanding SNs by the mean length. Packets sent
 after the report add their exact ``len``, and each retired SN removes the mean.
 The error is therefore at most the sum of ``|len_i - mean| + 1`` over the SNs
-that were outstanding at the last report or retired since, which is at most
-``128 * (spread + 1)`` units for a spread (largest minus smallest ``len``) of
-the leg's recent packets. It is 0 for traffic of one length once the mean has
-settled, and it does not build up across reports. A duplicate of the last
+that were outstanding at the last accepted report or retired since. For ``R``
+SNs retired since that report, this is at most ``(128 + R) * (spread + 1)``
+units for a spread (largest minus smallest ``len``) of the leg's recent
+packets, so the error grows only while SNs are retired without an accepted
+report, and the next accepted report sets it back. It is 0 for traffic of one
+length once the mean has settled. A duplicate of the last
 accepted report is accepted again and takes its buffer size.
 
 Order
@@ -529,13 +542,20 @@ Order
   including back-to-back packets of one bearer.
 * Packets and configuration operations reach a bank in ingress order, so a
   configuration write takes effect before every later packet of its bearer.
-* A report and a packet of the same bearer that reach their bank close
-  together are taken in either order. Either outcome is allowed.
-* A report and a configuration operation of the same bearer (setup, update,
-  window or bitmap read) that reach their bank close together are also taken
-  in either order. A report taken after a setup is judged against the window
-  that the setup left, and one taken before it against the old window, or it
-  is ignored when the bearer was not yet configured.
+* A report acts before every packet and configuration operation of its
+  bearer (setup, update, window or bitmap read) whose first beat ``in_*``
+  takes 72 or more ``clk`` cycles after the edge at which ``fb_*`` took the
+  report. An operation that enters sooner is taken before or after the
+  report, and either outcome is allowed. The bound holds with egress stalled
+  or not, as long as no other operation of the report's bearer, or of the
+  bearer of an earlier report still waiting, enters in between.
+* A report waits while its bank takes an operation of its own bearer in the
+  cycle before. Configuration writes to one bearer in consecutive beats
+  therefore hold its report, and every later report of every bank, until
+  they end.
+* A report taken after a setup is judged against the window that the setup
+  left, and one taken before it against the old window, or it is ignored
+  when the bearer was not yet configured.
 * A peer write reaches the header partition in ingress order among the
   packets. Every packet behind it in ingress order uses the new entry and
   sees the peer as valid, and every packet ahead of it uses the old entry.
@@ -545,7 +565,9 @@ Order
 * On each egress stream, packets and read responses leave in ingress order.
   The header partition serves packets in ingress order across both streams,
   so a stall on one stream holds the other once its next packet is behind the
-  stalled one.
+  stalled one. Each stream's output buffer holds two beats, so a later packet
+  can start on one stream while at most two beats of earlier packets wait on
+  the other.
 
 Throughput and latency
 ----------------------
@@ -561,7 +583,11 @@ Resets
 
 ``rst_n`` and ``trst_n`` are asserted at any time and released through a
 two-flop synchronizer in their own domain. ``rst_n`` must stay low for at least
-8 cycles of ``clk``, and ``trst_n`` for at least 4 cycles of ``tck``.
+8 cycles of ``clk``, and ``trst_n`` for at least 4 cycles of ``tck``. At
+power-up, hold ``trst_n`` low for at least 4 ``tck`` cycles with ``tck``
+running, and release ``rst_n`` no earlier. Otherwise the ``tck`` side can keep
+a random march request, and a march then runs after every core reset.
+``tck`` may stop in functional use after that first test reset.
 
 A core reset clears every pipeline, queue and counter, the configured-bearer
 and valid-peer registers, and the core side of the memory test. Memory
@@ -569,34 +595,46 @@ contents are kept but count as undefined. ``in_ready`` and ``fb_ready`` are low
 from the second ``clk`` edge after ``rst_n`` falls until every partition is out
 of reset, and the egress streams are idle by the end of the minimum reset
 length. A transfer that the neighbor offers in the two cycles after ``rst_n``
-falls may be lost.
+falls may be lost. ``in_ready`` and ``fb_ready`` rise at most 10 ``clk`` cycles
+after ``rst_n`` rises, unless a march then starts.
 
 A test reset alone clears the ``tck`` side of the memory test handshake and
 drives ``mbist_done`` and ``mbist_fail`` low within 4 ``tck`` cycles. Traffic
-continues. When you assert both resets together, release ``rst_n`` no earlier
-than ``trst_n``, because a request left on the ``tck`` side from before the
-reset would otherwise start a march once the core is out of reset. A core reset
-alone during a march stops it, and the march starts again when the core
-reset ends, because the request from ``tck`` is still raised.
+continues. A ``mbist_start`` that is high when the test reset ends counts as a
+rise. When you assert both resets together, release ``rst_n`` no earlier than
+``trst_n``, because a request left on the ``tck`` side from before the reset
+would otherwise start a march once the core is out of reset.
+
+A core reset alone stops a running march. While ``mbist_start`` is high, a core
+reset alone, during a march or after it, starts a new march when it ends,
+because the request from ``tck`` is still raised. A ``mbist_done`` that has
+risen stays high, so that march is not reported, and ``in_ready`` and
+``fb_ready`` stay low until it ends.
 
 Memory test
 -----------
 
 A rising ``mbist_start`` starts a March C- on all 27 memory instances at the
 core clock. ``mbist_done`` rises when every engine is done, with ``mbist_fail``
-valid, and stays high until ``mbist_start`` falls. Then ``mbist_done`` falls
-and a new march can start. A start that rises while the core is in reset
-takes effect once every partition is out of reset.
+valid, and stays high until ``mbist_start`` falls. ``mbist_done`` then falls
+within 3 ``tck`` cycles, and a new march can start. A start that rises while
+the core is in reset takes effect once every partition is out of reset. If
+the start rises and falls again during a core reset, a march may run or not,
+and ``mbist_done`` stays low.
 
 If ``mbist_start`` falls before ``mbist_done`` rises, the march still runs to
-its end, but ``mbist_done`` stays low and ``mbist_fail`` stays 0. A new rise
+its end, but ``mbist_done`` stays low and ``mbist_fail`` stays 0. Because
+``mbist_start`` is registered on ``tck``, a march that ends just then can still
+raise ``mbist_done`` at the edge that first samples the start low, with
+``mbist_fail`` valid, and ``mbist_done`` falls at the next edge. A new rise
 of ``mbist_start`` is answered by the next march to finish. That is the march
 still running when the core side sees the new request, or else a new one, so
 ``mbist_done`` always rises with the flags of a whole march.
 
-From the start until every engine is done, ``in_ready`` and ``fb_ready`` are
-low and the functional logic is held in reset, so packets in flight are lost
-and egress streams are cut. Afterwards no bearer is configured and no peer is
+``in_ready`` and ``fb_ready`` fall within 3 ``tck`` cycles after
+``mbist_start`` rises and rise again before ``mbist_done`` rises. Meanwhile the
+functional logic is held in reset, so packets in flight are lost and egress
+streams are cut. Afterwards no bearer is configured and no peer is
 valid.
 
 .. list-table::

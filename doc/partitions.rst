@@ -49,7 +49,7 @@ partition is out of reset and not running its memory test.
    * - ``bist_start``
      - in
      - 1
-     - level; a rising edge starts the march
+     - level; a rising edge starts the march, and a fall before ``bist_done`` rises stops it with ``bist_done`` low
    * - ``bist_done``, ``bist_fail``
      - out
      - 1, 6
@@ -110,7 +110,8 @@ forwarding), B3 (leg decision and assignment), B4 (state registers), B5
   (setup) or cleared by reset and by the memory test.
 * The bitmap updater takes set and clear operations from a four-entry queue,
   keeps one word per bitmap macro in registers and writes it back when another
-  bearer's word is needed. B0 issues an operation that changes the bitmap
+  bearer's word is needed. Such a miss takes three cycles (write back, read,
+  update). B0 issues an operation that changes the bitmap
   only when the queue has room for it and for every such operation in B1 to
   B3, and in B4 when B4 will store into the queue. An operation that finds
   its bearer's word cached is applied at once. A bitmap read waits at B0

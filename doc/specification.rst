@@ -87,6 +87,18 @@ Reports go from the feedback port to the bank's feedback queue. The bank's
 operation pipeline takes requests and reports in one order, so every
 read-modify-write of bearer state is ordered.
 
+A report reaches B0 four cycles after ``fb_*`` takes it, and an operation
+three cycles after ``in_*`` takes its first beat. At worst a report finds
+``FB_QUEUE_DEPTH + 4`` reports ahead of it (the feedback queue, the bank's
+two-entry port buffer, the top's one report register and the other entry of
+the top's port buffer). Each takes six cycles at B0, because its bitmap clear misses the
+updater's word (three cycles) and the round robin gives every other turn to
+a packet of another bearer that also misses. A report is therefore issued
+ahead of every operation that enters ``6 * FB_QUEUE_DEPTH + 24`` cycles after
+it, 72 cycles at the default depth of 8. Bank counters count at B4 in that
+same order. ``reports_in`` counts a report as it leaves the top's port
+buffer, at most 12 cycles after it was taken.
+
 Bank
 ----
 
@@ -124,12 +136,15 @@ assignment, so operations of different bearers that read it are issued two
 cycles apart. At the stated rates a bank sees at most one packet every two
 cycles (a 64-byte packet has two ingress beats), so this rule costs no
 throughput there. A stream of one-beat packets to one bank is held back to
-one every two cycles.
+one every two cycles, and to one every three while consecutive packets need
+different words of one bitmap macro, because the bitmap updater then writes
+one word back and reads the other.
 
 The leg rule and the report rule are in the Interface page. Bytes in flight
 is an estimate because the memories hold no length for each SN. A report
-sets it to the outstanding SNs times the mean length, so its error stays
-bounded and does not build up over reports.
+sets it to the outstanding SNs times the mean length. Its error is bounded
+by the SNs outstanding at the last accepted report and those retired since,
+so it grows only while SNs are retired without an accepted report.
 
 Header partition
 ----------------
