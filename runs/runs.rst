@@ -9,9 +9,11 @@ fakeram macros on their typical-only models, so every figure here is an
 estimate until sign-off has run on the routed level. Hold is at the fast
 corner. Area is the placed cell area without macros.
 
-RTL freeze is declared at commit c49306f, the last change to rtl/. Every
-layout from the partition rebuild on is of that RTL. From then on an RTL
-change needs a reason from a report, a review or a failing test.
+RTL freeze is declared at commit c49306f. Every layout from the partition
+rebuild on is of that RTL, with two later changes at the top: the chain head
+and tail registers (9bfd94d) and the memory test handshake (ffd6324,
+runs/mbist_handshake.rst). From then on an RTL change needs a reason from a
+report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1

@@ -19,6 +19,18 @@ and SN pins.
 
 ## State
 
+**The memory test handshake is mended in the RTL (ffd6324), and the top
+has not yet been laid out on it.** `mbist_done` now rises only while the
+registered `mbist_start` is high and, once risen, holds until the start
+falls, so a start that falls in the last `tck` cycle of a march gets no
+done and a core reset under a held start no longer pulls done low (the
+Interface page, sections Resets and Memory test). The testbench run
+`test=mbist_handshake` fails on the RTL before ffd6324 and passes on it
+(runs/mbist_handshake.rst). Only `rtl/sbr_top_tck.sv` changed, so the
+partitions' layouts stand and the top must be laid out again; until that
+layout is signed off, every layout figure below is of the RTL before the
+mend, in which both faults are present.
+
 **Release 1.0 is signed off.** It is the layouts built at commit faf5a93
 with runs/signoff.csv at 40b98fe (runs/release_1_0.rst), and it stays
 buildable from those commits. Its clean-clone `make signoff` ended
@@ -55,17 +67,18 @@ floorplan) gives:
 * No `--release` run and no `make handoff` on these layouts yet.
 
 The figures in the tables below are from the clean run of faf5a93 unless a
-row says otherwise. RTL freeze is declared at commit c49306f; the one RTL
-change since, the head and tail registers of the partition chains at the
-top (9bfd94d), has its reason in doc/dft.rst.
+row says otherwise. RTL freeze is declared at commit c49306f. Two RTL
+changes at the top came after it: the head and tail registers of the
+partition chains (9bfd94d, with its reason in doc/dft.rst) and the memory
+test handshake (ffd6324).
 
 | item | state |
 | --- | --- |
 | specification, interface, review table (doc/) | written |
 | reference model and generated cases (model/, tests/cases/) | written, self-checks pass |
 | Murphi models of the messages and the bank pipeline | pass (`make model`, outside CI) |
-| RTL of every level at full size (rtl/) | frozen at c49306f, with one change at the top (9bfd94d) |
-| testbench (tb/), 10 runs | pass on RTL, and in gate simulation at every level |
+| RTL of every level at full size (rtl/) | frozen at c49306f, with two changes at the top (9bfd94d, ffd6324) |
+| testbench (tb/), 11 runs | pass on RTL (`signoff run --only bench` at ad5330d); in gate simulation at every level, the 10 runs before `test=mbist_handshake` pass on the layouts of faf5a93 |
 | mutants | top draw 29 of 30 and 17 of 20, in CI |
 | coverage | over 98% of lines and branches, in CI |
 | four-state reset check (Icarus) | passes, in CI and in the clean run of faf5a93 |
