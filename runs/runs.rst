@@ -651,3 +651,6 @@ FLOW_HOME, PDK_ROOT and PYTHON_EXE, with an empty HOME.
    * - ee5687d
      - 33 min 32 s
      - the partitions' ECO stages, a top tree-stage trial and an ECO trial
+   * - ad5330d
+     - 19 min 54 s
+     - both partitions' detailed routes
