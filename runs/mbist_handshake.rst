@@ -62,5 +62,100 @@ restarted march to open the ports before the start falls.
 Layout of the top
 -----------------
 
-Not yet run to sign-off. The partitions are built from their stage stamps in
-a clean clone, and ``make signoff`` then lays out the top on the mended RTL.
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of e86e4b9 from
+an empty build folder, on a 15-core machine, from 23:42 to 05:27 UTC
+(every level from synthesis, the partitions side by side at 6 threads, the
+top at 8).
+The RTL, constraints and flow scripts that it builds are those of ffd6324
+and 52f5a3e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stage
+     - result
+   * - ``sbr_bank``
+     - to GDS, 23:42 to 00:37
+     - detailed route 36 min 24 s, 0 violations; ECO stage: no swaps
+   * - ``sbr_header``
+     - to GDS, 23:42 to 02:02
+     - detailed route 1 h 54 min, 0 violations (16,743 after the 0th
+       iteration, then 2,080, 1,247, 38)
+   * - ``sbr_router``
+     - views and floorplan from 02:02
+     - placed and clock tree by 02:23; the tree-stage repair put in 3,344
+       hold buffers (4,228 endpoints under the 15 ps margin)
+   * - 
+     - global route, to 02:47
+     - 363 more hold buffers, 3,705 hold and 258 clock buffers in all;
+       the flow's setup reading at SS -23.8 ps at ``scan_out[40]``, with
+       the budget constraints
+   * - 
+     - detailed route, to 03:14
+     - 25 min 52 s, 0 violations (9,610 after the 0th iteration)
+   * - 
+     - ECO stage, 03:18 to 04:16
+     - lift: 3 swaps; feed trim: 20 swaps, balance cost 45,173 to
+       2,119 ps2, every boundary's worst register 28.0 to 34.3 ps from its
+       mean at SS (``u_header`` 34.3 ps) and 22.8 to 25.8 ps at FF in the
+       trim's reading; func: no swaps, setup +1.7 ps at SS, hold +10.7 ps
+       at FF and +15.0 ps at SS in the ECO's reading with the partition
+       margins; shift: no swap found for -13.6 ps of hold at FF in that
+       reading; slew: 0 pins over their limit
+
+Sign-off in the same run (``--record``; the partitions' rows of
+runs/signoff.csv came out equal to those of the build of 6ed9d0f, and the
+top's rows are this build's):
+
+.. code-block:: text
+
+   SIGNOFF PASS sbr_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sbr_header: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sbr_router: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The top's figures: setup +1.7 ps at SS (``u_dispatch.pay_data[203]``, in
+func and mbist), hold +8.1 ps at FF (shift, a scan input of ``u_bank2``'s
+view), +14.7 ps at SS and +11.7 ps at TT, sign-off port skew 34.2 ps,
+clock skew 56.1 ps, clock slew 35.0 ps, IR 1.96% (VSS) and 1.87% (VDD),
+265.4 mW, 21,527 synthesized and 27,690 placed cells; DRC 3 of 3 (2,585 s
+into the run) and LVS pass. Its gate simulation ran the
+eleven bench runs, ``test=mbist_handshake`` among them, on the synthesized
+and the final netlist: 22 of 22 items pass.
+
+The project's own checks, from the same run:
+
+.. code-block:: text
+
+   signoff-verdict: NOT SIGNED OFF, 2 of 18 steps did not pass
+
+* Scan shift, scan capture and the floorplan check at every level, the
+  four-state check, the IR sum (VDD 2.307%, VSS 2.422%, 3% allowed), the
+  SLVT share (block 6.3%) and the budget check (``PORT BUDGETS PASS, 76
+  group budgets within the budget table, 8 groups with no timed path in a
+  mode``) pass.
+* Flat timing passes in func and mbist at both corners (SS setup +1.7 ps,
+  FF hold +5.4 ps, every boundary +20.4 ps of hold or more at FF) and in
+  shift at SS, and **fails in shift at FF**: -2.7 ps of hold from
+  ``scan_head_q[16]`` through ``u_bank2/scan_in[0]`` to
+  ``u_bank2/u_req_port.entry[1][13]``, the same hop as in the build of
+  6ed9d0f (-2.3 ps there). The top's sign-off reads the same hop, from
+  ``scan_head_q[16]`` to the view's ``scan_in[0]``, at +8.1 ps (its worst
+  hold). With the early derate of 1.20 the ECO's shift round read
+  -13.6 ps and found no threshold swap for it.
+* Port register skew passes at FF (every boundary 22.8 to 25.9 ps) and
+  **fails at SS** on two of five boundaries (30 ps allowed): ``u_header``
+  34.3 ps, set by the header's own ``u_payload.g_entry[2].value[94]``
+  (+34.3 ps from the boundary's mean; the top's ``u_order.store[10][2]``
+  is +33.1 ps), and ``u_bank1`` 30.1 ps, set by the top's
+  ``u_mbist.fail_flags[8]`` (-30.1 ps). The ECO's feed trim had read
+  ``u_header`` at 34.3 ps too.
+
+Both misses lie in the clock and scan closure of the top, not in the
+mended logic. The derate change of 52f5a3e was made for the first and did
+not reach it; nothing in this change was aimed at the second.
+
+The routed top (``runs/sbr_router_handshake.png``, drawn by
+``flow/scripts/route_image.tcl`` from the ECO stage's final database):
+
+.. image:: sbr_router_handshake.png

@@ -589,6 +589,36 @@ report, a review or a failing test.
      - 
      - 
      - release_1_0_1.rst
+   * - clean run of e86e4b9 (the memory test handshake mend, ffd6324, with the hold derate of 52f5a3e), every level from an empty build, ``--record``
+     - ``sbr_bank``
+     - GDS, ``signoff run``: SIGNOFF PASS, 27 checks; figures equal to the build of 6ed9d0f
+     - +18.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 
+     - mbist_handshake.rst
+   * - as above
+     - ``sbr_header``
+     - GDS after 1 h 54 min of detailed route, ``signoff run``: SIGNOFF PASS, 27 checks; figures equal to the build of 6ed9d0f
+     - +3.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 
+     - mbist_handshake.rst
+   * - as above
+     - ``sbr_router``
+     - GDS after four ECO steps, ``signoff run``: SIGNOFF PASS, 28 checks; of the run's 18 steps (three sign-off runs and 15 project checks) 16 pass; flat timing fails in shift at FF (-2.7 ps at ``u_bank2/scan_in[0]``), port register skew fails at SS (``u_header`` 34.3 ps, ``u_bank1`` 30.1 ps); run verdict NOT SIGNED OFF, 2 of 18 steps
+     - +1.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 27,690 cells
+     - mbist_handshake.rst
 
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.
@@ -654,3 +684,6 @@ FLOW_HOME, PDK_ROOT and PYTHON_EXE, with an empty HOME.
    * - ad5330d
      - 19 min 54 s
      - both partitions' detailed routes
+   * - e86e4b9
+     - 22 min 42 s
+     - both partitions' layouts of the run of e86e4b9
