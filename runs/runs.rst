@@ -687,3 +687,6 @@ FLOW_HOME, PDK_ROOT and PYTHON_EXE, with an empty HOME.
    * - e86e4b9
      - 22 min 42 s
      - both partitions' layouts of the run of e86e4b9
+   * - baec749
+     - 21 min 56 s
+     - the end of the run of e86e4b9

@@ -166,9 +166,8 @@ project's own checks, `signoff run --only lock,design,bench` at every level,
 mutants and coverage at the top (their draw and their count cover every
 module), synthesis and `signoff run --early` of every level, and `sbr_bank`
 through global placement with its floorplan check and early sign-off.
-The last clean-clone CI run, of commit ad5330d with an empty HOME and only
-PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, passed in 19 min 54 s beside
-both partitions' detailed routes. Earlier CI times are in runs/runs.rst.
+The last clean-clone CI run, of commit baec749 with an empty HOME and only
+PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, passed in 21 min 56 s. Earlier CI times are in runs/runs.rst.
 
 `make signoff` builds both partitions to GDS side by side (each with its
 ECO stage), then writes their views and port tables and builds the top,
