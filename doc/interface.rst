@@ -632,7 +632,8 @@ still running when the core side sees the new request, or else a new one, so
 ``mbist_done`` always rises with the flags of a whole march.
 
 ``in_ready`` and ``fb_ready`` fall within 3 ``tck`` cycles after
-``mbist_start`` rises and rise again before ``mbist_done`` rises. Meanwhile the
+``mbist_start`` rises, or after 2 ``tck`` cycles after ``trst_n`` rises if
+that is later, and rise again before ``mbist_done`` rises. Meanwhile the
 functional logic is held in reset, so packets in flight are lost and egress
 streams are cut. Afterwards no bearer is configured and no peer is
 valid.

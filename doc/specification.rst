@@ -135,10 +135,12 @@ cycles. The single-port ``ctx_a`` needs a read and a write for every
 assignment, so operations of different bearers that read it are issued two
 cycles apart. At the stated rates a bank sees at most one packet every two
 cycles (a 64-byte packet has two ingress beats), so this rule costs no
-throughput there. A stream of one-beat packets to one bank is held back to
-one every two cycles, and to one every three while consecutive packets need
-different words of one bitmap macro, because the bitmap updater then writes
-one word back and reads the other.
+throughput there. A stream of one-beat packets to one bank leaves at one
+every two cycles or at the bitmap updater's pace, whichever is slower. The
+updater serves one packet at a time, in three cycles when the packet's
+bitmap word is not the one that it keeps for that macro (``bmp_0`` keeps a
+word of an even local index, ``bmp_1`` of an odd one), and in one cycle
+otherwise.
 
 The leg rule and the report rule are in the Interface page. Bytes in flight
 is an estimate because the memories hold no length for each SN. A report
