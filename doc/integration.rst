@@ -8,10 +8,13 @@ inside it. You place it as a macro of the user-plane pipeline, once for each
 of the chip's eight routers. The Interface page gives the ports and their
 behaviour.
 
-The block is signed off: release 1.0 is the clean run of commit faf5a93
-(runs/release_1_0.rst), in which ``make signoff`` from a clean clone ended
-with SIGNOFF PASS at ``sbr_bank``, ``sbr_header`` and ``sbr_router`` and
-every project check passing. Every figure here names the run that it comes
+Release 1.0 is the clean run of commit faf5a93 (runs/release_1_0.rst), in
+which ``make signoff`` from a clean clone ended with SIGNOFF PASS at
+``sbr_bank``, ``sbr_header`` and ``sbr_router`` and every project check
+passing. It predates the memory test handshake of the Interface page,
+section Memory test (commit ffd6324): its ``mbist_done`` can fall while
+``mbist_start`` is still high. No layout with that mend is signed off yet;
+the README's State section names the open checks. Every figure here names the run that it comes
 from; figures without a name are from that run. Run ``make handoff`` again
 on a new build to renew the views, the budgets and the memory test log.
 
@@ -769,9 +772,9 @@ What you must time at the chip
 Known weak points
 -----------------
 
-The block is signed off in the clean run of runs/release_1_0.rst (commit
-faf5a93). The points below are where its margins are thin or its flow is
-weak.
+The figures below are release 1.0's (the clean run of runs/release_1_0.rst,
+commit faf5a93), which does not carry the memory test handshake mend. The
+points are where its margins are thin or its flow is weak.
 
 .. list-table::
    :header-rows: 1

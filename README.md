@@ -19,8 +19,9 @@ and SN pins.
 
 ## State
 
-**The memory test handshake is mended (ffd6324), and the top is laid out
-and signed off on it.** `mbist_done` rises only while the registered
+**The memory test handshake is mended (ffd6324); the top is laid out on
+it but the block is not signed off on it: two project checks fail (listed in
+signoff/pending).** No signed-off layout carries the mend yet. `mbist_done` rises only while the registered
 `mbist_start` is high and, once risen, holds until the start falls, so a
 start that falls in the last `tck` cycle of a march gets no done and a core
 reset under a held start no longer pulls done low (the Interface page,
