@@ -46,9 +46,43 @@ top_partition_margin
 top_update
 
 # Balance the register tree itself
-# Every register of clk, at any node of the tree (cts_leaf_balance.tcl).
+# Every register of clk, at any node of the tree (cts_leaf_balance.tcl),
+# up to the latest register. Up to commit e86e4b9 the target was the 97th
+# percentile, which left the latest 3% late. On the top's placement at that
+# commit (tree stage, views from the partitions' tree-stage databases) those
+# were the partition chains' tail registers scan_tail_q[0..7] and
+# [36..39], whose two leaves hang behind a repeater that the tree builder's
+# long-net repair put 100 um from them: 25 to 39 ps after the mean of the
+# top registers at SS. The port register check counts them on the u_bank0
+# and u_header boundaries (they capture the partitions' scan_out in every
+# mode), so the best that any feed could reach there was 29.0 and 32.3 ps
+# from the boundary's mean (30 allowed). Balanced to the latest register,
+# the top registers of every boundary lay within -14.1 and +17.9 ps of their
+# mean, the best reachable worst register 14.3 to 19.5 ps, and the tree
+# took 152 balance buffers against 149; the tree repair then needed 1,742
+# hold buffers instead of 3,104, nearly all of them fewer on scan hops. A
+# single very late register would hold the whole tree back, so the target
+# stops 60 ps after the 97th percentile.
 source [file join $script_dir cts_leaf_balance.tcl]
-leaf_balance [lb_register_pins] 0 0.97
+proc top_balance_percentile {pin_names cap} {
+  set corner [lindex [sta::scenes] 0]
+  foreach scene [sta::scenes] {
+    if {[string match -nocase *slow* $scene]} {
+      set corner $scene
+    }
+  }
+  set sorted [lsort -real [dict values [lb_arrivals $pin_names $corner]]]
+  set last [expr {[llength $sorted] - 1}]
+  set limit [expr {[lindex $sorted [expr {int(0.97 * $last)}]] + $cap}]
+  set index $last
+  while {$index > 0 && [lindex $sorted $index] > $limit} {
+    incr index -1
+  }
+  puts [format "top_cts: register tree balanced to %.1f ps at the %s corner (latest %.1f ps, 97th percentile %.1f ps)" \
+    [lindex $sorted $index] $corner [lindex $sorted end] [expr {$limit - $cap}]]
+  return [expr {($index + 0.5) / $last}]
+}
+leaf_balance [lb_register_pins] 0 [top_balance_percentile [lb_register_pins] 60.0]
 top_update
 
 # Lift early registers one at a time
@@ -239,38 +273,19 @@ set lateness [top_report feeds]
 # Delay the register tree behind the latest partition
 # Buffers go between the clk port and the tree's root while the latest-fed
 # partition's flops are clocked after the top's (each partition's lateness
-# less its best lateness, top_balance). A buffer that leaves that partition
-# further early than it was late is taken out again. The first buffer moves
-# the tree by more than the later ones: in the run of commit 7386872 the
-# first moved the top's flops by 41.7 ps at SS and 20.0 at FF. The rule
-# before this one stopped once the latest partition was within half of the
-# last buffer's step, which left u_header 23.2 ps late at SS and 9.1 ps at
-# FF there against its best lateness (worst register 41 ps from the mean at
-# SS, 30 allowed), where a second buffer of about 23 and 12 ps would have
-# brought it within a few ps; the later trims can only make the feeds slower.
-# insert_buffer appends a number to the names that it is given, so the
-# buffer is found as the driver of the net at one of its load pins.
-proc top_remove_delay {load_pin} {
-  set net [[sta::sta_to_db_pin [get_pins $load_pin]] getNet]
-  set inst [[$net getFirstOutput] getInst]
-  if {![string match clk_root_delay* [$inst getName]]} {
-    error "top_cts: $load_pin is driven by [$inst getName], not by a root delay"
-  }
-  set in_net [[$inst findITerm A] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  puts "top_cts: [$inst getName] taken out"
-  odb::dbInst_destroy $inst
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $in_net
-  }
-  odb::dbNet_destroy $net
-}
+# less its best lateness, top_balance), and the last one stays, so that
+# every partition ends early rather than late: the feed delays below, the
+# global-route trim and the routed trim can make a feed slower by several
+# threshold swaps, but faster only by the few swaps of its BUFx12f stages.
+# The first buffer moves the tree by more than the later ones: in the run
+# of commit 7386872 the first moved the top's flops by 41.7 ps at SS and
+# 20.0 at FF. Up to commit e86e4b9 a buffer that left the latest partition
+# further early than it had been late was taken out again; on the tree
+# stage of that commit's placement this left u_header 14.2 ps late at SS
+# and 5.3 ps at FF against its best lateness (the header's feed is the
+# shortest, so it takes no feed delay), and in that commit's build the
+# routed trim could not bring the header's worst register under 34.3 ps.
+# With the last buffer kept the header was 9.9 and 6.7 ps early there.
 set root_delays 0
 set root_location [list $trunk_x [expr {$start_y + 1.0}]]
 set step 15.0
@@ -287,15 +302,6 @@ while {$root_delays < 40} {
   set lateness [top_report "root $root_delays"]
   set now [tcl::mathfunc::max {*}[lmap partition [dict keys $lateness] {top_balance $lateness $partition}]]
   set step [expr {max(5.0, $latest - $now)}]
-  if {-$now > $latest} {
-    puts [format "top_cts: root delay %d leaves the latest partition %.1f ps early against %.1f ps late without it" \
-      $root_delays [expr {-$now}] $latest]
-    top_remove_delay [lindex $root_loads 0]
-    incr root_delays -1
-    top_update
-    set lateness [top_report "root $root_delays"]
-    break
-  }
 }
 puts "top_cts: $root_delays buffers ahead of the register tree"
 
@@ -366,6 +372,73 @@ top_update
 
 # Repair after the tree
 source [file join $script_dir post_cts.tcl]
+
+# Hold margin at the partitions' scan inputs
+# A scan hop from a top register into a partition's scan_in pin is short,
+# and the partitions' fast views under-read its hold (top_margin.tcl). In
+# the clean builds of commits 6ed9d0f and e86e4b9 flat timing missed the hop
+# from scan_head_q[16] into u_bank2/scan_in[0] at FF in shift by 2.3 and
+# 2.7 ps, while the top's sign-off read it through the view at +8.1 ps; the
+# tree repair had left it at its 15 ps margin, and routing and the routed
+# feed trims, which move the partitions' clocks later, took the rest. These
+# pins carry data in shift only (200 MHz; the flow gives them five core
+# cycles of setup), so each is given delay cells at the pin until its hold
+# slack in the flow's reading, with the partitions' margins, is at least
+# scan_in_hold_target: that leaves the hop 35 ps more than the flow's own
+# margin for what routing and the trims take. On the tree stage of e86e4b9's
+# placement 8 of the 40 pins took one delay cell each.
+proc top_scan_in_hold {target max_rounds} {
+  set master HB2xp67_ASAP7_75t_R
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins [get_pins -quiet {u_bank*/scan_in* u_header/scan_in*} -filter "is_hierarchical == 0"]
+  if {[llength $pins] == 0} {
+    error "top_cts: no partition scan input for the scan hold margin"
+  }
+  unset_dont_use [get_lib_cells */$master]
+  set inserted 0
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    estimate_parasitics -placement
+    set short {}
+    foreach pin $pins {
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack]} {
+        error "top_cts: no hold slack at [get_full_name $pin]"
+      }
+      if {$slack < $target} {
+        lappend short $pin $slack
+      }
+    }
+    if {[llength $short] == 0} {
+      break
+    }
+    foreach {pin slack} $short {
+      set name [get_full_name $pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [top_center [$iterm getBBox]] x y
+      set buffer scan_in_hold_${round}_$inserted
+      insert_buffer -buffer_cell $master -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $buffer -net_name ${buffer}_net
+      puts [format "top_scan_in_hold: round %d, %s at %.1f ps hold slack gets %s" $round $name $slack $buffer]
+      incr inserted
+    }
+  }
+  set_dont_use [get_lib_cells */$master]
+  estimate_parasitics -placement
+  set worst 1e9
+  foreach pin $pins {
+    set worst [expr {min($worst, [get_property $pin slack_min])}]
+  }
+  puts [format "top_scan_in_hold: %d delay cells at %d partition scan inputs, worst hold slack %.1f ps (target %.1f)" \
+    $inserted [llength $pins] $worst $target]
+  if {$worst < $target} {
+    puts "top_scan_in_hold: a scan input stays under the target after $max_rounds rounds"
+  }
+}
+set scan_in_hold_target 50.0
+top_scan_in_hold $scan_in_hold_target 12
+global_connect
 
 # Repair slew after the timing repair
 # Setup repair may take buffers out of a long net. In the clean run of commit

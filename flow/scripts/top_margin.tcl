@@ -28,8 +28,12 @@
 # pin). The top's repairs therefore time the partitions' timing checks with
 # an early derate of 1.20, which raises the hold time that each partition
 # input needs by 20%: 101.3 ps becomes 121.6 ps, just above the 120.0 ps that
-# the bank needs at that pin. A hold derate acts on hold checks only (a scratch session on the bank: -early -cell_check moved the hold
-# slack and left setup; -late moved setup alone).
+# the bank needs at that pin. A hold derate acts on hold checks only (a
+# scratch session on the bank: -early -cell_check moved the hold slack and
+# left setup; -late moved setup alone). The tree stage also gives each
+# partition scan input delay cells up to a wider hold margin
+# (top_scan_in_hold in top_cts.tcl), since no threshold swap of the ECO can
+# mend that hop once it is routed.
 #
 # Sign-off, flat timing and the port checks read the constraints alone.
 proc top_partition_margin {{derate 1.10} {hold_derate 1.20}} {
