@@ -45,6 +45,16 @@ SIGNOFF_ARGS=--record`; runs/mbist_handshake.rst) gives:
   run ends `NOT SIGNED OFF, 2 of 18 steps did not pass`.
 * No `--release` run and no `make handoff` on these layouts.
 
+Commit 83e1749 changes the top's clock tree stage for both misses
+(`flow/scripts/top_cts.tcl`): the register tree is balanced to its latest
+register instead of its 97th percentile (the late 3% were the partition
+chains' tail registers, which set the worst register of the `u_bank0` and
+`u_header` boundaries), the last root delay stays so that no partition is
+left late, and each partition scan input takes delay cells up to 50 ps of
+hold slack in the flow's reading. Read at the tree stage of e86e4b9's
+placement only; no layout has been built on it yet, so the figures above
+stay those of e86e4b9.
+
 **Release 1.0 is signed off.** It is the layouts built at commit faf5a93
 with runs/signoff.csv at 40b98fe (runs/release_1_0.rst), and it stays
 buildable from those commits. Its clean-clone `make signoff` ended
