@@ -59,10 +59,13 @@ top_update
 # from the boundary's mean (30 allowed). Balanced to the latest register,
 # the top registers of every boundary lay within -14.1 and +17.9 ps of their
 # mean, the best reachable worst register 14.3 to 19.5 ps, and the tree
-# took 152 balance buffers against 149; the tree repair then needed 1,742
-# hold buffers instead of 3,104, nearly all of them fewer on scan hops. A
-# single very late register would hold the whole tree back, so the target
-# stops 60 ps after the 97th percentile.
+# took 152 balance buffers against 149; the tree repair then needed 1,701
+# hold buffers instead of 3,104, nearly all of them fewer on scan hops. On
+# the global route of the same two runs the best reachable worst register
+# was 16.3 to 26.4 ps at SS and 17.2 to 24.0 ps at FF, against 18.5 to
+# 32.6 and 22.6 to 31.7 ps (u_header the highest in both). A single very
+# late register would hold the whole tree back, so the target stops 60 ps
+# after the 97th percentile.
 source [file join $script_dir cts_leaf_balance.tcl]
 proc top_balance_percentile {pin_names cap} {
   set corner [lindex [sta::scenes] 0]
@@ -273,19 +276,38 @@ set lateness [top_report feeds]
 # Delay the register tree behind the latest partition
 # Buffers go between the clk port and the tree's root while the latest-fed
 # partition's flops are clocked after the top's (each partition's lateness
-# less its best lateness, top_balance), and the last one stays, so that
-# every partition ends early rather than late: the feed delays below, the
-# global-route trim and the routed trim can make a feed slower by several
-# threshold swaps, but faster only by the few swaps of its BUFx12f stages.
-# The first buffer moves the tree by more than the later ones: in the run
-# of commit 7386872 the first moved the top's flops by 41.7 ps at SS and
-# 20.0 at FF. Up to commit e86e4b9 a buffer that left the latest partition
-# further early than it had been late was taken out again; on the tree
-# stage of that commit's placement this left u_header 14.2 ps late at SS
-# and 5.3 ps at FF against its best lateness (the header's feed is the
-# shortest, so it takes no feed delay), and in that commit's build the
-# routed trim could not bring the header's worst register under 34.3 ps.
-# With the last buffer kept the header was 9.9 and 6.7 ps early there.
+# less its best lateness, top_balance). A buffer that leaves that partition
+# further early than it was late is taken out again. The first buffer moves
+# the tree by more than the later ones: in the run of commit 7386872 the
+# first moved the top's flops by 41.7 ps at SS and 20.0 at FF. The rule
+# before this one stopped once the latest partition was within half of the
+# last buffer's step, which left u_header 23.2 ps late at SS and 9.1 ps at
+# FF there against its best lateness (worst register 41 ps from the mean at
+# SS, 30 allowed), where a second buffer of about 23 and 12 ps would have
+# brought it within a few ps; the later trims can only make the feeds slower.
+# insert_buffer appends a number to the names that it is given, so the
+# buffer is found as the driver of the net at one of its load pins.
+proc top_remove_delay {load_pin} {
+  set net [[sta::sta_to_db_pin [get_pins $load_pin]] getNet]
+  set inst [[$net getFirstOutput] getInst]
+  if {![string match clk_root_delay* [$inst getName]]} {
+    error "top_cts: $load_pin is driven by [$inst getName], not by a root delay"
+  }
+  set in_net [[$inst findITerm A] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  puts "top_cts: [$inst getName] taken out"
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbNet_destroy $net
+}
 set root_delays 0
 set root_location [list $trunk_x [expr {$start_y + 1.0}]]
 set step 15.0
@@ -302,6 +324,15 @@ while {$root_delays < 40} {
   set lateness [top_report "root $root_delays"]
   set now [tcl::mathfunc::max {*}[lmap partition [dict keys $lateness] {top_balance $lateness $partition}]]
   set step [expr {max(5.0, $latest - $now)}]
+  if {-$now > $latest} {
+    puts [format "top_cts: root delay %d leaves the latest partition %.1f ps early against %.1f ps late without it" \
+      $root_delays [expr {-$now}] $latest]
+    top_remove_delay [lindex $root_loads 0]
+    incr root_delays -1
+    top_update
+    set lateness [top_report "root $root_delays"]
+    break
+  }
 }
 puts "top_cts: $root_delays buffers ahead of the register tree"
 
