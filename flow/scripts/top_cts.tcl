@@ -46,26 +46,13 @@ top_partition_margin
 top_update
 
 # Balance the register tree itself
-# Every register of clk, at any node of the tree (cts_leaf_balance.tcl),
-# up to the latest register. Up to commit e86e4b9 the target was the 97th
-# percentile, which left the latest 3% late. On the top's placement at that
-# commit (tree stage, views from the partitions' tree-stage databases) those
-# were the partition chains' tail registers scan_tail_q[0..7] and
-# [36..39], whose two leaves hang behind a repeater that the tree builder's
-# long-net repair put 100 um from them: 25 to 39 ps after the mean of the
-# top registers at SS. The port register check counts them on the u_bank0
-# and u_header boundaries (they capture the partitions' scan_out in every
-# mode), so the best that any feed could reach there was 29.0 and 32.3 ps
-# from the boundary's mean (30 allowed). Balanced to the latest register,
-# the top registers of every boundary lay within -14.1 and +17.9 ps of their
-# mean, the best reachable worst register 14.3 to 19.5 ps, and the tree
-# took 152 balance buffers against 149; the tree repair then needed 1,701
-# hold buffers instead of 3,104, nearly all of them fewer on scan hops. On
-# the global route of the same two runs the best reachable worst register
-# was 16.3 to 26.4 ps at SS and 17.2 to 24.0 ps at FF, against 18.5 to
-# 32.6 and 22.6 to 31.7 ps (u_header the highest in both). A single very
-# late register would hold the whole tree back, so the target stops 60 ps
-# after the 97th percentile.
+# Every register of clk, at any node of the tree (cts_leaf_balance.tcl), up
+# to the latest register. The partition chains' tail registers sit in a
+# corner behind the tree builder's long-net repeaters, 25 to 40 ps after the
+# other registers, and the port register check counts them on the u_bank0
+# and u_header boundaries, so a lower percentile leaves those boundaries
+# over 30 ps whatever their feeds. The target stops 60 ps after the 97th
+# percentile, so that one stray register cannot hold back the whole tree.
 source [file join $script_dir cts_leaf_balance.tcl]
 proc top_balance_percentile {pin_names cap} {
   set corner [lindex [sta::scenes] 0]
@@ -405,19 +392,12 @@ top_update
 source [file join $script_dir post_cts.tcl]
 
 # Hold margin at the partitions' scan inputs
-# A scan hop from a top register into a partition's scan_in pin is short,
-# and the partitions' fast views under-read its hold (top_margin.tcl). In
-# the clean builds of commits 6ed9d0f and e86e4b9 flat timing missed the hop
-# from scan_head_q[16] into u_bank2/scan_in[0] at FF in shift by 2.3 and
-# 2.7 ps, while the top's sign-off read it through the view at +8.1 ps; the
-# tree repair had left it at its 15 ps margin, and routing and the routed
-# feed trims, which move the partitions' clocks later, took the rest. These
-# pins carry data in shift only (200 MHz; the flow gives them five core
-# cycles of setup), so each is given delay cells at the pin until its hold
-# slack in the flow's reading, with the partitions' margins, is at least
-# scan_in_hold_target: that leaves the hop 35 ps more than the flow's own
-# margin for what routing and the trims take. On the tree stage of e86e4b9's
-# placement 8 of the 40 pins took one delay cell each.
+# A hop from a top register into a partition's scan_in is short, and the
+# fast views under-read its hold (top_margin.tcl). Routing and the routed
+# feed trims took up to 28 ps from such a hop after the flow's repair, and
+# no threshold swap mends it then. These pins carry data only in shift,
+# where they have five core cycles of setup, so each takes delay cells at
+# the pin until its hold slack in the flow's reading is 50 ps.
 proc top_scan_in_hold {target max_rounds} {
   set master HB2xp67_ASAP7_75t_R
   set block [ord::get_db_block]
