@@ -38,16 +38,16 @@ sbr_router,bench_cycles_per_packet_64b,4
 sbr_router,bench_latency_cycles,17
 sbr_router,bench_mbist_cycles,2659
 sbr_router,bench_same_bearer_cycles_per_packet,1
-sbr_router,cell_area_um2,3904.03
+sbr_router,cell_area_um2,3905.87
 sbr_router,core_area_um2,135352
 sbr_router,die_area_um2,138642
 sbr_router,excepted_endpoints,208
 sbr_router,exceptions,11
-sbr_router,hold_slack_ns,0.008082
+sbr_router,hold_slack_ns,0.003949
 sbr_router,max_delays_ns,1
 sbr_router,period_ns,1
-sbr_router,power_mw,265.392
-sbr_router,setup_slack_ns,0.001718
+sbr_router,power_mw,265.455
+sbr_router,setup_slack_ns,0.013698
 sbr_router,synth_cells,21527
 sbr_router,timed_endpoints,27891
-sbr_router,wire_length_um,409010
+sbr_router,wire_length_um,409134
