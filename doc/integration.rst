@@ -8,13 +8,12 @@ inside it. You place it as a macro of the user-plane pipeline, once for each
 of the chip's eight routers. The Interface page gives the ports and their
 behaviour.
 
-Release 1.0 is the clean run of commit faf5a93 (runs/release_1_0.rst), in
-which ``make signoff`` from a clean clone ended with SIGNOFF PASS at
-``sbr_bank``, ``sbr_header`` and ``sbr_router`` and every project check
-passing. It predates the memory test handshake of the Interface page,
-section Memory test (commit ffd6324): its ``mbist_done`` can fall while
-``mbist_start`` is still high. No layout with that mend is signed off yet;
-the README's State section names the open checks. Every figure here names the run that it comes
+The block is signed off on the build of commit 5971e8d
+(runs/top_tree_balance.rst), in which ``make signoff`` from a clean clone
+ended with SIGNOFF PASS at ``sbr_bank``, ``sbr_header`` and ``sbr_router``
+and every project check passing. It is the signed-off layout that carries
+the memory test handshake of the Interface page, section Memory test.
+Release 1.0 (commit faf5a93, runs/release_1_0.rst) predates that mend. Every figure here names the run that it comes
 from; figures without a name are from that run. Run ``make handoff`` again
 on a new build to renew the views, the budgets and the memory test log.
 
@@ -772,9 +771,8 @@ What you must time at the chip
 Known weak points
 -----------------
 
-The figures below are release 1.0's (the clean run of runs/release_1_0.rst,
-commit faf5a93), which does not carry the memory test handshake mend. The
-points are where its margins are thin or its flow is weak.
+The figures below are from the build of 5971e8d unless a row names another
+run. The points are where its margins are thin or its flow is weak.
 
 .. list-table::
    :header-rows: 1
@@ -783,16 +781,16 @@ points are where its margins are thin or its flow is weak.
      - figure
      - cause
    * - top setup margin
-     - +0.5 ps at SS on ``u_merge``'s wait counters and +1.2 ps on
-       ``u_dispatch.pay_data[189]`` to ``scan_out[40]`` in func, in
-       sign-off and in flat timing
+     - +13.7 ps at SS on ``scan_out[42]`` in sign-off (+0.5 ps in
+       release 1.0); hold +3.9 ps at FF from ``u_merge``'s return to its
+       wait registers, in sign-off and in flat timing
      - the top's func ECO reached them with threshold swaps from -62.0 ps
        in its own reading (runs/release_1_0.rst). ``scan_out[40]`` is the
        output of a scan chain whose last register sits mid-die; in func its
        value has no use, but it is timed as a port
    * - flat timing across the levels
-     - passes: SS setup +0.5 ps, by boundary ``u_bank1`` +1.6 ps the least;
-       FF hold +5.0 ps, every boundary +11.4 ps or more
+     - passes: SS setup +14.1 ps, FF hold +3.9 ps; the shift hop into
+       ``u_bank2/scan_in[0]`` +21.4 ps at FF
      - the partitions' views read their clock-to-output arcs up to 4.4%
        faster than flat timing (the feeds bring the clock to the partition
        pin with up to 75 ps of slew at SS, and the views assume a sharp
@@ -802,9 +800,9 @@ points are where its margins are thin or its flow is weak.
        the partitions' outputs.
    * - port register skew (own check, 30 ps per boundary, partition and top
        registers together)
-     - passes on 10 of 10 boundary corners, worst ``u_bank3`` 27.9 ps at FF
-       and ``u_header`` 26.1 ps at SS. Sign-off's own port skew (50 ps
-       allowed) reads 23.7 ps
+     - passes on 10 of 10 boundary corners, worst ``u_bank1`` 29.2 ps at FF
+       and ``u_header`` 27.8 ps at SS. Sign-off's own port skew (50 ps
+       allowed) reads 26.9 ps
      - the feed trim aims at the check's best lateness with the check's own
        reading of the clock (runs/boundary_feeds.rst); the header's band at
        SS is a few ps wide

@@ -620,6 +620,26 @@ report, a review or a failing test.
      - 27,690 cells
      - mbist_handshake.rst
 
+   * - tree stage trials on the placement of e86e4b9 (views from the partitions' tree-stage databases): 97th percentile, latest register with and without the last root delay
+     - ``sbr_router``
+     - global route; best reachable port skew 18.5-32.6, 24.9-26.3 and 16.3-26.4 ps at SS; hold buffers at the tree 3,104, 1,742 and 1,701
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top_tree_balance.rst
+   * - build of 5971e8d (tree balanced to the latest register, scan input delay cells), partitions from an empty build, ``--record``
+     - ``sbr_router``
+     - GDS after four ECO steps, ``signoff run``: SIGNOFF PASS, 28 checks; all 18 steps pass, port skew 20.9-27.8 ps (SS) and 18.2-29.2 ps (FF); run verdict SIGNOFF PASS at every level, and every project check passed
+     - +13.7
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 27,713 cells
+     - top_tree_balance.rst
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.
 
@@ -690,3 +710,6 @@ FLOW_HOME, PDK_ROOT and PYTHON_EXE, with an empty HOME.
    * - baec749
      - 21 min 56 s
      - the end of the run of e86e4b9
+   * - 5971e8d
+     - 16 min 58 s
+     - the top's layout of the build of 5971e8d

@@ -19,41 +19,33 @@ and SN pins.
 
 ## State
 
-**The memory test handshake is mended (ffd6324); the top is laid out on
-it but the block is not signed off on it: two project checks fail (listed in
-signoff/pending).** No signed-off layout carries the mend yet. `mbist_done` rises only while the registered
-`mbist_start` is high and, once risen, holds until the start falls, so a
-start that falls in the last `tck` cycle of a march gets no done and a core
-reset under a held start no longer pulls done low (the Interface page,
-sections Resets and Memory test). The testbench run `test=mbist_handshake`
-fails on the RTL before ffd6324 and passes on it. The build of e86e4b9 (a
-clean clone, every level from an empty build folder, `make signoff
-SIGNOFF_ARGS=--record`; runs/mbist_handshake.rst) gives:
+**The block is signed off on the memory test handshake mend.** The build of
+5971e8d (`make signoff SIGNOFF_ARGS=--record` in a clean clone; its
+partitions built there from an empty build folder; runs/top_tree_balance.rst)
+ended `SIGNOFF PASS at every level, and every project check passed`. It is
+the signed-off layout that carries the mend of ffd6324: `mbist_done` rises
+only while the registered `mbist_start` is high and holds until the start
+falls (the Interface page, sections Resets and Memory test). Later commits
+change comments, documents and records only.
 
-* `sbr_bank`, `sbr_header` and `sbr_router` SIGNOFF PASS from the machine's
-  `signoff` (runs/signoff.csv from this run): top setup +1.7 ps (SS, func),
-  hold +8.1 ps (FF, shift), IR 1.96%, DRC and LVS pass; its gate
-  simulation passes all eleven bench runs on the synthesized and the final
-  netlist. The
-  partitions' figures repeat those of the build of 6ed9d0f exactly.
-* Of the run's 18 steps (the three sign-off runs and 15 project checks),
-  16 pass: the project's scan, floorplan and four-state checks, budget
-  check, IR sum and SLVT share among them. Two project checks fail and are
-  open: flat timing in shift at FF, -2.7 ps on the hop into
-  `u_bank2/scan_in[0]` (as in the build of 6ed9d0f), and port register
-  skew at SS, `u_header` 34.3 ps and `u_bank1` 30.1 ps (30 allowed). The
-  run ends `NOT SIGNED OFF, 2 of 18 steps did not pass`.
-* No `--release` run and no `make handoff` on these layouts.
+* `sbr_bank` and `sbr_header` SIGNOFF PASS with the figures of release 1.0's
+  partitions' later builds (+18.2 / +7.4 ps, +3.3 / +5.4 ps); `sbr_router`
+  SIGNOFF PASS: setup +13.7 ps (SS), hold +3.9 ps (FF), sign-off port skew
+  26.9 ps, clock slew 35.6 ps, IR 1.96%, 265.5 mW, 27,713 placed cells, DRC
+  and LVS pass, gate simulation 22 of 22 (runs/signoff.csv from this run).
+* Project checks: flat timing passes in every mode (the shift hop into
+  `u_bank2/scan_in[0]` +21.4 ps at FF), port register skew 20.9 to 27.8 ps
+  at SS and 18.2 to 29.2 ps at FF (30 allowed), budget check, IR sum
+  (2.31% / 2.42%), SLVT share 6.3%, scan, floorplan and four-state checks.
+* signoff/pending is empty. No `--release` run on these layouts; `make
+  handoff` was started on them at the end of the session and its result is
+  not recorded here.
 
-Commit 83e1749 changes the top's clock tree stage for both misses
-(`flow/scripts/top_cts.tcl`): the register tree is balanced to its latest
-register instead of its 97th percentile (the late 3% were the partition
-chains' tail registers, which set the worst register of the `u_bank0` and
-`u_header` boundaries), the last root delay stays so that no partition is
-left late, and each partition scan input takes delay cells up to 50 ps of
-hold slack in the flow's reading. Read at the tree stage of e86e4b9's
-placement only; no layout has been built on it yet, so the figures above
-stay those of e86e4b9.
+The fix is in the top's clock tree stage (`flow/scripts/top_cts.tcl`): the
+register tree is balanced to its latest register, and each partition scan
+input takes delay cells up to 50 ps of hold slack in the flow's reading.
+The build of e86e4b9 (runs/mbist_handshake.rst) had failed port register
+skew at SS and flat hold in shift.
 
 **Release 1.0 is signed off.** It is the layouts built at commit faf5a93
 with runs/signoff.csv at 40b98fe (runs/release_1_0.rst), and it stays
@@ -124,12 +116,12 @@ Open items:
 
 | item | figure | cause |
 | --- | --- | --- |
-| release 1.0.1 | not made: the build of e86e4b9 is SIGNOFF PASS at all three levels, but 2 of 18 steps fail (flat hold in shift at FF, port register skew at SS); the build of 6ed9d0f (runs/release_1_0_1.rst, "Third part") was SIGNOFF PASS at all three levels, but flat timing failed in shift at FF by 2.3 ps (1 of 18 steps); every other step passes, the budget check and port register skew included; `--release` and `make handoff` not run | the three items below. Their fixes are 1797e9c (ECO hold at both corners), 4ced6d1 (a feed buffer at each partition clk pin) and 7386872 (a hold margin at the partition inputs in the top's repairs, and a lift of early top registers on the routed extraction); a run of 7386872 in the clone of the first build is recorded in runs/release_1_0_1.rst. A clean `make signoff` from an empty build took about 12 h on the machine of that run, and 5 h 45 min on the 15-core machine of the build of e86e4b9; in the run's clone, only the partitions' ECO stages and the top are built again |
+| release 1.0.1 | not made: the build of 5971e8d passes every step of `make signoff`, but no `--release` run has been made on it | the three items below. Their fixes are 1797e9c (ECO hold at both corners), 4ced6d1 (a feed buffer at each partition clk pin) and 7386872 (a hold margin at the partition inputs in the top's repairs, and a lift of early top registers on the routed extraction); a run of 7386872 in the clone of the first build is recorded in runs/release_1_0_1.rst. A clean `make signoff` from an empty build took about 12 h on the machine of that run, and 5 h 45 min on the 15-core machine of the build of e86e4b9; in the run's clone, only the partitions' ECO stages and the top are built again |
 | top hold at SS | closed in the build of 6ed9d0f: +5.6 ps at SS in sign-off (-2.0 ps in the build of 4b21b3e) | 1797e9c: the route ECO's hold rounds read both corners |
-| port register skew at SS | `u_header` 34.3 ps (the header's own `u_payload.g_entry[2].value[94]`), `u_bank1` 30.1 ps (the top's `u_mbist.fail_flags[8]`) in the build of e86e4b9; `u_bank0` 34.6 ps, `u_header` 31.5 ps in the build of 4b21b3e; 30 allowed; FF passes on every boundary | read on the check's register lists: at `u_bank0` the top's eight chain tail registers `scan_tail_q[0..7]` share a leaf clocked 33 to 35 ps before the boundary's mean; at `u_header` the header's own `u_payload.g_entry[2].value[94]` is 31.5 ps after it (the header's layout is the same as in release 1.0) and the top's `u_dispatch.pay_data` registers up to 31 ps before. The ECO's feed trim moves whole trees, so it reached -4.4 and +1.5 ps of its aims of -20.7 and -10.4 ps; the tree step lifts single early registers, not a whole early leaf. From 7386872 the routed ECO first makes such a leaf's buffer slower by threshold swaps (`flow/scripts/feed_lift.tcl`); run on that build's routed top in a scratch session, one swap took `u_bank0` to 24.2 ps in the trim's reading, while `u_header` stayed at 31.3 ps: its worst register is the header's own, and its feed is too late at both corners for swaps to mend |
-| flat hold in shift at partition scan inputs | -2.7 ps at FF on the hop from `scan_head_q[16]` into `u_bank2/scan_in[0]` (to `u_req_port.entry[1][13]`) in the build of e86e4b9, where the top's sign-off reads +8.1 ps on the view; -2.3 ps in the build of 6ed9d0f, -11.5 ps in that of 4b21b3e; other boundaries +6.4 ps and up; the ECO's shift round read -13.6 ps with the margin of 1.20 below and found no threshold swap for it | counted from the bank's `clk` pin, the capture is 173.9 ps late in the bank's own reading, 187.6 ps flat (the top's last feed buffer stands 77 um from the pin and gives a 117 ps edge at FF) and about 164 ps in the bank's view; 4ced6d1 puts the last feed buffer at each partition's `clk` pin (judged at the tree stage of a scratch top: the edge at all five pins fell from 97-158 ps to 21-24 ps at SS); the rest is the view: `write_timing_model` takes the capture clock of its input hold times with the early derate, so the bank's view holds `scan_in[0]` for 101.3 ps where the bank needs 120.0 ps. From 7386872 the top's tree repair and its func and shift ECO swaps time the partitions' hold checks with an early derate (`flow/scripts/top_margin.tcl`), 1.15 and from 52f5a3e 1.20; sign-off and flat timing read the constraints alone. With 1.20 the ECO sees the miss but finds no threshold swap for it, and no ECO step inserts a delay cell |
+| port register skew at SS | closed in the build of 5971e8d (20.9 to 27.8 ps at SS, 18.2 to 29.2 at FF); before: `u_header` 34.3 ps (the header's own `u_payload.g_entry[2].value[94]`), `u_bank1` 30.1 ps (the top's `u_mbist.fail_flags[8]`) in the build of e86e4b9; `u_bank0` 34.6 ps, `u_header` 31.5 ps in the build of 4b21b3e; 30 allowed; FF passes on every boundary | read on the check's register lists: at `u_bank0` the top's eight chain tail registers `scan_tail_q[0..7]` share a leaf clocked 33 to 35 ps before the boundary's mean; at `u_header` the header's own `u_payload.g_entry[2].value[94]` is 31.5 ps after it (the header's layout is the same as in release 1.0) and the top's `u_dispatch.pay_data` registers up to 31 ps before. The ECO's feed trim moves whole trees, so it reached -4.4 and +1.5 ps of its aims of -20.7 and -10.4 ps; the tree step lifts single early registers, not a whole early leaf. From 7386872 the routed ECO first makes such a leaf's buffer slower by threshold swaps (`flow/scripts/feed_lift.tcl`); run on that build's routed top in a scratch session, one swap took `u_bank0` to 24.2 ps in the trim's reading, while `u_header` stayed at 31.3 ps: its worst register is the header's own, and its feed is too late at both corners for swaps to mend |
+| flat hold in shift at partition scan inputs | closed in the build of 5971e8d (+21.4 ps on that hop, delay cells at each partition scan input from 83e1749); before: -2.7 ps at FF on the hop from `scan_head_q[16]` into `u_bank2/scan_in[0]` (to `u_req_port.entry[1][13]`) in the build of e86e4b9, where the top's sign-off reads +8.1 ps on the view; -2.3 ps in the build of 6ed9d0f, -11.5 ps in that of 4b21b3e; other boundaries +6.4 ps and up; the ECO's shift round read -13.6 ps with the margin of 1.20 below and found no threshold swap for it | counted from the bank's `clk` pin, the capture is 173.9 ps late in the bank's own reading, 187.6 ps flat (the top's last feed buffer stands 77 um from the pin and gives a 117 ps edge at FF) and about 164 ps in the bank's view; 4ced6d1 puts the last feed buffer at each partition's `clk` pin (judged at the tree stage of a scratch top: the edge at all five pins fell from 97-158 ps to 21-24 ps at SS); the rest is the view: `write_timing_model` takes the capture clock of its input hold times with the early derate, so the bank's view holds `scan_in[0]` for 101.3 ps where the bank needs 120.0 ps. From 7386872 the top's tree repair and its func and shift ECO swaps time the partitions' hold checks with an early derate (`flow/scripts/top_margin.tcl`), 1.15 and from 52f5a3e 1.20; sign-off and flat timing read the constraints alone. With 1.20 the ECO sees the miss but finds no threshold swap for it, and no ECO step inserts a delay cell |
 | port budgets | release 1.0: 8 of 80 groups over the partitions' constraints; each has a cause, read on the flat path of its worst pin in the build of 4b21b3e, and a decision in doc/integration.rst, and the table holds them | a group within its budget can still miss flat (the shift hop above), since the views take a sharp clock edge at the partition's pin |
-| top setup margin | +1.7 ps at SS on `u_dispatch.pay_data[203]` (func and mbist) in the build of e86e4b9; +0.5 ps at SS on `u_merge`'s wait counters, +1.2 ps on `u_dispatch.pay_data[189]` to `scan_out[40]` (func), in the clean run of faf5a93 | all pass; in the build of e86e4b9 the func ECO made no swaps (+1.7 ps in its reading too); in faf5a93 the func ECO reached them with threshold swaps from -62.0 ps (runs/release_1_0.rst). A later change that slows the top has no margin there |
+| top setup margin | +13.7 ps at SS on `scan_out[42]` in the build of 5971e8d; +1.7 ps in that of e86e4b9; +0.5 ps in the clean run of faf5a93 | all pass; in the build of e86e4b9 the func ECO made no swaps (+1.7 ps in its reading too); in faf5a93 the func ECO reached them with threshold swaps from -62.0 ps (runs/release_1_0.rst). A later change that slows the top has no margin there |
 | port register skew margin | `u_bank3` 27.9 ps at FF, `u_header` 26.1 ps at SS (30 allowed), in the clean run of faf5a93 | the feed trim now aims with the check's own reading (runs/boundary_feeds.rst); the header's band at SS is narrow |
 | post-route repeater ECO | not in the flow | the detailed router did not converge on the reloaded routed top (runs/top_tail_and_slew.rst); the slew misses it was for are prevented before routing (the tree stage from f613c15 on, the global route hook from f680c9e on) |
 | ECO memory and time | the top's feed-trim ECO grew to 34 GB in the clean run of edfd8f2, and took 45 min in the clean run of faf5a93 | it reads both corners' SPEF after each trial swap |
