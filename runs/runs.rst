@@ -640,6 +640,7 @@ report, a review or a failing test.
      - 0
      - 27,713 cells
      - top_tree_balance.rst
+
 The trials on the stock floorplan ran on the RTL before its port buffers
 were rebuilt, so their port paths are not comparable with the later runs.
 
