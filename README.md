@@ -37,9 +37,10 @@ change comments, documents and records only.
   `u_bank2/scan_in[0]` +21.4 ps at FF), port register skew 20.9 to 27.8 ps
   at SS and 18.2 to 29.2 ps at FF (30 allowed), budget check, IR sum
   (2.31% / 2.42%), SLVT share 6.3%, scan, floorplan and four-state checks.
-* signoff/pending is empty. No `--release` run on these layouts; `make
-  handoff` was started on them at the end of the session and its result is
-  not recorded here.
+* signoff/pending is empty. `make handoff` on these layouts: 44 files in
+  its manifest (`HANDOFF MANIFEST PASS`, build/handoff, not committed),
+  memory test on the final netlists 3 of 3 runs. No `--release` run on
+  them.
 
 The fix is in the top's clock tree stage (`flow/scripts/top_cts.tcl`): the
 register tree is balanced to its latest register, and each partition scan
